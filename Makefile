@@ -1,0 +1,13 @@
+SIGNOFF_OUT ?= build/signoff_ci
+LEVELS := mtt_slice mtt_top
+
+.PHONY: ci check model
+
+# the landing test: lock, design and bench checks of both levels
+ci check:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level || exit 1; \
+	done
+
+model:
+	$(MAKE) -C model

@@ -1,0 +1,37 @@
+{
+  "top": "mtt_top",
+  "files": [
+    "rtl/mtt_pkg.sv",
+    "rtl/mtt_sram_256x128.sv",
+    "rtl/mtt_sram_64x256.sv",
+    "rtl/mtt_clock_gate.sv",
+    "rtl/mtt_clock_mux.sv",
+    "rtl/mtt_sync.sv",
+    "rtl/mtt_reset_sync.sv",
+    "rtl/thermal_sensor.sv",
+    "rtl/mtt_slice.sv",
+    "rtl/mtt_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "reg_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "mtt_tb",
+    "files": ["tb/mtt_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/mtt_model_pkg.sv",
+  "macros": ["fakeram_256x128", "fakeram7_64x256", "thermal_sensor", "mtt_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mtt_top/config.mk", "sdc": ["constraints/mtt_top_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

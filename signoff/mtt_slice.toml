@@ -1,0 +1,29 @@
+include = "signoff/mtt_slice.limits.toml"
+design = "designs/mtt_slice.json"
+
+[files]
+synth = "build/flow/mtt_slice/results/asap7/mtt_slice/base/1_2_yosys.v"
+odb = "build/flow/mtt_slice/results/asap7/mtt_slice/base/6_final.odb"
+gds = "build/flow/mtt_slice/results/asap7/mtt_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mtt_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mtt_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and chains stitched after global placement by the project's scan scripts"
