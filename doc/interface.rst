@@ -390,7 +390,8 @@ The alarm is 1 while the sensor is enabled and its temperature code is at or abo
 Payload bus
 -----------
 
-``pld_out_valid`` and ``pld_out_data`` are ``pld_in_valid`` and ``pld_in_data`` delayed by exactly three ``clk`` cycles.
+``pld_out_valid`` is ``pld_in_valid`` delayed by exactly three ``clk`` cycles, and while it is high ``pld_out_data`` is the ``pld_in_data`` of three cycles earlier.
+While ``pld_out_valid`` is low, ``pld_out_data`` holds the last word that was valid.
 The payload stations have no reset, so the bus passes through unchanged while the core is in reset.
 
 Resets
