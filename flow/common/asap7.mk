@@ -1,0 +1,33 @@
+export PLATFORM = asap7
+
+# libraries
+# The first Vt named gives the flops and clock buffers. SLVT is left out
+# because its share of the cells is limited to a quarter.
+export ASAP7_USE_VT = RVT LVT
+
+# The platform's default corner is the fast one, so synthesis maps at the
+# slow corner explicitly.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+
+# The stock adder map gives ripple chains of HAxp5, which left the slice's
+# 45-bit request-end sum 680 ps short before placement. Without it, and with
+# ABC run once after the coarse passes, the same logic meets 1 ns at a similar
+# cell count.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# repair
+# Hold inside a block reads a few ps worse in flat timing than alone.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# run
+export NUM_CORES = 8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,71 @@
+MTT_TOP_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(abspath $(MTT_TOP_DIR)/../..)
+
+include $(MTT_TOP_DIR)/../common/asap7.mk
+
+export DESIGN_NAME = mtt_top
+export MTT_TOP_FLOW = $(MTT_TOP_DIR)
+
+# sources
+# The slice is read from its Liberty alone. With its RTL in the list, slang
+# passes the slice's genvars to each instance as parameters, which the
+# Liberty cell does not have.
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/mtt_pkg.sv \
+	$(filter-out %/mtt_pkg.sv %/thermal_sensor.sv $(wildcard $(PROJECT_DIR)/rtl/mtt_slice*.sv), \
+	$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/mtt_top_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export MTT_TEST_INPUTS_FREE = 1
+
+# hardened slices and the sensor black box
+MTT_SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/mtt_slice/results/asap7/mtt_slice/base
+MTT_SENSOR_VIEWS ?= $(PROJECT_DIR)/views/thermal_sensor
+export MTT_SLICE_LEF ?= $(MTT_SLICE_VIEWS)/mtt_slice.lef
+MTT_SLICE_SLOW_LIB ?= $(MTT_SLICE_VIEWS)/mtt_slice_slow.lib
+MTT_SLICE_FAST_LIB ?= $(MTT_SLICE_VIEWS)/mtt_slice_fast.lib
+MTT_SENSOR_LEF ?= $(MTT_SENSOR_VIEWS)/thermal_sensor.lef
+MTT_SENSOR_SLOW_LIB ?= $(MTT_SENSOR_VIEWS)/thermal_sensor_slow.lib
+MTT_SENSOR_FAST_LIB ?= $(MTT_SENSOR_VIEWS)/thermal_sensor_fast.lib
+export SYNTH_BLACKBOXES = mtt_slice thermal_sensor
+
+# SRAM macros, typical views only
+SRAM_CELLS = fakeram_256x128 fakeram7_64x256
+SRAM_LIBS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/lib/NLDM/$(cell).lib)
+
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/lef/$(cell).lef) \
+	$(MTT_SLICE_LEF) $(MTT_SENSOR_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(MTT_SLICE_SLOW_LIB) $(MTT_SENSOR_SLOW_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(MTT_SLICE_SLOW_LIB) $(MTT_SENSOR_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(MTT_SLICE_FAST_LIB) $(MTT_SENSOR_FAST_LIB)
+
+# outline
+# sizes.tcl derives the die from the slice abstract, the channel and the
+# spine, and places everything in it.
+export DIE_AREA = $(shell tclsh $(MTT_TOP_DIR)/sizes.tcl $(MTT_SLICE_LEF) die)
+export CORE_AREA = $(shell tclsh $(MTT_TOP_DIR)/sizes.tcl $(MTT_SLICE_LEF) core)
+
+# floorplan
+export MACRO_PLACEMENT_TCL = $(MTT_TOP_DIR)/floorplan.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(MTT_TOP_DIR)/tapcell.tcl
+export PDN_TCL = $(MTT_TOP_DIR)/pdn.tcl
+
+# placement
+export PRE_IO_PLACEMENT_TCL = $(MTT_TOP_DIR)/io.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_DENSITY = 0.60
+
+# routing layers
+# Signals stay on M1 to M7 and cross the slices on M7. M8 and M9 carry only
+# the power mesh.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ORFS lists only some hooks among a stage's prerequisites.
+MTT_TOP_RESULTS = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
+$(MTT_TOP_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(MTT_TOP_DIR)/sizes.tcl
+$(MTT_TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
+$(MTT_TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL)
+$(MTT_TOP_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)

@@ -1,0 +1,135 @@
+source $::env(MTT_TOP_FLOW)/sizes.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  global dbu
+  return [expr {round($value * $dbu)}]
+}
+
+proc instances_of {master_name} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc instances_under {prefix} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match "${prefix}.*" [$inst getName]] || [string match "${prefix}/*" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc place {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# slices, signal pins towards the spine centre
+set slices [instances_of mtt_slice]
+if {[llength $slices] != 4} {
+  error "expected four mtt_slice instances, found [llength $slices]"
+}
+set slice_west $core_llx
+set slice_east [expr {$core_urx - $slice_width}]
+set slice_north [expr {$core_ury - $slice_height}]
+set slice_south $core_lly
+set slice_places {
+  u_slice0 {slice_west slice_north R0}
+  u_slice1 {slice_east slice_north MY}
+  u_slice2 {slice_west slice_south MX}
+  u_slice3 {slice_east slice_south R180}
+}
+foreach inst $slices {
+  lassign [dict get $slice_places [$inst getName]] x_name y_name orient
+  place $inst [set $x_name] [set $y_name] $orient
+}
+
+# descriptor banks in facing pairs, pins into the channel between each pair
+set banks [instances_of fakeram_256x128]
+if {[llength $banks] != 4} {
+  error "expected four descriptor banks, found [llength $banks]"
+}
+set x $bank_west
+foreach inst $banks orient {MY R0 MY R0} gap [list $bank_pin_channel $bank_back_gap $bank_pin_channel 0] {
+  place $inst $x $bank_bottom $orient
+  set x [expr {$x + $bank_width + $gap}]
+}
+
+# fill buffers, the same facing pair at the east end
+set fill_buffers [instances_of fakeram7_64x256]
+if {[llength $fill_buffers] != 2} {
+  error "expected two fill buffers, found [llength $fill_buffers]"
+}
+place [lindex $fill_buffers 0] $fill_west $bank_bottom MY
+place [lindex $fill_buffers 1] [expr {$fill_east - $fill_width}] $bank_bottom R0
+
+# thermal sensor, pins on its north edge facing the band
+set sensor [lindex [instances_of thermal_sensor] 0]
+place $sensor $sensor_llx $sensor_lly R0
+
+# sensor keep-out for placement
+set sensor_box [$sensor getBBox]
+set keep_llx [expr {[$sensor_box xMin] - [um $sensor_halo]}]
+set keep_lly [expr {[$sensor_box yMin] - [um $sensor_halo]}]
+set keep_urx [expr {[$sensor_box xMax] + [um $sensor_halo]}]
+set keep_ury [expr {[$sensor_box yMax] + [um $sensor_halo]}]
+odb::dbBlockage_create $block $keep_llx $keep_lly $keep_urx $keep_ury
+
+# sensor keep-out for routing: M1 to M3 closed, M4 and M5 open only above the signal pins
+set pin_llx $keep_urx
+set pin_urx $keep_llx
+set pin_lly [$sensor_box yMax]
+foreach iterm [$sensor getITerms] {
+  if {[$iterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set pin_box [$iterm getBBox]
+  set pin_llx [expr {min($pin_llx, [$pin_box xMin])}]
+  set pin_urx [expr {max($pin_urx, [$pin_box xMax])}]
+  set pin_lly [expr {min($pin_lly, [$pin_box yMin])}]
+}
+set strip_llx [expr {$pin_llx - [um 0.5]}]
+set strip_urx [expr {$pin_urx + [um 0.5]}]
+set strip_lly [expr {$pin_lly - [um 0.2]}]
+set tech [ord::get_db_tech]
+foreach layer_name {M1 M2 M3} {
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] $keep_llx $keep_lly $keep_urx $keep_ury
+}
+foreach layer_name {M4 M5} {
+  set layer [$tech findLayer $layer_name]
+  odb::dbObstruction_create $block $layer $keep_llx $keep_lly $keep_urx $strip_lly
+  odb::dbObstruction_create $block $layer $keep_llx $strip_lly $strip_llx $keep_ury
+  odb::dbObstruction_create $block $layer $strip_urx $strip_lly $keep_urx $keep_ury
+}
+
+# payload stations, each a column across the spine
+proc fence {name type llx lly urx ury members} {
+  global block
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType $type
+  odb::dbBox_create $region [um $llx] [um $lly] [um $urx] [um $ury]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts "fence $name: [llength $members] instances in ($llx $lly) ($urx $ury)"
+}
+
+set column_lly [expr {$spine_bottom + 2.0}]
+set column_ury [expr {$spine_top - 2.0}]
+foreach station {1 2 3} {
+  set west [set station${station}_west]
+  set members [instances_under u_payload_station$station]
+  fence payload_station$station EXCLUSIVE $west $column_lly [expr {$west + $station_width}] $column_ury $members
+}

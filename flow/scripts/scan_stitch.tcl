@@ -1,0 +1,107 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set chains $::env(SCAN_CHAINS)
+
+# scan flops by location
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFHx* [[$inst getMaster] getName]]} { continue }
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {[llength $flops] < $chains} {
+  utl::error FLW 931 "scan stitch: only [llength $flops] scan flops"
+}
+
+# Each chain takes an equal share of the flops in a strip from west to east.
+# It runs north through the east half of its strip and back south through the
+# west half, in bands of 20 rows, so both of its ends lie near the south edge.
+set band [expr {round(5.4 * $dbu)}]
+
+proc serpentine {flops band north} {
+  set rows {}
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 2] / $band}] $flop
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {!$north} { set keys [lreverse $keys] }
+  set path {}
+  set eastward 1
+  foreach key $keys {
+    set row [lsort -integer -index 1 [dict get $rows $key]]
+    if {!$eastward} { set row [lreverse $row] }
+    lappend path {*}$row
+    set eastward [expr {!$eastward}]
+  }
+  return $path
+}
+
+proc driver_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# An instance whose outputs drive nothing is removed, and so on upstream.
+proc remove_dangling {block inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} { return }
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        remove_dangling $block [$iterm getInst]
+      }
+    }
+  }
+}
+
+set flops [lsort -integer -index 1 $flops]
+set per_chain [expr {double([llength $flops]) / $chains}]
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lrange $flops [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
+  set half [expr {[llength $strip] / 2}]
+  set path [concat \
+    [serpentine [lrange $strip $half end] $band 1] \
+    [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 0]]
+
+  # scan_in to the first SI, then each QN to the next SI
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $path {
+    set inst [lindex $flop 0]
+    [$inst findITerm SI] connect $previous
+    set previous [driver_net $block [$inst findITerm QN] "[$inst getName]_scan_qn"]
+  }
+
+  # last QN to scan_out through a buffer at the pin
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [$port getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set old [$iterm getInst]
+      $iterm disconnect
+      remove_dangling $block $old
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(1.08 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+
+  utl::info FLW 932 "scan chain $chain: [llength $path] flops"
+}
+
+global_connect
