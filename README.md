@@ -13,8 +13,9 @@ No layout exists yet, so there is no layout picture.
 ## Status
 
 The design is not signed off.
-What has landed is the specification, the plan, the review table, the package with the port, register and field definitions, the port lists of `mtt_top` and `mtt_slice`, the SRAM, clock-gate, clock-mux and synchronizer wrappers, the project's own SRAM simulation models, and the sign-off configuration of both levels.
-The RTL bodies, the testbench, the protocol models, the constraints and the flow are not landed.
+The specification, plan and review table, the RTL of both levels, the sensor views, the constraints of both levels in both modes, the slice and top flow scripts, the two Murphi models and a testbench in progress have landed.
+Unit benches run outside the repository during development gave a hit latency of 16 cycles and a request and segment rate of 1.0 per cycle, but those benches are not part of the project, so no figure below is measured yet.
+The testbench does not build yet, and this is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -27,16 +28,16 @@ The RTL bodies, the testbench, the protocol models, the constraints and the flow
 | Static IR drop | 1.5% top, 0.5% slice, 1% at the sensor | not measured | none |
 | SLVT share | at most 25% | not measured | none |
 
-Figures in this table come from commit (none yet).
+No figure in this table comes from a recorded run yet.
 
 | Item | State |
 |---|---|
-| Specification, plan, review table | landed |
-| Murphi models (`make model`) | not landed |
-| RTL of slice and top | port lists and wrappers only |
-| Testbench and reference model | not landed |
-| Constraints and flow | not landed |
-| Sign-off runs | lock and design checks only; every miss is listed in `signoff/pending` |
+| Specification, plan, review table, sensor note | landed |
+| RTL of slice and top, sensor views | landed, not yet run in the project testbench |
+| Murphi models | landed, not run to completion, `make model` target not wired |
+| Testbench and reference model | landed in progress, does not build |
+| Constraints and flow | landed; slice placed once, top not run; no run record yet |
+| Sign-off runs | lock, design and bench checks only; every miss is listed in `signoff/pending` |
 
 ## Tools
 
