@@ -10,4 +10,4 @@ ci check:
 	done
 
 model:
-	$(MAKE) -C model
+	$(MAKE) -C model check

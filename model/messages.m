@@ -162,7 +162,7 @@ var
   snapshot: request_count;
   executed: array [access_id] of boolean;
 
--- helpers
+-- common functions
 
 function overlaps(a: descriptor_t; b: descriptor_t): boolean;
 begin
@@ -637,7 +637,8 @@ begin
     for k: 0..1 do
       if k < entry.row.length then
         alias block: content[entry.row.first + k] do
-          assert block.written & block.region = entry.region "translated through another region's blocks";
+          assert block.written "translated before its blocks were written";
+          assert block.region = entry.region "translated through another region's blocks";
           assert block.epoch = entry.row.epoch "translated through a stale or partial fill";
         end;
       endif;
@@ -824,7 +825,7 @@ begin
   else
     stage := staging;
   endif;
-  assert stage = access_stage[core_access] | aborted[core_access] "descriptor write used other staging words";
+  assert stage = access_stage[core_access] "descriptor write used other staging words";
 
   alias entry: row[core_region] do
     entry.resident := false;

@@ -5,6 +5,7 @@
 const
   RECHECK_AT_CLEAR: true;
   HOLD_FOR_PARKED: true;
+  PARKED_FIRST: true;
 
 -- sizes
 const
@@ -252,6 +253,7 @@ var
   entry: slot_t;
   moved: boolean;
   pushed: boolean;
+  hit_waiting: boolean;
 begin
   -- segment port register
   if seg.full & seg_ready then
@@ -295,7 +297,8 @@ begin
         assert search.row.epoch >= retired[r] "translated after its invalidation was acknowledged";
         for b: block_id do
           if in_region(r, b) then
-            assert content[b].written & content[b].region = r "translated through another region's blocks";
+            assert content[b].written "translated before its blocks were written";
+            assert content[b].region = r "translated through another region's blocks";
           endif;
         end;
       end;
@@ -317,7 +320,9 @@ begin
   -- parked requests go out ahead of edge 2
   -- the dispatch station takes one request per cycle
   pushed := false;
-  if miss = MISS_DISPATCH & parked > 0 & station_count < STATION_DEPTH then
+  hit_waiting := edge2.full & edge2.row.valid & edge2.row.resident;
+  if miss = MISS_DISPATCH & parked > 0 & station_count < STATION_DEPTH
+     & (PARKED_FIRST | !hit_waiting) then
     pushed := true;
     entry := park[0];
     if miss_error then
