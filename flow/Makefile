@@ -22,3 +22,15 @@ slice-floorplan:
 
 slice-place:
 	$(ORFS_SLICE) place
+
+# layout picture of the placed slice
+SLICE_RESULTS = $(FLOW_BUILD)/mtt_slice/results/asap7/mtt_slice/base
+IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram_256x128.lef fakeram7_64x256.lef)
+
+.PHONY: slice-place-image
+slice-place-image: slice-place
+	$(ORFS_SLICE) 3_place.odb.def
+	klayout -zz -rd design=$(SLICE_RESULTS)/3_place.odb.def -rd lefs="$(IMAGE_LEFS)" \
+		-rd image=$(FLOW_BUILD)/mtt_slice_place.png -r $(FLOW_DIR)/scripts/layout_image.py

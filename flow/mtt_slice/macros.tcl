@@ -39,27 +39,6 @@ proc soft_blockage {x0 y0 x1 y1} {
   $blockage setSoft
 }
 
-# extent banks
-# The eight banks fill the north edge from the west corner. Each pair shares
-# one channel, and the pairs stand back to back.
-set banks [macros_of fakeram_256x128]
-if {[llength $banks] != 8} {
-  utl::error FLW 911 "expected 8 fakeram_256x128 banks, found [llength $banks]"
-}
-set bank_master [[$block findInst [lindex $banks 0]] getMaster]
-set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
-set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
-set bank_y [snap_down [expr {$core_y1 - $bank_height}] 0.048]
-set x $core_x0
-foreach {west east} $banks {
-  set x [snap_up $x 0.054]
-  set east_x [snap_up [expr {$x + $bank_width + $bank_channel}] 0.054]
-  place_macro -macro_name $west -location [list $x $bank_y] -orientation MY -exact
-  place_macro -macro_name $east -location [list $east_x $bank_y] -orientation R0 -exact
-  set x [expr {$east_x + $bank_width}]
-}
-set banks_x1 $x
-
 # fences
 # The root fence stands in the north-east corner and the group fence west of
 # it, both over the pin group, with their pins facing west.
@@ -78,13 +57,35 @@ set fence_height [expr {[$fence_master getHeight] / double($dbu)}]
 set fence_y [snap_down [expr {$core_y1 - $fence_height}] 0.048]
 set root_x [snap_down [expr {$core_x1 - $fence_width}] 0.054]
 set group_x [snap_down [expr {$root_x - $fence_gap - $fence_width}] 0.054]
-if {$group_x - $fence_gap < $banks_x1} {
-  utl::error FLW 914 "the fences overlap the banks' row"
-}
 place_macro -macro_name $root -location [list $root_x $fence_y] -orientation R0 -exact
 place_macro -macro_name $group -location [list $group_x $fence_y] -orientation R0 -exact
 foreach fence_x [list $root_x $group_x] {
   soft_blockage [expr {$fence_x - $pin_keepout}] $fence_y $fence_x [expr {$fence_y + $fence_height}]
+}
+
+# extent banks
+# The eight banks stand in a row along the north edge and end at the group
+# fence's pin gap, which brings the west banks as near the logic as they can
+# be. Each pair shares one channel, and the pairs stand back to back.
+set banks [macros_of fakeram_256x128]
+if {[llength $banks] != 8} {
+  utl::error FLW 911 "expected 8 fakeram_256x128 banks, found [llength $banks]"
+}
+set bank_master [[$block findInst [lindex $banks 0]] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set bank_y [snap_down [expr {$core_y1 - $bank_height}] 0.048]
+set pair_width [expr {2 * $bank_width + $bank_channel + 0.108}]
+set x [snap_down [expr {$group_x - $fence_gap - 4 * $pair_width}] 0.054]
+if {$x < $core_x0} {
+  utl::error FLW 914 "the banks' row does not fit west of the fences"
+}
+foreach {west east} $banks {
+  set x [snap_up $x 0.054]
+  set east_x [snap_up [expr {$x + $bank_width + $bank_channel}] 0.054]
+  place_macro -macro_name $west -location [list $x $bank_y] -orientation MY -exact
+  place_macro -macro_name $east -location [list $east_x $bank_y] -orientation R0 -exact
+  set x [expr {$east_x + $bank_width}]
 }
 
 foreach name [concat $banks $fences] {

@@ -56,6 +56,9 @@ export PRE_IO_PLACEMENT_TCL = $(MTT_TOP_DIR)/io.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PLACE_DENSITY = 0.60
+# The spine is filled to a few percent, and the routability loop then
+# inflates cells without end against the payload fences.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # routing layers
 # Signals stay on M1 to M7 and cross the slices on M7. M8 and M9 carry only

@@ -126,8 +126,9 @@ proc fence {name type llx lly urx ury members} {
   puts "fence $name: [llength $members] instances in ($llx $lly) ($urx $ury)"
 }
 
-set column_lly [expr {$spine_bottom + 2.0}]
-set column_ury [expr {$spine_top - 2.0}]
+# the column keeps to whole rows and sites, or cells in its last site stand across its edge
+set column_lly [expr {$spine_bottom + 8 * $row_height}]
+set column_ury [expr {$spine_top - 8 * $row_height}]
 foreach station {1 2 3} {
   set west [set station${station}_west]
   set members [instances_under u_payload_station$station]

@@ -63,7 +63,7 @@ set bank_east [expr {$bank_west + $bank_row_width}]
 set bank_bottom [expr {$spine_bottom + $bank_standoff}]
 
 # payload station columns across the spine
-set station_width 10.0
+set station_width [snap_up 10.0 $site_width]
 set station1_centre 30.0
 set station3_centre 30.0
 set station2_gap 50.0

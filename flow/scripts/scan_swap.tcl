@@ -1,6 +1,3 @@
-# Every DFFHQN flop becomes the SDFH of the same drive, with SE on scan_en and
-# SI left open for scan_stitch.tcl. Flops with an asynchronous reset have no
-# scan twin on ASAP7 and stay as they are, and so do the clock gates.
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -9,6 +6,10 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 921 "scan_en has no net"
 }
 
+# DFFHQN to SDFH of the same drive
+# SI stays open until the chains are stitched after placement. ASAP7 has no
+# scan flop with an asynchronous reset, so such flops keep their cell and are
+# reported.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
