@@ -1,9 +1,9 @@
 export PLATFORM = asap7
 
 # libraries
-# The first Vt named gives the flops and clock buffers. SLVT is left out
-# because its share of the cells is limited to a quarter.
-export ASAP7_USE_VT = RVT LVT
+# The first Vt named gives the flops and clock buffers. SLVT is limited to a
+# quarter of the cells, and the share is reported after placement.
+export ASAP7_USE_VT = RVT LVT SLVT
 
 # The platform's default corner is the fast one, so synthesis maps at the
 # slow corner explicitly.
@@ -16,10 +16,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
 
-# The stock adder map gives ripple chains of HAxp5, which left the slice's
-# 45-bit request-end sum 680 ps short before placement. Without it, and with
-# ABC run once after the coarse passes, the same logic meets 1 ns at a similar
-# cell count.
+# The stock adder map builds ripple chains of HAxp5, far too slow for 1 ns.
+# Without it, and with ABC run once after the coarse passes, the adders are
+# mapped for delay at about the same cell count.
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 

@@ -47,7 +47,6 @@ export CORE_AREA := $(SLICE_MARGIN) $(SLICE_MARGIN) \
 
 # floorplan
 export MACRO_PLACEMENT_TCL = $(SLICE_DIR)/macros.tcl
-export TAPCELL_TCL = $(SLICE_DIR)/tapcell.tcl
 export PDN_TCL = $(SLICE_DIR)/pdn.tcl
 # Pins go in after the grid, so that no M5 pin sits under an M5 strap.
 export POST_PDN_TCL = $(SLICE_DIR)/pins.tcl

@@ -6,9 +6,12 @@ set core_x1 [expr {[$core xMax] / double($dbu)}]
 set core_y1 [expr {[$core yMax] / double($dbu)}]
 
 # channels
-# Both SRAMs have every pin on the west edge on M4. The banks stand in facing
-# pairs (MY, R0) around a pin channel, and each fence has a routing gap on its
-# pin side.
+# Both SRAMs have every pin on the west edge on M4, with the address and
+# control pins at the north end. The banks stand in facing pairs (MY, R0)
+# around a pin channel, and each fence has a routing gap on its pin side. The
+# channels keep their rows under a soft blockage, so that global placement
+# leaves them to routing while the drivers of the address and control pins
+# can still be legalized beside those pins.
 set bank_channel 14.0
 set fence_gap 24.0
 set pin_keepout 6.0
@@ -85,6 +88,7 @@ foreach {west east} $banks {
   set east_x [snap_up [expr {$x + $bank_width + $bank_channel}] 0.054]
   place_macro -macro_name $west -location [list $x $bank_y] -orientation MY -exact
   place_macro -macro_name $east -location [list $east_x $bank_y] -orientation R0 -exact
+  soft_blockage [expr {$x + $bank_width}] $bank_y $east_x [expr {$bank_y + $bank_height}]
   set x [expr {$east_x + $bank_width}]
 }
 

@@ -27,7 +27,7 @@ utl::info FLW 941 [format "placed cells %d, cell area %.1f um2, SLVT %.1f%%" \
 utl::info FLW 942 [format "utilization %.1f%% of %.1f um2 (cells, taps and macros)" \
   [expr {100.0 * ($cell_area + $physical_area + $macro_area) / $core_area}] $core_area]
 
-# slack at the slow corner, clocks ideal
+# slack with ideal clocks
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

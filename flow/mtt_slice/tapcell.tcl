@@ -1,9 +1,0 @@
-# Rows in the bank pin channels would hold only endcaps, so rows under 14 um
-# are cut away and the channels are left to routing.
-tapcell \
-  -distance 25 \
-  -tapcell_master $::env(TAP_CELL_NAME) \
-  -endcap_master $::env(TAP_CELL_NAME) \
-  -halo_width_x $::env(MACRO_ROWS_HALO_X) \
-  -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
-  -row_min_width 14
