@@ -17,7 +17,7 @@ Bench runs are named by their ``+test`` argument in the top-level testbench.
    * - R1
      - An invalidation is undone by the fill of its own region, because the fill's final row write sets valid and resident again, and a request that read the row one cycle before the clear escapes the drain.
      - Serious
-     - One descriptor write port, which reads the row again for flag updates. An invalidation waits for the region's fill and parked requests, holds the ingress, drains edges 1 and 2, clears the row, and acknowledges once every earlier reader has left its slice.
+     - One descriptor write port, which reads the row again for flag updates. An invalidation waits for the region's fill and parked requests, holds the ingress, drains edges 1 and 2, clears the row, and acknowledges once every earlier reader has left its slice. The protocol models showed that a request in the lookup can miss and park during that drain, so the clear is not made while the region has a fill under way, and the invalidation waits again.
      - Protocol models, ``invalidate``
    * - R2
      - The descriptor flags live in SRAM, so after power-up an all-ones row reads as a valid resident region.

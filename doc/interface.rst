@@ -352,7 +352,8 @@ Invalidation
 ~~~~~~~~~~~~
 
 A write to ``INVALIDATE`` waits until no fill of that region is under way and every request parked for it has been dispatched.
-It then clears the descriptor.
+It then holds the request port, lets the lookup drain and clears the descriptor.
+If a request that was in the lookup has missed on the region and parked during that drain, the clear is not made and the invalidation waits for that fill as well.
 ``reg_ack`` is given once every request that read the descriptor before the clear has been translated to its last segment, although that segment may still wait at the segment port.
 After ``reg_ack`` no request is translated through the region's old descriptor, so software may reuse its blocks and extent list.
 Requests that read the descriptor after the clear get ``KEY`` fault segments.

@@ -175,8 +175,7 @@ module mtt_slice
   );
 
   // split stage
-  logic split_read_want;
-  logic [2:0] split_read_bank;
+  logic [7:0] split_read_banks;
   logic [7:0] split_read_row;
   logic split_read_grant;
   logic segment_accept;
@@ -204,8 +203,7 @@ module mtt_slice
     .fill_force(fill_force),
     .take(split_take),
     .busy(split_busy),
-    .read_want(split_read_want),
-    .read_bank(split_read_bank),
+    .read_banks(split_read_banks),
     .read_row(split_read_row),
     .read_grant(split_read_grant),
     .bank_data(bank_data),
@@ -231,13 +229,16 @@ module mtt_slice
   // split reads and forced fill writes hold the search, so they never meet a new search read.
   // any other fill write waits for a macro that no stage reads or holds data in.
   logic fill_free;
+  logic split_may_read;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_split_read
-    assign split_banks[bank] = split_read_want && split_read_bank == 3'(bank) && !(fill_force && fill_want_banks[bank]);
+    assign split_banks[bank] = split_read_banks[bank] && !(fill_force && fill_want_banks[bank]);
   end
 
   assign split_read_grant = |split_banks;
-  assign fill_free = !(fill_want_root && root_busy) && !(fill_want_group && group_busy) && (fill_want_banks & (bank_busy | split_banks)) == '0;
+  // a bank write also waits while the split may read, judged from registered state to keep it off the address path
+  assign split_may_read = split_busy || (result_valid && result_multi);
+  assign fill_free = !(fill_want_root && root_busy) && !(fill_want_group && group_busy) && (fill_want_banks & bank_busy) == '0 && !(fill_want_banks != '0 && split_may_read);
   assign fill_write = fill_pending && (fill_force || fill_free);
   assign write_root = fill_write && fill_want_root;
   assign write_group = fill_write && fill_want_group;

@@ -167,7 +167,8 @@ module mtt_slice_search
   assign root_reread = !advance && root_need && !root_ok && !force_root;
   assign root_read = root_new || root_reread;
   assign root_row = advance ? head.first_block : root_first_block;
-  assign root_busy = root_new || (root_need && !advance);
+  // busy flags for the fill arbiter, from registered state alone
+  assign root_busy = (head_valid && head.status == STATUS_OK) || root_need;
 
   mtt_clock_gate u_root_gate (
     .clk(clk),
@@ -233,7 +234,7 @@ module mtt_slice_search
   assign group_reread = !advance && group_need && !group_ok && !force_group;
   assign group_read = group_new || group_reread;
   assign group_row = advance ? block_number : group_block;
-  assign group_busy = group_new || (group_need && !advance);
+  assign group_busy = (block_valid && !block_fault) || group_need;
 
   // first page past the request, rounded up
   assign request_end = {1'b0, block_offset} + {13'b0, block_length};
@@ -303,7 +304,7 @@ module mtt_slice_search
 
     assign bank_new[bank] = advance && quad_valid && !quad_fault && quad_group[0] == HALF;
     assign bank_reread[bank] = !advance && bank_need && bank_group[0] == HALF && !bank_ok[bank % 4] && !split_banks[bank] && !force_banks[bank];
-    assign bank_busy[bank] = bank_new[bank] || (bank_need && !advance && bank_group[0] == HALF);
+    assign bank_busy[bank] = (quad_valid && !quad_fault && quad_group[0] == HALF) || (bank_need && bank_group[0] == HALF);
   end
 
   assign bank_read = bank_new | bank_reread;

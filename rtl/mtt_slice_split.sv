@@ -25,8 +25,7 @@ module mtt_slice_split
   output logic busy,
 
   // extent reads beyond the candidates
-  output logic read_want,
-  output logic [2:0] read_bank,
+  output logic [7:0] read_banks,
   output logic [7:0] read_row,
   input  logic read_grant,
   input  logic [7:0][127:0] bank_data,
@@ -55,6 +54,9 @@ module mtt_slice_split
 
   logic at_end;
   logic at_end_after;
+  logic read_want;
+  logic [10:0] result_next;
+  logic [10:0] extent_after;
   logic [10:0] read_extent;
 
   assign remaining = {remaining_pages, remaining_offset};
@@ -107,9 +109,22 @@ module mtt_slice_split
   // the next extent is read in every cycle of a continuation, held or not, so no other access takes its bank output.
   // the read ahead ignores the last flag to keep the bank enables off the bank output path.
   assign read_want = (take && result_multi && result_index != result_last_index) || (busy && !at_end && !(emit && at_end_after));
-  assign read_extent = take ? result_extent + 1'b1 : (emit ? next_extent + 1'b1 : next_extent);
-  assign read_bank = read_extent[2:0];
+  assign result_next = result_extent + 1'b1;
+  assign extent_after = next_extent + 1'b1;
+  assign read_extent = take ? result_next : (emit ? extent_after : next_extent);
   assign read_row = read_extent[10:3];
+
+  // bank selects decoded before the take and emit mux, to keep the decode off the macro address path
+  for (genvar bank = 0; bank < 8; bank++) begin : g_read_bank
+    logic take_hit;
+    logic emit_hit;
+    logic hold_hit;
+
+    assign take_hit = result_next[2:0] == 3'(bank);
+    assign emit_hit = extent_after[2:0] == 3'(bank);
+    assign hold_hit = next_extent[2:0] == 3'(bank);
+    assign read_banks[bank] = read_want && (take ? take_hit : (emit ? emit_hit : hold_hit));
+  end
 
   // request state, the bits below a page only change when a request is taken
   mtt_clock_gate u_request_gate (

@@ -135,6 +135,13 @@ module mtt_top
   logic walker_done;
   logic walker_error;
   logic [1:0] walker_rresp;
+  logic [3:0] walker_fill_valid;
+  logic [3:0] walker_fill_ready;
+  logic [1:0] walker_fill_kind;
+  logic [9:0] walker_fill_index;
+  logic walker_fill_last;
+  logic [255:0] walker_fill_data;
+  logic [3:0] walker_fill_done;
   logic [3:0] fill_valid;
   logic [3:0] fill_ready;
   logic [1:0] fill_kind;
@@ -364,6 +371,33 @@ module mtt_top
     .axi_rid(axi_rid),
     .axi_rresp(axi_rresp),
     .axi_rlast(axi_rlast),
+    .fill_valid(walker_fill_valid),
+    .fill_ready(walker_fill_ready),
+    .fill_kind(walker_fill_kind),
+    .fill_index(walker_fill_index),
+    .fill_last(walker_fill_last),
+    .fill_data(walker_fill_data),
+    .fill_done(walker_fill_done)
+  );
+
+  // The walker stands at the east end, about 350 um from the slices' pin groups,
+  // so the fill channel takes a second station at the spine centre.
+  logic centre_fill_ready;
+
+  assign walker_fill_ready = {4{centre_fill_ready}};
+
+  mtt_fill_station u_fill_station (
+    .clk(clk),
+    .core_rst_n(core_rst_n),
+    .scan_en(scan_en),
+    .in_valid(|walker_fill_valid),
+    .in_ready(centre_fill_ready),
+    .in_select(walker_fill_valid),
+    .in_kind(walker_fill_kind),
+    .in_index(walker_fill_index),
+    .in_last(walker_fill_last),
+    .in_data(walker_fill_data),
+    .done(walker_fill_done),
     .fill_valid(fill_valid),
     .fill_ready(fill_ready),
     .fill_kind(fill_kind),
