@@ -28,7 +28,7 @@ Sizes
    * - Cells, planned
      - 24,000 per slice and 16,000 in the top, 112,000 in all
    * - Request queue
-     - ``QUEUE_DEPTH`` entries per slice, 8 planned, 4 to 16 accepted
+     - ``QUEUE_DEPTH`` entries per slice, 16, the depth within 4 to 16 that comes nearest 24,000 placed cells
 
 Extent ``e`` of a slice is stored in bank ``e[2:0]``, row ``e[10:3]``.
 The four extents of one group, ``32b + 4g`` to ``32b + 4g + 3``, therefore lie in four different banks at one row, so the last level of the search reads them in one cycle.
@@ -99,6 +99,7 @@ The extent read is registered before the four-way compare because an SRAM clock-
 The split stage's update of offset and remaining length is a one-cycle recurrence, so the bytes left in each extent are computed ahead of it.
 
 Every channel between the top and a slice is a valid/ready channel whose ready comes from a register, and each station is a two-entry register stage, so a channel carries one transfer per cycle with no combinational path across a boundary.
+The fill channel has one station at the walker and a second at the spine centre, because the walker stands at the east end, about 350 um from the slices' pin groups.
 
 Misses and ordering
 -------------------

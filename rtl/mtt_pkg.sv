@@ -1,7 +1,7 @@
 package mtt_pkg;
 
   // slice sizing
-  localparam int QUEUE_DEPTH = 8;
+  localparam int QUEUE_DEPTH = 16;
 
   localparam int NUM_SLICES = 4;
   localparam int NUM_REGIONS = 1024;

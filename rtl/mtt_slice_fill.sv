@@ -78,7 +78,8 @@ module mtt_slice_fill
     end
   end
 
-  // wait count, the write is forced once it has waited 15 cycles
+  // wait count, the write is forced once it has waited 15 cycles.
+  // the force is registered a cycle ahead because it steers every macro address.
   mtt_clock_gate u_wait_gate (
     .clk(clk),
     .enable(accept || (pending && !write) || !reset_n),
@@ -93,7 +94,12 @@ module mtt_slice_fill
       wait_count <= wait_count + 1'b1;
   end
 
-  assign force_write = pending && wait_count == 4'd15;
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      force_write <= 1'b0;
+    else
+      force_write <= pending && !write && wait_count == 4'd14;
+  end
   assign want_root = pending && target_root;
   assign want_group = pending && target_group;
   assign want_banks = pending ? target_banks : '0;

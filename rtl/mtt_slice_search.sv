@@ -382,6 +382,7 @@ module mtt_slice_search
   logic [3:0] covers;
   logic [32:0] extent_end [4];
   logic [1:0] pick;
+  logic [3:0] select;
   logic found;
   logic hit;
   logic whole_quad;
@@ -404,8 +405,35 @@ module mtt_slice_search
     end
   end
 
+  // one-hot twin of pick, so that the result mux needs no decode
+  assign select[0] = qualified[3:1] == 3'b000;
+  assign select[1] = qualified[3:1] == 3'b001;
+  assign select[2] = qualified[3:2] == 2'b01;
+  assign select[3] = qualified[3];
+
+  logic [63:0] picked_base;
+  logic [31:0] picked_start;
+  logic [32:0] picked_end;
+  logic picked_contains;
+  logic picked_covers;
+
+  always_comb begin
+    picked_base = '0;
+    picked_start = '0;
+    picked_end = '0;
+    picked_contains = 1'b0;
+    picked_covers = 1'b0;
+    for (int slot = 0; slot < 4; slot++) begin
+      picked_base |= select[slot] ? candidate_extent[slot].physical_base : '0;
+      picked_start |= select[slot] ? candidate_extent[slot].start_page : '0;
+      picked_end |= select[slot] ? extent_end[slot] : '0;
+      picked_contains |= select[slot] && contains[slot];
+      picked_covers |= select[slot] && covers[slot];
+    end
+  end
+
   assign found = |qualified;
-  assign hit = found && contains[pick];
+  assign hit = found && picked_contains;
 
   mtt_clock_gate u_result_gate (
     .clk(clk),
@@ -420,11 +448,11 @@ module mtt_slice_search
     result_tag <= candidate_tag;
     result_offset <= candidate_offset;
     result_length <= candidate_length;
-    result_base <= candidate_extent[pick].physical_base;
-    result_start <= candidate_extent[pick].start_page;
-    result_end <= extent_end[pick];
-    result_first_last <= covers[pick];
-    result_multi <= !candidate_fault && hit && !covers[pick];
+    result_base <= picked_base;
+    result_start <= picked_start;
+    result_end <= picked_end;
+    result_first_last <= picked_covers;
+    result_multi <= !candidate_fault && hit && !picked_covers;
     result_extent <= {candidate_block, candidate_group, pick};
     result_index <= {candidate_slot, candidate_group, pick};
     result_last_index <= candidate_last_index;
