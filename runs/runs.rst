@@ -1,0 +1,66 @@
+Runs
+====
+
+Slack is in ps at the slow corner for setup and at the fast corner for hold.
+Placed runs use ideal clocks, so hold there is only indicative.
+Cells exclude taps, end caps and fill.
+Area is the standard-cell area without SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - mtt_slice, depth 8
+     - 1108e96
+     - Detailed placement
+     - -278.8
+     - -7,659.7
+     - -6.3
+     - not routed
+     - not routed
+     - 19,785
+     - 2,814.0
+     - ``mtt_slice_place.txt``, ``slice_place_timing.rst``
+   * - mtt_slice, depths 4, 8, 16
+     - 2f7c52a
+     - Synthesis
+     -
+     -
+     -
+     -
+     -
+     - 16,111, 17,979, 20,966
+     -
+     - ``slice_queue_depth.rst``
+   * - mtt_slice, depth 16
+     - 2f7c52a
+     - Detailed placement
+     - -133.7
+     - -6,145.5
+     - -9.2
+     - not routed
+     - not routed
+     - 22,880
+     - 3,299.6
+     - ``slice_queue_depth.rst``
+   * - mtt_slice, depth 16
+     - 2eb4b93
+     - Placement repair
+     - +0.6
+     - 0
+     - +3.1
+     - not routed
+     - not routed
+     - 22,464
+     - 3,266.8
+     - ``slice_place_timing.rst``

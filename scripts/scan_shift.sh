@@ -1,0 +1,59 @@
+#!/bin/bash
+# usage: scan_shift.sh mtt_slice|mtt_top WORK_DIR NETLIST...
+# SCAN_LENGTHS may list the stitched length of each chain, in chain order.
+set -euo pipefail
+
+level=$1
+work=$2
+shift 2
+project=$(cd "$(dirname "$0")/.." && pwd)
+cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+for file in "$@"; do
+  if [ ! -s "$file" ]; then
+    echo "SCAN-SHIFT FAIL: no netlist $file"
+    exit 1
+  fi
+done
+
+# the kit models name only RVT cells, so the LVT and SLVT twins are made at run time
+mkdir -p "$work/cells"
+for model in "$cells"/asap7sc7p5t_*_RVT_*.v; do
+  name=$(basename "$model")
+  cp "$model" "$work/cells/$name"
+  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$model" > "$work/cells/${name/RVT/LVT}"
+  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$model" > "$work/cells/${name/RVT/SLVT}"
+done
+
+# taps and end caps carry no logic
+printf 'module TAPCELL_ASAP7_75t_R();\nendmodule\n' > "$work/cells/physical.v"
+
+define=
+if [ "$level" = mtt_top ]; then
+  define=-DMTT_TOP
+fi
+
+iverilog -g2012 $define -o "$work/scan_shift.vvp" -s mtt_scan_shift_tb \
+  "$project/tb/mtt_scan_shift_tb.sv" "$@" \
+  "$project/tb/models/fakeram_256x128.sv" \
+  "$project/tb/models/fakeram7_64x256.sv" \
+  "$project/tb/models/thermal_sensor_model.sv" \
+  "$work"/cells/*.v > "$work/compile.log" 2>&1 || {
+    grep -v "sorry: ifnone" "$work/compile.log" | tail -20
+    echo "SCAN-SHIFT FAIL: the netlists do not compile"
+    exit 1
+  }
+
+plusargs=()
+chain=0
+for length in ${SCAN_LENGTHS:-}; do
+  plusargs+=("+length$chain=$length")
+  chain=$((chain + 1))
+done
+
+timeout 1200 vvp -n "$work/scan_shift.vvp" "${plusargs[@]}" > "$work/scan_shift.log" 2>&1 || true
+grep "SCAN-SHIFT" "$work/scan_shift.log" || true
+grep -q "^SCAN-SHIFT PASS" "$work/scan_shift.log" || {
+  echo "SCAN-SHIFT FAIL: see $work/scan_shift.log"
+  exit 1
+}
