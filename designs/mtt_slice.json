@@ -29,11 +29,37 @@
   "bench": {
     "top": "mtt_tb",
     "files": [
-      "rtl/mtt_sram_256x128.sv",
+      "rtl/mtt_axi_reader.sv",
       "rtl/mtt_clock_mux.sv",
+      "rtl/mtt_fill_station.sv",
+      "rtl/mtt_fill_writer.sv",
+      "rtl/mtt_payload_station.sv",
+      "rtl/mtt_reg_core_side.sv",
+      "rtl/mtt_reg_host_side.sv",
+      "rtl/mtt_reg_port.sv",
       "rtl/mtt_reset_sync.sv",
-      "rtl/thermal_sensor.sv",
+      "rtl/mtt_sensor_if.sv",
+      "rtl/mtt_sync.sv",
       "rtl/mtt_top.sv",
+      "rtl/mtt_top_command.sv",
+      "rtl/mtt_top_desc_unit.sv",
+      "rtl/mtt_top_drain_counters.sv",
+      "rtl/mtt_top_ingress.sv",
+      "rtl/mtt_top_lookup.sv",
+      "rtl/mtt_top_merge.sv",
+      "rtl/mtt_top_miss_control.sv",
+      "rtl/mtt_top_owner_table.sv",
+      "rtl/mtt_top_park_queue.sv",
+      "rtl/mtt_top_station.sv",
+      "rtl/mtt_walker.sv",
+      "tb/models/thermal_sensor_model.sv",
+      "rtl/thermal_sensor.sv",
+      "tb/mtt_model_pkg.sv",
+      "tb/mtt_bench_pkg.sv",
+      "tb/mtt_axi_memory.sv",
+      "tb/mtt_payload_checker.sv",
+      "tb/mtt_reg_driver.sv",
+      "tb/mtt_segment_monitor.sv",
       "tb/mtt_tb.sv"
     ],
     "instance": "dut.u_slice0",
@@ -41,7 +67,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=multi",
+      "+test=miss",
+      "+test=invalidate",
+      "+test=axi",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=evict",
+      "+test=fill_race",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -65,13 +65,30 @@
   "bench": {
     "top": "mtt_tb",
     "files": [
+      "tb/mtt_model_pkg.sv",
+      "tb/mtt_bench_pkg.sv",
+      "tb/mtt_axi_memory.sv",
+      "tb/mtt_payload_checker.sv",
+      "tb/mtt_reg_driver.sv",
+      "tb/mtt_segment_monitor.sv",
       "tb/mtt_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=multi",
+      "+test=miss",
+      "+test=invalidate",
+      "+test=axi",
+      "+test=regs",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=evict",
+      "+test=fill_race",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

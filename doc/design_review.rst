@@ -27,7 +27,7 @@ Bench runs are named by their ``+test`` argument in the top-level testbench.
    * - R3
      - A synchronously reset divider stops the sensor clock during reset, so the sensor domain never sees the reset and ``therm_alarm`` comes up unknown.
      - Serious
-     - The divider runs on through a core reset and is cleared as the reset is released. The sensor domain takes a copy of the core reset that is held 16 cycles longer, through a register on the sensor clock, so it sees at least two edges in reset.
+     - The divider runs on through a core reset and is cleared as the reset is released. The sensor domain takes a copy of the core reset that is held 16 cycles longer, through a reset synchronizer on the sensor clock that asserts at once, and ``therm_alarm`` is held low while that reset is asserted. The four-state simulation showed ``therm_alarm`` unknown for 13 cycles after the reset, because a divider that is cleared only at the release has no known state before it.
      - ``core_reset``, four-state simulation
    * - R4
      - A register-port reset alone lets the late acknowledge of an earlier command complete the next access.

@@ -32,6 +32,7 @@ module mtt_sensor_if (
   logic hold_first_period;
   logic hold_rst_n;
   logic converting;
+  logic alarm_held;
   logic temperature_clk;
 
   // divide by 8
@@ -82,10 +83,12 @@ module mtt_sensor_if (
     end
   end
 
-  // sensor-domain reset
-  always_ff @(posedge interface_clk) begin
-    sensor_rst_n <= hold_rst_n;
-  end
+  // sensor-domain reset, asserted at once so that it does not wait for a sensor clock edge
+  mtt_reset_sync u_sensor_reset_sync (
+    .clk(interface_clk),
+    .async_rst_n(hold_rst_n),
+    .sync_rst_n(sensor_rst_n)
+  );
 
   // sensor inputs
   always_ff @(posedge interface_clk) begin
@@ -105,13 +108,15 @@ module mtt_sensor_if (
   always_ff @(posedge interface_clk) begin
     if (!sensor_rst_n) begin
       converting <= 1'b0;
-      therm_alarm <= 1'b0;
+      alarm_held <= 1'b0;
     end else begin
       converting <= sensor_enable;
-      therm_alarm <= converting && sensor_alarm;
+      alarm_held <= converting && sensor_alarm;
     end
   end
 
+  // the alarm is held low while the sensor domain is in reset, because the divider has no known state until a core reset ends
+  assign therm_alarm = alarm_held && sensor_rst_n;
   assign alarm = therm_alarm;
 
   // temperature capture

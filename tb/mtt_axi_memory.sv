@@ -28,23 +28,30 @@ module mtt_axi_memory
   } burst_t;
 
   burst_t bursts [$];
-  int beat;
-  int wait_cycles;
-  int hold_cycles;
+  int beat = 0;
+  int wait_cycles = 0;
+  int hold_cycles = 0;
   random_source random;
 
-  bit ar_waiting;
-  logic [63:0] held_address;
-  logic [7:0] held_length;
-  longint unsigned ar_rise;
+  bit ar_waiting = 0;
+  logic [63:0] held_address = 0;
+  logic [7:0] held_length = 0;
+  longint unsigned ar_rise = 0;
 
-  longint unsigned fill_list;
-  longint unsigned fill_next;
-  int fill_left;
-  int fill_bursts;
-  bit fill_injected;
-  bit fill_error_seen;
-  longint unsigned fill_error_cycle;
+  longint unsigned fill_list = 0;
+  longint unsigned fill_next = 0;
+  int fill_left = 0;
+  int fill_bursts = 0;
+  bit fill_injected = 0;
+  bit fill_error_seen = 0;
+  longint unsigned fill_error_cycle = 0;
+
+  logic next_arready = 0;
+  logic next_rvalid = 0;
+  logic [511:0] next_rdata = '0;
+  logic [3:0] next_rid = '0;
+  logic [1:0] next_rresp = '0;
+  logic next_rlast = 0;
 
   initial begin
     arready = 0;
@@ -135,10 +142,10 @@ module mtt_axi_memory
       fill_active = 0;
       fill_left = 0;
       fill_error_seen = 0;
-      arready <= 0;
-      rvalid <= 0;
-      rlast <= 0;
-      rresp <= 0;
+      next_arready = 0;
+      next_rvalid = 0;
+      next_rlast = 0;
+      next_rresp = 0;
     end else begin
       if (bursts.size() > 0 && !rready)
         fail("axi_rready is low while a burst is outstanding");
@@ -193,21 +200,30 @@ module mtt_axi_memory
             present = random.percent(r_valid_percent);
           end
         end
-        rvalid <= present;
+        next_rvalid = present;
         if (present) begin
           longint unsigned line;
           bit error;
           line = (bursts[0].address >> 6) + beat;
           error = beat == bursts[0].error_beat;
-          rdata <= error || !host_lines.exists(line) ? random_line() : host_lines[line];
-          rresp <= error ? bursts[0].error_rresp : 2'd0;
-          rlast <= beat == bursts[0].beats - 1;
-          rid <= 4'd0;
+          next_rdata = error || !host_lines.exists(line) ? random_line() : host_lines[line];
+          next_rresp = error ? bursts[0].error_rresp : 2'd0;
+          next_rlast = beat == bursts[0].beats - 1;
+          next_rid = 4'd0;
         end
       end
 
-      arready <= random.percent(ar_ready_percent);
+      next_arready = random.percent(ar_ready_percent);
     end
+  end
+
+  always @(negedge clk) begin
+    arready = next_arready;
+    rvalid = next_rvalid;
+    rdata = next_rdata;
+    rid = next_rid;
+    rresp = next_rresp;
+    rlast = next_rlast;
   end
 
 endmodule

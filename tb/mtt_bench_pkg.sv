@@ -2,8 +2,8 @@ package mtt_bench_pkg;
 
   import mtt_model_pkg::*;
 
-  longint unsigned cycle;
-  bit finished;
+  longint unsigned cycle = 0;
+  bit finished = 0;
 
   function automatic void fail(string reason);
     if (!finished)
@@ -67,21 +67,21 @@ package mtt_bench_pkg;
   int r_first_delay = 4;
 
   // error injection, taken by the next fill of the list
-  bit inject_armed;
-  longint unsigned inject_list;
-  int inject_burst;
-  int inject_beat;
-  bit [1:0] inject_rresp;
-  bit inject_hold_for_two;
-  bit two_outstanding_seen;
+  bit inject_armed = 0;
+  longint unsigned inject_list = 0;
+  int inject_burst = 0;
+  int inject_beat = 0;
+  bit [1:0] inject_rresp = 0;
+  bit inject_hold_for_two = 0;
+  bit two_outstanding_seen = 0;
 
   // fills as seen on the read channel
   int list_beats [longint unsigned];
   int fills_started [longint unsigned];
   int fills_failed [longint unsigned];
-  int bursts_seen;
-  int beats_seen;
-  bit fill_active;
+  int bursts_seen = 0;
+  int beats_seen = 0;
+  bit fill_active = 0;
 
   // segment port back-pressure
   int seg_ready_percent = 100;
@@ -113,12 +113,12 @@ package mtt_bench_pkg;
 
   class pending_request;
     request_t request;
-    int index;
-    longint unsigned accept_cycle;
-    longint unsigned first_cycle;
+    int index = 0;
+    longint unsigned accept_cycle = 0;
+    longint unsigned first_cycle = 0;
     answer options [$];
-    int received;
-    bit must_be_key;
+    int received = 0;
+    bit must_be_key = 0;
 
     function bit allows_key();
       foreach (options[choice])
@@ -127,13 +127,28 @@ package mtt_bench_pkg;
       return 0;
     endfunction
 
+    // equal answers of different kinds are all kept, since the old one may later be struck off
     function void add(string kind, segment_list_t segments);
       answer option;
       foreach (options[choice])
-        if (same_segments(options[choice].segments, segments))
+        if (options[choice].kind == kind && same_segments(options[choice].segments, segments))
           return;
       option = new(kind, segments);
       options.push_back(option);
+    endfunction
+
+    function bit only_old();
+      foreach (options[choice])
+        if (options[choice].kind != "old")
+          return 0;
+      return 1;
+    endfunction
+
+    function bit any_old();
+      foreach (options[choice])
+        if (options[choice].kind == "old")
+          return 1;
+      return 0;
     endfunction
 
     function string expected_text();
@@ -148,12 +163,12 @@ package mtt_bench_pkg;
     pending_request by_tag [int];
     pending_request by_region [REGIONS][$];
     pending_request current;
-    longint unsigned accepted;
-    longint unsigned answered;
-    longint unsigned segments;
-    longint unsigned last_latency;
-    int status_counts [8];
-    bit [11:0] next_tag;
+    longint unsigned accepted = 0;
+    longint unsigned answered = 0;
+    longint unsigned segments = 0;
+    longint unsigned last_latency = 0;
+    int status_counts [8] = '{default: 0};
+    bit [11:0] next_tag = 0;
 
     function bit [11:0] allocate_tag();
       while (by_tag.exists(int'(next_tag)))
@@ -253,8 +268,8 @@ package mtt_bench_pkg;
             && entry.options[choice].segments[entry.received] == segment)
           kept.push_back(entry.options[choice]);
       if (kept.size() == 0)
-        fail($sformatf("request %s: segment %0d is %s, expected %s", request_text(entry.request), entry.received,
-                       segment_text(segment), entry.expected_text()));
+        fail($sformatf("request %s accepted at cycle %0d: segment %0d is %s, expected %s", request_text(entry.request),
+                       entry.accept_cycle, entry.received, segment_text(segment), entry.expected_text()));
       entry.options = kept;
       entry.received++;
       if (segment.last) begin

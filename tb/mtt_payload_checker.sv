@@ -17,10 +17,16 @@ module mtt_payload_checker
   int filled;
   longint unsigned checked;
   random_source random;
+  logic next_valid;
+  logic [WIDTH-1:0] last_data;
+  bit held = 0;
+  logic [WIDTH-1:0] next_data;
 
   initial begin
     in_valid = 0;
     in_data = '0;
+    next_valid = 0;
+    next_data = '0;
     filled = 0;
     checked = 0;
   end
@@ -34,6 +40,12 @@ module mtt_payload_checker
         fail($sformatf("pld_out_valid is %b, pld_in_valid three cycles earlier was %b", out_valid, history_valid[DELAY-1]));
       if (history_valid[DELAY-1] && out_data !== history_data[DELAY-1])
         fail("pld_out_data differs from pld_in_data three cycles earlier");
+      if (!history_valid[DELAY-1] && held && out_data !== last_data)
+        fail("pld_out_data changed while pld_out_valid was low");
+      if (history_valid[DELAY-1]) begin
+        last_data = history_data[DELAY-1];
+        held = 1;
+      end
       checked++;
     end else begin
       filled++;
@@ -45,9 +57,14 @@ module mtt_payload_checker
     history_valid[0] = in_valid;
     history_data[0] = in_data;
 
-    in_valid <= random.percent(75);
+    next_valid = random.percent(75);
     for (int word = 0; word < WIDTH / 64; word++)
-      in_data[64 * word +: 64] <= random.next();
+      next_data[64 * word +: 64] = random.next();
+  end
+
+  always @(negedge clk) begin
+    in_valid = next_valid;
+    in_data = next_data;
   end
 
 endmodule

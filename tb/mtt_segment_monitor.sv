@@ -9,8 +9,9 @@ module mtt_segment_monitor
   input  logic [127:0] seg_data
 );
 
-  logic waiting;
-  logic [127:0] held_data;
+  logic waiting = 0;
+  logic [127:0] held_data = 0;
+  logic next_ready = 1;
   random_source random;
 
   initial begin
@@ -31,7 +32,10 @@ module mtt_segment_monitor
       waiting = seg_valid && !seg_ready;
       held_data = seg_data;
     end
-    seg_ready <= seg_ready_percent >= 100 || random.percent(seg_ready_percent);
+    next_ready = seg_ready_percent >= 100 || random.percent(seg_ready_percent);
   end
+
+  always @(negedge clk)
+    seg_ready = next_ready;
 
 endmodule

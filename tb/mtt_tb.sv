@@ -6,9 +6,13 @@ module mtt_tb;
   localparam int PAYLOAD_WIDTH = 1088;
   localparam int RESET_CYCLES = 40;
   localparam int CLEAR_CYCLES = 256;
-  localparam int RESET_GRACE = 3;
+  localparam int RESET_GRACE = 1;
+  localparam int POWER_UP_GRACE = 4;
   localparam int HIT_LATENCY_LIMIT = 18;
   localparam real RATE_LIMIT = 0.99;
+  // Segments translated before reg_ack may still sit in the slice output and the stations, so with seg_ready high
+  // they are allowed for 8 cycles after it. The acknowledge crosses to reg_clk first, which adds about 20 more.
+  localparam int OLD_DRAIN_CYCLES = 8;
 
   real period_ns = 1.0;
   string test_name = "workload";
@@ -55,14 +59,13 @@ module mtt_tb;
   logic therm_alarm;
   logic therm_clk;
 
-  // core reset state: quiet from rst_n falling until req_ready rises after the clear
+  // quiet runs from rst_n falling until req_ready rises after the descriptor clear
   bit quiet = 1;
-  int edges_in_reset;
-  int edges_after_release;
-  longint unsigned ready_rise_cycle;
-  realtime ready_rise_time;
-  realtime reset_fall_time;
-  int resets_seen;
+  int edges_in_reset = 0;
+  int edges_after_release = 0;
+  longint unsigned ready_rise_cycle = 0;
+  realtime ready_rise_time = 0;
+  int resets_seen = 0;
 
   mtt_top dut (
     .clk(clk),
@@ -157,14 +160,14 @@ module mtt_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // reg_clk is asynchronous, so its edges are kept off the clk grid
+  // reg_clk runs 0.4% slow, so its phase against clk drifts through every offset
   initial begin
     #3.7;
     forever begin
       reg_clk = 1;
-      #5.0;
+      #5.02;
       reg_clk = 0;
-      #5.0;
+      #5.02;
     end
   end
 
@@ -186,15 +189,18 @@ module mtt_tb;
   } queued_request_t;
 
   queued_request_t request_queue [$];
-  bit presenting;
-  int request_gap_percent;
+  bit presenting = 0;
+  int request_gap_percent = 0;
   pending_request last_entry;
   int watch_index = -1;
   pending_request watched [$];
-  longint unsigned last_close_cycle;
-  realtime last_ack_time;
+  longint unsigned last_close_cycle = 0;
+  realtime last_ack_time = 0;
 
-  // request port, and the port checks around a core reset
+  logic next_req_valid = 0;
+  logic [127:0] next_req_data = '0;
+
+  // request port and reset checks
   always @(posedge clk) begin
     if (cycle > watchdog_cycles)
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
@@ -202,7 +208,9 @@ module mtt_tb;
     if (!rst_n) begin
       edges_in_reset++;
       edges_after_release = 0;
-      if (edges_in_reset > RESET_GRACE && (req_ready || seg_valid || axi_arvalid || axi_rready))
+      // at power-up rst_n has no falling edge, so the synchronizers take an edge of clk to assert
+      if (edges_in_reset > (resets_seen == 0 ? POWER_UP_GRACE : RESET_GRACE)
+          && (req_ready || seg_valid || axi_arvalid || axi_rready))
         fail($sformatf("during reset req_ready %b seg_valid %b axi_arvalid %b axi_rready %b", req_ready, seg_valid,
                        axi_arvalid, axi_rready));
     end else if (quiet) begin
@@ -222,22 +230,28 @@ module mtt_tb;
     end
 
     if (req_valid && req_ready) begin
-      // a request taken in the first edges of a reset is lost with the rest
-      if (rst_n)
-        accept_request(request_queue[0]);
+      if (!rst_n)
+        fail("the request port took a request while rst_n was low");
+      accept_request(request_queue[0]);
       void'(request_queue.pop_front());
       presenting = 0;
     end
     if (!presenting) begin
       if (request_queue.size() > 0 && !(request_gap_percent > 0 && random.percent(request_gap_percent))) begin
         request_queue[0].request.tag = board.allocate_tag();
-        req_data <= request_queue[0].request;
-        req_valid <= 1;
+        next_req_data = request_queue[0].request;
+        next_req_valid = 1;
         presenting = 1;
       end else begin
-        req_valid <= 0;
+        next_req_valid = 0;
       end
     end
+  end
+
+  // inputs change on the falling edge, away from the gated clocks inside the design
+  always @(negedge clk) begin
+    req_valid = next_req_valid;
+    req_data = next_req_data;
   end
 
   function automatic void accept_request(queued_request_t item);
@@ -259,14 +273,11 @@ module mtt_tb;
       watched.push_back(entry);
   endfunction
 
-  // sensor alarm against its forwarded clock; the divider may slip a phase around a reset
-  realtime therm_rise_time;
-  realtime therm_last_rise;
-  realtime reset_edge_time;
-  int therm_rises;
-
-  always @(rst_n)
-    reset_edge_time = $realtime;
+  // the divider may slip a phase around a reset, so those periods are not checked
+  realtime therm_rise_time = 0;
+  realtime therm_last_rise = 0;
+  realtime reset_edge_time = 0;
+  int therm_rises = 0;
 
   always @(posedge therm_clk) begin
     realtime step;
@@ -285,1340 +296,1869 @@ module mtt_tb;
       fail($sformatf("therm_alarm changed %0.3f ns after the rising edge of therm_clk", $realtime - therm_rise_time));
   end
 
-  longint unsigned last_ack_cycle;
+  longint unsigned last_ack_cycle = 0;
 
   always @(posedge reg_ack) begin
     last_ack_time = $realtime;
     last_ack_cycle = cycle;
   end
 
-  // a register access waits while the core is in reset or clearing
-  logic last_reg_ack;
+  // no acknowledge during reset or clear
+  logic last_reg_ack = 0;
   always @(posedge reg_clk) begin
     if (quiet && reg_ack && !last_reg_ack && resets_seen > 0)
       fail("reg_ack rose while the core was in reset or clearing its descriptors");
     last_reg_ack = reg_ack;
   end
 
-  // basic steps
+  // test steps, in a class so that the simulator keeps them as separate functions
+  class bench_steps;
 
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
+    // basic steps
 
-  task automatic send(request_t request, bit fill_fault = 0);
-    queued_request_t item;
-    item.request = request;
-    item.fill_fault = fill_fault;
-    request_queue.push_back(item);
-  endtask
+    task automatic wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
 
-  task automatic wait_sent(int limit = 20000);
-    int waited = 0;
-    while (request_queue.size() > 0 || presenting) begin
-      @(posedge clk);
-      if (++waited > limit)
-        fail($sformatf("request port stopped: %0d requests waiting after %0d cycles", request_queue.size(), limit));
-    end
-  endtask
+    task automatic send(request_t request, bit fill_fault = 0);
+      queued_request_t item;
+      item.request = request;
+      item.fill_fault = fill_fault;
+      request_queue.push_back(item);
+    endtask
 
-  task automatic wait_idle(int limit = 20000);
-    int waited = 0;
-    while (request_queue.size() > 0 || presenting || board.outstanding() > 0) begin
-      @(posedge clk);
-      if (++waited > limit) begin
-        board.report_outstanding();
-        fail($sformatf("%0d requests unanswered and %0d unsent after %0d cycles", board.outstanding(),
-                       request_queue.size(), limit));
+    task automatic wait_sent(int limit = 20000);
+      int waited = 0;
+      while (request_queue.size() > 0 || presenting) begin
+        @(posedge clk);
+        if (++waited > limit)
+          fail($sformatf("request port stopped: %0d requests waiting after %0d cycles", request_queue.size(), limit));
       end
-    end
-  endtask
+    endtask
 
-  task automatic power_up();
-    rst_n = 0;
-    reg_rst_n = 0;
-    repeat (3) @(posedge reg_clk);
-    #1.0;
-    reg_rst_n = 1;
-    while (cycle < RESET_CYCLES)
-      @(posedge clk);
-    #(0.3 * period_ns);
-    rst_n = 1;
-    wait_quiet_end();
-  endtask
-
-  task automatic wait_quiet_end();
-    while (quiet)
-      @(posedge clk);
-  endtask
-
-  // rst_n is dropped off the clock edge, as an outside reset would be
-  task automatic assert_core_reset();
-    #(0.3 * period_ns);
-    rst_n = 0;
-    quiet = 1;
-    edges_in_reset = 0;
-    reset_fall_time = $realtime;
-    resets_seen++;
-    board.drop_all();
-    model.clear();
-    request_queue.delete();
-    presenting = 0;
-    req_valid <= 0;
-  endtask
-
-  task automatic release_core_reset();
-    @(posedge clk);
-    #(0.3 * period_ns);
-    rst_n = 1;
-  endtask
-
-  // register port
-
-  task automatic write_register(bit [11:0] address, bit [31:0] data, bit aligned = 0);
-    bit [31:0] unused;
-    bit completed;
-    registers.access(1, address, data, unused, completed, aligned);
-    if (!completed)
-      fail($sformatf("write of 0x%03h cut short", address));
-    if (address >= DESC_WORD0 && address <= DESC_WORD3 + 3)
-      staged[(address - DESC_WORD0) >> 2] = data;
-  endtask
-
-  task automatic read_register(bit [11:0] address, output bit [31:0] data, input bit aligned = 0);
-    bit completed;
-    registers.access(0, address, 0, data, completed, aligned);
-    if (!completed)
-      fail($sformatf("read of 0x%03h cut short", address));
-  endtask
-
-  task automatic reg_expect(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff, string what = "");
-    bit [31:0] data;
-    read_register(address, data);
-    if ((data & mask) != (expected & mask))
-      fail($sformatf("register 0x%03h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, what, data, expected, mask));
-  endtask
-
-  // after reg_ack no request may still wait for the old translation, once the segment port has had time to drain
-  task automatic close_window(int index, descriptor_t fresh, bit strict);
-    longint unsigned ack_cycle = cycle;
-    model.table_entry[index] = fresh;
-    window_open[index] = 0;
-    last_close_cycle = cycle;
-    if (strict)
-      fork
-        begin
-          repeat (200) @(posedge clk);
-          board.drop_old(index, ack_cycle);
+    task automatic wait_idle(int limit = 20000);
+      int waited = 0;
+      while (request_queue.size() > 0 || presenting || board.outstanding() > 0) begin
+        @(posedge clk);
+        if (++waited > limit) begin
+          board.report_outstanding();
+          fail($sformatf("%0d requests unanswered and %0d unsent after %0d cycles", board.outstanding(),
+                         request_queue.size(), limit));
         end
-      join_none
-  endtask
-
-  task automatic open_window(int index, descriptor_t fresh, bit widen);
-    window_open[index] = 1;
-    window_descriptor[index] = fresh;
-    if (widen)
-      board.widen(index, fresh, model.list_of(fresh));
-  endtask
-
-  // DESC_WRITE or INVALIDATE; the table changes when reg_ack rises
-  task automatic command(bit [11:0] address, int index, descriptor_t fresh, bit widen = 1, bit strict = 0,
-                         bit aligned = 0);
-    bit [31:0] unused;
-    bit completed;
-    open_window(index, fresh, widen);
-    fork
-      registers.access(1, address, index, unused, completed, aligned);
-      begin
-        wait (reg_ack === 1'b1);
-        close_window(index, fresh, strict);
       end
-    join
-    if (!completed)
-      fail($sformatf("command 0x%03h for region %0d cut short", address, index));
-  endtask
+    endtask
 
-  task automatic stage(descriptor_t descriptor);
-    staging_t words = descriptor_words(descriptor);
-    for (int word = 0; word < 4; word++)
-      if (words[word] != staged[word])
-        write_register(DESC_WORD0 + 4 * word, words[word]);
-  endtask
+    task automatic power_up();
+      rst_n = 0;
+      reg_rst_n = 0;
+      repeat (3) @(posedge reg_clk);
+      #1.0;
+      reg_rst_n = 1;
+      while (cycle < RESET_CYCLES)
+        @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 1;
+      reset_edge_time = $realtime;
+      wait_quiet_end();
+    endtask
 
-  task automatic write_descriptor(int index, descriptor_t descriptor, bit widen = 1, bit strict = 0);
-    descriptor_t fresh = descriptor_after_write(descriptor);
-    stage(descriptor);
-    region[index] = descriptor;
-    if (fresh.valid)
-      list_beats[fresh.list_address] = (int'(fresh.extent_count) + 3) / 4;
-    command(DESC_WRITE, index, fresh, widen, strict);
-  endtask
+    task automatic wait_quiet_end();
+      while (quiet)
+        @(posedge clk);
+    endtask
 
-  task automatic invalidate(int index, bit widen = 1, bit strict = 0);
-    descriptor_t fresh = model.table_entry[index];
-    fresh.valid = 0;
-    command(INVALIDATE, index, fresh, widen, strict);
-  endtask
+    // rst_n is dropped off the clock edge, as an outside reset would be
+    task automatic assert_core_reset();
+      #(0.3 * period_ns);
+      rst_n = 0;
+      reset_edge_time = $realtime;
+      quiet = 1;
+      edges_in_reset = 0;
+      resets_seen++;
+      board.drop_all();
+      model.clear();
+      request_queue.delete();
+      presenting = 0;
+      next_req_valid = 0;
+      req_valid = 0;
+    endtask
 
-  // extent lists
+    task automatic release_core_reset();
+      @(posedge clk);
+      #(0.3 * period_ns);
+      rst_n = 1;
+      reset_edge_time = $realtime;
+    endtask
 
-  function automatic longint unsigned random_base();
-    longint unsigned base = random.next();
-    case (random.below(8))
-      0: return base;
-      1: return 64'hffff_ffff_ffff_f000 - 4096 * longint'(random.below(4));
-      default: return base & ~64'hfff;
-    endcase
-  endfunction
+    // register port
 
-  function automatic extent_list_t make_list(int count, int max_pages = 3, int gap_percent = 0, int first_page = -1);
-    extent_list_t list;
-    longint unsigned page = first_page >= 0 ? first_page : random.below(64);
-    for (int item = 0; item < count; item++) begin
-      extent_t extent;
-      if (item > 0 && gap_percent > 0 && random.percent(gap_percent))
-        page += random.range(1, 3);
-      extent.start_page = page;
-      extent.page_count = random.range(1, max_pages);
-      extent.physical_base = random_base();
-      list.push_back(extent);
-      page += extent.page_count;
-    end
-    return list;
-  endfunction
+    task automatic write_register(bit [11:0] address, bit [31:0] data, bit at_once = 0);
+      bit [31:0] unused;
+      bit completed;
+      registers.access(1, address, data, unused, completed, at_once);
+      if (!completed)
+        fail($sformatf("write of 0x%03h cut short", address));
+      if (address >= DESC_WORD0 && address <= DESC_WORD3 + 3)
+        staged[(address - DESC_WORD0) >> 2] = data;
+    endtask
 
-  // the rest of the last beat holds extents that must be ignored
-  function automatic void install_list(longint unsigned address, extent_list_t list);
-    model.lists[address] = list;
-    foreach (list[item])
-      host_write_extent(address + 16 * item, list[item]);
-    for (int item = list.size(); item % 4 != 0; item++)
-      host_write_extent(address + 16 * item, {random.next(), random.next()});
-  endfunction
+    task automatic read_register(bit [11:0] address, output bit [31:0] data, input bit at_once = 0);
+      bit completed;
+      registers.access(0, address, 0, data, completed, at_once);
+      if (!completed)
+        fail($sformatf("read of 0x%03h cut short", address));
+    endtask
 
-  function automatic longint unsigned allocate_list(int count);
-    longint unsigned address = next_list_address;
-    next_list_address += 4096 * ((16 * count + 4095) / 4096 + 1);
-    return address;
-  endfunction
+    task automatic check_register(bit [11:0] address, bit [31:0] expected, bit [31:0] mask = 32'hffff_ffff, string what = "");
+      bit [31:0] data;
+      read_register(address, data);
+      if ((data & mask) != (expected & mask))
+        fail($sformatf("register 0x%03h %s reads 0x%08h, expected 0x%08h (mask 0x%08h)", address, what, data, expected, mask));
+    endtask
 
-  function automatic descriptor_t make_descriptor(int slice, int first_block, int block_count, int extent_count,
-                                                  longint unsigned address, bit [3:0] rights = 4'hf);
-    descriptor_t descriptor;
-    descriptor.valid = 1;
-    descriptor.key_tag = random.next();
-    descriptor.slice = slice;
-    descriptor.first_block = first_block;
-    descriptor.block_count = block_count;
-    descriptor.extent_count = extent_count;
-    descriptor.rights = rights;
-    descriptor.list_address = address;
-    return descriptor;
-  endfunction
-
-  // a valid region with a fresh list of its own
-  task automatic define_region(int index, int slice, int first_block, int block_count, int extent_count,
-                               int max_pages = 3, int gap_percent = 0, bit [3:0] rights = 4'hf,
-                               longint unsigned address = 0);
-    extent_list_t list = make_list(extent_count, max_pages, gap_percent);
-    if (address == 0)
-      address = allocate_list(extent_count);
-    install_list(address, list);
-    write_descriptor(index, make_descriptor(slice, first_block, block_count, extent_count, address, rights));
-  endtask
-
-  // requests
-
-  typedef enum {
-    HIT, MULTI, RIGHTS_FAULT, HUGE_OFFSET, ZERO_LENGTH, BEFORE_FIRST, IN_GAP, PAST_END, OVERRUN, WRONG_KEY, NO_REGION
-  } request_kind_t;
-
-  function automatic longint unsigned extent_start(extent_t extent);
-    return 4096 * longint'(extent.start_page);
-  endfunction
-
-  function automatic longint unsigned extent_end(extent_t extent);
-    return 4096 * (longint'(extent.start_page) + longint'(extent.page_count));
-  endfunction
-
-  function automatic longint unsigned pick(longint unsigned count);
-    return count == 0 ? 0 : random.next() % count;
-  endfunction
-
-  function automatic bit [3:0] granted_access(descriptor_t descriptor);
-    return descriptor.rights & 4'(random.next());
-  endfunction
-
-  // a request over up to wanted consecutive extents, starting at extent first when it is not negative
-  function automatic request_t span_request(int index, int wanted = 1, int first = -1);
-    descriptor_t descriptor = region[index];
-    extent_list_t list = model.list_of(descriptor);
-    int count = descriptor.extent_count;
-    int last;
-    longint unsigned offset;
-    longint unsigned finish;
-    request_t request = '0;
-
-    request.key = {descriptor.key_tag, 10'(index)};
-    request.access = granted_access(descriptor);
-    if (count == 0 || list.size() == 0) begin
-      request.length = 1;
-      return request;
-    end
-    if (first < 0 || first >= count)
-      first = random.below(count);
-    last = first;
-    while (last - first + 1 < wanted && last + 1 < count && list[last + 1].start_page == list[last].start_page + list[last].page_count)
-      last++;
-    offset = extent_start(list[first]) + pick(extent_end(list[first]) - extent_start(list[first]));
-    if (last == first)
-      finish = offset + 1 + pick(extent_end(list[first]) - offset);
-    else
-      finish = extent_start(list[last]) + 1 + pick(extent_end(list[last]) - extent_start(list[last]));
-    request.offset = offset;
-    request.length = finish - offset;
-    return request;
-  endfunction
-
-  function automatic request_t make_request(int index, request_kind_t kind);
-    descriptor_t descriptor = region[index];
-    extent_list_t list = model.list_of(descriptor);
-    int count = descriptor.extent_count < list.size() ? descriptor.extent_count : list.size();
-    request_t request = span_request(index, kind == MULTI ? random.range(2, 6) : 1);
-
-    case (kind)
-      RIGHTS_FAULT: begin
-        if (descriptor.rights != 4'hf)
-          request.access = ~descriptor.rights;
-      end
-      HUGE_OFFSET: request.offset[47:44] = random.range(1, 15);
-      ZERO_LENGTH: request.length = 0;
-      BEFORE_FIRST: begin
-        if (count > 0 && list[0].start_page > 0)
-          request.offset = pick(extent_start(list[0]));
-      end
-      IN_GAP: begin
-        for (int item = 0; item + 1 < count; item++)
-          if (list[item + 1].start_page != list[item].start_page + list[item].page_count) begin
-            request.offset = extent_end(list[item]) + pick(extent_start(list[item + 1]) - extent_end(list[item]));
-            break;
+    // after reg_ack no request may still wait for the old translation, once the segment port has had time to drain
+    task automatic close_window(int index, descriptor_t fresh, bit strict);
+      longint unsigned ack_cycle = cycle;
+      model.table_entry[index] = fresh;
+      window_open[index] = 0;
+      last_close_cycle = cycle;
+      if (strict)
+        fork
+          begin
+            repeat (seg_ready_percent >= 100 ? OLD_DRAIN_CYCLES : 200) @(posedge clk);
+            board.drop_old(index, ack_cycle);
           end
-      end
-      PAST_END: begin
-        if (count > 0)
-          request.offset = extent_end(list[count - 1]) + pick(1 << 20);
-      end
-      OVERRUN: begin
-        if (count > 0) begin
-          request.offset = extent_start(list[count - 1]) + pick(extent_end(list[count - 1]) - extent_start(list[count - 1]));
-          request.length = extent_end(list[count - 1]) - request.offset + 1 + pick(8192);
+        join_none
+    endtask
+
+    task automatic open_window(int index, descriptor_t fresh, bit widen);
+      window_open[index] = 1;
+      window_descriptor[index] = fresh;
+      if (widen)
+        board.widen(index, fresh, model.list_of(fresh));
+    endtask
+
+    // DESC_WRITE or INVALIDATE; the table changes when reg_ack rises
+    task automatic command(bit [11:0] address, int index, descriptor_t fresh, bit widen = 1, bit strict = 0,
+                           bit at_once = 0);
+      bit [31:0] unused;
+      bit completed;
+      open_window(index, fresh, widen);
+      fork
+        registers.access(1, address, index, unused, completed, at_once);
+        begin
+          wait (reg_ack === 1'b1);
+          close_window(index, fresh, strict);
         end
-      end
-      WRONG_KEY: request.key[31:10] = descriptor.key_tag ^ 22'(random.range(1, 4194303));
-      NO_REGION: begin
-        request.key[9:0] = 10'(random.range(900, 1023));
-        while (model.table_entry[request.key[9:0]].valid || window_open[request.key[9:0]])
-          request.key[9:0]++;
-      end
-      default: ;
-    endcase
-    return request;
-  endfunction
+      join
+      if (!completed)
+        fail($sformatf("command 0x%03h for region %0d cut short", address, index));
+    endtask
 
-  // one isolated hit, and its latency in edges from request transfer to first segment transfer
-  task automatic isolated_hit(int index, output int latency);
-    wait_idle();
-    wait_cycles(30);
-    send(span_request(index));
-    wait_idle();
-    latency = int'(last_entry.first_cycle - last_entry.accept_cycle);
-  endtask
+    task automatic stage(descriptor_t descriptor);
+      staging_t words = descriptor_words(descriptor);
+      for (int word = 0; word < 4; word++)
+        if (words[word] != staged[word])
+          write_register(DESC_WORD0 + 4 * word, words[word]);
+    endtask
 
-  // sensor
+    task automatic write_descriptor(int index, descriptor_t descriptor, bit widen = 1, bit strict = 0);
+      descriptor_t fresh = descriptor_after_write(descriptor);
+      stage(descriptor);
+      region[index] = descriptor;
+      if (fresh.valid)
+        list_beats[fresh.list_address] = (int'(fresh.extent_count) + 3) / 4;
+      command(DESC_WRITE, index, fresh, widen, strict);
+    endtask
 
-  task automatic wait_temperature(bit [7:0] code, bit alarm);
-    bit [31:0] data;
-    for (int attempt = 0; attempt < 200; attempt++) begin
-      read_register(THERM_TEMP, data);
-      if (data[7:0] == code && data[8] == alarm)
-        return;
-    end
-    fail($sformatf("THERM_TEMP reads 0x%03h, expected code 0x%02h with alarm %0d", data[8:0], code, alarm));
-  endtask
+    task automatic invalidate(int index, bit widen = 1, bit strict = 0, bit at_once = 0);
+      descriptor_t fresh = model.table_entry[index];
+      fresh.valid = 0;
+      command(INVALIDATE, index, fresh, widen, strict, at_once);
+    endtask
 
-  task automatic check_alarm_pin(bit expected);
-    repeat (3) @(posedge therm_clk);
-    if (therm_alarm !== expected)
-      fail($sformatf("therm_alarm is %b at the rising edge of therm_clk, expected %b", therm_alarm, expected));
-  endtask
+    // extent lists
 
-  // test helpers
-
-  int slice_regions [4][$];
-
-  function automatic int spread_index(int slice, int item);
-    return (64 * item + 16 * slice + 5 * item + slice) % REGIONS;
-  endfunction
-
-  task automatic resident_set(int per_slice, int first_block, int low = 20, int high = 56);
-    for (int slice = 0; slice < 4; slice++)
-      for (int item = 0; item < per_slice; item++) begin
-        int index = spread_index(slice, item);
-        int count = random.range(low, high);
-        define_region(index, slice, first_block + 2 * item, (count + 31) / 32, count);
-        slice_regions[slice].push_back(index);
-      end
-    for (int slice = 0; slice < 4; slice++)
-      foreach (slice_regions[slice][item])
-        send(span_request(slice_regions[slice][item]));
-    wait_idle();
-  endtask
-
-  function automatic int any_resident(int slice = -1);
-    if (slice < 0)
-      slice = random.below(4);
-    return slice_regions[slice][random.below(slice_regions[slice].size())];
-  endfunction
-
-  task automatic send_spread(int count);
-    for (int item = 0; item < count; item++)
-      send(span_request(any_resident(item % 4)));
-  endtask
-
-  function automatic int fills_of(int index);
-    longint unsigned address = region[index].list_address;
-    return fills_started.exists(address) ? fills_started[address] : 0;
-  endfunction
-
-  task automatic wait_fill_start(int index, int count = 1);
-    int waited = 0;
-    while (fills_of(index) < count) begin
-      @(posedge clk);
-      if (++waited > 20000)
-        fail($sformatf("the fill of region %0d never began", index));
-    end
-  endtask
-
-  task automatic arm_error(int index, int burst, int beat, bit [1:0] rresp, bit hold_for_two = 1);
-    inject_list = region[index].list_address;
-    inject_burst = burst;
-    inject_beat = beat;
-    inject_rresp = rresp;
-    inject_hold_for_two = hold_for_two;
-    inject_armed = 1;
-  endtask
-
-  function automatic bit [31:0] fill_error_word(int index, bit [1:0] rresp);
-    return {1'b1, 13'd0, rresp, 6'd0, 10'(index)};
-  endfunction
-
-  // workload: spread single-extent hits
-
-  task automatic test_workload();
-    int latency;
-    int worst = 0;
-    longint unsigned window = 2000;
-    longint unsigned start_cycle;
-    longint unsigned start_requests;
-    longint unsigned start_segments;
-    realtime start_time;
-    real request_rate;
-    real segment_rate;
-
-    watchdog_cycles = 30000;
-    ar_ready_percent = 100;
-    r_valid_percent = 100;
-    r_first_delay = 2;
-    resident_set(4, 0);
-
-    for (int slice = 0; slice < 4; slice++) begin
-      isolated_hit(any_resident(slice), latency);
-      note($sformatf("isolated hit on slice %0d: %0d cycles", slice, latency));
-      if (latency > worst)
-        worst = latency;
-    end
-
-    send_spread(window + 600);
-    start_requests = board.accepted;
-    while (board.accepted < start_requests + 200)
-      @(posedge clk);
-    start_cycle = cycle;
-    start_time = $realtime;
-    start_requests = board.accepted;
-    start_segments = board.segments;
-    wait_cycles(window);
-    request_rate = real'(board.accepted - start_requests) / real'(cycle - start_cycle);
-    segment_rate = real'(board.segments - start_segments) / real'(cycle - start_cycle);
-    $display("steady-state window: cycles %0d to %0d, %0d requests and %0d segments", start_cycle, cycle,
-             board.accepted - start_requests, board.segments - start_segments);
-    $display("FIGURE window_start_ns %0.1f", start_time);
-    $display("FIGURE window_end_ns %0.1f", $realtime);
-    wait_idle();
-
-    for (int slice = 0; slice < 4; slice++)
-      foreach (slice_regions[slice][item])
-        if (fills_of(slice_regions[slice][item]) != 1)
-          fail($sformatf("region %0d was fetched %0d times, once expected", slice_regions[slice][item],
-                         fills_of(slice_regions[slice][item])));
-
-    $display("FIGURE hit_latency_cycles %0d", worst);
-    $display("FIGURE request_rate %0.4f", request_rate);
-    $display("FIGURE segment_rate %0.4f", segment_rate);
-    if (worst > HIT_LATENCY_LIMIT)
-      fail($sformatf("hit latency %0d cycles, limit %0d", worst, HIT_LATENCY_LIMIT));
-    if (request_rate < RATE_LIMIT || segment_rate < RATE_LIMIT)
-      fail($sformatf("request rate %0.4f and segment rate %0.4f, limit %0.2f", request_rate, segment_rate, RATE_LIMIT));
-  endtask
-
-  // multi: split across candidate groups and blocks, then hits to the same slice
-
-  task automatic test_multi();
-    int long_region;
-    int gap_region;
-
-    watchdog_cycles = 40000;
-    define_region(spread_index(0, 0), 0, 0, 3, 90, 2);
-    slice_regions[0].push_back(spread_index(0, 0));
-    define_region(spread_index(0, 1), 0, 10, 1, 32, 3);
-    slice_regions[0].push_back(spread_index(0, 1));
-    long_region = spread_index(1, 0);
-    define_region(long_region, 1, 8, 8, 256, 1);
-    slice_regions[1].push_back(long_region);
-    define_region(spread_index(1, 1), 1, 0, 1, 20, 4);
-    slice_regions[1].push_back(spread_index(1, 1));
-    gap_region = spread_index(2, 0);
-    define_region(gap_region, 2, 20, 2, 64, 3, 6);
-    slice_regions[2].push_back(gap_region);
-    define_region(spread_index(3, 0), 3, 0, 2, 40, 4);
-    slice_regions[3].push_back(spread_index(3, 0));
-    for (int slice = 0; slice < 4; slice++)
-      foreach (slice_regions[slice][item])
-        send(span_request(slice_regions[slice][item]));
-    wait_idle();
-
-    seg_ready_percent = 60;
-    for (int item = 0; item < 260; item++) begin
-      int slice = random.below(4);
-      int index = any_resident(slice);
-      int count = region[index].extent_count;
-      int first;
-      case (random.below(4))
-        0: first = 32 * random.range(1, (count - 1) / 32 + 1) - random.range(1, 3);
-        1: first = 4 * random.below((count + 3) / 4) + 3;
-        default: first = random.below(count);
+    function automatic longint unsigned random_base();
+      longint unsigned base = random.next();
+      case (random.below(8))
+        0: return base;
+        1: return 64'hffff_ffff_ffff_f000 - 4096 * longint'(random.below(4));
+        default: return base & ~64'hfff;
       endcase
-      if (random.percent(8))
-        send(make_request(index, random.percent(50) ? OVERRUN : IN_GAP));
-      else
-        send(span_request(index, random.range(2, 6), first));
-      repeat (random.range(1, 3))
-        send(span_request(any_resident(slice)));
-    end
-    wait_idle();
+    endfunction
 
-    // back to back on one slice with the port always ready
-    seg_ready_percent = 100;
-    for (int item = 0; item < 60; item++) begin
-      send(span_request(long_region, 6, 32 * random.below(8) + 29));
-      send(span_request(long_region));
-      send(span_request(spread_index(1, 1)));
-    end
-    wait_idle();
-
-    seg_ready_percent = 30;
-    for (int item = 0; item < 80; item++) begin
-      send(span_request(any_resident(1), random.range(1, 6)));
-      send(span_request(any_resident(1)));
-    end
-    wait_idle();
-    seg_ready_percent = 100;
-  endtask
-
-  // miss: parking, replay order and hits during a long fill
-
-  task automatic test_miss();
-    int missing = 300;
-    int other_missing = 301;
-    int long_region = 302;
-    longint unsigned accept_cycle;
-    longint unsigned accepted_before;
-    real fill_rate;
-
-    watchdog_cycles = 40000;
-    resident_set(2, 0);
-    define_region(missing, 1, 20, 2, 50);
-    define_region(other_missing, 3, 30, 1, 12);
-    define_region(long_region, 2, 56, 8, 256, 2);
-
-    // a miss, then its region at one per cycle behind it with other regions' hits between
-    send(span_request(missing));
-    for (int item = 0; item < 12; item++) begin
-      send(span_request(missing, random.range(1, 3)));
-      send(span_request(any_resident()));
-    end
-    send(span_request(other_missing));
-    repeat (10)
-      send(span_request(missing));
-    send_spread(20);
-    repeat (6) begin
-      send(span_request(other_missing));
-      send(span_request(missing));
-    end
-    wait_idle();
-    if (fills_of(missing) != 1 || fills_of(other_missing) != 1)
-      fail($sformatf("regions fetched %0d and %0d times, once each expected", fills_of(missing), fills_of(other_missing)));
-
-    // the request rate of spread hits while a 256-extent fill writes its slice
-    ar_ready_percent = 100;
-    r_valid_percent = 100;
-    r_first_delay = 0;
-    watch_index = long_region;
-    watched.delete();
-    send(span_request(long_region));
-    send_spread(1600);
-    while (watched.size() == 0)
-      @(posedge clk);
-    accept_cycle = watched[0].accept_cycle;
-    accepted_before = board.accepted;
-    while (watched[0].first_cycle == 0) begin
-      @(posedge clk);
-      if (request_queue.size() == 0)
-        fail("the spread hits ran out before the long fill ended");
-    end
-    fill_rate = real'(board.accepted - accepted_before) / real'(watched[0].first_cycle - accept_cycle);
-    $display("fill of 256 extents: %0d cycles from request to answer, %0d requests accepted meanwhile",
-             watched[0].first_cycle - accept_cycle, board.accepted - accepted_before);
-    $display("FIGURE fill_request_rate %0.4f", fill_rate);
-    watch_index = -1;
-    wait_idle();
-    // the search loses at most one cycle in 16 to fill writes, and only on one slice
-    if (fill_rate < 0.9)
-      fail($sformatf("request rate %0.4f during the fill, below 0.9", fill_rate));
-    for (int item = 0; item < 40; item++) begin
-      send(span_request(long_region, random.range(1, 4)));
-      send(span_request(any_resident()));
-    end
-    wait_idle();
-  endtask
-
-  // invalidate: clears during a fill and during lookups, rewrites, faults in region order
-
-  task automatic test_invalidate();
-    int filling = 400;
-    int reused = 401;
-    int busy = 402;
-    int successor = 403;
-    int rewritten = 404;
-    int ordered = 405;
-    int parked = 406;
-    descriptor_t descriptor;
-    extent_list_t list;
-    request_kind_t kinds [] = '{HIT, MULTI, MULTI, RIGHTS_FAULT, ZERO_LENGTH, HUGE_OFFSET, WRONG_KEY, NO_REGION, IN_GAP,
-                               OVERRUN, PAST_END, BEFORE_FIRST};
-
-    watchdog_cycles = 50000;
-    resident_set(1, 0);
-
-    // an invalidation waits for the fill of its region and its parked requests
-    define_region(filling, 1, 30, 4, 128, 2);
-    r_valid_percent = 8;
-    repeat (3)
-      send(span_request(filling, random.range(1, 3)));
-    send_spread(40);
-    wait_fill_start(filling);
-    wait_cycles(20);
-    reg_expect(STATUS, 32'h1, 32'h1, "during a fill");
-    invalidate(filling, 0, 1);
-    r_valid_percent = 80;
-    repeat (3)
-      send(span_request(filling));
-    wait_idle();
-
-    // its blocks given to another region
-    define_region(reused, 1, 30, 2, 50);
-    repeat (6) begin
-      send(span_request(reused, random.range(1, 3)));
-      send(span_request(filling));
-    end
-    wait_idle();
-
-    // an invalidation while its region's lookups are in flight
-    define_region(busy, 0, 40, 2, 60);
-    send(span_request(busy));
-    wait_idle();
-    for (int item = 0; item < 300; item++) begin
-      send(span_request(busy));
-      send(span_request(any_resident()));
-    end
-    wait_cycles(150);
-    invalidate(busy, 1, 1);
-    wait_idle();
-    define_region(successor, 0, 40, 2, 60);
-    repeat (10) begin
-      send(span_request(successor, random.range(1, 2)));
-      send(span_request(busy));
-    end
-    wait_idle();
-
-    // a descriptor write over a live region, with the same key tag and then a new one
-    define_region(rewritten, 2, 10, 3, 80);
-    send(span_request(rewritten));
-    wait_idle();
-    for (int item = 0; item < 300; item++) begin
-      send(span_request(rewritten, random.range(1, 2)));
-      send(span_request(any_resident()));
-    end
-    wait_cycles(100);
-    descriptor = region[rewritten];
-    list = make_list(70, 2);
-    descriptor.list_address = allocate_list(70);
-    descriptor.extent_count = 70;
-    install_list(descriptor.list_address, list);
-    write_descriptor(rewritten, descriptor, 1, 1);
-    for (int item = 0; item < 200; item++) begin
-      send(span_request(rewritten, random.range(1, 2)));
-      send(span_request(any_resident()));
-    end
-    wait_cycles(100);
-    descriptor.key_tag = ~descriptor.key_tag;
-    write_descriptor(rewritten, descriptor, 1, 1);
-    repeat (20)
-      send(span_request(rewritten));
-    wait_idle();
-
-    // rights and key faults between hits of one region
-    define_region(ordered, 3, 20, 8, 200, 2, 4, 4'b0101);
-    send(span_request(ordered));
-    wait_idle();
-    seg_ready_percent = 70;
-    for (int item = 0; item < 400; item++)
-      send(make_request(ordered, kinds[random.below(kinds.size())]));
-    wait_idle();
-
-    // the same through a park queue
-    define_region(parked, 3, 40, 1, 20, 2, 0, 4'b0101);
-    send(make_request(parked, MULTI));
-    send(make_request(parked, RIGHTS_FAULT));
-    send(make_request(parked, HIT));
-    send(make_request(parked, WRONG_KEY));
-    send(make_request(parked, ZERO_LENGTH));
-    for (int item = 0; item < 30; item++)
-      send(make_request(parked, kinds[random.below(kinds.size())]));
-    wait_idle();
-    seg_ready_percent = 100;
-  endtask
-
-  // axi: error responses with two bursts outstanding, lists below a 4 KB boundary
-
-  task automatic test_axi();
-    int failing = 500;
-    int second = 501;
-    int below_boundary = 502;
-    int one_beat = 503;
-    int to_boundary = 504;
-    int lists [3];
-
-    watchdog_cycles = 40000;
-    resident_set(1, 0);
-    ar_ready_percent = 100;
-    define_region(failing, 1, 8, 5, 160);
-    define_region(second, 3, 10, 4, 120);
-
-    // four parked requests get FILL, the fifth waits and starts a new fill
-    arm_error(failing, 0, 2, 2'd2);
-    repeat (4)
-      send(span_request(failing), 1);
-    send_spread(6);
-    send(span_request(failing, 2));
-    send_spread(20);
-    wait_idle();
-    if (!two_outstanding_seen)
-      fail("the injected error did not meet two outstanding bursts");
-    if (fills_failed[region[failing].list_address] != 1 || fills_of(failing) != 2)
-      fail($sformatf("region %0d: %0d fills, %0d failed; 2 and 1 expected", failing, fills_of(failing),
-                     fills_failed[region[failing].list_address]));
-    reg_expect(FILL_ERROR, fill_error_word(failing, 2'd2), 32'hffff_ffff, "after the first error");
-    reg_expect(STATUS, 32'h4, 32'h4, "with an error recorded");
-
-    // a later error is not recorded over the first
-    arm_error(second, 1, 15, 2'd3);
-    repeat (2)
-      send(span_request(second), 1);
-    wait_idle();
-    reg_expect(FILL_ERROR, fill_error_word(failing, 2'd2), 32'hffff_ffff, "after a second error");
-    write_register(FILL_ERROR, 32'hffff_ffff);
-    reg_expect(FILL_ERROR, 32'h0, 32'hffff_ffff, "after its clear");
-    reg_expect(STATUS, 32'h0, 32'h4, "after the clear");
-    arm_error(second, 0, 0, 2'd3);
-    repeat (3)
-      send(span_request(second), 1);
-    wait_idle();
-    reg_expect(FILL_ERROR, fill_error_word(second, 2'd3), 32'hffff_ffff, "after the third error");
-    for (int item = 0; item < 20; item++) begin
-      send(span_request(second, random.range(1, 3)));
-      send(span_request(failing, random.range(1, 3)));
-    end
-    wait_idle();
-    write_register(FILL_ERROR, 0);
-
-    // lists that start just below a 4 KB boundary
-    ar_ready_percent = 60;
-    r_valid_percent = 70;
-    define_region(below_boundary, 0, 16, 7, 200, 2, 0, 4'hf, 64'h0000_0002_0000_0e00);
-    define_region(one_beat, 2, 30, 1, 17, 2, 0, 4'hf, 64'h0000_0002_0010_0fc0);
-    define_region(to_boundary, 3, 50, 2, 64, 2, 0, 4'hf, 64'h0000_0002_0020_0800);
-    lists = '{below_boundary, one_beat, to_boundary};
-    foreach (lists[item]) begin
-      int index = lists[item];
-      for (int first = 0; first < region[index].extent_count; first += 3)
-        send(span_request(index, 2, first));
-    end
-    for (int item = 0; item < 60; item++)
-      send(span_request(lists[random.below(3)], random.range(1, 4)));
-    wait_idle();
-  endtask
-
-  // regs: every register, refused descriptor writes and the sensor
-
-  task automatic expect_refused(int index, descriptor_t descriptor, bit refused);
-    write_descriptor(index, descriptor);
-    reg_expect(STATUS, refused ? 32'h2 : 32'h0, 32'h2, "after a descriptor write");
-    repeat (2)
-      send(span_request(index, 2));
-    wait_idle();
-  endtask
-
-  task automatic test_regs();
-    int index = 77;
-    bit [11:0] unmapped [] = '{12'h008, 12'h00c, 12'h028, 12'h02c, 12'h034, 12'h038, 12'h03c, 12'h048, 12'h04c,
-                               12'h080, 12'h100, 12'h400, 12'h820, 12'hffc};
-    descriptor_t good;
-    descriptor_t bad;
-    extent_list_t list;
-    longint unsigned address;
-
-    watchdog_cycles = 60000;
-    reg_expect(ID, ID_VALUE);
-    reg_expect(ID + 1, ID_VALUE, 32'hffff_ffff, "with reg_addr[1:0] set");
-    reg_expect(ID + 3, ID_VALUE, 32'hffff_ffff, "with reg_addr[1:0] set");
-    reg_expect(STATUS, 32'h0, 32'h7, "after reset");
-    reg_expect(FILL_ERROR, 32'h0);
-    reg_expect(THERM_CONTROL, THERM_CONTROL_RESET, 32'h1ff, "after reset");
-    for (int word = 0; word < 4; word++)
-      reg_expect(DESC_WORD0 + 4 * word, 32'h0, 32'hffff_ffff, "after reset");
-
-    // staging words
-    write_register(DESC_WORD0, 32'ha5c3_0f40);
-    write_register(DESC_WORD1 + 2, 32'h5a3c_f00f);
-    write_register(DESC_WORD2, 32'h2bcd_ef12);
-    write_register(DESC_WORD3, 32'h8005_1234);
-    reg_expect(DESC_WORD0 + 3, 32'ha5c3_0f40);
-    reg_expect(DESC_WORD1, 32'h5a3c_f00f);
-    reg_expect(DESC_WORD2, 32'h2bcd_ef12, 32'h3fff_ffff);
-    reg_expect(DESC_WORD3, 32'h8005_1234, 32'h800f_1fff);
-    reg_expect(DESC_WRITE, 32'h0, 32'hffff_ffff, "command register");
-    reg_expect(INVALIDATE, 32'h0, 32'hffff_ffff, "command register");
-
-    // unmapped and read-only addresses
-    foreach (unmapped[item])
-      reg_expect(unmapped[item], 32'h0, 32'hffff_ffff, "unmapped");
-    write_register(ID, 32'hffff_ffff);
-    write_register(STATUS, 32'hffff_ffff);
-    write_register(THERM_TEMP, 32'hffff_ffff);
-    foreach (unmapped[item])
-      write_register(unmapped[item], 32'hffff_ffff);
-    reg_expect(ID, ID_VALUE, 32'hffff_ffff, "after writes to read-only and unmapped addresses");
-    reg_expect(STATUS, 32'h0, 32'h7, "after writes to read-only and unmapped addresses");
-    reg_expect(THERM_CONTROL, THERM_CONTROL_RESET, 32'h1ff, "after writes to unmapped addresses");
-    reg_expect(DESC_WORD0, 32'ha5c3_0f40, 32'hffff_ffff, "after writes to unmapped addresses");
-    foreach (unmapped[item])
-      reg_expect(unmapped[item], 32'h0, 32'hffff_ffff, "unmapped, after a write");
-
-    // descriptor checks, refused and just inside the limits
-    list = make_list(256, 2);
-    address = allocate_list(256);
-    install_list(address, list);
-    good = make_descriptor(1, 10, 2, 60, address);
-    expect_refused(index, good, 0);
-    bad = good;
-    bad.list_address = address + 16;
-    expect_refused(index, bad, 1);
-    bad.list_address = address + 1;
-    expect_refused(index, bad, 1);
-    bad = good;
-    bad.block_count = 0;
-    expect_refused(index, bad, 1);
-    bad.block_count = 9;
-    expect_refused(index, bad, 1);
-    bad.block_count = 15;
-    expect_refused(index, bad, 1);
-    bad = good;
-    bad.first_block = 57;
-    bad.block_count = 8;
-    expect_refused(index, bad, 1);
-    bad.first_block = 63;
-    bad.block_count = 2;
-    expect_refused(index, bad, 1);
-    bad = good;
-    bad.extent_count = 0;
-    expect_refused(index, bad, 1);
-    bad.block_count = 1;
-    bad.extent_count = 33;
-    expect_refused(index, bad, 1);
-    bad.first_block = 0;
-    bad.block_count = 8;
-    bad.extent_count = 257;
-    expect_refused(index, bad, 1);
-    bad = good;
-    bad.valid = 0;
-    expect_refused(index, bad, 0);
-    bad = good;
-    bad.first_block = 56;
-    bad.block_count = 8;
-    bad.extent_count = 256;
-    expect_refused(index, bad, 0);
-    bad.first_block = 63;
-    bad.block_count = 1;
-    bad.extent_count = 32;
-    expect_refused(index, bad, 0);
-    bad.first_block = 0;
-    bad.block_count = 1;
-    bad.extent_count = 1;
-    expect_refused(index, bad, 0);
-    bad = good;
-    bad.list_address = allocate_list(256) + 64 * 5;
-    install_list(bad.list_address, list);
-    bad.extent_count = 31;
-    bad.block_count = 1;
-    expect_refused(index, bad, 0);
-    expect_refused(index, good, 0);
-    bad = good;
-    bad.block_count = 0;
-    expect_refused(index, bad, 1);
-
-    // fill error record and its clear
-    define_region(index + 1, 2, 0, 1, 12);
-    arm_error(index + 1, 0, 0, 2'd2, 0);
-    send(span_request(index + 1), 1);
-    wait_idle();
-    reg_expect(FILL_ERROR, fill_error_word(index + 1, 2'd2));
-    reg_expect(STATUS, 32'h4, 32'h7, "with an error recorded");
-    write_register(FILL_ERROR, 32'h0);
-    reg_expect(FILL_ERROR, 32'h0);
-    reg_expect(STATUS, 32'h0, 32'h7, "after the clear");
-
-    // fill under way
-    define_region(index + 2, 3, 0, 8, 256);
-    r_valid_percent = 5;
-    send(span_request(index + 2));
-    wait_fill_start(index + 2);
-    reg_expect(STATUS, 32'h1, 32'h7, "during a fill");
-    wait_idle();
-    r_valid_percent = 80;
-    reg_expect(STATUS, 32'h0, 32'h7, "after the fill");
-
-    // sensor readout and alarm
-    wait_temperature(8'h40, 0);
-    check_alarm_pin(0);
-    thermal_env::temperature = 8'hc8;
-    wait_temperature(8'hc8, 1);
-    check_alarm_pin(1);
-    thermal_env::temperature = 8'hc7;
-    wait_temperature(8'hc7, 0);
-    check_alarm_pin(0);
-    thermal_env::temperature = 8'hf0;
-    wait_temperature(8'hf0, 1);
-    check_alarm_pin(1);
-    write_register(THERM_CONTROL, 32'h1ff);
-    reg_expect(THERM_CONTROL, 32'h1ff, 32'h1ff);
-    wait_temperature(8'hf0, 0);
-    check_alarm_pin(0);
-    write_register(THERM_CONTROL, 32'h120);
-    wait_temperature(8'hf0, 1);
-    check_alarm_pin(1);
-    write_register(THERM_CONTROL, 32'h020);
-    reg_expect(THERM_CONTROL, 32'h020, 32'h1ff);
-    wait_temperature(8'hf0, 0);
-    check_alarm_pin(0);
-    thermal_env::temperature = 8'h10;
-    wait_cycles(2000);
-    reg_expect(THERM_TEMP, 32'h0f0, 32'h1ff, "while the sensor is disabled");
-    write_register(THERM_CONTROL, 32'h120);
-    wait_temperature(8'h10, 0);
-    check_alarm_pin(0);
-    thermal_env::temperature = 8'h21;
-    wait_temperature(8'h21, 1);
-    check_alarm_pin(1);
-    thermal_env::temperature = 8'h40;
-    write_register(THERM_CONTROL, THERM_CONTROL_RESET);
-    wait_temperature(8'h40, 0);
-    check_alarm_pin(0);
-  endtask
-
-  // core_reset: reset in mid-traffic, mid-fill and mid-access
-
-  task automatic test_core_reset();
-    int waiting = 600;
-    int long_region = 601;
-    int failing = 602;
-    int probe;
-    descriptor_t pending;
-    staging_t words;
-    bit command_done;
-    bit [31:0] data;
-
-    watchdog_cycles = 40000;
-    resident_set(1, 0);
-    define_region(long_region, 2, 56, 8, 256);
-    define_region(failing, 0, 50, 1, 8);
-
-    // state that the reset must return to its reset values
-    thermal_env::temperature = 8'h80;
-    write_register(THERM_CONTROL, 32'h150);
-    wait_temperature(8'h80, 1);
-    check_alarm_pin(1);
-    arm_error(failing, 0, 0, 2'd2, 0);
-    send(span_request(failing), 1);
-    wait_idle();
-    reg_expect(FILL_ERROR, fill_error_word(failing, 2'd2));
-
-    // a descriptor staged, and written only once the reset has begun
-    pending = make_descriptor(3, 30, 1, 20, allocate_list(20));
-    install_list(pending.list_address, make_list(20, 2));
-    stage(pending);
-    words = descriptor_words(pending);
-
-    probe = any_resident(0);
-    r_valid_percent = 20;
-    seg_ready_percent = 70;
-    send(span_request(long_region));
-    send_spread(400);
-    wait_fill_start(long_region);
-    wait_cycles(30);
-    command_done = 0;
-    fork
-      begin
-        region[waiting] = pending;
-        list_beats[pending.list_address] = 5;
-        command(DESC_WRITE, waiting, pending);
-        command_done = 1;
+    function automatic extent_list_t make_list(int count, int max_pages = 3, int gap_percent = 0, int first_page = -1);
+      extent_list_t list;
+      longint unsigned page = first_page >= 0 ? first_page : random.below(64);
+      for (int item = 0; item < count; item++) begin
+        extent_t extent;
+        if (item > 0 && gap_percent > 0 && random.percent(gap_percent))
+          page += random.range(1, 3);
+        extent.start_page = page;
+        extent.page_count = random.range(1, max_pages);
+        extent.physical_base = random_base();
+        list.push_back(extent);
+        page += extent.page_count;
       end
-    join_none
-    @(posedge reg_req);
-    assert_core_reset();
-    send(span_request(probe));
-    wait_cycles(RESET_CYCLES);
-    if (therm_alarm !== 1'b0)
-      fail($sformatf("therm_alarm is %b at the end of the core reset, 0 expected", therm_alarm));
-    release_core_reset();
-    wait_quiet_end();
-    wait_sent();
-    if (last_entry.accept_cycle != ready_rise_cycle)
-      fail($sformatf("the request waiting through the reset was taken at cycle %0d, req_ready rose at cycle %0d",
-                     last_entry.accept_cycle, ready_rise_cycle));
-    while (!command_done)
-      @(posedge clk);
-    if (last_ack_time < ready_rise_time)
-      fail("the access that waited through the reset was acknowledged before the descriptor clear ended");
+      return list;
+    endfunction
 
-    // reset values, and the staging words kept
-    reg_expect(STATUS, 32'h0, 32'h7, "after the core reset");
-    reg_expect(FILL_ERROR, 32'h0, 32'hffff_ffff, "after the core reset");
-    reg_expect(THERM_CONTROL, THERM_CONTROL_RESET, 32'h1ff, "after the core reset");
-    for (int word = 0; word < 4; word++)
-      reg_expect(DESC_WORD0 + 4 * word, words[word], 32'hffff_ffff, "after the core reset");
-    wait_temperature(8'h80, 0);
-    check_alarm_pin(0);
-    for (int item = 0; item < 30; item++) begin
-      send(span_request(waiting, random.range(1, 3)));
-      send(span_request(any_resident()));
-    end
-    wait_idle();
+    // extents of up to 2^20 pages, so that lengths and offsets use their upper bits
+    function automatic extent_list_t make_wide_list(int count);
+      extent_list_t list;
+      longint unsigned page = random.below(1 << 20);
+      for (int item = 0; item < count; item++) begin
+        extent_t extent;
+        if (item > 0 && random.percent(5))
+          page += random.range(1, 1 << 16);
+        extent.start_page = page;
+        case (random.below(3))
+          0: extent.page_count = random.range(1, 4);
+          1: extent.page_count = random.range(1, 1 << 12);
+          default: extent.page_count = random.range(1, 1 << 20);
+        endcase
+        extent.physical_base = random_base();
+        list.push_back(extent);
+        page += extent.page_count;
+      end
+      return list;
+    endfunction
 
-    // an access and a request in the first cycles after the reset ends
-    r_valid_percent = 80;
-    seg_ready_percent = 60;
-    for (int item = 0; item < 200; item++)
-      send(span_request(waiting));
-    wait_cycles(60);
-    assert_core_reset();
-    send(span_request(waiting));
-    wait_cycles(RESET_CYCLES);
-    release_core_reset();
-    @(posedge reg_clk);
-    write_register(DESC_WORD1, 32'h1234_5678, 1);
-    if (last_ack_time < ready_rise_time)
-      fail("the access that began as the reset ended was acknowledged before the descriptor clear ended");
-    wait_sent();
-    if (last_entry.accept_cycle != ready_rise_cycle)
-      fail($sformatf("the request waiting through the reset was taken at cycle %0d, req_ready rose at cycle %0d",
-                     last_entry.accept_cycle, ready_rise_cycle));
-    reg_expect(DESC_WORD1, 32'h1234_5678);
-    reg_expect(ID, ID_VALUE);
+    // the rest of the last beat continues the list without a gap, and must still be ignored
+    function automatic void install_list(longint unsigned address, extent_list_t list);
+      extent_t extent = list[list.size() - 1];
+      model.lists[address] = list;
+      foreach (list[item])
+        host_write_extent(address + 16 * item, list[item]);
+      for (int item = list.size(); item % 4 != 0; item++) begin
+        extent.start_page += extent.page_count;
+        extent.page_count = random.range(1, 4);
+        extent.physical_base = random_base();
+        host_write_extent(address + 16 * item, extent);
+      end
+    endfunction
 
-    // a read that starts while the core is held in reset
-    seg_ready_percent = 100;
-    assert_core_reset();
-    wait_cycles(5);
-    read_register(THERM_CONTROL, data);
-    if (data[8:0] != THERM_CONTROL_RESET[8:0])
-      fail($sformatf("THERM_CONTROL read through a reset gives 0x%03h", data[8:0]));
-    wait_cycles(10);
-    if (rst_n)
-      fail("the read that began in reset finished before the reset ended");
-    release_core_reset();
-    wait_quiet_end();
-    define_region(waiting, 1, 0, 1, 10);
-    repeat (5)
-      send(span_request(waiting));
-    wait_idle();
-  endtask
+    function automatic longint unsigned allocate_list(int count);
+      longint unsigned address = next_list_address;
+      next_list_address += 4096 * ((16 * count + 4095) / 4096 + 1);
+      return address;
+    endfunction
 
-  // reg_reset: port reset during a long command, then an access as it ends
+    function automatic descriptor_t make_descriptor(int slice, int first_block, int block_count, int extent_count,
+                                                    longint unsigned address, bit [3:0] rights = 4'hf);
+      descriptor_t descriptor;
+      descriptor.valid = 1;
+      descriptor.key_tag = random.next();
+      descriptor.slice = slice;
+      descriptor.first_block = first_block;
+      descriptor.block_count = block_count;
+      descriptor.extent_count = extent_count;
+      descriptor.rights = rights;
+      descriptor.list_address = address;
+      return descriptor;
+    endfunction
 
-  task automatic port_reset_and_release();
-    @(posedge reg_clk);
-    #2.0;
-    reg_rst_n = 0;
-    foreach (staged[word])
-      staged[word] = 0;
-    repeat (5)
-      @(posedge reg_clk);
-    #1.0;
-    reg_rst_n = 1;
-  endtask
+    // region with its own list
+    task automatic define_region(int index, int slice, int first_block, int block_count, int extent_count,
+                                 int max_pages = 3, int gap_percent = 0, bit [3:0] rights = 4'hf,
+                                 longint unsigned address = 0, bit wide = 0);
+      extent_list_t list = wide ? make_wide_list(extent_count) : make_list(extent_count, max_pages, gap_percent);
+      if (address == 0)
+        address = allocate_list(extent_count);
+      install_list(address, list);
+      write_descriptor(index, make_descriptor(slice, first_block, block_count, extent_count, address, rights));
+    endtask
 
-  task automatic long_command_cut(int index, output descriptor_t cleared);
-    bit [31:0] unused;
-    bit completed;
-    r_valid_percent = 12;
-    watch_index = index;
-    watched.delete();
-    repeat (2)
+    // requests
+
+    typedef enum {
+      HIT, MULTI, RIGHTS_FAULT, HUGE_OFFSET, ZERO_LENGTH, BEFORE_FIRST, IN_GAP, PAST_END, OVERRUN, WRONG_KEY, NO_REGION
+    } request_kind_t;
+
+    function automatic longint unsigned extent_start(extent_t extent);
+      return 4096 * longint'(extent.start_page);
+    endfunction
+
+    function automatic longint unsigned extent_end(extent_t extent);
+      return 4096 * (longint'(extent.start_page) + longint'(extent.page_count));
+    endfunction
+
+    function automatic longint unsigned pick(longint unsigned count);
+      return count == 0 ? 0 : random.next() % count;
+    endfunction
+
+    function automatic bit [3:0] granted_access(descriptor_t descriptor);
+      return descriptor.rights & 4'(random.next());
+    endfunction
+
+    // a request over up to wanted consecutive extents, starting at extent first when it is not negative
+    function automatic request_t span_request(int index, int wanted = 1, int first = -1);
+      descriptor_t descriptor = region[index];
+      extent_list_t list = model.list_of(descriptor);
+      int count = descriptor.extent_count;
+      int last;
+      longint unsigned offset;
+      longint unsigned finish;
+      request_t request = '0;
+
+      request.key = {descriptor.key_tag, 10'(index)};
+      request.access = granted_access(descriptor);
+      if (count == 0 || list.size() == 0) begin
+        request.length = 1;
+        return request;
+      end
+      if (first < 0 || first >= count)
+        first = random.below(count);
+      last = first;
+      while (last - first + 1 < wanted && last + 1 < count && list[last + 1].start_page == list[last].start_page + list[last].page_count)
+        last++;
+      offset = extent_start(list[first]) + pick(extent_end(list[first]) - extent_start(list[first]));
+      case (random.below(8))
+        0: offset = extent_start(list[first]);
+        1: offset = extent_end(list[first]) - 1;
+        default: ;
+      endcase
+      if (last == first)
+        finish = offset + 1 + pick(extent_end(list[first]) - offset);
+      else
+        finish = extent_start(list[last]) + 1 + pick(extent_end(list[last]) - extent_start(list[last]));
+      if (random.percent(25))
+        finish = extent_end(list[last]);
+      if (finish - offset > 64'hffff_ffff)
+        finish = offset + 64'hffff_ffff - pick(1 << 20);
+      request.offset = offset;
+      request.length = finish - offset;
+      return request;
+    endfunction
+
+    function automatic request_t make_request(int index, request_kind_t kind);
+      descriptor_t descriptor = region[index];
+      extent_list_t list = model.list_of(descriptor);
+      int count = descriptor.extent_count < list.size() ? descriptor.extent_count : list.size();
+      request_t request = span_request(index, kind == MULTI ? random.range(2, 6) : 1);
+      longint unsigned finish;
+
+      case (kind)
+        RIGHTS_FAULT: begin
+          if (descriptor.rights != 4'hf)
+            request.access = ~descriptor.rights;
+        end
+        HUGE_OFFSET: request.offset[47:44] = random.range(1, 15);
+        ZERO_LENGTH: request.length = 0;
+        BEFORE_FIRST: begin
+          if (count > 0 && list[0].start_page > 0)
+            request.offset = pick(extent_start(list[0]));
+        end
+        IN_GAP: begin
+          for (int item = 0; item + 1 < count; item++)
+            if (list[item + 1].start_page != list[item].start_page + list[item].page_count) begin
+              request.offset = extent_end(list[item]) + pick(extent_start(list[item + 1]) - extent_end(list[item]));
+              break;
+            end
+        end
+        PAST_END: begin
+          if (count > 0)
+            request.offset = extent_end(list[count - 1]) + pick(1 << 20);
+        end
+        OVERRUN: begin
+          if (count > 0) begin
+            request.offset = extent_start(list[count - 1]) + pick(extent_end(list[count - 1]) - extent_start(list[count - 1]));
+            finish = extent_end(list[count - 1]) + 1 + pick(8192);
+            request.length = finish - request.offset > 64'hffff_ffff ? 32'hffff_ffff : 32'(finish - request.offset);
+          end
+        end
+        WRONG_KEY: request.key[31:10] = descriptor.key_tag ^ 22'(random.range(1, 4194303));
+        NO_REGION: begin
+          // a cleared row may hold key tag 0
+          if (random.percent(50))
+            request.key[31:10] = 0;
+          request.key[9:0] = 10'(random.range(900, 1023));
+          while (model.table_entry[request.key[9:0]].valid || window_open[request.key[9:0]])
+            request.key[9:0]++;
+        end
+        default: ;
+      endcase
+      return request;
+    endfunction
+
+    // isolated hit latency in clk edges
+    task automatic isolated_hit(int index, output int latency);
+      wait_idle();
+      wait_cycles(30);
       send(span_request(index));
-    for (int item = 0; item < 300; item++)
-      send(span_request(any_resident()));
-    wait_fill_start(index);
-    wait_cycles(20);
-    cleared = model.table_entry[index];
-    cleared.valid = 0;
-    open_window(index, cleared, 0);
-    fork
-      registers.access(1, INVALIDATE, index, unused, completed);
-    join_none
-    repeat (12)
-      @(posedge reg_clk);
-    if (reg_ack)
-      fail("the invalidation was acknowledged before its fill ended");
-    port_reset_and_release();
-  endtask
+      wait_idle();
+      latency = int'(last_entry.first_cycle - last_entry.accept_cycle);
+    endtask
 
-  task automatic check_old_command_done(int index, descriptor_t cleared, longint unsigned ack_cycle);
-    if (watched.size() != 2)
-      fail($sformatf("%0d parked requests seen, 2 expected", watched.size()));
-    foreach (watched[item])
-      if (watched[item].first_cycle == 0 || watched[item].first_cycle > ack_cycle)
-        fail($sformatf("the access after the port reset was acknowledged at cycle %0d, before the parked request %s was answered",
-                       ack_cycle, request_text(watched[item].request)));
-    watch_index = -1;
-    close_window(index, cleared, 0);
-  endtask
+    // sensor
 
-  task automatic test_reg_reset();
-    int long_region = 700;
-    int second_long = 701;
-    int victim = 702;
-    descriptor_t cleared;
-    descriptor_t victim_cleared;
-    bit [31:0] data;
+    task automatic wait_temperature(bit [7:0] code, bit alarm);
+      bit [31:0] data;
+      for (int attempt = 0; attempt < 200; attempt++) begin
+        read_register(THERM_TEMP, data);
+        if (data[7:0] == code && data[8] == alarm)
+          return;
+      end
+      fail($sformatf("THERM_TEMP reads 0x%03h, expected code 0x%02h with alarm %0d", data[8:0], code, alarm));
+    endtask
 
-    watchdog_cycles = 50000;
-    resident_set(1, 0);
-    define_region(victim, 0, 20, 1, 30);
-    define_region(long_region, 2, 56, 8, 256);
-    define_region(second_long, 3, 56, 8, 256);
-    send(span_request(victim));
-    wait_idle();
-    write_register(THERM_CONTROL, 32'h1a0);
-    stage(make_descriptor(1, 2, 3, 4, 64'h0000_1234_5640));
+    task automatic check_alarm_pin(bit expected);
+      repeat (3) @(posedge therm_clk);
+      if (therm_alarm !== expected)
+        fail($sformatf("therm_alarm is %b at the rising edge of therm_clk, expected %b", therm_alarm, expected));
+    endtask
 
-    // the next access is an invalidation of a live region
-    long_command_cut(long_region, cleared);
-    for (int item = 0; item < 100; item++)
-      send(span_request(victim));
-    victim_cleared = model.table_entry[victim];
-    victim_cleared.valid = 0;
-    command(INVALIDATE, victim, victim_cleared, 1, 0, 1);
-    check_old_command_done(long_region, cleared, last_close_cycle);
-    wait_idle();
-    repeat (3) begin
-      send(span_request(long_region));
-      send(span_request(victim));
-    end
-    wait_idle();
-    for (int word = 0; word < 4; word++)
-      reg_expect(DESC_WORD0 + 4 * word, 32'h0, 32'hffff_ffff, "after the port reset");
-    reg_expect(THERM_CONTROL, 32'h1a0, 32'h1ff, "after the port reset");
+    // test helpers
 
-    // the next access is a read
-    long_command_cut(second_long, cleared);
-    read_register(ID, data, 1);
-    if (data != ID_VALUE)
-      fail($sformatf("ID read as the port reset ended gives 0x%08h", data));
-    check_old_command_done(second_long, cleared, last_ack_cycle);
-    wait_idle();
-    repeat (3)
-      send(span_request(second_long));
-    wait_idle();
-    r_valid_percent = 80;
-  endtask
+    int slice_regions [4][$];
 
-  // evict: two regions of one slice share block 5
+    function automatic int spread_index(int slice, int item);
+      return (64 * item + 16 * slice + 5 * item + slice) % REGIONS;
+    endfunction
 
-  task automatic test_evict();
-    int first = 800;
-    int second = 801;
-    int neighbour = 802;
-    int chances [3] = '{15, 40, 100};
-    extent_list_t list;
-    longint unsigned address;
+    task automatic resident_set(int per_slice, int first_block, int low = 20, int high = 56);
+      for (int slice = 0; slice < 4; slice++)
+        for (int item = 0; item < per_slice; item++) begin
+          int index = spread_index(slice, item);
+          int count = random.range(low, high);
+          define_region(index, slice, first_block + 2 * item, (count + 31) / 32, count);
+          slice_regions[slice].push_back(index);
+        end
+      for (int slice = 0; slice < 4; slice++)
+        foreach (slice_regions[slice][item])
+          send(span_request(slice_regions[slice][item]));
+      wait_idle();
+    endtask
 
-    watchdog_cycles = 40000;
-    resident_set(1, 0);
-    address = allocate_list(64);
-    install_list(address, make_list(64, 1, 0, 100));
-    write_descriptor(first, make_descriptor(1, 4, 2, 64, address));
-    address = allocate_list(64);
-    install_list(address, make_list(64, 1, 0, 100));
-    write_descriptor(second, make_descriptor(1, 5, 2, 64, address));
-    define_region(neighbour, 1, 20, 1, 20);
-    repeat (3)
-      send(span_request(first));
-    send(span_request(neighbour));
-    wait_idle();
+    function automatic int any_resident(int slice = -1);
+      if (slice < 0)
+        slice = random.below(4);
+      return slice_regions[slice][random.below(slice_regions[slice].size())];
+    endfunction
 
-    for (int round = 0; round < 6; round++) begin
-      int target = round % 2 == 0 ? second : first;
-      int other = round % 2 == 0 ? first : second;
-      int shared = other == first ? 32 : 0;
-      int target_fills = fills_of(target);
-      int other_fills = fills_of(other);
+    task automatic send_spread(int count);
+      for (int item = 0; item < count; item++)
+        send(span_request(any_resident(item % 4)));
+    endtask
 
-      // requests to the resident region while the other one fills the shared block
-      r_valid_percent = chances[round % 3];
-      send(span_request(target, random.range(1, 3)));
-      for (int item = 0; item < 120; item++) begin
-        send(span_request(other, random.range(1, 2), shared + random.below(32)));
-        if (item % 3 == 0)
-          send(span_request(random.percent(50) ? neighbour : any_resident()));
+    function automatic int fills_of(int index);
+      longint unsigned address = region[index].list_address;
+      return fills_started.exists(address) ? fills_started[address] : 0;
+    endfunction
+
+    task automatic wait_fill_start(int index, int count = 1);
+      int waited = 0;
+      while (fills_of(index) < count) begin
+        @(posedge clk);
+        if (++waited > 20000)
+          fail($sformatf("the fill of region %0d never began", index));
+      end
+    endtask
+
+    task automatic arm_error(int index, int burst, int beat, bit [1:0] rresp, bit hold_for_two = 1);
+      inject_list = region[index].list_address;
+      inject_burst = burst;
+      inject_beat = beat;
+      inject_rresp = rresp;
+      inject_hold_for_two = hold_for_two;
+      inject_armed = 1;
+    endtask
+
+    function automatic bit [31:0] fill_error_word(int index, bit [1:0] rresp);
+      return {1'b1, 13'd0, rresp, 6'd0, 10'(index)};
+    endfunction
+
+    // workload: spread single-extent hits
+
+    task automatic test_workload();
+      int latency;
+      int worst = 0;
+      longint unsigned window = 2000;
+      longint unsigned start_cycle;
+      longint unsigned start_requests;
+      longint unsigned start_segments;
+      realtime start_time;
+      real request_rate;
+      real segment_rate;
+
+      watchdog_cycles = 30000;
+      ar_ready_percent = 100;
+      r_valid_percent = 100;
+      r_first_delay = 2;
+      resident_set(4, 0);
+
+      for (int slice = 0; slice < 4; slice++) begin
+        isolated_hit(any_resident(slice), latency);
+        note($sformatf("isolated hit on slice %0d: %0d cycles", slice, latency));
+        if (latency > worst)
+          worst = latency;
+      end
+
+      send_spread(window + 600);
+      start_requests = board.accepted;
+      while (board.accepted < start_requests + 200)
+        @(posedge clk);
+      start_cycle = cycle;
+      start_time = $realtime;
+      start_requests = board.accepted;
+      start_segments = board.segments;
+      wait_cycles(window);
+      request_rate = real'(board.accepted - start_requests) / real'(cycle - start_cycle);
+      segment_rate = real'(board.segments - start_segments) / real'(cycle - start_cycle);
+      $display("steady-state window: cycles %0d to %0d, %0d requests and %0d segments", start_cycle, cycle,
+               board.accepted - start_requests, board.segments - start_segments);
+      $display("FIGURE window_start_ns %0.1f", start_time);
+      $display("FIGURE window_end_ns %0.1f", $realtime);
+      wait_idle();
+
+      for (int slice = 0; slice < 4; slice++)
+        foreach (slice_regions[slice][item])
+          if (fills_of(slice_regions[slice][item]) != 1)
+            fail($sformatf("region %0d was fetched %0d times, once expected", slice_regions[slice][item],
+                           fills_of(slice_regions[slice][item])));
+
+      $display("FIGURE hit_latency_cycles %0d", worst);
+      $display("FIGURE request_rate %0.4f", request_rate);
+      $display("FIGURE segment_rate %0.4f", segment_rate);
+      if (worst > HIT_LATENCY_LIMIT)
+        fail($sformatf("hit latency %0d cycles, limit %0d", worst, HIT_LATENCY_LIMIT));
+      if (request_rate < RATE_LIMIT || segment_rate < RATE_LIMIT)
+        fail($sformatf("request rate %0.4f and segment rate %0.4f, limit %0.2f", request_rate, segment_rate, RATE_LIMIT));
+    endtask
+
+    // multi: split across candidate groups and blocks, then hits to the same slice
+
+    task automatic test_multi();
+      int long_region;
+      int gap_region;
+
+      watchdog_cycles = 40000;
+      define_region(spread_index(0, 0), 0, 0, 3, 90, 2);
+      slice_regions[0].push_back(spread_index(0, 0));
+      define_region(spread_index(0, 1), 0, 10, 1, 32, 3);
+      slice_regions[0].push_back(spread_index(0, 1));
+      long_region = spread_index(1, 0);
+      define_region(long_region, 1, 8, 8, 256, 1);
+      slice_regions[1].push_back(long_region);
+      define_region(spread_index(1, 1), 1, 0, 1, 20, 4);
+      slice_regions[1].push_back(spread_index(1, 1));
+      gap_region = spread_index(2, 0);
+      define_region(gap_region, 2, 20, 2, 64, 3, 6);
+      slice_regions[2].push_back(gap_region);
+      define_region(spread_index(3, 0), 3, 0, 2, 40, 4);
+      slice_regions[3].push_back(spread_index(3, 0));
+      for (int slice = 0; slice < 4; slice++)
+        foreach (slice_regions[slice][item])
+          send(span_request(slice_regions[slice][item]));
+      wait_idle();
+
+      seg_ready_percent = 60;
+      for (int item = 0; item < 260; item++) begin
+        int slice = random.below(4);
+        int index = any_resident(slice);
+        int count = region[index].extent_count;
+        int first;
+        case (random.below(4))
+          0: first = 32 * random.range(1, (count - 1) / 32 + 1) - random.range(1, 3);
+          1: first = 4 * random.below((count + 3) / 4) + 3;
+          default: first = random.below(count);
+        endcase
+        if (random.percent(8))
+          send(make_request(index, random.percent(50) ? OVERRUN : IN_GAP));
+        else
+          send(span_request(index, random.range(2, 6), first));
+        repeat (random.range(1, 3))
+          send(span_request(any_resident(slice)));
       end
       wait_idle();
+
+      // back to back on one slice with the port always ready
+      seg_ready_percent = 100;
+      for (int item = 0; item < 60; item++) begin
+        send(span_request(long_region, 6, 32 * random.below(8) + 29));
+        send(span_request(long_region));
+        send(span_request(spread_index(1, 1)));
+      end
+      wait_idle();
+
+      seg_ready_percent = 30;
+      for (int item = 0; item < 80; item++) begin
+        send(span_request(any_resident(1), random.range(1, 6)));
+        send(span_request(any_resident(1)));
+      end
+      wait_idle();
+
+      // extents of up to 4 GB and requests of up to 4 GB
+      seg_ready_percent = 80;
+      for (int slice = 0; slice < 4; slice++)
+        define_region(spread_index(slice, 2), slice, 40, 2, 40, 0, 0, 4'hf, 0, 1);
+      for (int item = 0; item < 160; item++) begin
+        int index = spread_index(item % 4, 2);
+        send(random.percent(10) ? make_request(index, random.percent(50) ? OVERRUN : PAST_END)
+                                : span_request(index, random.range(1, 4)));
+        send(span_request(any_resident(item % 4)));
+      end
+      wait_idle();
+
+      // shorter lists over the same blocks leave stale extents that continue the list
+      shorten(spread_index(0, 0), 37);
+      shorten(long_region, 100);
+      shorten(spread_index(3, 0), 9);
+      for (int item = 0; item < 60; item++) begin
+        int index = item % 3 == 0 ? spread_index(0, 0) : item % 3 == 1 ? long_region : spread_index(3, 0);
+        int count = region[index].extent_count;
+        send(random.percent(50) ? make_request(index, OVERRUN) : span_request(index, random.range(2, 6), count - random.range(1, 3)));
+      end
+      wait_idle();
+
+      // the segment port stopped for 300 cycles under spread multi-extent requests and a miss
+      define_region(spread_index(2, 3), 2, 60, 2, 50);
+      seg_ready_percent = 0;
+      for (int item = 0; item < 120; item++)
+        send(span_request(any_resident(item % 4), random.range(1, 4)));
+      send(span_request(spread_index(2, 3), 2));
+      send_spread(40);
+      wait_cycles(300);
+      seg_ready_percent = 100;
+      wait_idle();
+    endtask
+
+    task automatic shorten(int index, int count);
+      descriptor_t descriptor = region[index];
+      descriptor.extent_count = count;
+      write_descriptor(index, descriptor);
+      send(span_request(index));
+      wait_idle();
+    endtask
+
+    // miss: parking, replay order and hits during a long fill
+
+    task automatic test_miss();
+      int missing = 300;
+      int other_missing = 301;
+      int long_region = 302;
+      longint unsigned accept_cycle;
+      longint unsigned accepted_before;
+      real fill_rate;
+
+      watchdog_cycles = 40000;
+      resident_set(2, 0);
+      define_region(missing, 1, 20, 2, 50);
+      define_region(other_missing, 3, 30, 1, 12);
+      define_region(long_region, 2, 56, 8, 256, 2);
+
+      // a miss, then its region at one per cycle behind it with other regions' hits between
+      send(span_request(missing));
+      for (int item = 0; item < 12; item++) begin
+        send(span_request(missing, random.range(1, 3)));
+        send(span_request(any_resident()));
+      end
+      send(span_request(other_missing));
+      repeat (10)
+        send(span_request(missing));
+      send_spread(20);
+      repeat (6) begin
+        send(span_request(other_missing));
+        send(span_request(missing));
+      end
+      wait_idle();
+      if (fills_of(missing) != 1 || fills_of(other_missing) != 1)
+        fail($sformatf("regions fetched %0d and %0d times, once each expected", fills_of(missing), fills_of(other_missing)));
+
+      // hits to other regions pass a miss and its parked requests during a slow fill
+      begin
+        int index = 306;
+        longint unsigned first_answer;
+        define_region(index, 3, 48, 8, 256, 2);
+        r_valid_percent = 20;
+        watch_index = index;
+        watched.delete();
+        repeat (4)
+          send(span_request(index, random.range(1, 3)));
+        for (int item = 0; item < 120; item++)
+          send(span_request(any_resident(item % 3)));
+        wait_idle();
+        watch_index = -1;
+        first_answer = watched[0].first_cycle;
+        if (last_entry.first_cycle > first_answer)
+          fail($sformatf("the last of 120 hits behind a miss was answered at cycle %0d, after the miss at cycle %0d",
+                         last_entry.first_cycle, first_answer));
+        r_valid_percent = 80;
+      end
+
+      // a miss followed by its own region at one request per cycle, with the segment port stopped for part of the fill
+      for (int round = 0; round < 3; round++) begin
+        int index = 303 + round;
+        define_region(index, round, 44, 2, 60);
+        ar_ready_percent = 100;
+        r_valid_percent = 30;
+        seg_ready_percent = 0;
+        for (int item = 0; item < 20; item++)
+          send(span_request(index, random.range(1, 3)));
+        wait_cycles(20 + 30 * round);
+        seg_ready_percent = 100;
+        wait_idle();
+        if (fills_of(index) != 1)
+          fail($sformatf("region %0d fetched %0d times, once expected", index, fills_of(index)));
+      end
+      r_valid_percent = 80;
+
+      // the request rate of spread hits while a 256-extent fill writes its slice
+      ar_ready_percent = 100;
+      r_valid_percent = 100;
+      r_first_delay = 0;
+      watch_index = long_region;
+      watched.delete();
+      send(span_request(long_region));
+      send_spread(1600);
+      while (watched.size() == 0)
+        @(posedge clk);
+      accept_cycle = watched[0].accept_cycle;
+      accepted_before = board.accepted;
+      while (watched[0].first_cycle == 0) begin
+        @(posedge clk);
+        if (request_queue.size() == 0)
+          fail("the spread hits ran out before the long fill ended");
+      end
+      fill_rate = real'(board.accepted - accepted_before) / real'(watched[0].first_cycle - accept_cycle);
+      $display("fill of 256 extents: %0d cycles from request to answer, %0d requests accepted meanwhile",
+               watched[0].first_cycle - accept_cycle, board.accepted - accepted_before);
+      $display("FIGURE fill_request_rate %0.4f", fill_rate);
+      watch_index = -1;
+      wait_idle();
+      // the search loses at most one cycle in 16 to fill writes, and only on one slice
+      if (fill_rate < 0.9)
+        fail($sformatf("request rate %0.4f during the fill, below 0.9", fill_rate));
+      for (int item = 0; item < 40; item++) begin
+        send(span_request(long_region, random.range(1, 4)));
+        send(span_request(any_resident()));
+      end
+      wait_idle();
+    endtask
+
+    // invalidate: clears during a fill and during lookups, rewrites, faults in region order
+
+    task automatic test_invalidate();
+      int filling = 400;
+      int reused = 401;
+      int busy = 402;
+      int successor = 403;
+      int rewritten = 404;
+      int ordered = 405;
+      int parked = 406;
+      descriptor_t descriptor;
+      extent_list_t list;
+      request_kind_t kinds [] = '{HIT, MULTI, MULTI, RIGHTS_FAULT, ZERO_LENGTH, HUGE_OFFSET, WRONG_KEY, NO_REGION, IN_GAP,
+                                 OVERRUN, PAST_END, BEFORE_FIRST};
+
+      watchdog_cycles = 50000;
+      resident_set(1, 0);
+
+      // an invalidation waits for the fill of its region and its parked requests
+      define_region(filling, 1, 30, 4, 128, 2);
+      r_valid_percent = 8;
+      repeat (3)
+        send(span_request(filling, random.range(1, 3)));
+      send_spread(40);
+      wait_fill_start(filling);
+      wait_cycles(20);
+      check_register(STATUS, 32'h1, 32'h1, "during a fill");
+      invalidate(filling, 0, 1);
       r_valid_percent = 80;
       repeat (3)
-        send(span_request(other, 1, shared + random.below(32)));
+        send(span_request(filling));
       wait_idle();
-      if (fills_of(target) != target_fills + 1 || fills_of(other) != other_fills + 1)
-        fail($sformatf("round %0d: region %0d fetched %0d more times and region %0d %0d more, once each expected", round,
-                       target, fills_of(target) - target_fills, other, fills_of(other) - other_fills));
 
-      // and back, so the roles change in the next round
-      repeat (2)
-        send(span_request(target, 1, (target == first ? 32 : 0) + random.below(32)));
+      // its blocks given to another region
+      define_region(reused, 1, 30, 2, 50);
+      repeat (6) begin
+        send(span_request(reused, random.range(1, 3)));
+        send(span_request(filling));
+      end
       wait_idle();
-    end
-  endtask
 
-  // fill_race: a fill of slice 0 completes under back-to-back hits to slice 0
+      // an invalidation while its region's lookups are in flight
+      define_region(busy, 0, 40, 2, 60);
+      send(span_request(busy));
+      wait_idle();
+      for (int item = 0; item < 300; item++) begin
+        send(span_request(busy));
+        send(span_request(any_resident()));
+      end
+      wait_cycles(150);
+      invalidate(busy, 1, 1);
+      wait_idle();
+      define_region(successor, 0, 40, 2, 60);
+      repeat (10) begin
+        send(span_request(successor, random.range(1, 2)));
+        send(span_request(busy));
+      end
+      wait_idle();
 
-  task automatic test_fill_race();
-    int hot [2] = '{900, 901};
-    int filled [3] = '{902, 903, 904};
+      // a descriptor write over a live region, with the same key tag and then a new one
+      define_region(rewritten, 2, 10, 3, 80);
+      send(span_request(rewritten));
+      wait_idle();
+      for (int item = 0; item < 300; item++) begin
+        send(span_request(rewritten, random.range(1, 2)));
+        send(span_request(any_resident()));
+      end
+      wait_cycles(100);
+      descriptor = region[rewritten];
+      list = make_list(70, 2);
+      descriptor.list_address = allocate_list(70);
+      descriptor.extent_count = 70;
+      install_list(descriptor.list_address, list);
+      write_descriptor(rewritten, descriptor, 1, 1);
+      for (int item = 0; item < 200; item++) begin
+        send(span_request(rewritten, random.range(1, 2)));
+        send(span_request(any_resident()));
+      end
+      wait_cycles(100);
+      descriptor.key_tag = ~descriptor.key_tag;
+      write_descriptor(rewritten, descriptor, 1, 1);
+      repeat (20)
+        send(span_request(rewritten));
+      wait_idle();
 
-    watchdog_cycles = 40000;
-    define_region(900, 0, 0, 2, 40, 2);
-    define_region(901, 0, 2, 1, 25, 2);
-    define_region(902, 0, 10, 1, 16, 2);
-    define_region(903, 0, 16, 4, 100, 2);
-    define_region(904, 0, 24, 8, 256, 1);
-    send(span_request(900));
-    send(span_request(901));
-    wait_idle();
-    ar_ready_percent = 100;
-    r_valid_percent = 100;
-    r_first_delay = 0;
-    foreach (filled[item]) begin
+      // rights and key faults between hits of one region
+      define_region(ordered, 3, 20, 8, 200, 2, 4, 4'b0101);
+      send(span_request(ordered));
+      wait_idle();
+      seg_ready_percent = 70;
+      for (int item = 0; item < 400; item++)
+        send(make_request(ordered, kinds[random.below(kinds.size())]));
+      wait_idle();
+
+      // the same through a park queue
+      define_region(parked, 3, 40, 1, 20, 2, 0, 4'b0101);
+      send(make_request(parked, MULTI));
+      send(make_request(parked, RIGHTS_FAULT));
+      send(make_request(parked, HIT));
+      send(make_request(parked, WRONG_KEY));
+      send(make_request(parked, ZERO_LENGTH));
+      for (int item = 0; item < 30; item++)
+        send(make_request(parked, kinds[random.below(kinds.size())]));
+      wait_idle();
+      seg_ready_percent = 100;
+
+      invalidate_sweep();
+    endtask
+
+    // A request to a region that is not resident, and an INVALIDATE of that region whose reg_req rises between 24
+    // cycles after and 24 cycles before the request is taken. The command reaches the core through synchronizers,
+    // so the sweep is wide enough for the request to meet every stage of the clear, from 0 to 20 cycles on either side.
+    task automatic invalidate_sweep();
+      int index = 410;
+      int translated = 0;
+      string outcomes = "";
+      longint unsigned address = allocate_list(64);
+      descriptor_t descriptor = make_descriptor(2, 8, 2, 64, address);
+
+      install_list(address, make_list(64, 2));
+      seg_ready_percent = 100;
+      for (int delay = -24; delay <= 24; delay++) begin
+        descriptor.key_tag = random.next();
+        write_descriptor(index, descriptor);
+        ar_ready_percent = 100;
+        r_valid_percent = delay % 3 == 0 ? 100 : 40;
+        wait_idle();
+        wait_cycles(4);
+        watch_index = index;
+        watched.delete();
+        if (delay >= 0) begin
+          send(span_request(index, random.range(1, 3)));
+          wait_sent();
+          wait_cycles(delay);
+          #(0.25 * period_ns);
+          invalidate(index, 1, 1, 1);
+        end else begin
+          fork
+            invalidate(index, 1, 1);
+          join_none
+          @(posedge reg_req);
+          repeat (-delay)
+            @(posedge clk);
+          send(span_request(index, random.range(1, 3)));
+          wait_sent();
+        end
+        wait_idle();
+        wait (!reg_req && !reg_ack);
+        watch_index = -1;
+        if (watched.size() != 1)
+          fail($sformatf("sweep step %0d: %0d requests seen, 1 sent", delay, watched.size()));
+        if (watched[0].only_old()) begin
+          translated++;
+          outcomes = {outcomes, "o"};
+        end else begin
+          outcomes = {outcomes, "k"};
+        end
+      end
+      note($sformatf("invalidation sweep from -24 to 24 cycles: %s (o old translation, k KEY), %0d old", outcomes,
+                     translated));
+    endtask
+
+    // axi: error responses with two bursts outstanding, lists below a 4 KB boundary
+
+    task automatic test_axi();
+      int failing = 500;
+      int second = 501;
+      int below_boundary = 502;
+      int one_beat = 503;
+      int to_boundary = 504;
+      int lists [3];
+
+      watchdog_cycles = 40000;
+      resident_set(1, 0);
+      ar_ready_percent = 100;
+      define_region(failing, 1, 8, 5, 160);
+      define_region(second, 3, 10, 4, 120);
+
+      // four parked requests get FILL, the fifth waits and starts a new fill
+      arm_error(failing, 0, 2, 2'd2);
       repeat (4)
-        send(span_request(filled[item], random.range(1, 3)));
-      for (int count = 0; count < 500; count++) begin
-        send(span_request(hot[count % 2]));
-        if (count == 150 || count == 300)
-          repeat (3)
-            send(span_request(filled[item], random.range(1, 3)));
+        send(span_request(failing), 1);
+      send_spread(6);
+      send(span_request(failing, 2));
+      send_spread(20);
+      wait_idle();
+      if (!two_outstanding_seen)
+        fail("the injected error did not meet two outstanding bursts");
+      if (fills_failed[region[failing].list_address] != 1 || fills_of(failing) != 2)
+        fail($sformatf("region %0d: %0d fills, %0d failed; 2 and 1 expected", failing, fills_of(failing),
+                       fills_failed[region[failing].list_address]));
+      check_register(FILL_ERROR, fill_error_word(failing, 2'd2), 32'hffff_ffff, "after the first error");
+      check_register(STATUS, 32'h4, 32'h4, "with an error recorded");
+
+      // a later error is not recorded over the first
+      arm_error(second, 1, 15, 2'd3);
+      repeat (2)
+        send(span_request(second), 1);
+      wait_idle();
+      check_register(FILL_ERROR, fill_error_word(failing, 2'd2), 32'hffff_ffff, "after a second error");
+      write_register(FILL_ERROR, 32'hffff_ffff);
+      check_register(FILL_ERROR, 32'h0, 32'hffff_ffff, "after its clear");
+      check_register(STATUS, 32'h0, 32'h4, "after the clear");
+      arm_error(second, 0, 0, 2'd3);
+      repeat (3)
+        send(span_request(second), 1);
+      wait_idle();
+      check_register(FILL_ERROR, fill_error_word(second, 2'd3), 32'hffff_ffff, "after the third error");
+      for (int item = 0; item < 20; item++) begin
+        send(span_request(second, random.range(1, 3)));
+        send(span_request(failing, random.range(1, 3)));
       end
       wait_idle();
-    end
-  endtask
+      write_register(FILL_ERROR, 0);
 
-  // random mix
-
-  task automatic test_random();
-    int indexes [$];
-    request_kind_t kinds [] = '{HIT, HIT, HIT, HIT, HIT, HIT, MULTI, MULTI, MULTI, RIGHTS_FAULT, HUGE_OFFSET, ZERO_LENGTH,
-                               BEFORE_FIRST, IN_GAP, PAST_END, OVERRUN, WRONG_KEY, NO_REGION};
-
-    watchdog_cycles = 60000;
-    while (indexes.size() < 20) begin
-      int index = random.below(900);
-      int block_count = random.percent(15) ? 8 : random.range(1, 3);
-      int count = random.range(1, 32 * block_count);
-      bit [3:0] rights = 4'b0001 | 4'(random.next());
-      bit taken = 0;
-      foreach (indexes[item])
-        if (indexes[item] == index)
-          taken = 1;
-      if (taken)
-        continue;
-      indexes.push_back(index);
-      define_region(index, random.below(4), random.below(65 - block_count), block_count, count, random.range(1, 4),
-                    random.percent(20) ? 5 : 0, rights, allocate_list(count) + 64 * random.below(48));
-    end
-
-    for (int phase = 0; phase < 8; phase++) begin
-      seg_ready_percent = random.percent(30) ? 100 : random.range(40, 100);
-      request_gap_percent = random.percent(30) ? random.range(5, 40) : 0;
-      ar_ready_percent = random.range(30, 100);
-      r_valid_percent = random.range(30, 100);
-      r_first_delay = random.range(0, 8);
-      for (int item = 0; item < 160; item++)
-        send(make_request(indexes[random.below(indexes.size())], kinds[random.below(kinds.size())]));
-      wait_cycles(random.range(50, 300));
-      begin
-        int index = indexes[random.below(indexes.size())];
-        descriptor_t descriptor = region[index];
-        case (random.below(4))
-          0: invalidate(index);
-          1: begin
-            descriptor.extent_count = random.range(1, 32 * int'(descriptor.block_count));
-            descriptor.list_address = allocate_list(descriptor.extent_count) + 64 * random.below(48);
-            if (random.percent(50))
-              descriptor.key_tag = random.next();
-            install_list(descriptor.list_address, make_list(descriptor.extent_count, random.range(1, 3)));
-            write_descriptor(index, descriptor);
-          end
-          2: begin
-            descriptor.block_count = 0;
-            write_descriptor(index, descriptor);
-            reg_expect(STATUS, 32'h2, 32'h2, "after a refused write");
-          end
-          default: ;
-        endcase
+      // lists that start just below a 4 KB boundary
+      ar_ready_percent = 60;
+      r_valid_percent = 70;
+      define_region(below_boundary, 0, 16, 7, 200, 2, 0, 4'hf, 64'h0000_0002_0000_0e00);
+      define_region(one_beat, 2, 30, 1, 17, 2, 0, 4'hf, 64'h0000_0002_0010_0fc0);
+      define_region(to_boundary, 3, 50, 2, 64, 2, 0, 4'hf, 64'h0000_0002_0020_0800);
+      lists = '{below_boundary, one_beat, to_boundary};
+      foreach (lists[item]) begin
+        int index = lists[item];
+        for (int first = 0; first < region[index].extent_count; first += 3)
+          send(span_request(index, 2, first));
       end
+      for (int item = 0; item < 60; item++)
+        send(span_request(lists[random.below(3)], random.range(1, 4)));
+      wait_idle();
+    endtask
+
+    // regs: every register, refused descriptor writes and the sensor
+
+    task automatic expect_refused(int index, descriptor_t descriptor, bit refused);
+      write_descriptor(index, descriptor);
+      check_register(STATUS, refused ? 32'h2 : 32'h0, 32'h2, "after a descriptor write");
+      repeat (2)
+        send(span_request(index, 2));
+      wait_idle();
+    endtask
+
+    task automatic test_regs();
+      int index = 77;
+      bit [11:0] unmapped [] = '{12'h008, 12'h00c, 12'h028, 12'h02c, 12'h034, 12'h038, 12'h03c, 12'h048, 12'h04c,
+                                 12'h080, 12'h100, 12'h400, 12'h820, 12'hffc};
+      descriptor_t good;
+      descriptor_t bad;
+      extent_list_t list;
+      longint unsigned address;
+
+      watchdog_cycles = 60000;
+      check_register(ID, ID_VALUE);
+      check_register(ID + 1, ID_VALUE, 32'hffff_ffff, "with reg_addr[1:0] set");
+      check_register(ID + 3, ID_VALUE, 32'hffff_ffff, "with reg_addr[1:0] set");
+      check_register(STATUS, 32'h0, 32'h7, "after reset");
+      check_register(FILL_ERROR, 32'h0);
+      check_register(THERM_CONTROL, THERM_CONTROL_RESET, 32'h1ff, "after reset");
+      for (int word = 0; word < 4; word++)
+        check_register(DESC_WORD0 + 4 * word, 32'h0, 32'hffff_ffff, "after reset");
+
+      // staging words
+      write_register(DESC_WORD0, 32'ha5c3_0f40);
+      write_register(DESC_WORD1 + 2, 32'h5a3c_f00f);
+      write_register(DESC_WORD2, 32'h2bcd_ef12);
+      write_register(DESC_WORD3, 32'h8005_1234);
+      check_register(DESC_WORD0 + 3, 32'ha5c3_0f40);
+      check_register(DESC_WORD1, 32'h5a3c_f00f);
+      check_register(DESC_WORD2, 32'h2bcd_ef12, 32'h3fff_ffff);
+      check_register(DESC_WORD3, 32'h8005_1234, 32'h800f_1fff);
+      check_register(DESC_WRITE, 32'h0, 32'hffff_ffff, "command register");
+      check_register(INVALIDATE, 32'h0, 32'hffff_ffff, "command register");
+
+      // unmapped and read-only addresses
+      foreach (unmapped[item])
+        check_register(unmapped[item], 32'h0, 32'hffff_ffff, "unmapped");
+      write_register(ID, 32'hffff_ffff);
+      write_register(STATUS, 32'hffff_ffff);
+      write_register(THERM_TEMP, 32'hffff_ffff);
+      foreach (unmapped[item])
+        write_register(unmapped[item], 32'hffff_ffff);
+      check_register(ID, ID_VALUE, 32'hffff_ffff, "after writes to read-only and unmapped addresses");
+      check_register(STATUS, 32'h0, 32'h7, "after writes to read-only and unmapped addresses");
+      check_register(THERM_CONTROL, THERM_CONTROL_RESET, 32'h1ff, "after writes to unmapped addresses");
+      check_register(DESC_WORD0, 32'ha5c3_0f40, 32'hffff_ffff, "after writes to unmapped addresses");
+      foreach (unmapped[item])
+        check_register(unmapped[item], 32'h0, 32'hffff_ffff, "unmapped, after a write");
+
+      // descriptor checks, refused and just inside the limits
+      list = make_list(256, 2);
+      address = allocate_list(256);
+      install_list(address, list);
+      good = make_descriptor(1, 10, 2, 60, address);
+      expect_refused(index, good, 0);
+      bad = good;
+      bad.list_address = address + 16;
+      expect_refused(index, bad, 1);
+      bad.list_address = address + 1;
+      expect_refused(index, bad, 1);
+      bad = good;
+      bad.block_count = 0;
+      expect_refused(index, bad, 1);
+      bad.block_count = 9;
+      expect_refused(index, bad, 1);
+      bad.block_count = 15;
+      expect_refused(index, bad, 1);
+      bad = good;
+      bad.first_block = 57;
+      bad.block_count = 8;
+      expect_refused(index, bad, 1);
+      bad.first_block = 63;
+      bad.block_count = 2;
+      expect_refused(index, bad, 1);
+      bad = good;
+      bad.extent_count = 0;
+      expect_refused(index, bad, 1);
+      bad.block_count = 1;
+      bad.extent_count = 33;
+      expect_refused(index, bad, 1);
+      bad.first_block = 0;
+      bad.block_count = 8;
+      bad.extent_count = 257;
+      expect_refused(index, bad, 1);
+      bad = good;
+      bad.valid = 0;
+      expect_refused(index, bad, 0);
+      bad = good;
+      bad.first_block = 56;
+      bad.block_count = 8;
+      bad.extent_count = 256;
+      expect_refused(index, bad, 0);
+      bad.first_block = 63;
+      bad.block_count = 1;
+      bad.extent_count = 32;
+      expect_refused(index, bad, 0);
+      bad.first_block = 0;
+      bad.block_count = 1;
+      bad.extent_count = 1;
+      expect_refused(index, bad, 0);
+      bad = good;
+      bad.list_address = allocate_list(256) + 64 * 5;
+      install_list(bad.list_address, list);
+      bad.extent_count = 31;
+      bad.block_count = 1;
+      expect_refused(index, bad, 0);
+      expect_refused(index, good, 0);
+      bad = good;
+      bad.block_count = 0;
+      expect_refused(index, bad, 1);
+
+      // a list longer than its one block, next to a resident region at the following block
+      begin
+        int neighbour = index + 3;
+        int neighbour_fills;
+        define_region(neighbour, 0, 21, 1, 30);
+        send(span_request(neighbour));
+        wait_idle();
+        neighbour_fills = fills_of(neighbour);
+        bad = make_descriptor(0, 20, 1, 33, address);
+        expect_refused(index + 4, bad, 1);
+        for (int item = 0; item < 12; item++)
+          send(span_request(neighbour, random.range(1, 3)));
+        wait_idle();
+        if (fills_of(neighbour) != neighbour_fills)
+          fail($sformatf("region %0d was fetched again after a refused write next to it", neighbour));
+      end
+
+      // fill error record and its clear
+      define_region(index + 1, 2, 0, 1, 12);
+      arm_error(index + 1, 0, 0, 2'd2, 0);
+      send(span_request(index + 1), 1);
+      wait_idle();
+      check_register(FILL_ERROR, fill_error_word(index + 1, 2'd2));
+      check_register(STATUS, 32'h4, 32'h7, "with an error recorded");
+      write_register(FILL_ERROR, 32'h0);
+      check_register(FILL_ERROR, 32'h0);
+      check_register(STATUS, 32'h0, 32'h7, "after the clear");
+
+      // fill under way
+      define_region(index + 2, 3, 0, 8, 256);
+      r_valid_percent = 5;
+      send(span_request(index + 2));
+      wait_fill_start(index + 2);
+      check_register(STATUS, 32'h1, 32'h7, "during a fill");
+      wait_idle();
+      r_valid_percent = 80;
+      check_register(STATUS, 32'h0, 32'h7, "after the fill");
+
+      // sensor readout and alarm
+      wait_temperature(8'h40, 0);
+      check_alarm_pin(0);
+      thermal_env::temperature = 8'hc8;
+      wait_temperature(8'hc8, 1);
+      check_alarm_pin(1);
+      thermal_env::temperature = 8'hc7;
+      wait_temperature(8'hc7, 0);
+      check_alarm_pin(0);
+      thermal_env::temperature = 8'hf0;
+      wait_temperature(8'hf0, 1);
+      check_alarm_pin(1);
+      write_register(THERM_CONTROL, 32'h1ff);
+      check_register(THERM_CONTROL, 32'h1ff, 32'h1ff);
+      wait_temperature(8'hf0, 0);
+      check_alarm_pin(0);
+      write_register(THERM_CONTROL, 32'h120);
+      wait_temperature(8'hf0, 1);
+      check_alarm_pin(1);
+      write_register(THERM_CONTROL, 32'h020);
+      check_register(THERM_CONTROL, 32'h020, 32'h1ff);
+      wait_temperature(8'hf0, 0);
+      check_alarm_pin(0);
+      thermal_env::temperature = 8'h10;
+      wait_cycles(2000);
+      check_register(THERM_TEMP, 32'h0f0, 32'h1ff, "while the sensor is disabled");
+      write_register(THERM_CONTROL, 32'h120);
+      wait_temperature(8'h10, 0);
+      check_alarm_pin(0);
+      thermal_env::temperature = 8'h21;
+      wait_temperature(8'h21, 1);
+      check_alarm_pin(1);
+      thermal_env::temperature = 8'h40;
+      write_register(THERM_CONTROL, THERM_CONTROL_RESET);
+      wait_temperature(8'h40, 0);
+      check_alarm_pin(0);
+    endtask
+
+    // core_reset: reset in mid-traffic, mid-fill and mid-access
+
+    bit command_done = 0;
+    bit read_done = 0;
+
+    task automatic test_core_reset();
+      int waiting = 600;
+      int long_region = 601;
+      int failing = 602;
+      int probe;
+      descriptor_t pending;
+      staging_t words;
+      bit [31:0] data;
+
+      watchdog_cycles = 40000;
+      resident_set(1, 0);
+      define_region(long_region, 2, 56, 8, 256);
+      define_region(failing, 0, 50, 1, 8);
+
+      // state that the reset must return to its reset values
+      thermal_env::temperature = 8'h80;
+      write_register(THERM_CONTROL, 32'h150);
+      wait_temperature(8'h80, 1);
+      check_alarm_pin(1);
+      arm_error(failing, 0, 0, 2'd2, 0);
+      send(span_request(failing), 1);
+      wait_idle();
+      check_register(FILL_ERROR, fill_error_word(failing, 2'd2));
+
+      // a descriptor staged, and written only once the reset has begun
+      pending = make_descriptor(3, 30, 1, 20, allocate_list(20));
+      install_list(pending.list_address, make_list(20, 2));
+      stage(pending);
+      words = descriptor_words(pending);
+
+      probe = any_resident(0);
+      r_valid_percent = 20;
+      seg_ready_percent = 70;
+      send(span_request(long_region));
+      send_spread(400);
+      wait_fill_start(long_region);
+      wait_cycles(30);
+      command_done = 0;
+      fork
+        begin
+          region[waiting] = pending;
+          list_beats[pending.list_address] = 5;
+          command(DESC_WRITE, waiting, pending);
+          command_done = 1;
+        end
+      join_none
+      @(posedge reg_req);
+      assert_core_reset();
+      send(span_request(probe));
+      wait_cycles(RESET_CYCLES);
+      if (therm_alarm !== 1'b0)
+        fail($sformatf("therm_alarm is %b at the end of the core reset, 0 expected", therm_alarm));
+      release_core_reset();
+      wait_quiet_end();
       wait_sent();
-    end
-    wait_idle();
-    request_gap_percent = 0;
-    seg_ready_percent = 100;
-  endtask
+      if (last_entry.accept_cycle != ready_rise_cycle)
+        fail($sformatf("the request waiting through the reset was taken at cycle %0d, req_ready rose at cycle %0d",
+                       last_entry.accept_cycle, ready_rise_cycle));
+      while (!command_done)
+        @(posedge clk);
+      if (last_ack_time < ready_rise_time)
+        fail("the access that waited through the reset was acknowledged before the descriptor clear ended");
+
+      // reset values, and the staging words kept
+      check_register(STATUS, 32'h0, 32'h7, "after the core reset");
+      check_register(FILL_ERROR, 32'h0, 32'hffff_ffff, "after the core reset");
+      check_register(THERM_CONTROL, THERM_CONTROL_RESET, 32'h1ff, "after the core reset");
+      for (int word = 0; word < 4; word++)
+        check_register(DESC_WORD0 + 4 * word, words[word], 32'hffff_ffff, "after the core reset");
+      wait_temperature(8'h80, 0);
+      check_alarm_pin(0);
+      for (int item = 0; item < 30; item++) begin
+        send(span_request(waiting, random.range(1, 3)));
+        send(span_request(any_resident()));
+      end
+      wait_idle();
+
+      // an access and a request in the first cycles after the reset ends
+      r_valid_percent = 80;
+      seg_ready_percent = 60;
+      for (int item = 0; item < 200; item++)
+        send(span_request(waiting));
+      wait_cycles(60);
+      assert_core_reset();
+      send(span_request(waiting));
+      wait_cycles(RESET_CYCLES);
+      release_core_reset();
+      @(posedge reg_clk);
+      write_register(DESC_WORD1, 32'h1234_5678, 1);
+      if (last_ack_time < ready_rise_time)
+        fail("the access that began as the reset ended was acknowledged before the descriptor clear ended");
+      wait_sent();
+      if (last_entry.accept_cycle != ready_rise_cycle)
+        fail($sformatf("the request waiting through the reset was taken at cycle %0d, req_ready rose at cycle %0d",
+                       last_entry.accept_cycle, ready_rise_cycle));
+      check_register(DESC_WORD1, 32'h1234_5678);
+      check_register(ID, ID_VALUE);
+
+      // a read that starts while the core is held in reset
+      seg_ready_percent = 100;
+      assert_core_reset();
+      wait_cycles(5);
+      read_done = 0;
+      fork
+        begin
+          read_register(THERM_CONTROL, data);
+          read_done = 1;
+        end
+      join_none
+      wait_cycles(RESET_CYCLES);
+      if (read_done)
+        fail("the read that began in reset finished before the reset ended");
+      release_core_reset();
+      wait_quiet_end();
+      while (!read_done)
+        @(posedge clk);
+      if (last_ack_time < ready_rise_time)
+        fail("the read that began in reset was acknowledged before the descriptor clear ended");
+      if (data[8:0] != THERM_CONTROL_RESET[8:0])
+        fail($sformatf("THERM_CONTROL read through a reset gives 0x%03h", data[8:0]));
+
+      // a descriptor write that starts in the middle of the clear
+      pending = make_descriptor(1, 0, 1, 10, allocate_list(10));
+      install_list(pending.list_address, make_list(10, 2));
+      stage(pending);
+      assert_core_reset();
+      wait_cycles(RESET_CYCLES);
+      release_core_reset();
+      wait_cycles(CLEAR_CYCLES / 2);
+      if (!quiet)
+        fail("the descriptor clear ended early");
+      write_descriptor(waiting, pending);
+      if (last_ack_time < ready_rise_time)
+        fail("the descriptor write that began in the clear was acknowledged before the clear ended");
+      repeat (5)
+        send(span_request(waiting));
+      wait_idle();
+
+      // a descriptor write that the core has begun, waiting on a fill of its region
+      define_region(long_region, 2, 56, 8, 256);
+      pending = make_descriptor(2, 56, 4, 100, allocate_list(100));
+      install_list(pending.list_address, make_list(100, 2));
+      stage(pending);
+      r_valid_percent = 10;
+      repeat (2)
+        send(span_request(long_region));
+      send_spread(100);
+      wait_fill_start(long_region);
+      wait_cycles(20);
+      command_done = 0;
+      fork
+        begin
+          region[long_region] = pending;
+          list_beats[pending.list_address] = 25;
+          command(DESC_WRITE, long_region, pending);
+          command_done = 1;
+        end
+      join_none
+      repeat (15)
+        @(posedge reg_clk);
+      if (command_done)
+        fail("the descriptor write finished while a fill of its region was under way");
+      assert_core_reset();
+      wait_cycles(RESET_CYCLES);
+      release_core_reset();
+      wait_quiet_end();
+      while (!command_done)
+        @(posedge clk);
+      if (last_ack_time < ready_rise_time)
+        fail("the descriptor write cut by the reset was acknowledged before the descriptor clear ended");
+      r_valid_percent = 80;
+      for (int item = 0; item < 20; item++)
+        send(span_request(long_region, random.range(1, 3)));
+      wait_idle();
+    endtask
+
+    // reg_reset: port reset during a long command, then an access as it ends
+
+    task automatic port_reset_and_release();
+      @(posedge reg_clk);
+      #2.0;
+      reg_rst_n = 0;
+      foreach (staged[word])
+        staged[word] = 0;
+      repeat (5)
+        @(posedge reg_clk);
+      #1.0;
+      reg_rst_n = 1;
+    endtask
+
+    task automatic long_command_cut(int index, output descriptor_t cleared);
+      bit [31:0] unused;
+      bit completed;
+      r_valid_percent = 12;
+      watch_index = index;
+      watched.delete();
+      repeat (2)
+        send(span_request(index));
+      for (int item = 0; item < 300; item++)
+        send(span_request(any_resident()));
+      wait_fill_start(index);
+      wait_cycles(20);
+      cleared = model.table_entry[index];
+      cleared.valid = 0;
+      open_window(index, cleared, 0);
+      fork
+        registers.access(1, INVALIDATE, index, unused, completed);
+      join_none
+      repeat (12)
+        @(posedge reg_clk);
+      if (reg_ack)
+        fail("the invalidation was acknowledged before its fill ended");
+      port_reset_and_release();
+    endtask
+
+    bit feeding = 0;
+
+    task automatic check_old_command_done(int index, descriptor_t cleared, longint unsigned ack_cycle);
+      if (watched.size() != 2)
+        fail($sformatf("%0d parked requests seen, 2 expected", watched.size()));
+      foreach (watched[item])
+        if (watched[item].first_cycle == 0 || watched[item].first_cycle > ack_cycle)
+          fail($sformatf("the access after the port reset was acknowledged at cycle %0d, before the parked request %s was answered",
+                         ack_cycle, request_text(watched[item].request)));
+      watch_index = -1;
+      close_window(index, cleared, 0);
+    endtask
+
+    // the request to a region whose command may or may not have run tells which descriptor it now has
+    task automatic settle(int index, descriptor_t written);
+      for (int attempt = 0; attempt < 8; attempt++) begin
+        watch_index = index;
+        watched.delete();
+        send(span_request(index, random.range(1, 3)));
+        wait_idle();
+        watch_index = -1;
+        if (watched[0].only_old()) begin
+          window_open[index] = 0;
+          return;
+        end
+        if (!watched[0].any_old()) begin
+          model.table_entry[index] = window_descriptor[index];
+          region[index] = written;
+          window_open[index] = 0;
+          return;
+        end
+      end
+      fail($sformatf("eight requests could not tell whether the command on region %0d was carried out", index));
+    endtask
+
+    // DESC_WRITE taken by the core while a fill of its region runs, then a port reset and INVALIDATE of another region
+    task automatic desc_write_cut(int index, int other);
+      descriptor_t written = region[index];
+      descriptor_t fresh;
+      descriptor_t other_cleared = model.table_entry[other];
+      bit [31:0] unused;
+      bit completed;
+
+      written.list_address = allocate_list(40);
+      written.extent_count = 40;
+      install_list(written.list_address, make_list(40, 2));
+      fresh = descriptor_after_write(written);
+      list_beats[fresh.list_address] = 10;
+      stage(written);
+      other_cleared.valid = 0;
+
+      r_valid_percent = 12;
+      watch_index = index;
+      watched.delete();
+      repeat (2)
+        send(span_request(index));
+      for (int item = 0; item < 100; item++)
+        send(span_request(any_resident()));
+      wait_fill_start(index);
+      wait_cycles(20);
+      open_window(index, fresh, 1);
+      fork
+        registers.access(1, DESC_WRITE, index, unused, completed);
+      join_none
+      repeat (12)
+        @(posedge reg_clk);
+      if (reg_ack)
+        fail("the descriptor write was acknowledged before the fill of its region ended");
+      port_reset_and_release();
+      command(INVALIDATE, other, other_cleared, 1, 1, 1);
+      check_old_command_done(index, fresh, last_close_cycle);
+      region[index] = written;
+      for (int word = 0; word < 4; word++)
+        check_register(DESC_WORD0 + 4 * word, 32'h0, 32'hffff_ffff, "after the port reset");
+
+      r_valid_percent = 80;
+      for (int item = 0; item < 10; item++) begin
+        send(span_request(index, random.range(1, 3)));
+        send(span_request(other));
+      end
+      wait_idle();
+      if (fills_of(index) != 1)
+        fail($sformatf("the list that region %0d was given before the port reset was fetched %0d times, once expected",
+                       index, fills_of(index)));
+    endtask
+
+    // a port reset 1 to 10 reg_clk cycles after a command raises reg_req, then INVALIDATE of another region at once
+    task automatic reset_sweep(int index, int other);
+      for (int delay = 1; delay <= 10; delay++) begin
+        bit write = delay % 2 == 0;
+        descriptor_t written;
+        descriptor_t fresh;
+        descriptor_t other_cleared;
+        bit [31:0] unused;
+        bit completed;
+
+        define_region(index, 0, 24, 2, 40);
+        define_region(other, 1, 50, 1, 20);
+        send(span_request(index));
+        send(span_request(other));
+        wait_idle();
+
+        written = region[index];
+        if (write) begin
+          written.list_address = allocate_list(20);
+          written.extent_count = 20;
+          install_list(written.list_address, make_list(20, 2));
+          list_beats[written.list_address] = 5;
+          stage(written);
+          fresh = descriptor_after_write(written);
+        end else begin
+          fresh = model.table_entry[index];
+          fresh.valid = 0;
+        end
+        other_cleared = model.table_entry[other];
+        other_cleared.valid = 0;
+
+        open_window(index, fresh, 1);
+        fork
+          registers.access(1, write ? DESC_WRITE : INVALIDATE, index, unused, completed);
+        join_none
+        @(posedge reg_req);
+        repeat (delay - 1)
+          @(posedge reg_clk);
+        port_reset_and_release();
+        command(INVALIDATE, other, other_cleared, 1, 1, 1);
+        repeat (3)
+          send(span_request(other));
+        wait_idle();
+        settle(index, written);
+      end
+    endtask
+
+    task automatic test_reg_reset();
+      int long_region = 700;
+      int second_long = 701;
+      int victim = 702;
+      descriptor_t cleared;
+      descriptor_t victim_cleared;
+      bit [31:0] data;
+      longint unsigned close_cycle;
+
+      watchdog_cycles = 50000;
+      resident_set(1, 0);
+      define_region(victim, 0, 20, 1, 30);
+      define_region(long_region, 2, 56, 8, 256);
+      define_region(second_long, 3, 56, 8, 256);
+      send(span_request(victim));
+      wait_idle();
+      write_register(THERM_CONTROL, 32'h1a0);
+      stage(make_descriptor(1, 2, 3, 4, 64'h0000_1234_5640));
+
+      // the next access is an invalidation of a live region
+      long_command_cut(long_region, cleared);
+      victim_cleared = model.table_entry[victim];
+      victim_cleared.valid = 0;
+      feeding = 1;
+      fork
+        while (feeding) begin
+          if (request_queue.size() < 20) begin
+            send(span_request(victim));
+            send(span_request(any_resident()));
+          end
+          @(posedge clk);
+        end
+      join_none
+      command(INVALIDATE, victim, victim_cleared, 1, 1, 1);
+      close_cycle = last_close_cycle;
+      wait_cycles(300);
+      feeding = 0;
+      check_old_command_done(long_region, cleared, close_cycle);
+      wait_idle();
+      repeat (3) begin
+        send(span_request(long_region));
+        send(span_request(victim));
+      end
+      wait_idle();
+      for (int word = 0; word < 4; word++)
+        check_register(DESC_WORD0 + 4 * word, 32'h0, 32'hffff_ffff, "after the port reset");
+      check_register(THERM_CONTROL, 32'h1a0, 32'h1ff, "after the port reset");
+
+      // the next access is a read
+      long_command_cut(second_long, cleared);
+      read_register(ID, data, 1);
+      if (data != ID_VALUE)
+        fail($sformatf("ID read as the port reset ended gives 0x%08h", data));
+      check_old_command_done(second_long, cleared, last_ack_cycle);
+      wait_idle();
+      repeat (3)
+        send(span_request(second_long));
+      wait_idle();
+      r_valid_percent = 80;
+
+      // the descriptor write that the core has taken keeps the staging words of its own access
+      define_region(703, 1, 40, 8, 256);
+      define_region(704, 0, 30, 1, 20);
+      send(span_request(704));
+      wait_idle();
+      desc_write_cut(703, 704);
+
+      reset_sweep(705, 706);
+    endtask
+
+    // evict: two regions of one slice share block 5
+
+    task automatic test_evict();
+      int first = 850;
+      int second = 851;
+      int neighbour = 852;
+      int chances [3] = '{15, 40, 100};
+      extent_list_t list;
+      longint unsigned address;
+
+      watchdog_cycles = 40000;
+      resident_set(1, 0);
+      address = allocate_list(64);
+      install_list(address, make_list(64, 1, 0, 100));
+      write_descriptor(first, make_descriptor(1, 4, 2, 64, address));
+      address = allocate_list(64);
+      install_list(address, make_list(64, 1, 0, 100));
+      write_descriptor(second, make_descriptor(1, 5, 2, 64, address));
+      define_region(neighbour, 1, 20, 1, 20);
+      repeat (3)
+        send(span_request(first));
+      send(span_request(neighbour));
+      wait_idle();
+
+      for (int round = 0; round < 6; round++) begin
+        int target = round % 2 == 0 ? second : first;
+        int other = round % 2 == 0 ? first : second;
+        int shared = other == first ? 32 : 0;
+        int target_fills = fills_of(target);
+        int other_fills = fills_of(other);
+
+        // requests to the resident region while the other one fills the shared block
+        r_valid_percent = chances[round % 3];
+        send(span_request(target, random.range(1, 3)));
+        for (int item = 0; item < 120; item++) begin
+          send(span_request(other, random.range(1, 2), shared + random.below(32)));
+          if (item % 3 == 0)
+            send(span_request(random.percent(50) ? neighbour : any_resident()));
+        end
+        wait_idle();
+        r_valid_percent = 80;
+        repeat (3)
+          send(span_request(other, 1, shared + random.below(32)));
+        wait_idle();
+        if (fills_of(target) != target_fills + 1 || fills_of(other) != other_fills + 1)
+          fail($sformatf("round %0d: region %0d fetched %0d more times and region %0d %0d more, once each expected", round,
+                         target, fills_of(target) - target_fills, other, fills_of(other) - other_fills));
+
+        // and back, so the roles change in the next round
+        repeat (2)
+          send(span_request(target, 1, (target == first ? 32 : 0) + random.below(32)));
+        wait_idle();
+      end
+
+      // multi-extent requests of the resident region held at the segment port while the other region misses
+      ar_ready_percent = 100;
+      r_valid_percent = 100;
+      for (int round = 0; round < 4; round++) begin
+        int resident = round % 2 == 0 ? first : second;
+        int missing = round % 2 == 0 ? second : first;
+        int resident_fills;
+        int missing_fills = fills_of(missing);
+
+        send(span_request(resident));
+        wait_idle();
+        resident_fills = fills_of(resident);
+        seg_ready_percent = 0;
+        for (int item = 0; item < 6; item++)
+          send(span_request(resident, random.range(3, 6), random.below(48)));
+        send(span_request(missing, random.range(1, 3)));
+        wait_sent();
+        wait_cycles(round < 2 ? 20 : 40);
+        seg_ready_percent = 100;
+        wait_idle();
+        send(span_request(resident));
+        wait_idle();
+        if (fills_of(missing) != missing_fills + 1 || fills_of(resident) != resident_fills + 1)
+          fail($sformatf("held round %0d: region %0d fetched %0d more times and region %0d %0d more, once each expected",
+                         round, missing, fills_of(missing) - missing_fills, resident, fills_of(resident) - resident_fills));
+      end
+      r_valid_percent = 80;
+
+      watchdog_cycles = 150000;
+      for (int slice = 0; slice < 4; slice++)
+        block_sweep(slice);
+    endtask
+
+    // 64 resident single-block regions fill the slice, then wider regions evict them all
+    task automatic block_sweep(int slice);
+      bit [21:0] key_tag = random.next();
+      longint unsigned base = allocate_list(1024);
+      r_valid_percent = 100;
+      ar_ready_percent = 100;
+      for (int block = 0; block < 64; block++) begin
+        int index = 512 + 64 * slice + block;
+        descriptor_t descriptor = make_descriptor(slice, block, 1, 4, base + 64 * block);
+        descriptor.key_tag = key_tag;
+        install_list(descriptor.list_address, make_list(4, 2));
+        write_descriptor(index, descriptor);
+      end
+      for (int block = 0; block < 64; block++)
+        send(span_request(512 + 64 * slice + block, random.range(1, 2)));
+      wait_idle();
+
+      for (int part = 0; part < 9; part++) begin
+        int index = 768 + 9 * slice + part;
+        int first_block = part == 0 ? 0 : 8 * part - 4;
+        int block_count = part == 0 || part == 8 ? 4 : 8;
+        define_region(index, slice, first_block, block_count, random.range(1, 32 * block_count));
+        send(span_request(index, random.range(1, 3)));
+      end
+      wait_idle();
+
+      for (int block = 0; block < 64; block++)
+        send(span_request(512 + 64 * slice + block, random.range(1, 2)));
+      wait_idle();
+      for (int block = 0; block < 64; block++)
+        if (fills_of(512 + 64 * slice + block) != 2)
+          fail($sformatf("slice %0d block %0d: its region was fetched %0d times, twice expected", slice, block,
+                         fills_of(512 + 64 * slice + block)));
+    endtask
+
+    // fill_race: a fill completes under back-to-back hits to its own slice
+
+    task automatic race_round(int hot_first, int hot_second, int filled, bit multi, output real rate);
+      longint unsigned accepted_before;
+      watch_index = filled;
+      watched.delete();
+      repeat (4)
+        send(span_request(filled, random.range(1, 3)));
+      for (int count = 0; count < 1000; count++) begin
+        send(span_request(count % 2 == 0 ? hot_first : hot_second, multi ? random.range(1, 4) : 1));
+        // a fifth request to the filling region would stop the port
+        if (multi && (count == 150 || count == 300))
+          repeat (3)
+            send(span_request(filled, random.range(1, 3)));
+      end
+      while (watched.size() == 0)
+        @(posedge clk);
+      accepted_before = board.accepted;
+
+      // the hot stream is topped up until the fill is answered, so the rate is never limited by the bench
+      while (watched[0].first_cycle == 0) begin
+        if (request_queue.size() < 40)
+          repeat (20)
+            send(span_request(random.percent(50) ? hot_first : hot_second, multi ? random.range(1, 4) : 1));
+        @(posedge clk);
+      end
+      rate = real'(board.accepted - accepted_before) / real'(watched[0].first_cycle - watched[0].accept_cycle);
+      $display("fill of region %0d: %0d requests taken in the %0d cycles from its request to its answer", filled,
+               board.accepted - accepted_before, watched[0].first_cycle - watched[0].accept_cycle);
+      watch_index = -1;
+      wait_idle();
+    endtask
+
+    task automatic test_fill_race();
+      real rate;
+      real worst = 1.0;
+
+      watchdog_cycles = 40000;
+      ar_ready_percent = 100;
+      r_valid_percent = 100;
+      r_first_delay = 0;
+      for (int slice = 0; slice < 4; slice++) begin
+        int base = 900 + 10 * slice;
+        define_region(base, slice, 0, 2, 40, 2);
+        define_region(base + 1, slice, 2, 1, 25, 2);
+        define_region(base + 4, slice, 24, 8, 256, 1);
+        define_region(base + 5, slice, 40, 7, 200, 2);
+        send(span_request(base));
+        send(span_request(base + 1));
+      end
+      define_region(902, 0, 10, 1, 16, 2);
+      define_region(903, 0, 16, 4, 100, 2);
+      wait_idle();
+
+      // a region of two blocks whose last fill write waits behind single hits
+      for (int slice = 0; slice < 4; slice++) begin
+        int base = 900 + 10 * slice;
+        define_region(base + 6, slice, 50, 2, 64, 2);
+        race_round(base, base + 1, base + 6, 0, rate);
+      end
+
+      // single hits at one per cycle, so the search leaves the fill only its forced cycles
+      for (int slice = 0; slice < 4; slice++) begin
+        int base = 900 + 10 * slice;
+        for (int filled = slice == 0 ? 2 : 4; filled <= 4; filled++) begin
+          if (filled == 3 && slice != 0)
+            continue;
+          race_round(base, base + 1, base + filled, 0, rate);
+          if (filled == 4 && rate < worst)
+            worst = rate;
+        end
+      end
+      $display("FIGURE fill_race_request_rate %0.4f", worst);
+
+      // multi-extent hits under back-pressure hold the search stages while another fill writes
+      seg_ready_percent = 50;
+      for (int slice = 0; slice < 4; slice++)
+        race_round(900 + 10 * slice, 900 + 10 * slice + 1, 900 + 10 * slice + 5, 1, rate);
+      seg_ready_percent = 100;
+
+      // a fill write waits at most 15 cycles and then takes one, so the search keeps 15 cycles in 16. Only the
+      // 256-extent fills are held to it, since the start of a fill and the replay of its parked requests cost a
+      // few cycles that a short fill cannot absorb.
+      if (worst < 15.0 / 16.0)
+        fail($sformatf("request rate %0.4f under a 256-extent fill of the same slice, below 15/16", worst));
+    endtask
+
+    // random mix
+
+    task automatic test_random();
+      int indexes [$];
+      request_kind_t kinds [] = '{HIT, HIT, HIT, HIT, HIT, HIT, MULTI, MULTI, MULTI, RIGHTS_FAULT, HUGE_OFFSET, ZERO_LENGTH,
+                                 BEFORE_FIRST, IN_GAP, PAST_END, OVERRUN, WRONG_KEY, NO_REGION};
+
+      watchdog_cycles = 150000;
+      while (indexes.size() < 20) begin
+        int index = random.below(900);
+        int block_count = random.percent(15) ? 8 : random.range(1, 3);
+        int count = random.range(1, 32 * block_count);
+        bit [3:0] rights = 4'b0001 | 4'(random.next());
+        bit taken = 0;
+        foreach (indexes[item])
+          if (indexes[item] == index)
+            taken = 1;
+        if (taken)
+          continue;
+        indexes.push_back(index);
+        define_region(index, random.below(4), random.below(65 - block_count), block_count, count, random.range(1, 4),
+                      random.percent(20) ? 5 : 0, rights, allocate_list(count) + 64 * random.below(48), random.percent(20));
+      end
+
+      for (int phase = 0; phase < 8; phase++) begin
+        seg_ready_percent = random.percent(30) ? 100 : random.range(40, 100);
+        request_gap_percent = random.percent(30) ? random.range(5, 40) : 0;
+        ar_ready_percent = random.range(30, 100);
+        r_valid_percent = random.range(30, 100);
+        r_first_delay = random.range(0, 8);
+        for (int item = 0; item < 160; item++)
+          send(make_request(indexes[random.below(indexes.size())], kinds[random.below(kinds.size())]));
+        wait_cycles(random.range(50, 300));
+        begin
+          int index = indexes[random.below(indexes.size())];
+          descriptor_t descriptor = region[index];
+          case (random.below(4))
+            0: invalidate(index, 1, 1);
+            1: begin
+              descriptor.extent_count = random.range(1, 32 * int'(descriptor.block_count));
+              descriptor.list_address = allocate_list(descriptor.extent_count) + 64 * random.below(48);
+              if (random.percent(50))
+                descriptor.key_tag = random.next();
+              install_list(descriptor.list_address, make_list(descriptor.extent_count, random.range(1, 3)));
+              write_descriptor(index, descriptor, 1, 1);
+            end
+            2: begin
+              descriptor.block_count = 0;
+              write_descriptor(index, descriptor, 1, 1);
+              check_register(STATUS, 32'h2, 32'h2, "after a refused write");
+            end
+            default: ;
+          endcase
+        end
+        wait_sent();
+      end
+      wait_idle();
+      request_gap_percent = 0;
+      seg_ready_percent = 100;
+    endtask
+
+  endclass
+
+  bench_steps steps;
 
   initial begin
     int unsigned seed_value = 1;
@@ -1631,23 +2171,24 @@ module mtt_tb;
     foreach (staged[word])
       staged[word] = 0;
     thermal_env::temperature = 8'h40;
-    power_up();
+    steps = new();
+    steps.power_up();
     case (test_name)
-      "workload": test_workload();
-      "multi": test_multi();
-      "miss": test_miss();
-      "invalidate": test_invalidate();
-      "axi": test_axi();
-      "regs": test_regs();
-      "core_reset": test_core_reset();
-      "reg_reset": test_reg_reset();
-      "evict": test_evict();
-      "fill_race": test_fill_race();
-      "random": test_random();
+      "workload": steps.test_workload();
+      "multi": steps.test_multi();
+      "miss": steps.test_miss();
+      "invalidate": steps.test_invalidate();
+      "axi": steps.test_axi();
+      "regs": steps.test_regs();
+      "core_reset": steps.test_core_reset();
+      "reg_reset": steps.test_reg_reset();
+      "evict": steps.test_evict();
+      "fill_race": steps.test_fill_race();
+      "random": steps.test_random();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    wait_idle();
-    wait_cycles(20);
+    steps.wait_idle();
+    steps.wait_cycles(20);
     if (board.outstanding() != 0)
       fail("requests left unanswered");
     $display("requests %0d, segments %0d, OK %0d, KEY %0d, RIGHTS %0d, RANGE %0d, LENGTH %0d, FILL %0d, bursts %0d",
