@@ -20,7 +20,7 @@ module mtt_slice
   // segments to the merge
   output logic seg_valid,
   input  logic seg_ready,
-  output logic [127:0] seg_data,
+  output logic [111:0] seg_data,
 
   // fill writes from the walker
   input  logic fill_valid,

@@ -9,7 +9,7 @@ module mtt_slice_output (
 
   output logic seg_valid,
   input  logic seg_ready,
-  output logic [127:0] seg_data
+  output logic [111:0] seg_data
 );
 
   logic skid_valid;
@@ -59,6 +59,6 @@ module mtt_slice_output (
     end
   end
 
-  assign seg_data = {16'b0, output_word};
+  assign seg_data = output_word;
 
 endmodule

@@ -159,10 +159,10 @@ module mtt_top
   logic [3:0][DISPATCH_WIDTH-1:0] disp_data;
   logic [3:0] slice_seg_valid;
   logic [3:0] slice_seg_ready;
-  logic [3:0][127:0] slice_seg_data;
+  logic [3:0][111:0] slice_seg_data;
   logic [3:0] return_valid;
   logic [3:0] return_ready;
-  logic [3:0][127:0] return_data;
+  logic [3:0][111:0] return_data;
   logic [3:0] dispatched;
   logic [3:0] completed;
   logic [3:0][7:0] dispatched_count;
@@ -563,7 +563,7 @@ module mtt_top
   );
 
   // return path
-  mtt_top_station #(.WIDTH(128)) u_return_station0 (
+  mtt_top_station #(.WIDTH(112)) u_return_station0 (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -575,7 +575,7 @@ module mtt_top
     .out_data(return_data[0])
   );
 
-  mtt_top_station #(.WIDTH(128)) u_return_station1 (
+  mtt_top_station #(.WIDTH(112)) u_return_station1 (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -587,7 +587,7 @@ module mtt_top
     .out_data(return_data[1])
   );
 
-  mtt_top_station #(.WIDTH(128)) u_return_station2 (
+  mtt_top_station #(.WIDTH(112)) u_return_station2 (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),
@@ -599,7 +599,7 @@ module mtt_top
     .out_data(return_data[2])
   );
 
-  mtt_top_station #(.WIDTH(128)) u_return_station3 (
+  mtt_top_station #(.WIDTH(112)) u_return_station3 (
     .clk(clk),
     .core_rst_n(core_rst_n),
     .scan_en(scan_en),

@@ -8,7 +8,7 @@ module mtt_top_merge
   // return stations
   input  logic [3:0] slice_valid,
   output logic [3:0] slice_ready,
-  input  logic [3:0][127:0] slice_data,
+  input  logic [3:0][111:0] slice_data,
 
   // key faults
   input  logic fault_valid,
@@ -25,7 +25,7 @@ module mtt_top_merge
 );
 
   logic [4:0] source_valid;
-  logic [4:0][127:0] source_data;
+  logic [4:0][111:0] source_data;
   segment_t fault_segment;
 
   logic [2:0] pointer;
@@ -37,7 +37,8 @@ module mtt_top_merge
   segment_t granted;
 
   logic skid_valid;
-  logic [127:0] skid_data;
+  logic [111:0] skid_data;
+  logic [111:0] segment_word;
   logic accept;
   logic in_transfer;
   logic out_free;
@@ -55,7 +56,7 @@ module mtt_top_merge
   end
 
   assign source_valid = {fault_valid, slice_valid};
-  assign source_data = {fault_segment, slice_data};
+  assign source_data = {fault_segment[111:0], slice_data};
 
   // round robin that keeps its grant until the last segment of a request
   always_comb begin
@@ -77,7 +78,7 @@ module mtt_top_merge
     end
   end
 
-  assign granted = segment_t'(source_data[grant]);
+  assign granted = segment_t'({16'b0, source_data[grant]});
   assign accept = !skid_valid;
   assign in_transfer = accept && grant_valid;
 
@@ -146,8 +147,11 @@ module mtt_top_merge
   );
 
   always_ff @(posedge out_clk) begin
-    seg_data <= skid_valid ? skid_data : granted;
+    segment_word <= skid_valid ? skid_data : granted[111:0];
   end
+
+  // bits [127:112] of the segment word are reserved and read as 0
+  assign seg_data = {16'b0, segment_word};
 
   mtt_clock_gate u_skid_gate (
     .clk(clk),
@@ -157,7 +161,7 @@ module mtt_top_merge
   );
 
   always_ff @(posedge skid_clk) begin
-    skid_data <= granted;
+    skid_data <= granted[111:0];
   end
 
 endmodule
