@@ -243,6 +243,7 @@ Throughput and latency
 The request port accepts one request per cycle and the segment port gives one segment per cycle while single-extent hits are spread over the four slices and ``seg_ready`` stays high.
 A single-extent hit to an idle slice gives its first segment 16 cycles after its request transfer: a request transferred at edge 0 has ``seg_valid`` high after edge 15 and its segment transferred at edge 16.
 The limit is 18 cycles.
+While ``seg_ready`` stays high and no fill is writing the request's slice, the segments of one request are transferred in consecutive cycles.
 
 Register port
 -------------
@@ -404,6 +405,7 @@ Each is asserted asynchronously and released synchronously in its own domain.
 While the core is in reset, and for 256 cycles after, while the descriptors are cleared, ``req_ready`` is low, ``seg_valid`` is low, ``axi_arvalid`` and ``axi_rready`` are low, and no register access is acknowledged.
 A core reset loses every request in flight and any fill under way without answering them.
 The AXI interconnect must be reset together with the core, since bursts in flight are abandoned.
+Counting the rising edges of ``clk`` from the first one after ``rst_n`` is released, ``req_ready`` rises after edge 259, so the first request can be transferred at edge 260.
 After the clear every descriptor is invalid, so the first request, even in the first cycle that ``req_ready`` is high, gets a ``KEY`` fault segment.
 ``THERM_CONTROL``, ``FILL_ERROR`` and ``STATUS`` return to their reset values, and ``therm_alarm`` is 0 until the sensor's first conversion after the reset.
 A register access that was waiting for its acknowledge when the core reset began is carried out after the clear and then acknowledged.
@@ -451,3 +453,6 @@ Test mode
 ``scan_en`` and ``test_mode`` are 0 in functional operation.
 With ``test_mode`` at 1, every register, those of the register-port domain and the sensor interface included, is clocked by ``clk``, and the sensor's own clock pin is stopped.
 With ``scan_en`` at 1 the 16 chains shift from ``scan_in`` to ``scan_out`` at up to 200 MHz.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0, the register port and the sensor interface work as in functional operation, with ``clk`` in place of ``reg_clk`` and of ``sensor_clk``.
+``therm_clk`` stays low and the sensor makes no conversion, so ``THERM_TEMP[7:0]`` keeps its last code, and clearing ``THERM_CONTROL[8]`` drops the alarm.

@@ -96,9 +96,11 @@ The interface registers are clocked by ``sensor_clk`` through a test clock mux, 
 With ``test_mode`` at 1 the gate is held off, so the sensor's clock pin and ``therm_clk`` stop, and the interface registers are clocked by ``clk`` for scan.
 This keeps the 200 MHz shift clock away from the sensor, which is rated for 125 MHz.
 
-The sensor domain takes its reset from a register on ``sensor_clk``.
-That register samples the core reset held 16 ``clk`` cycles past its release, so the sensor domain sees at least two of its own edges in reset.
-It drives the sensor's ``rst_n`` pin and resets the interface registers.
+The sensor domain takes its reset from a reset synchronizer on ``sensor_clk``, which asserts at once and releases after two of its edges.
+It follows the core reset held 16 ``clk`` cycles past its release, so the sensor domain sees at least two of its own edges in reset.
+It drives the sensor's ``rst_n`` pin and resets the interface registers, and ``therm_alarm`` is held low while it is asserted.
+
+The sensor's ``temperature`` and ``alarm`` outputs are defined only after a rising edge of its clock at which it converted or was held in reset.
 
 Interface timing
 ----------------

@@ -86,6 +86,9 @@ package mtt_bench_pkg;
   // segment port back-pressure
   int seg_ready_percent = 100;
 
+  // register inputs change this long after the rising edge of the port's clock
+  real reg_drive_ns = 2.0;
+
   function automatic bit same_segments(segment_list_t first, segment_list_t second);
     if (first.size() != second.size())
       return 0;
@@ -167,6 +170,8 @@ package mtt_bench_pkg;
     longint unsigned answered = 0;
     longint unsigned segments = 0;
     longint unsigned last_latency = 0;
+    longint unsigned last_segment_cycle = 0;
+    bit consecutive = 0;
     int status_counts [8] = '{default: 0};
     bit [11:0] next_tag = 0;
 
@@ -237,6 +242,9 @@ package mtt_bench_pkg;
       if (current != null) begin
         if (segment.tag != current.request.tag)
           fail($sformatf("segment %s arrived between the segments of tag 0x%03h", segment_text(segment), current.request.tag));
+        if (consecutive && cycle != last_segment_cycle + 1)
+          fail($sformatf("segment %0d of request %s came %0d cycles after the one before it with seg_ready high",
+                         current.received, request_text(current.request), cycle - last_segment_cycle));
         entry = current;
       end else begin
         if (!by_tag.exists(int'(segment.tag)))
@@ -272,6 +280,7 @@ package mtt_bench_pkg;
                        entry.accept_cycle, entry.received, segment_text(segment), entry.expected_text()));
       entry.options = kept;
       entry.received++;
+      last_segment_cycle = cycle;
       if (segment.last) begin
         foreach (kept[choice])
           if (kept[choice].segments.size() == entry.received)

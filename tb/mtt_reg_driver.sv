@@ -13,7 +13,6 @@ module mtt_reg_driver
 
   localparam int TIMEOUT_CYCLES = 2000;
   localparam int RESET_GRACE = 3;
-  localparam real DRIVE_DELAY_NS = 2.0;
 
   logic last_ack;
   bit active;
@@ -69,7 +68,7 @@ module mtt_reg_driver
     // inputs change a little after the rising edge, away from the gated clocks inside the design
     if (!item.at_once) begin
       @(posedge reg_clk);
-      #(DRIVE_DELAY_NS);
+      #(reg_drive_ns);
     end
     reg_write = item.write;
     reg_addr = item.address;
@@ -80,7 +79,7 @@ module mtt_reg_driver
     do begin
       @(posedge reg_clk);
       if (!reg_rst_n) begin
-        #(DRIVE_DELAY_NS);
+        #(reg_drive_ns);
         reg_req = 0;
         active = 0;
         return;
@@ -89,7 +88,7 @@ module mtt_reg_driver
         fail($sformatf("no reg_ack for the %s of 0x%03h", direction, item.address));
     end while (!reg_ack);
     item.read_data = reg_rdata;
-    #(DRIVE_DELAY_NS);
+    #(reg_drive_ns);
     reg_req = 0;
 
     waited = 0;

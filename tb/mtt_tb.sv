@@ -6,6 +6,7 @@ module mtt_tb;
   localparam int PAYLOAD_WIDTH = 1088;
   localparam int RESET_CYCLES = 40;
   localparam int CLEAR_CYCLES = 256;
+  localparam int READY_EDGE = 260;
   localparam int RESET_GRACE = 1;
   localparam int POWER_UP_GRACE = 4;
   localparam int HIT_LATENCY_LIMIT = 18;
@@ -58,6 +59,10 @@ module mtt_tb;
   logic [31:0] reg_rdata;
   logic therm_alarm;
   logic therm_clk;
+
+  // in test mode the register port is clocked by clk
+  logic port_clk;
+  assign port_clk = test_mode ? clk : reg_clk;
 
   // quiet runs from rst_n falling until req_ready rises after the descriptor clear
   bit quiet = 1;
@@ -144,7 +149,7 @@ module mtt_tb;
   );
 
   mtt_reg_driver registers (
-    .reg_clk(reg_clk),
+    .reg_clk(port_clk),
     .reg_rst_n(reg_rst_n),
     .reg_req(reg_req),
     .reg_ack(reg_ack),
@@ -221,6 +226,9 @@ module mtt_tb;
       if (req_ready) begin
         if (edges_after_release <= CLEAR_CYCLES)
           fail($sformatf("req_ready rose %0d cycles after the reset ended, inside the descriptor clear", edges_after_release));
+        if (edges_after_release != READY_EDGE)
+          fail($sformatf("req_ready was first seen high at edge %0d after the reset ended, expected edge %0d",
+                         edges_after_release, READY_EDGE));
         quiet = 0;
         ready_rise_cycle = cycle;
         ready_rise_time = $realtime;
@@ -273,16 +281,18 @@ module mtt_tb;
       watched.push_back(entry);
   endfunction
 
-  // the divider may slip a phase around a reset, so those periods are not checked
+  // the divider may slip a phase around a reset or test mode, so those periods are not checked
   realtime therm_rise_time = 0;
   realtime therm_last_rise = 0;
   realtime reset_edge_time = 0;
+  realtime test_exit_time = 0;
   int therm_rises = 0;
 
   always @(posedge therm_clk) begin
     realtime step;
     step = $realtime - therm_last_rise;
     if (therm_rises > 2 && rst_n && $realtime - reset_edge_time > 24.0 * period_ns
+        && $realtime - test_exit_time > 24.0 * period_ns
         && (step < 0.99 * 8.0 * period_ns || step > 1.01 * 8.0 * period_ns))
       fail($sformatf("therm_clk period is %0.3f ns, not eight clk periods", step));
     therm_last_rise = $realtime;
@@ -292,7 +302,8 @@ module mtt_tb;
 
   always @(therm_alarm) begin
     #0.001;
-    if (rst_n && therm_rises > 2 && $realtime - therm_rise_time > 4.0 * period_ns + 0.002)
+    if (rst_n && !test_mode && therm_rises > 2 && $realtime - test_exit_time > 24.0 * period_ns
+        && $realtime - therm_rise_time > 4.0 * period_ns + 0.002)
       fail($sformatf("therm_alarm changed %0.3f ns after the rising edge of therm_clk", $realtime - therm_rise_time));
   end
 
@@ -521,6 +532,21 @@ module mtt_tb;
         extent.physical_base = random_base();
         list.push_back(extent);
         page += extent.page_count;
+      end
+      return list;
+    endfunction
+
+    // contiguous extents whose last one ends at page 2^32, the top of the offset range
+    function automatic extent_list_t make_top_list(int count);
+      extent_list_t list;
+      longint unsigned page = 64'h1_0000_0000;
+      for (int item = 0; item < count; item++) begin
+        extent_t extent;
+        extent.page_count = random.range(1, 3);
+        page -= extent.page_count;
+        extent.start_page = page;
+        extent.physical_base = random_base();
+        list.push_front(extent);
       end
       return list;
     endfunction
@@ -922,6 +948,68 @@ module mtt_tb;
       wait_cycles(300);
       seg_ready_percent = 100;
       wait_idle();
+
+      top_page_regions();
+      consecutive_segments();
+    endtask
+
+    // regions of 1 to 8 blocks whose lists end at page 2^32, where the unused fence slots hold the top start page
+    int top_region [4][8];
+
+    task automatic top_page_regions();
+      for (int slice = 0; slice < 4; slice++)
+        for (int size = 0; size < 8; size++) begin
+          int index = 600 + 8 * slice + size;
+          int count = 32 * size + 4 * ((size + slice) % 8) + random.range(1, 4);
+          longint unsigned address = allocate_list(count);
+          install_list(address, make_top_list(count));
+          write_descriptor(index, make_descriptor(slice, 4 * slice + size * (size + 1) / 2, size + 1, count, address));
+          top_region[slice][size] = index;
+          send(span_request(index));
+        end
+      wait_idle();
+
+      for (int round = 0; round < 6; round++)
+        for (int slice = 0; slice < 4; slice++)
+          for (int size = 0; size < 8; size++)
+            send(top_request(top_region[slice][size], round % 3));
+      wait_idle();
+    endtask
+
+    // the last page, up to the end or past it, and spans that end at the top
+    function automatic request_t top_request(int index, int kind);
+      request_t request = span_request(index, random.range(2, 10), region[index].extent_count - random.range(1, 10));
+      longint unsigned top = 64'h1000_0000_0000;
+      case (kind)
+        0: begin
+          request.offset = top - 1 - pick(4096);
+          request.length = top - request.offset;
+        end
+        1: begin
+          request.offset = top - 1 - pick(4096);
+          request.length = top - request.offset + 1 + pick(8192);
+        end
+        default: begin
+          if (random.percent(50))
+            request.length = top - request.offset;
+        end
+      endcase
+      return request;
+    endfunction
+
+    // segments of one request leave on consecutive cycles, whichever bank the walk starts in
+    task automatic consecutive_segments();
+      seg_ready_percent = 100;
+      wait_idle();
+      board.consecutive = 1;
+      for (int round = 0; round < 3; round++)
+        for (int bank = 0; bank < 8; bank++)
+          for (int slice = 0; slice < 4; slice++) begin
+            int index = top_region[slice][7];
+            send(span_request(index, random.range(3, 10), 8 * random.below(28) + bank));
+          end
+      wait_idle();
+      board.consecutive = 0;
     endtask
 
     task automatic shorten(int index, int count);
@@ -1461,6 +1549,48 @@ module mtt_tb;
       write_register(THERM_CONTROL, THERM_CONTROL_RESET);
       wait_temperature(8'h40, 0);
       check_alarm_pin(0);
+
+      test_mode_access();
+    endtask
+
+    // both muxed clocks are low when test_mode changes, so neither sees an extra rising edge
+    task automatic switch_test_mode(bit value);
+      do
+        @(negedge clk);
+      while (reg_clk);
+      test_mode = value;
+      reg_drive_ns = value ? 0.3 * period_ns : 2.0;
+      if (!value)
+        test_exit_time = $realtime;
+    endtask
+
+    // in test mode the register port and the sensor interface run on clk and the sensor clock stops
+    task automatic test_mode_access();
+      int rises;
+      thermal_env::temperature = 8'hd0;
+      wait_temperature(8'hd0, 1);
+      check_alarm_pin(1);
+
+      switch_test_mode(1);
+      rises = therm_rises;
+      check_register(ID, ID_VALUE, 32'hffff_ffff, "in test mode");
+      write_register(DESC_WORD2, 32'h0a5a_c3c3);
+      check_register(DESC_WORD2, 32'h0a5a_c3c3, 32'hffff_ffff, "in test mode");
+      check_register(THERM_TEMP, 32'h1d0, 32'h1ff, "in test mode");
+      write_register(THERM_CONTROL, 32'h0c8);
+      wait_cycles(20);
+      if (therm_alarm !== 1'b0)
+        fail("therm_alarm stays high in test mode after the sensor was disabled");
+      check_register(THERM_TEMP, 32'h0d0, 32'h1ff, "in test mode with the sensor disabled");
+      if (therm_rises != rises)
+        fail($sformatf("therm_clk rose %0d times in test mode", therm_rises - rises));
+      switch_test_mode(0);
+
+      thermal_env::temperature = 8'h40;
+      write_register(THERM_CONTROL, THERM_CONTROL_RESET);
+      wait_temperature(8'h40, 0);
+      check_alarm_pin(0);
+      check_register(DESC_WORD2, 32'h0a5a_c3c3, 32'hffff_ffff, "after test mode");
     endtask
 
     // core_reset: reset in mid-traffic, mid-fill and mid-access
@@ -1968,9 +2098,35 @@ module mtt_tb;
       end
       r_valid_percent = 80;
 
-      watchdog_cycles = 150000;
-      for (int slice = 0; slice < 4; slice++)
+      watchdog_cycles = 300000;
+      for (int slice = 0; slice < 4; slice++) begin
         block_sweep(slice);
+        owner_sweep(slice);
+      end
+    endtask
+
+    // Single-block regions filled over the resident ones in ascending order. Each fill starts at the block after
+    // the one where the previous fill ended, and must still evict the single region that owns it.
+    task automatic owner_sweep(int slice);
+      bit [21:0] key_tag = random.next();
+      longint unsigned address = allocate_list(4);
+      install_list(address, make_list(4, 2));
+      for (int block = 0; block < 64; block++) begin
+        descriptor_t descriptor = make_descriptor(slice, block, 1, 4, address);
+        descriptor.key_tag = key_tag;
+        write_descriptor(256 + 64 * slice + block, descriptor);
+      end
+      for (int block = 0; block < 64; block++)
+        send(span_request(256 + 64 * slice + block, random.range(1, 2)));
+      wait_idle();
+
+      for (int block = 0; block < 64; block++)
+        send(span_request(512 + 64 * slice + block, random.range(1, 2)));
+      wait_idle();
+      for (int block = 0; block < 64; block++)
+        if (fills_of(512 + 64 * slice + block) != 3)
+          fail($sformatf("slice %0d block %0d: its region was fetched %0d times, three times expected", slice, block,
+                         fills_of(512 + 64 * slice + block)));
     endtask
 
     // 64 resident single-block regions fill the slice, then wider regions evict them all
