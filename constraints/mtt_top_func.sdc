@@ -32,14 +32,22 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# thermal sensor
+# Its three views carry the same figures from its data sheet, so they are a
+# typical view in effect and take the SRAMs' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */thermal_sensor]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_sensor]
+
 # test inputs
-# The flow sets MTT_TEST_INPUTS_FREE so that shift paths get hold repair too.
-if {![info exists ::env(MTT_TEST_INPUTS_FREE)]} {
+# The flow sets MTT_SCAN_ENABLE_FREE so that shift paths get hold repair too.
+# test_mode stays held, because with it free the test clock muxes put clk on
+# the register port, which is then timed against clk.
+if {![info exists ::env(MTT_SCAN_ENABLE_FREE)]} {
   # scan_en is low in functional operation, and the shift mode times the scan paths.
   set_case_analysis 0 [get_ports scan_en]
-  # test_mode is low in functional operation, so the test clock muxes pass reg_clk and sensor_clk.
-  set_case_analysis 0 [get_ports test_mode]
 }
+# test_mode is low in functional operation, so the test clock muxes pass reg_clk and sensor_clk.
+set_case_analysis 0 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

@@ -19,6 +19,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
+# thermal sensor
+# Its three views carry the same figures from its data sheet, so they are a
+# typical view in effect and take the SRAMs' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */thermal_sensor]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_sensor]
+
 # test inputs
 # scan_en is held high for the whole shift, so the chains are timed through SI.
 set_case_analysis 1 [get_ports scan_en]

@@ -29,8 +29,117 @@ IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209
 	asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
 	fakeram_256x128.lef fakeram7_64x256.lef)
 
+# slice views
+# The views are written from the slice's latest database, one corner a
+# session. The LEF goes beside the results, where sign-off reads it.
+SLICE_VIEWS = $(FLOW_BUILD)/mtt_slice/views
+SLICE_LEF = $(SLICE_RESULTS)/mtt_slice.lef
+SLICE_STAGES = 3_place 4_cts 5_route 6_final
+SLICE_DB = $(or $(lastword $(wildcard $(SLICE_STAGES:%=$(SLICE_RESULTS)/%.odb))),$(SLICE_RESULTS)/3_place.odb)
+
+$(SLICE_RESULTS)/3_place.odb:
+	$(ORFS_SLICE) place
+
+$(SLICE_VIEWS)/mtt_slice_%.lib: $(SLICE_DB) $(FLOW_DIR)/scripts/write_views.tcl
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$* \
+		VIEW_SOURCE=$< VIEW_CORNER=$* VIEW_DIR=$(SLICE_VIEWS) $(if $(filter slow,$*),VIEW_LEF=$(SLICE_LEF))
+
+$(SLICE_LEF): $(SLICE_VIEWS)/mtt_slice_slow.lib
+
+SLICE_VIEW_FILES = $(SLICE_LEF) $(foreach corner,slow typical fast,$(SLICE_VIEWS)/mtt_slice_$(corner).lib)
+
+.PHONY: slice-views
+slice-views: $(SLICE_VIEW_FILES)
+
 .PHONY: slice-place-image
 slice-place-image: slice-place
 	$(ORFS_SLICE) 3_place.odb.def
 	klayout -zz -rd design=$(SLICE_RESULTS)/3_place.odb.def -rd lefs="$(IMAGE_LEFS)" \
 		-rd image=$(FLOW_BUILD)/mtt_slice_place.png -r $(FLOW_DIR)/scripts/layout_image.py
+
+# top
+ORFS_TOP = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(FLOW_DIR)/mtt_top/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/mtt_top \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+TOP_RESULTS = $(FLOW_BUILD)/mtt_top/results/asap7/mtt_top/base
+
+.PHONY: top-synth top-floorplan top-place top-place-image
+top-synth: $(SLICE_VIEW_FILES)
+	$(ORFS_TOP) synth
+
+top-floorplan: top-synth
+	$(ORFS_TOP) floorplan
+
+top-place: top-floorplan
+	$(ORFS_TOP) place
+
+top-place-image: top-place
+	$(ORFS_TOP) 3_place.odb.def
+	klayout -zz -rd design=$(TOP_RESULTS)/3_place.odb.def -rd lefs="$(IMAGE_LEFS) $(SLICE_LEF) $(FLOW_DIR)/../views/thermal_sensor/thermal_sensor.lef" \
+		-rd image=$(FLOW_BUILD)/mtt_top_place.png -r $(FLOW_DIR)/scripts/layout_image.py
+
+# early sign-off and floorplan checks on the placed databases
+PROJECT_DIR = $(abspath $(FLOW_DIR)/..)
+CHECK_SCRIPT = $(PROJECT_DIR)/scripts/check_floorplan.tcl
+
+.PHONY: slice-early top-early slice-check top-check
+slice-early:
+	cd $(PROJECT_DIR) && signoff run signoff/mtt_slice.toml -j 8 --early $(SLICE_RESULTS)/3_place.odb
+
+top-early:
+	cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j 8 --early $(TOP_RESULTS)/3_place.odb
+
+slice-check:
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(SLICE_RESULTS)/3_place.odb CHECK_PLACEMENT=legal
+
+top-check:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_PLACEMENT=legal
+
+# landing checks
+# CI builds in a folder of its own, so that a landing never reuses or
+# overwrites the working databases. The slice runs through global placement.
+# The top is synthesized on views of that placement and taken as far as its
+# pin placement, which is all that its floorplan checks need.
+CI_BUILD = $(PROJECT_DIR)/build/ci
+CI_SLICE_RESULTS = $(CI_BUILD)/mtt_slice/results/asap7/mtt_slice/base
+CI_SLICE_DB = $(CI_SLICE_RESULTS)/3_3_place_gp.odb
+CI_SLICE_VIEWS = $(CI_BUILD)/mtt_slice/views
+CI_TOP_RESULTS = $(CI_BUILD)/mtt_top/results/asap7/mtt_top/base
+ORFS_CI_SLICE = $(ORFS_SLICE) WORK_HOME=$(CI_BUILD)/mtt_slice
+ORFS_CI_TOP = $(ORFS_TOP) WORK_HOME=$(CI_BUILD)/mtt_top \
+	MTT_SLICE_VIEWS=$(CI_SLICE_VIEWS) MTT_SLICE_LEF=$(CI_SLICE_RESULTS)/mtt_slice.lef
+
+.PHONY: ci-place ci-top ci-early ci-check
+ci-place:
+	$(ORFS_CI_SLICE) $(CI_SLICE_DB)
+	for mode in func shift; do \
+	  $(ORFS_CI_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=check_$$mode \
+	    CHECK_DB=$(CI_SLICE_DB) CHECK_MODE=$$mode CHECK_SDC=$(PROJECT_DIR)/constraints/mtt_slice_$$mode.sdc || exit 1; \
+	done
+	$(ORFS_CI_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_macros.tcl RUN_LOG_NAME_STEM=check_macros \
+	  CHECK_DB=$(CI_SLICE_DB)
+
+ci-top: ci-place
+	for corner in slow typical fast; do \
+	  $(ORFS_CI_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    VIEW_SOURCE=$(CI_SLICE_DB) VIEW_CORNER=$$corner VIEW_DIR=$(CI_SLICE_VIEWS) \
+	    $$([ $$corner = slow ] && echo VIEW_LEF=$(CI_SLICE_RESULTS)/mtt_slice.lef) || exit 1; \
+	done
+	$(ORFS_CI_TOP) $(CI_TOP_RESULTS)/3_2_place_iop.odb
+
+# Both levels are judged before the target fails.
+ci-early: ci-top
+	cd $(PROJECT_DIR) && status=0; \
+	signoff run signoff/mtt_slice.toml -j 8 --out $(CI_BUILD)/signoff/mtt_slice.early --early $(CI_SLICE_DB) || status=1; \
+	signoff run signoff/mtt_top.toml -j 8 -D slice=$(CI_BUILD)/mtt_slice --out $(CI_BUILD)/signoff/mtt_top.early --early $(CI_TOP_RESULTS)/1_2_yosys.v || status=1; \
+	exit $$status
+
+ci-check: ci-top
+	$(ORFS_CI_SLICE) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(CI_SLICE_DB) CHECK_PLACEMENT=global
+	$(ORFS_CI_TOP) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DB=$(CI_TOP_RESULTS)/3_2_place_iop.odb CHECK_PLACEMENT=global

@@ -27,3 +27,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains stitched after global placement by the project's scan scripts"
+
+# slice port budgets, the partition's own: 250 ps outside the slice both
+# ways, from the mean clock arrival at the slice registers, in both modes
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0

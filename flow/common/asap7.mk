@@ -11,6 +11,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# the typical corner serves only the views that sign-off's power check reads
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
@@ -30,3 +32,9 @@ export SETUP_SLACK_MARGIN = 0
 # run
 export NUM_CORES = 8
 export SKIP_REPORT_METRICS = 1
+
+# global routing
+# The floorplan stores the layer settings, and the global route sets them
+# again so that a change needs no new floorplan.
+export FASTROUTE_TCL := $(dir $(lastword $(MAKEFILE_LIST)))../scripts/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL := $(FASTROUTE_TCL)

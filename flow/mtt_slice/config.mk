@@ -27,12 +27,13 @@ export ADDITIONAL_LIBS = $(foreach cell,$(SRAM_CELLS),$(PLATFORM_DIR)/lib/NLDM/$
 
 # outline
 # The core holds the SRAMs and the placed standard cells at 53% utilization.
+# The cell area is the placed slice's at QUEUE_DEPTH 16 (runs/slice_place_timing.rst).
 # The top's 2:1 outline, with a 130 um spine, a 10 um channel between slices
 # and 4 um edges, makes a slice 2h + 129 um wide for a height h. The die is the
 # core plus SLICE_MARGIN on each side, and the core is rounded up to whole
 # rows and sites.
 SLICE_SRAM_AREA = 14348.04
-SLICE_CELL_AREA ?= 3200
+SLICE_CELL_AREA ?= 3270
 SLICE_UTILIZATION = 0.53
 SLICE_MARGIN = 1.08
 SLICE_OUTLINE := $(shell awk -v sram=$(SLICE_SRAM_AREA) -v cells=$(SLICE_CELL_AREA) \
@@ -62,8 +63,19 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export POST_GLOBAL_PLACE_TCL = $(SLICE_DIR)/../scripts/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/../scripts/report_place.tcl
+export POST_DETAIL_PLACE_TCL = $(SLICE_DIR)/../scripts/place_repair.tcl
+export MTT_PLACE_REPORT = $(SLICE_DIR)/../scripts/report_place.tcl
 export SCAN_CHAINS = 4
+
+# clock tree
+# The SRAMs get a subtree of their own after the register tree is built, and
+# timing is repaired in the post hook once the SDC has been read again
+# against the built tree.
+export PRE_CTS_TCL = $(SLICE_DIR)/../scripts/cts_pre.tcl
+export POST_CTS_TCL = $(SLICE_DIR)/../scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MTT_SDC = $(SDC_FILE)
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 
 # ORFS lists only some hooks and none of the settings among a stage's
 # prerequisites.
@@ -72,4 +84,5 @@ $(SLICE_RESULTS)/1_1_yosys_canonicalize.rtlil: $(SLICE_DIR)/../common/asap7.mk
 $(SLICE_RESULTS)/2_1_floorplan.odb: $(SLICE_DIR)/config.mk $(POST_FLOORPLAN_TCL)
 $(SLICE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
-$(SLICE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL)
+$(SLICE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(MTT_PLACE_REPORT)
+$(SLICE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -15,12 +15,16 @@ export VERILOG_FILES = $(PROJECT_DIR)/rtl/mtt_pkg.sv \
 	$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE = $(PROJECT_DIR)/constraints/mtt_top_func.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 1000
-export MTT_TEST_INPUTS_FREE = 1
+# scan_en is left free so that shift paths get hold repair too. test_mode
+# stays held by the SDC, because with it free the test clock muxes pass clk to
+# the reg_clk registers as well, and the register port is then timed against
+# clk.
+export MTT_SCAN_ENABLE_FREE = 1
 
 # hardened slices and the sensor black box
-MTT_SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/mtt_slice/results/asap7/mtt_slice/base
+MTT_SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/mtt_slice/views
 MTT_SENSOR_VIEWS ?= $(PROJECT_DIR)/views/thermal_sensor
-export MTT_SLICE_LEF ?= $(MTT_SLICE_VIEWS)/mtt_slice.lef
+export MTT_SLICE_LEF ?= $(PROJECT_DIR)/build/flow/mtt_slice/results/asap7/mtt_slice/base/mtt_slice.lef
 MTT_SLICE_SLOW_LIB ?= $(MTT_SLICE_VIEWS)/mtt_slice_slow.lib
 MTT_SLICE_FAST_LIB ?= $(MTT_SLICE_VIEWS)/mtt_slice_fast.lib
 MTT_SENSOR_LEF ?= $(MTT_SENSOR_VIEWS)/thermal_sensor.lef
@@ -59,6 +63,26 @@ export PLACE_DENSITY = 0.60
 # The spine is filled to a few percent, and the routability loop then
 # inflates cells without end against the payload fences.
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_GLOBAL_PLACE_TCL = $(MTT_TOP_DIR)/channel_fill.tcl
+export POST_GLOBAL_PLACE_TCL = $(MTT_TOP_DIR)/global_place_post.tcl
+export POST_DETAIL_PLACE_TCL = $(MTT_TOP_DIR)/../scripts/place_repair.tcl
+export MTT_PLACE_REPORT = $(MTT_TOP_DIR)/../scripts/report_place.tcl
+
+# scan
+# Flops become scan flops after the floorplan and are stitched into sixteen
+# chains, each through a share of the top's flops and one slice chain, after
+# global placement.
+export POST_FLOORPLAN_TCL = $(MTT_TOP_DIR)/../scripts/scan_swap.tcl
+
+# clock tree
+# The tree builder balances the slices by the clock-tree paths of their timing
+# views, and the SRAMs get a subtree of their own after the register tree is
+# built.
+export PRE_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_pre.tcl
+export POST_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export MTT_SDC = $(SDC_FILE)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R
 
 # routing layers
 # Signals stay on M1 to M7 and cross the slices on M7. M8 and M9 carry only
@@ -68,7 +92,15 @@ export MAX_ROUTING_LAYER = M7
 
 # ORFS lists only some hooks among a stage's prerequisites.
 MTT_TOP_RESULTS = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
+# The SDC is first read and written back when the netlist is loaded, with the
+# settings of that moment.
+$(MTT_TOP_RESULTS)/1_synth.odb: $(MTT_TOP_DIR)/config.mk
 $(MTT_TOP_RESULTS)/2_2_floorplan_macro.odb: $(MACRO_PLACEMENT_TCL) $(MTT_TOP_DIR)/sizes.tcl
 $(MTT_TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
 $(MTT_TOP_RESULTS)/2_4_floorplan_pdn.odb: $(PDN_TCL)
 $(MTT_TOP_RESULTS)/3_2_place_iop.odb: $(PRE_IO_PLACEMENT_TCL)
+$(MTT_TOP_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
+$(MTT_TOP_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(MTT_TOP_DIR)/sizes.tcl \
+	$(MTT_TOP_DIR)/channel_blockage.tcl $(MTT_TOP_DIR)/../scripts/scan_stitch_top.tcl
+$(MTT_TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(MTT_PLACE_REPORT)
+$(MTT_TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)

@@ -56,6 +56,7 @@ foreach inst $slices {
 }
 
 # descriptor banks in facing pairs, pins into the channel between each pair
+# Every macro stands on the site grid, so that the rows beside it stay whole.
 set banks [instances_of fakeram_256x128]
 if {[llength $banks] != 4} {
   error "expected four descriptor banks, found [llength $banks]"
@@ -63,7 +64,7 @@ if {[llength $banks] != 4} {
 set x $bank_west
 foreach inst $banks orient {MY R0 MY R0} gap [list $bank_pin_channel $bank_back_gap $bank_pin_channel 0] {
   place $inst $x $bank_bottom $orient
-  set x [expr {$x + $bank_width + $gap}]
+  set x [snap_up [expr {$x + $bank_width + $gap}] $site_width]
 }
 
 # fill buffers, the same facing pair at the east end
@@ -72,7 +73,7 @@ if {[llength $fill_buffers] != 2} {
   error "expected two fill buffers, found [llength $fill_buffers]"
 }
 place [lindex $fill_buffers 0] $fill_west $bank_bottom MY
-place [lindex $fill_buffers 1] [expr {$fill_east - $fill_width}] $bank_bottom R0
+place [lindex $fill_buffers 1] [snap_down [expr {$fill_east - $fill_width}] $site_width] $bank_bottom R0
 
 # thermal sensor, pins on its north edge facing the band
 set sensor [lindex [instances_of thermal_sensor] 0]

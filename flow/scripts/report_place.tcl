@@ -1,3 +1,7 @@
+# Cells that placement and repair add have no supply connection until the
+# final report, and the placed database is checked and read by sign-off.
+global_connect
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -13,9 +13,10 @@ if {[llength $flops] < $chains} {
   utl::error FLW 931 "scan stitch: only [llength $flops] scan flops"
 }
 
-# Each chain takes an equal share of the flops in a strip from west to east.
-# It runs north through the east half of its strip and back south through the
-# west half, in bands of 20 rows, so both of its ends lie near the south edge.
+# Flops are taken one clock branch at a time, branches in order of their mean
+# x, each in bands of 20 rows, and the order is cut into equal chains. A chain
+# then changes branch only some forty times, because each change between
+# branches of different latency needs hold buffers.
 set band [expr {round(5.4 * $dbu)}]
 
 proc serpentine {flops band north} {
@@ -66,15 +67,28 @@ proc remove_dangling {block inst} {
   }
 }
 
-set flops [lsort -integer -index 1 $flops]
-set per_chain [expr {double([llength $flops]) / $chains}]
+set branches [dict create]
+foreach flop $flops {
+  set clock_net [[[lindex $flop 0] findITerm CLK] getNet]
+  dict lappend branches [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}] $flop
+}
+set ranked {}
+dict for {name members} $branches {
+  set sum 0
+  foreach member $members { incr sum [lindex $member 1] }
+  lappend ranked [list [expr {$sum / [llength $members]}] $name]
+}
+set order {}
+set north 1
+foreach entry [lsort -integer -index 0 $ranked] {
+  lappend order {*}[serpentine [dict get $branches [lindex $entry 1]] $band $north]
+  set north [expr {!$north}]
+}
+
+set per_chain [expr {double([llength $order]) / $chains}]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set strip [lrange $flops [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
-  set half [expr {[llength $strip] / 2}]
-  set path [concat \
-    [serpentine [lrange $strip $half end] $band 1] \
-    [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 0]]
+  set path [lrange $order [expr {round($chain * $per_chain)}] [expr {round(($chain + 1) * $per_chain) - 1}]]
 
   # scan_in to the first SI, then each QN to the next SI
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]

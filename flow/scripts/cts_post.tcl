@@ -1,0 +1,127 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [$db findMaster BUFx12_ASAP7_75t_R]
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_net {block name} {
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc place_at {inst x y} {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# register latency with the tree built
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name register_pins register_means
+set ::mtt_clock_corner slow
+set register_latency [dict get $register_means $::mtt_clock_corner]
+utl::info FLW 964 [format "clock tree: register latency %.1f ps at the %s corner" [expr {$register_latency * 1e12}] $::mtt_clock_corner]
+
+# SRAM subtree
+# The SRAMs take a tree of their own from the clock port: a trunk of buffers
+# at the port, then one buffer for each pair of macros that share a pin
+# channel. The trunk is lengthened until the SRAMs' latency meets the
+# registers', because the tree builder balances SRAMs against the registers
+# only coarsely.
+set port_net [[$block findBTerm clk] getNet]
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {[$port_box yMax] + round(2.16 * $dbu)}]
+
+set sram_pins {}
+foreach entry $::mtt_sram_clock_pins {
+  set inst [$block findInst [lindex $entry 0]]
+  lappend sram_pins [list [$inst findITerm clk] {*}[pin_centre [$inst findITerm clk]]]
+}
+set sram_pins [lsort -integer -index 1 $sram_pins]
+
+set trunk_net [clock_net $block sram_clock_trunk]
+set index 0
+foreach {first second} $sram_pins {
+  set members [list $first]
+  if {$second ne ""} { lappend members $second }
+  set x 0
+  set y 0
+  foreach member $members {
+    incr x [lindex $member 1]
+    incr y [lindex $member 2]
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_$index"]
+  set leaf_net [clock_net $block "sram_clock_leaf_$index"]
+  [$buffer findITerm A] connect $trunk_net
+  [$buffer findITerm Y] connect $leaf_net
+  foreach member $members {
+    [lindex $member 0] connect $leaf_net
+  }
+  place_at $buffer [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+  incr index
+}
+
+proc sram_latency {} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  set count 0
+  foreach entry $::mtt_sram_clock_pins {
+    set pin [sta::find_pin "[lindex $entry 0]/clk"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    set sum [expr {$sum + [dict get $times clk $::mtt_clock_corner]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+
+# the trunk's last buffer stands at the centre of the pair buffers, and
+# further buffers are put in front of it at the port
+set centre_x 0
+set centre_y 0
+foreach member $sram_pins {
+  incr centre_x [lindex $member 1]
+  incr centre_y [lindex $member 2]
+}
+set trunk [odb::dbInst_create $block $clock_buffer sram_clock_trunk_0]
+[$trunk findITerm A] connect $port_net
+[$trunk findITerm Y] connect $trunk_net
+place_at $trunk [expr {$centre_x / [llength $sram_pins]}] [expr {$centre_y / [llength $sram_pins]}]
+set head $trunk
+
+for {set stage 1} {$stage <= 12} {incr stage} {
+  estimate_parasitics -placement
+  set sram_latency [sram_latency]
+  utl::info FLW 965 [format "clock tree: SRAM latency %.1f ps with %d trunk buffers" [expr {$sram_latency * 1e12}] $stage]
+  if {$register_latency - $sram_latency < 20e-12} { break }
+  set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_trunk_$stage"]
+  set net [clock_net $block "sram_clock_trunk_$stage"]
+  [$head findITerm A] disconnect
+  [$head findITerm A] connect $net
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  place_at $buffer $port_x [expr {$port_y + $stage * round(0.27 * $dbu)}]
+  set head $buffer
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+# Timing repair follows the tree here, so that the port budgets are re-read
+# against the built tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(MTT_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
