@@ -2,7 +2,7 @@ Runs
 ====
 
 Slack is in ps at the slow corner for setup and at the fast corner for hold.
-Placed runs use ideal clocks, so hold there is only indicative.
+Placed runs use ideal clocks, so hold there is only indicative. The routed row is from the flow's own extraction, in one session a corner.
 Cells exclude taps, end caps and fill.
 Area is the standard-cell area without SRAMs.
 
@@ -64,3 +64,58 @@ Area is the standard-cell area without SRAMs.
      - 22,464
      - 3,266.8
      - ``slice_place_timing.rst``
+   * - mtt_slice, depth 16, make flow
+     - dc1886e flow
+     - Placement repair
+     - -3.4
+     - -9.2
+     - -8.9
+     - not routed
+     - not routed
+     - 22,337
+     - 3,245.9
+     - ``slice_clock_tree.rst``
+   * - mtt_slice, depth 16, make flow
+     - dc1886e flow
+     - Clock tree and repair
+     - -42.2
+     -
+     - +14.5
+     -
+     -
+     -
+     -
+     - ``slice_clock_tree.rst``
+   * - mtt_slice, depth 16, make flow
+     - dc1886e flow
+     - GDS
+     - -143.0
+     - -8,950.7
+     - +1.2
+     - 0
+     - 0 (router)
+     - 26,738
+     - 3,665.3
+     - ``slice_route.rst``
+   * - mtt_top, four slices from views
+     - dc1886e flow
+     - Placement repair
+     - -24.6
+     - -36.0
+     - +5.0
+     - not routed
+     - not routed
+     - 47,455
+     - 7,757.7
+     - ``top_place.rst``
+   * - mtt_top, clock tree
+     - dc1886e flow
+     - Failed at the tree (``-insertion_delay`` is not a flag of this OpenROAD)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - this table

@@ -49,9 +49,16 @@ Results
      - 5,512
      - -42.2 ps
      - +14.5 ps
+   * - Same, with scan chains ordered by clock branch
+     - 456.3 ps mean
+     - 448.7 ps mean, six trunk buffers
+     - 2,631
+     - -42.7 ps
+     - +15.0 ps
 
 Slack here is at the slow and fast corners with placement parasitics.
 The hold buffers are many, about one for every four cells.
 Of the 5,512 in the ``make`` run, 3,136 end on a scan flop's SI pin, because the chains are stitched by location alone and step between registers of different gated branches, which the tree builder balances against each other only coarsely.
+``flow/scripts/scan_stitch.tcl`` was then changed to take the flops one clock branch at a time, which leaves about ten branch changes in each chain, and the tree's hold buffers fell from 5,512 to 2,631 with the same slack.
 The register tree's own balance is the next thing to improve.
 The option ``-balance_levels`` was tried once on the copy and changed nothing.

@@ -101,7 +101,7 @@ for {set stage 1} {$stage <= 12} {incr stage} {
   utl::info FLW 965 [format "clock tree: SRAM latency %.1f ps with %d trunk buffers" [expr {$sram_latency * 1e12}] $stage]
   if {$register_latency - $sram_latency < 20e-12} { break }
   set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_trunk_$stage"]
-  set net [clock_net $block "sram_clock_trunk_$stage"]
+  set net [clock_net $block "sram_clock_stage_$stage"]
   [$head findITerm A] disconnect
   [$head findITerm A] connect $net
   [$buffer findITerm A] connect $port_net
