@@ -97,6 +97,9 @@ Request pipeline
 The hit latency is 16 cycles against the limit of 18, so each direction of a slice channel can take one more station if layout needs it.
 The extent read is registered before the four-way compare because an SRAM clock-to-output of about 240 ps at the slow corner, with its 10% derate, leaves too little of the cycle for four 32-bit compares and the select.
 The split stage's update of offset and remaining length is a one-cycle recurrence, so the bytes left in each extent are computed ahead of it.
+Each macro's address in a slice is selected from registered state alone, because the banks stand up to 200 um from the logic that drives them.
+A stage that lost its macro output holds the pipeline, so its reread row needs no pipeline advance.
+In a continuation the split stage reads the extent it holds and the one after it, which lie in adjacent banks, and the output handshake only decides which bank output is used in the next cycle.
 
 Every channel between the top and a slice is a valid/ready channel whose ready comes from a register, and each station is a two-entry register stage, so a channel carries one transfer per cycle with no combinational path across a boundary.
 The fill channel has one station at the walker and a second at the spine centre, because the walker stands at the east end, about 350 um from the slices' pin groups.

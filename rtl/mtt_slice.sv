@@ -105,7 +105,7 @@ module mtt_slice
   logic [5:0] group_row;
   logic group_busy;
   logic [7:0] bank_read;
-  logic [7:0] bank_row;
+  logic [7:0][7:0] bank_row;
   logic [7:0] bank_busy;
   logic write_root;
   logic write_group;
@@ -176,8 +176,7 @@ module mtt_slice
 
   // split stage
   logic [7:0] split_read_banks;
-  logic [7:0] split_read_row;
-  logic split_read_grant;
+  logic [7:0][7:0] split_read_rows;
   logic segment_accept;
   logic segment_valid;
   logic [111:0] segment_word;
@@ -204,8 +203,8 @@ module mtt_slice
     .take(split_take),
     .busy(split_busy),
     .read_banks(split_read_banks),
-    .read_row(split_read_row),
-    .read_grant(split_read_grant),
+    .read_rows(split_read_rows),
+    .read_grant(split_banks),
     .bank_data(bank_data),
     .accept(segment_accept),
     .segment_valid(segment_valid),
@@ -235,7 +234,6 @@ module mtt_slice
     assign split_banks[bank] = split_read_banks[bank] && !(fill_force && fill_want_banks[bank]);
   end
 
-  assign split_read_grant = |split_banks;
   // a bank write also waits while the split may read, judged from registered state to keep it off the address path
   assign split_may_read = split_busy || (result_valid && result_multi);
   assign fill_free = !(fill_want_root && root_busy) && !(fill_want_group && group_busy) && (fill_want_banks & bank_busy) == '0 && !(fill_want_banks != '0 && split_may_read);
@@ -271,9 +269,9 @@ module mtt_slice
       if (write_banks[bank])
         address = fill_row;
       else if (split_banks[bank])
-        address = split_read_row;
+        address = split_read_rows[bank];
       else
-        address = bank_row;
+        address = bank_row[bank];
     end
 
     mtt_sram_256x128 u_bank (

@@ -21,7 +21,7 @@ module mtt_slice_search
   output logic group_busy,
 
   output logic [7:0] bank_read,
-  output logic [7:0] bank_row,
+  output logic [7:0][7:0] bank_row,
   input  logic [7:0][127:0] bank_data,
   output logic [7:0] bank_busy,
 
@@ -166,7 +166,9 @@ module mtt_slice_search
   assign root_new = advance && head_valid && head.status == STATUS_OK;
   assign root_reread = !advance && root_need && !root_ok && !force_root;
   assign root_read = root_new || root_reread;
-  assign root_row = advance ? head.first_block : root_first_block;
+  // a stage that lost its macro output holds the pipeline (data_ready is low), so its reread row is chosen
+  // from registered state alone and the advance stays off the macro address path
+  assign root_row = (root_need && !root_ok) ? root_first_block : head.first_block;
   // busy flags for the fill arbiter, from registered state alone
   assign root_busy = (head_valid && head.status == STATUS_OK) || root_need;
 
@@ -233,7 +235,7 @@ module mtt_slice_search
   assign group_new = advance && block_valid && !block_fault;
   assign group_reread = !advance && group_need && !group_ok && !force_group;
   assign group_read = group_new || group_reread;
-  assign group_row = advance ? block_number : group_block;
+  assign group_row = (group_need && !group_ok) ? group_block : block_number;
   assign group_busy = (block_valid && !block_fault) || group_need;
 
   // first page past the request, rounded up
@@ -305,10 +307,10 @@ module mtt_slice_search
     assign bank_new[bank] = advance && quad_valid && !quad_fault && quad_group[0] == HALF;
     assign bank_reread[bank] = !advance && bank_need && bank_group[0] == HALF && !bank_ok[bank % 4] && !split_banks[bank] && !force_banks[bank];
     assign bank_busy[bank] = (quad_valid && !quad_fault && quad_group[0] == HALF) || (bank_need && bank_group[0] == HALF);
+    assign bank_row[bank] = (bank_need && bank_group[0] == HALF && !bank_ok[bank % 4]) ? {bank_block, bank_group[2:1]} : {quad_block, quad_group[2:1]};
   end
 
   assign bank_read = bank_new | bank_reread;
-  assign bank_row = advance ? {quad_block, quad_group[2:1]} : {bank_block, bank_group[2:1]};
 
   // a held stage loses its bank output to a split read or a forced fill write and reads it again
   always_comb begin

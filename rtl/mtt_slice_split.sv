@@ -26,8 +26,8 @@ module mtt_slice_split
 
   // extent reads beyond the candidates
   output logic [7:0] read_banks,
-  output logic [7:0] read_row,
-  input  logic read_grant,
+  output logic [7:0][7:0] read_rows,
+  input  logic [7:0] read_grant,
   input  logic [7:0][127:0] bank_data,
 
   // to the output stage
@@ -54,7 +54,6 @@ module mtt_slice_split
 
   logic at_end;
   logic at_end_after;
-  logic read_want;
   logic [10:0] result_next;
   logic [10:0] extent_after;
   logic [10:0] read_extent;
@@ -106,24 +105,31 @@ module mtt_slice_split
       follow_word = {STATUS_OK, takes_rest, tag, takes_rest ? remaining : extent_bytes, extent.physical_base};
   end
 
-  // the next extent is read in every cycle of a continuation, held or not, so no other access takes its bank output.
-  // the read ahead ignores the last flag to keep the bank enables off the bank output path.
-  assign read_want = (take && result_multi && result_index != result_last_index) || (busy && !at_end && !(emit && at_end_after));
+  // each bank's read address comes from registered state alone, so no path from the output handshake reaches a macro.
+  // in a continuation both the held extent and the one after it are read in every cycle; they lie in adjacent banks,
+  // and the emit decides only which bank output is used in the next cycle.
+  // ahead of a take the first continuation extent is read in every cycle that the result waits.
+  logic want_take;
+  logic want_current;
+  logic want_after;
+
+  assign want_take = !busy && result_valid && result_multi && result_index != result_last_index;
+  assign want_current = busy && !at_end;
+  assign want_after = busy && !at_end && !at_end_after;
   assign result_next = result_extent + 1'b1;
   assign extent_after = next_extent + 1'b1;
   assign read_extent = take ? result_next : (emit ? extent_after : next_extent);
-  assign read_row = read_extent[10:3];
 
-  // bank selects decoded before the take and emit mux, to keep the decode off the macro address path
   for (genvar bank = 0; bank < 8; bank++) begin : g_read_bank
     logic take_hit;
-    logic emit_hit;
-    logic hold_hit;
+    logic current_hit;
+    logic after_hit;
 
     assign take_hit = result_next[2:0] == 3'(bank);
-    assign emit_hit = extent_after[2:0] == 3'(bank);
-    assign hold_hit = next_extent[2:0] == 3'(bank);
-    assign read_banks[bank] = read_want && (take ? take_hit : (emit ? emit_hit : hold_hit));
+    assign current_hit = next_extent[2:0] == 3'(bank);
+    assign after_hit = extent_after[2:0] == 3'(bank);
+    assign read_banks[bank] = (want_take && take_hit) || (want_current && current_hit) || (want_after && after_hit);
+    assign read_rows[bank] = busy ? (after_hit ? extent_after[10:3] : next_extent[10:3]) : result_next[10:3];
   end
 
   // request state, the bits below a page only change when a request is taken
@@ -177,7 +183,8 @@ module mtt_slice_split
         busy <= result_multi;
       else if (emit && last_now)
         busy <= 1'b0;
-      read_ok <= read_grant;
+      // the bank of the extent used in the next cycle was read in this one
+      read_ok <= read_grant[read_extent[2:0]];
       segment_valid <= take || emit || (segment_valid && !accept);
     end
   end
