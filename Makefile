@@ -14,3 +14,35 @@ ci check:
 
 model:
 	$(MAKE) -C model check
+
+# full rebuild and sign-off, outside CI
+# Every level is built from the checkout to GDS, then judged by the sign-off
+# command and by the project's own scripts. All steps run before the target
+# fails, so that one run lists every miss.
+SIGNOFF_DIR = build/signoff
+SLICE_FINAL = build/flow/mtt_slice/results/asap7/mtt_slice/base/6_final.v
+TOP_FINAL = build/flow/mtt_top/results/asap7/mtt_top/base/6_final.v
+OWN_DIR = build/own
+
+.PHONY: signoff build-all
+build-all:
+	$(MAKE) -f flow/Makefile slice-final
+	$(MAKE) -f flow/Makefile slice-eco
+	$(MAKE) -f flow/Makefile slice-views
+	$(MAKE) -f flow/Makefile top-final
+
+signoff: build-all
+	@mkdir -p $(OWN_DIR); status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j 8 --out $(SIGNOFF_DIR)/$$level || status=1; \
+	done; \
+	scripts/scan_shift.sh mtt_slice $(OWN_DIR)/scan_slice $(SLICE_FINAL) || status=1; \
+	scripts/scan_shift.sh mtt_top $(OWN_DIR)/scan_top $(TOP_FINAL) $(SLICE_FINAL) || status=1; \
+	scripts/four_state.sh $(TOP_FINAL) $(SLICE_FINAL) $(OWN_DIR)/four_state || status=1; \
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner SLICE_OUT=$(SIGNOFF_DIR)/mtt_slice TOP_OUT=$(SIGNOFF_DIR)/mtt_top \
+	    sta -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep "^FLAT-TIMING" $(OWN_DIR)/flat_$${mode}_$$corner.log; \
+	done; done; \
+	$(MAKE) -f flow/Makefile slice-final-check top-final-check slice-targets top-targets || status=1; \
+	exit $$status

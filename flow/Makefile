@@ -7,10 +7,14 @@ FLOW_BUILD ?= $(abspath $(FLOW_DIR)/../build)/flow
 # resizer can size them after the swap, and synthesis maps none of them.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
+# Each level runs at a fixed thread count, so that a run repeats exactly.
+SLICE_THREADS ?= 8
+TOP_THREADS ?= 8
+
 ORFS_SLICE = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/mtt_slice/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/mtt_slice \
-	NUM_CORES=8 \
+	NUM_CORES=$(SLICE_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: slice-synth slice-floorplan slice-place
@@ -22,6 +26,21 @@ slice-floorplan:
 
 slice-place:
 	$(ORFS_SLICE) place
+
+# clock tree, routing, fill and GDS
+.PHONY: slice-final
+slice-final:
+	$(ORFS_SLICE) finish
+
+# routed ECO on sign-off's parasitics, then fill, final report and GDS again
+# The routed database before the ECO is kept, so that the ECO can be rerun.
+SLICE_ECO_SPEF = $(FLOW_BUILD)/../signoff_eco/mtt_slice/parasitics
+.PHONY: slice-eco
+slice-eco:
+	cd $(PROJECT_DIR) && signoff run signoff/mtt_slice.toml --only parasitics --out $(FLOW_BUILD)/../signoff_eco/mtt_slice
+	[ -f $(SLICE_RESULTS)/5_2_route_pre_eco.odb ] || cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_eco.odb
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco ECO_SPEF_DIR=$(SLICE_ECO_SPEF)
+	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # layout picture of the placed slice
 SLICE_RESULTS = $(FLOW_BUILD)/mtt_slice/results/asap7/mtt_slice/base
@@ -61,7 +80,7 @@ slice-place-image: slice-place
 ORFS_TOP = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/mtt_top/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/mtt_top \
-	NUM_CORES=8 \
+	NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 TOP_RESULTS = $(FLOW_BUILD)/mtt_top/results/asap7/mtt_top/base
 
@@ -75,10 +94,21 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS_TOP) place
 
+.PHONY: top-final
+top-final: top-place
+	$(ORFS_TOP) finish
+
 top-place-image: top-place
 	$(ORFS_TOP) 3_place.odb.def
 	klayout -zz -rd design=$(TOP_RESULTS)/3_place.odb.def -rd lefs="$(IMAGE_LEFS) $(SLICE_LEF) $(FLOW_DIR)/../views/thermal_sensor/thermal_sensor.lef" \
 		-rd image=$(FLOW_BUILD)/mtt_top_place.png -r $(FLOW_DIR)/scripts/layout_image.py
+
+# sign-off feed points under the bump pads, from the top's power grid
+# The file is committed, because sign-off reads it from the checkout.
+.PHONY: top-bumps
+top-bumps:
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/mtt_top/bumps.tcl RUN_LOG_NAME_STEM=bumps \
+	  BUMPS_DB=$(TOP_RESULTS)/2_floorplan.odb MTT_BUMPS_OUT=$(PROJECT_DIR)/signoff/mtt_top.power.toml
 
 # early sign-off and floorplan checks on the placed databases
 PROJECT_DIR = $(abspath $(FLOW_DIR)/..)
@@ -98,6 +128,53 @@ slice-check:
 top-check:
 	$(ORFS_TOP) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_floorplan \
 	  CHECK_DB=$(TOP_RESULTS)/3_place.odb CHECK_PLACEMENT=legal
+
+# target checks on the routed databases
+# The top's sensor drop is read from the IR results of its sign-off run.
+TARGET_SCRIPT = $(PROJECT_DIR)/scripts/check_targets.tcl
+SLICE_FINAL = $(SLICE_RESULTS)/6_final.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.odb
+TOP_IR = $(PROJECT_DIR)/build/signoff/mtt_top/ir
+
+.PHONY: slice-targets top-targets targets-cases
+slice-targets:
+	$(ORFS_SLICE) run RUN_SCRIPT=$(TARGET_SCRIPT) RUN_LOG_NAME_STEM=check_targets \
+	  CHECK_DB=$(SLICE_FINAL)
+
+top-targets:
+	$(ORFS_TOP) run RUN_SCRIPT=$(TARGET_SCRIPT) RUN_LOG_NAME_STEM=check_targets \
+	  CHECK_DB=$(TOP_FINAL) CHECK_IR_DIR=$(TOP_IR)
+
+# Each case edits a routed database or gives bad IR results, and must fail
+# on its own target.
+TARGET_CASES = slice_utilization:utilization slice_slvt:slvt top_outline:outline \
+	top_channel:channels top_payload:payload top_keepout:keep-out \
+	top_ir:sensor-ir top_ir_missing:sensor-ir
+CASE_LOGS = $(FLOW_BUILD)/target_cases
+
+targets-cases:
+	@mkdir -p $(CASE_LOGS); status=0; \
+	for entry in $(TARGET_CASES); do \
+	  name=$${entry%%:*}; target=$${entry#*:}; log=$(CASE_LOGS)/$$name.log; \
+	  db=$(TOP_FINAL); [ $${name%%_*} = slice ] && db=$(SLICE_FINAL); \
+	  if CHECK_DB=$$db openroad -exit -no_init -threads 2 $(PROJECT_DIR)/tests/cases/$$name.tcl > $$log 2>&1; then \
+	    echo "$$name: passed, but must fail on $$target"; status=1; \
+	  elif grep -Eq "^mtt_[a-z]+ +$$target .*FAIL$$" $$log; then \
+	    echo "$$name: fails on $$target"; \
+	  else \
+	    echo "$$name: did not fail on $$target, see $$log"; status=1; \
+	  fi; \
+	done; exit $$status
+
+# the same checks on the routed databases
+.PHONY: slice-final-check top-final-check
+slice-final-check:
+	$(ORFS_SLICE) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_final \
+	  CHECK_DB=$(SLICE_RESULTS)/6_final.odb CHECK_PLACEMENT=legal
+
+top-final-check:
+	$(ORFS_TOP) run RUN_SCRIPT=$(CHECK_SCRIPT) RUN_LOG_NAME_STEM=check_final \
+	  CHECK_DB=$(TOP_RESULTS)/6_final.odb CHECK_PLACEMENT=legal
 
 # landing checks
 # CI builds in a folder of its own, so that a landing never reuses or

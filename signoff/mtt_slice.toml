@@ -36,3 +36,14 @@ input_ns = [0.0, 0.25]
 output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# slice inputs that the function does not need
+[[allow]]
+what = "unread_input"
+names = ["disp_data[105]"]
+reason = "extent_count[8] of the dispatch word is set only for a 256-extent list, whose last index 255 the slice takes from the low eight bits"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test clock mux; test_mode reaches it so that every partition has the same test ports, and scan_en alone controls its chains"

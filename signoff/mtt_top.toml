@@ -1,4 +1,4 @@
-include = "signoff/mtt_top.limits.toml"
+include = ["signoff/mtt_top.limits.toml", "signoff/mtt_top.power.toml"]
 design = "designs/mtt_top.json"
 related_clocks = [["clk", "sensor_clk"]]
 
@@ -58,3 +58,7 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
+
+# the sensor's 1.5 mA at the typical corner's 0.7 V
+[power.macro_mw]
+thermal_sensor = 1.05

@@ -28,6 +28,10 @@ export SYNTH_ARGS = -noabc
 # Hold inside a block reads a few ps worse in flat timing than alone.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+# Routed nets came out up to 85 ps over the 320 ps slew limit after repair on
+# placement estimates, so repair aims a fifth below the limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # run
 export NUM_CORES = 8

@@ -12,8 +12,12 @@ set pin_length 0.288
 
 # Pins alternate between M3 and M5, each layer at 0.288 um (8 M3 or 6 M5
 # tracks), so neighbouring pins are 0.144 um apart on different layers.
+# Each pin is three wire widths wide. Mirrored in x, the slice's M3 and M5
+# pins can't both lie on the top's tracks (the tracks' offsets are a quarter
+# pitch on both layers), and a pin one wire wide then has no access point at
+# the top (DRT-0073).
 set layer_pitch 0.288
-set pin_width {M3 0.018 M5 0.024}
+set pin_width {M3 0.054 M5 0.072}
 
 # port groups, west to east
 set groups {
@@ -80,7 +84,7 @@ foreach name [lreverse [lrange $order 0 end-1]] {
     set pin_x [on_track $layer $x]
     set x [expr {$x - $layer_pitch / 2}]
     incr slot
-    if {$layer ne "M5" || [clear_of $straps $pin_x 0.048]} { break }
+    if {$layer ne "M5" || [clear_of $straps $pin_x 0.072]} { break }
   }
   place_pin -pin_name $name -layer $layer -location [list $pin_x [expr {$pin_length / 2}]] \
     -pin_size [list [dict get $pin_width $layer] $pin_length] -force_to_die_boundary
@@ -93,6 +97,6 @@ utl::info FLW 902 "[llength [lsearch -all -not $order {}]] signal pins over [for
 
 # clock pin
 set x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-while {![clear_of $straps [on_track M5 $x] 0.048]} { set x [expr {$x + 0.048}] }
+while {![clear_of $straps [on_track M5 $x] 0.072]} { set x [expr {$x + 0.048}] }
 place_pin -pin_name clk -layer M5 -location [list [on_track M5 $x] [expr {$pin_length / 2}]] \
-  -pin_size [list 0.024 $pin_length] -force_to_die_boundary
+  -pin_size [list [dict get $pin_width M5] $pin_length] -force_to_die_boundary

@@ -84,6 +84,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MTT_SDC = $(SDC_FILE)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R
 
+# global routing
+# The top's hold misses after the clock tree exceed what the resizer may add
+# (RSZ-0060), so global routing repairs nothing, and timing is repaired at
+# the clock tree only.
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # routing layers
 # Signals stay on M1 to M7 and cross the slices on M7. M8 and M9 carry only
 # the power mesh.

@@ -55,6 +55,23 @@ foreach inst $slices {
   place $inst [set $x_name] [set $y_name] $orient
 }
 
+# Mirrored in x, the slice's M5 pins fall 12 nm off the top's M5 tracks, and
+# the router then finds no access to the clock pin (DRT-0073). Such a slice
+# moves west until its clock pin is centred on a track.
+set m5_tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_offset [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_offset}]
+foreach inst $slices {
+  set box [[$inst findITerm clk] getBBox]
+  set off_track [expr {(([$box xMin] + [$box xMax]) / 2 - $m5_offset) % $m5_pitch}]
+  if {$off_track != 0} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - $off_track}] $y
+    $inst setPlacementStatus FIRM
+  }
+}
+
 # descriptor banks in facing pairs, pins into the channel between each pair
 # Every macro stands on the site grid, so that the rows beside it stay whole.
 set banks [instances_of fakeram_256x128]

@@ -28,6 +28,12 @@ set ::mtt_clock_corner slow
 set register_latency [dict get $register_means $::mtt_clock_corner]
 utl::info FLW 964 [format "clock tree: register latency %.1f ps at the %s corner" [expr {$register_latency * 1e12}] $::mtt_clock_corner]
 
+# slice trunk and H-tree at the top
+set top_level [expr {[info exists ::mtt_slice_clock_pins] && [llength $::mtt_slice_clock_pins] > 0}]
+if {$top_level} {
+  source $::env(MTT_TOP_FLOW)/clock_tree.tcl
+}
+
 # SRAM subtree
 # The SRAMs take a tree of their own from the clock port: a trunk of buffers
 # at the port, then one buffer for each pair of macros that share a pin
@@ -95,19 +101,31 @@ set trunk [odb::dbInst_create $block $clock_buffer sram_clock_trunk_0]
 place_at $trunk [expr {$centre_x / [llength $sram_pins]}] [expr {$centre_y / [llength $sram_pins]}]
 set head $trunk
 
-for {set stage 1} {$stage <= 12} {incr stage} {
+# Each round adds most of the missing delay at once, at about 28 ps a buffer.
+set stage 1
+for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set sram_latency [sram_latency]
   utl::info FLW 965 [format "clock tree: SRAM latency %.1f ps with %d trunk buffers" [expr {$sram_latency * 1e12}] $stage]
-  if {$register_latency - $sram_latency < 20e-12} { break }
-  set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_trunk_$stage"]
-  set net [clock_net $block "sram_clock_stage_$stage"]
-  [$head findITerm A] disconnect
-  [$head findITerm A] connect $net
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $net
-  place_at $buffer $port_x [expr {$port_y + $stage * round(0.27 * $dbu)}]
-  set head $buffer
+  set gap [expr {$register_latency - $sram_latency}]
+  if {$gap < 20e-12} { break }
+  set count [expr {max(1, int(0.7 * $gap / 28e-12))}]
+  for {set added 0} {$added < $count} {incr added} {
+    set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_trunk_$stage"]
+    set net [clock_net $block "sram_clock_stage_$stage"]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    place_at $buffer $port_x [expr {$port_y + $stage * round(0.27 * $dbu)}]
+    set head $buffer
+    incr stage
+  }
+}
+
+# sensor clock gate at the top
+if {[info exists ::mtt_sensor_gate] && $::mtt_sensor_gate ne ""} {
+  source $::env(MTT_TOP_FLOW)/sensor_clock.tcl
 }
 
 detailed_placement
@@ -120,7 +138,16 @@ report_clock_skew -hold
 set ::clock_tree_built 1
 read_sdc $::env(MTT_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# At the top, hold misses after the tree reached the resizer's buffer limit
+# (RSZ-0060 after 12,500 buffers, with about 5,900 endpoints missing), so the
+# top repairs setup only and its hold misses are left for sign-off to list.
+if {$top_level} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

@@ -12,5 +12,50 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 961 "clock tree: [llength $::mtt_sram_clock_pins] SRAM clock pins held back"
 
+# At the top the slices get an own trunk and H-tree after the register tree
+# is built, so their clock pins are held back too.
+set ::mtt_slice_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mtt_slice"} { continue }
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] eq "NULL"} { continue }
+  lappend ::mtt_slice_clock_pins [$inst getName]
+  $pin disconnect
+}
+if {[llength $::mtt_slice_clock_pins] > 0} {
+  utl::info FLW 962 "clock tree: [llength $::mtt_slice_clock_pins] slice clock pins held back"
+}
+
+# The tree builder finds no path to the registers behind the sensor's pulse
+# clock (CTS-0179) and delays the sensor's clock gate by about 600 ps. That
+# gate is held back too and gets a trunk of its own after the tree.
+set ::mtt_sensor_gate ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "thermal_sensor"} { continue }
+  foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set gate [$iterm getInst]
+      set ::mtt_sensor_gate [list [$gate getName] [[[$gate findITerm CLK] getNet] getName]]
+      [$gate findITerm CLK] disconnect
+      utl::info FLW 963 "clock tree: sensor clock gate [$gate getName] held back"
+    }
+  }
+}
+
 # clock wires on M5 and above
 set_wire_rc -clock -layer M5
+
+# small leaf clusters
+# A gated branch of 15 flops spread over 77 by 47 um had 200 ps of slew at its
+# clock pins, against the 60 ps limit. The flow passes these settings to the
+# tree builder after this hook, and CTS_ARGS replaces them where it is set.
+set ::env(CTS_CLUSTER_SIZE) 10
+set ::env(CTS_CLUSTER_DIAMETER) 20
+if {[info exists ::env(CTS_ARGS)] && $::env(CTS_ARGS) ne ""} {
+  append ::env(CTS_ARGS) " -sink_clustering_size 10 -sink_clustering_max_diameter 20"
+}
+
+# the top's own trunk and H-tree to the register taps
+if {[llength $::mtt_slice_clock_pins] > 0} {
+  source $::env(MTT_TOP_FLOW)/clock_taps.tcl
+}
