@@ -27,7 +27,6 @@ OWN_DIR = build/own
 .PHONY: signoff build-all
 build-all:
 	$(MAKE) -f flow/Makefile slice-final
-	$(MAKE) -f flow/Makefile slice-eco
 	$(MAKE) -f flow/Makefile slice-views
 	$(MAKE) -f flow/Makefile top-final
 

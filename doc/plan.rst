@@ -158,6 +158,8 @@ Clocks
 ``clk`` enters at the south channel mouth and runs up the south channel to the spine centre.
 An H-tree from there reaches the four slice clock pins, each at the middle of the slice's spine edge, and taps along the spine feed the top's register groups.
 The top's registers are balanced to the latency of the slice registers that the slice's timing view gives.
+The tree builder works only below the taps.
+The slices, the top's SRAMs and the sensor's clock gate have trunks of their own from the clock port, each lengthened until it meets the mean latency of the top's registers, because the tree builder balances clock gates and macros only coarsely and delayed the sensor gate by about 600 ps.
 
 ``sensor_clk`` is a one-cycle pulse of ``clk`` in every eight, made by a clock gate that a free-running counter enables.
 The counter runs on through a core reset and is cleared as the reset is released, so the sensor domain, which takes its reset through a register on ``sensor_clk``, sees the reset.
@@ -204,6 +206,8 @@ Over an 84 um bank only M6 carries horizontal signals, which gives 84 / 0.064 = 
 The banks therefore stand against one edge of the spine, which leaves a band of 130 - 84 = 46 um with about 1,270 M2 and 950 M4 tracks, and payload station 2 stands at least 50 um east of them so that its 1,089 registers do not crowd the same band.
 
 Every slice signal pin lies on the slice's spine edge within the 100 um nearest the die centre, and the clock pin at the middle of that edge.
+Every slice pin is on M5, 0.096 um (two tracks) from the next.
+Mirrored in x, pins on M3 and M5 can't both lie on the top's tracks, whose offsets are a quarter pitch on both layers, so the mirrored slices stand 12 nm west of their place, which puts their M5 pins on tracks.
 In their four orientations the pin groups then lie within about 170 um of the centre, and each slice has its own dispatch and return stations next to its pin group.
 Inside a slice the eight extent banks stand in a row along the outer edge in facing pairs (MY and R0), so each pair shares one pin channel, and the two fences stand next to the pin group.
 

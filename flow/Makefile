@@ -37,7 +37,8 @@ slice-final:
 SLICE_ECO_SPEF = $(FLOW_BUILD)/../signoff_eco/mtt_slice/parasitics
 .PHONY: slice-eco
 slice-eco:
-	cd $(PROJECT_DIR) && signoff run signoff/mtt_slice.toml --only parasitics --out $(FLOW_BUILD)/../signoff_eco/mtt_slice
+	cd $(PROJECT_DIR) && signoff run signoff/mtt_slice.toml --only parasitics --out $(FLOW_BUILD)/../signoff_eco/mtt_slice || true
+	test -s $(SLICE_ECO_SPEF)/SS.spef && test -s $(SLICE_ECO_SPEF)/FF.spef
 	[ -f $(SLICE_RESULTS)/5_2_route_pre_eco.odb ] || cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_eco.odb
 	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco ECO_SPEF_DIR=$(SLICE_ECO_SPEF)
 	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
@@ -76,6 +77,11 @@ slice-place-image: slice-place
 	klayout -zz -rd design=$(SLICE_RESULTS)/3_place.odb.def -rd lefs="$(IMAGE_LEFS)" \
 		-rd image=$(FLOW_BUILD)/mtt_slice_place.png -r $(FLOW_DIR)/scripts/layout_image.py
 
+.PHONY: slice-route-image
+slice-route-image:
+	klayout -zz -rd design=$(SLICE_RESULTS)/6_final.def -rd lefs="$(IMAGE_LEFS)" \
+		-rd image=$(FLOW_BUILD)/mtt_slice_route.png -r $(FLOW_DIR)/scripts/layout_image.py
+
 # top
 ORFS_TOP = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/mtt_top/config.mk \
@@ -102,6 +108,11 @@ top-place-image: top-place
 	$(ORFS_TOP) 3_place.odb.def
 	klayout -zz -rd design=$(TOP_RESULTS)/3_place.odb.def -rd lefs="$(IMAGE_LEFS) $(SLICE_LEF) $(FLOW_DIR)/../views/thermal_sensor/thermal_sensor.lef" \
 		-rd image=$(FLOW_BUILD)/mtt_top_place.png -r $(FLOW_DIR)/scripts/layout_image.py
+
+.PHONY: top-route-image
+top-route-image:
+	klayout -zz -rd design=$(TOP_RESULTS)/6_final.def -rd lefs="$(IMAGE_LEFS) $(SLICE_LEF) $(FLOW_DIR)/../views/thermal_sensor/thermal_sensor.lef" \
+		-rd image=$(FLOW_BUILD)/mtt_top_route.png -r $(FLOW_DIR)/scripts/layout_image.py
 
 # sign-off feed points under the bump pads, from the top's power grid
 # The file is committed, because sign-off reads it from the checkout.

@@ -2,7 +2,9 @@ Runs
 ====
 
 Slack is in ps at the slow corner for setup and at the fast corner for hold.
-Placed runs use ideal clocks, so hold there is only indicative. The routed row is from the flow's own extraction, in one session a corner.
+Placed runs use ideal clocks, so hold there is only indicative.
+The first routed row is from the flow's own extraction, in one session a corner, and later routed rows are from sign-off.
+The top's clock-tree row is the flow's, on placement parasitics.
 Cells exclude taps, end caps and fill.
 Area is the standard-cell area without SRAMs.
 
@@ -119,3 +121,47 @@ Area is the standard-cell area without SRAMs.
      -
      -
      - this table
+   * - mtt_top, own clock taps
+     - 5b77a8b flow
+     - Clock tree; hold repair stopped (``RSZ-0060``), global route stopped in pin access (``DRT-0073``)
+     - -646.9
+     -
+     - -621.7
+     -
+     -
+     - 48,713 placed
+     -
+     - ``top_clock_tree.rst``
+   * - mtt_slice, second pass
+     - 5b77a8b
+     - GDS and sign-off
+     - -61.0
+     - -3,905
+     - +5.8
+     - 0
+     - 0
+     - 27,082
+     - 3,709.1
+     - ``slice_route_2.rst``
+   * - mtt_slice, fourth pass, pins on M5
+     - FOURTH_COMMIT
+     - GDS and sign-off
+     - -61.8
+     - -3,261
+     - +11.2
+     - 0
+     - 0
+     - 26,417
+     - 3,653.2
+     - ``slice_route_2.rst``
+   * - mtt_top, pin access of four slice abstracts
+     - FOURTH_COMMIT
+     - Pin access only
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``top_clock_tree.rst``

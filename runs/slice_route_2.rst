@@ -55,4 +55,34 @@ The leaf clusters set in the hook did not reach them, since the tree builder dri
 On this database it split 19 leaves, inserted 68 buffers for slew and 211 for hold, resized 1,219 cells for setup and left 3,047 nets to route again.
 Read on sign-off's parasitics in that session, slack was -61.0 ps for setup and +4.1 ps for hold, equal to sign-off's.
 
-The slice pins were one wire wide, which the top cannot reach on a mirrored slice (``top_clock_tree.rst``), so they are now three wire widths wide and the slice was routed again.
+The slice pins were one wire wide on M3 and M5, which the top cannot reach on a mirrored slice (``top_clock_tree.rst``).
+A third pass with pins three wire widths wide was routed with 0 violations, but the top could reach none of its clock pins.
+Its routed ECO, read on sign-off's parasitics at -66.1 ps of setup and +9.5 ps of hold, split 22 clock leaves, inserted 92 buffers for slew and 237 for hold and resized 1,379 cells, and left 2,945 nets to route again.
+The router then worked over the whole block, reached 13 violations after seven iterations and made no progress for 40 minutes, so the ECO was stopped; an ECO that routes only the changed nets is still open.
+The pins are now all on M5, one wire wide and two tracks apart, and the slice was routed a fourth time from its floorplan's supply step (41 minutes to GDS at 8 threads, 0 router violations).
+Its sign-off run (with ``--record``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth pass
+   * - Cells routed, cell area
+     - 26,417, 3,653.2 um2
+   * - Setup, slow corner
+     - -61.8 ps, 152 endpoints, TNS -3.261 ns, on ``u_search.candidate_offset`` to ``u_search.result_first_last``
+   * - Hold, fast corner
+     - +11.2 ps
+   * - Clock-pin slew, typical corner
+     - 112.5 ps on 26 pins
+   * - Port skew
+     - 54.8 ps (limit 50) on ``u_fill.last``
+   * - Slew, slow corner
+     - met
+   * - Static IR drop
+     - 0.32%
+   * - Checks passed
+     - 24, with slack and clocks open and no other miss
+
+The scan-shift simulation passes on its final netlist (four chains of 1,021 to 1,022 flops, 55 s), and the target checks give 54.0% utilization and 9.3% SLVT.
+The floorplan check on the routed database reads 54.5% (cells, taps and macros), outside its placed band of 53% +/- 1.

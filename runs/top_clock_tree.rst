@@ -72,6 +72,24 @@ The slice's pins were one wire wide, on the M3 and M5 tracks of the slice.
 Mirrored in x (``MY`` and ``R180``), a pin at x lands at W - x, and the top's tracks (offsets 9 and 12 nm on pitches of 36 and 48 nm) then miss the M5 pins by 12 nm and the M3 pins by 18 nm.
 No shift of the slice puts both layers on track, since that needs x = 18 (mod 36) and x = 36 (mod 48) at once.
 Moved 12 nm west, the clock pin had access and ``disp_data[0]`` on M3 then had none; moved 60 nm west, the same.
-The slice's pins are now three wire widths wide (``flow/mtt_slice/pins.tcl``), and ``flow/mtt_top/floorplan.tcl`` moves each mirrored slice west until its clock pin is centred on an M5 track, which leaves every M3 pin 6 nm off a track inside its wider shape.
 
-Not run in these trials: detailed routing of the top, its sign-off and flat timing.
+Two remedies were tried with the top's pin access alone (``pin_access`` on the placed and clock-treed top, read from DEF with each slice abstract, about 20 seconds a trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice abstract
+     - Pin access at the top
+   * - Pins one wire wide on M3 and M5, obstruction over the whole block (first routed slice)
+     - mirrored slices' M3 pins fail (``disp_data[0]``)
+   * - Pins three wire widths wide, obstruction over the whole block (slice routed at 07:25)
+     - every slice's clock pin fails, also in ``R0``
+   * - The same, with the obstruction cut back to each pin
+     - every slice's clock pin fails
+   * - Pins one wire wide, each M3 pin moved to the nearest M5 track
+     - complete, in all four orientations
+
+The slice's pins are therefore all on M5, one wire wide and two tracks apart (73.8 um of the edge for 505 pins), and ``flow/mtt_top/floorplan.tcl`` moves each mirrored slice west until its clock pin is centred on an M5 track.
+The slice was started again with those pins, and the top waits for its abstract.
+
+Not run in these trials: global and detailed routing of the top, its sign-off and flat timing.

@@ -71,7 +71,7 @@ foreach bterm [signal_pins] {
 if {$design eq "mtt_slice"} {
 
   # utilization
-  # Cells, taps and macros over the core, as placed. The outline is sized
+  # Cells, taps and macros over the core, as placed, fill left out. The outline is sized
   # from an estimate of the cell area and rounded up to whole rows and sites,
   # and one point is about 330 um2, a tenth of the slice's logic. A slice
   # within one point of 53% keeps its outline.
@@ -79,6 +79,7 @@ if {$design eq "mtt_slice"} {
   set used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} { continue }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]

@@ -10,14 +10,13 @@ set corner_gap 2.0
 set group_gap 1.152
 set pin_length 0.288
 
-# Pins alternate between M3 and M5, each layer at 0.288 um (8 M3 or 6 M5
-# tracks), so neighbouring pins are 0.144 um apart on different layers.
-# Each pin is three wire widths wide. Mirrored in x, the slice's M3 and M5
-# pins can't both lie on the top's tracks (the tracks' offsets are a quarter
-# pitch on both layers), and a pin one wire wide then has no access point at
-# the top (DRT-0073).
-set layer_pitch 0.288
-set pin_width {M3 0.054 M5 0.072}
+# Every pin is on M5, one wire wide, 0.096 um (2 tracks) from the next.
+# Mirrored in x, pins on M3 and M5 can't both lie on the top's tracks, whose
+# offsets are a quarter pitch on both layers, and an off-track pin has no
+# access point at the top (DRT-0073). Pins on M5 alone are on track once the
+# top moves a mirrored slice 12 nm.
+set pin_pitch 0.096
+set pin_width 0.024
 
 # port groups, west to east
 set groups {
@@ -73,21 +72,18 @@ proc clear_of {straps x clearance} {
 # signal pins, placed from the east end
 set die_x1 [expr {[$die xMax] / double($dbu)}]
 set x [expr {$die_x1 - $corner_gap}]
-set slot 0
 foreach name [lreverse [lrange $order 0 end-1]] {
   if {$name eq ""} {
     set x [expr {$x - $group_gap}]
     continue
   }
   while 1 {
-    set layer [lindex {M3 M5} [expr {$slot % 2}]]
-    set pin_x [on_track $layer $x]
-    set x [expr {$x - $layer_pitch / 2}]
-    incr slot
-    if {$layer ne "M5" || [clear_of $straps $pin_x 0.072]} { break }
+    set pin_x [on_track M5 $x]
+    set x [expr {$x - $pin_pitch}]
+    if {[clear_of $straps $pin_x 0.048]} { break }
   }
-  place_pin -pin_name $name -layer $layer -location [list $pin_x [expr {$pin_length / 2}]] \
-    -pin_size [list [dict get $pin_width $layer] $pin_length] -force_to_die_boundary
+  place_pin -pin_name $name -layer M5 -location [list $pin_x [expr {$pin_length / 2}]] \
+    -pin_size [list $pin_width $pin_length] -force_to_die_boundary
 }
 set span [expr {$die_x1 - $x}]
 if {$span > $window} {
@@ -97,6 +93,6 @@ utl::info FLW 902 "[llength [lsearch -all -not $order {}]] signal pins over [for
 
 # clock pin
 set x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-while {![clear_of $straps [on_track M5 $x] 0.072]} { set x [expr {$x + 0.048}] }
+while {![clear_of $straps [on_track M5 $x] 0.048]} { set x [expr {$x + 0.048}] }
 place_pin -pin_name clk -layer M5 -location [list [on_track M5 $x] [expr {$pin_length / 2}]] \
-  -pin_size [list [dict get $pin_width M5] $pin_length] -force_to_die_boundary
+  -pin_size [list $pin_width $pin_length] -force_to_die_boundary

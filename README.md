@@ -6,47 +6,65 @@ Misses fetch extent lists over an AXI4 read manager.
 The top also carries three register stations of the NIC's 1,088-bit receive-payload bus.
 The design has 46 SRAMs.
 
-![placed top](runs/mtt_top_place.png)
+![routed slice](runs/mtt_slice_route.png)
 
 The specification is in `doc/interface.rst` (ports, registers, translation, ordering, resets), the plan with its floorplan, clocking and budgets in `doc/plan.rst`, the sensor note in `doc/sensor.rst`, the protocol models in `doc/protocol_model.rst`, and the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
 The design is not signed off.
-Figures below are from runs of the flow and testbench of commit dc1886e, each named in the last column, with records in `runs/`.
-Runs are listed in `runs/runs.rst`.
-Figures that rest on the slice's placed abstract or on the SRAMs' typical-only views are estimates.
+The slice is routed and judged by a full sign-off run; the top is placed and its clock tree is built, but it is not yet routed.
+Figures below are from runs of commit FIGURE_COMMIT, each named in the last column, with records in `runs/` and the runs listed in `runs/runs.rst`.
+Figures that rest on the slice's timing views or on the SRAMs' typical-only views are estimates.
+
+RTL freeze is declared at commit 5b77a8b.
+The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.0% of its core after routing.
+The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells, taps and macros fill 67.8% of its core after placement.
+Later RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Hit latency | at most 18 cycles | 16 cycles | bench run workload |
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
-| Slice cells | 24,000 estimated | 20,381 synthesized, 22,337 placed, 26,738 routed with hold buffers (QUEUE_DEPTH 16) | `runs/slice_queue_depth.rst`, `runs/slice_route.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,433 synthesized, 47,455 placed | `runs/top_place.rst` |
-| Slice utilization | 53% | 53.2% placed | `runs/slice_clock_tree.rst` (make flow) |
-| Slice placed timing, slow corner | WNS no worse than -50 ps | -3.4 ps after placement repair | `runs/runs.rst` |
-| Top placed timing, slow corner | WNS no worse than -50 ps | -24.6 ps, on scan_out ports only (estimate, slice views) | `runs/top_place.rst` |
-| SLVT share | at most 25% | slice 8.3% routed, top 2.9% placed | `runs/slice_route.rst`, `runs/top_place.rst` |
-| Static IR drop | 1.5% top, 0.5% slice, 1% at the sensor | not measured | |
-| Slice routed timing, 1.0 GHz | setup and hold met | setup -143.0 ps slow, hold +1.2 ps fast (flow extraction) | `runs/slice_route.rst` |
-| Slice routing | no violation | 0 router violations, GDS streamed | `runs/slice_route.rst` |
+| Slice cells | 24,000 estimated | 26,417 routed, 3,653.2 um2 of cells (QUEUE_DEPTH 16) | `runs/slice_route_2.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,433 synthesized, 48,713 placed | `runs/top_clock_tree.rst` |
+| Slice utilization (cells and macros over the core) | 53% | 54.0% routed (53.3% placed) | `scripts/check_targets.tcl`, `runs/slice_route_2.rst` |
+| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the placed top |
+| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the clock-treed top |
+| Slice setup, slow corner | met | -61.8 ps, 152 endpoints, in the search's four-way compare | `runs/slice_route_2.rst` |
+| Slice hold, fast corner | met | +11.2 ps | `runs/slice_route_2.rst` |
+| Slice clock-pin slew, typical corner | at most 60 ps | 112.5 ps on 26 of 4,087 pins | `runs/slice_route_2.rst` |
+| Slice static IR drop | 0.5% (the slice's share of 2%) | 0.32% | `runs/slice_route_2.rst` |
+| SLVT share | at most 25% | slice 9.3% routed, top 3.7% after the clock tree | `runs/slice_route_2.rst`, `scripts/check_targets.tcl` |
+| Top placed timing, slow corner | | WNS -26.6 ps after placement repair | `runs/top_clock_tree.rst` |
+| Top clock tree | insertion delay and skew within the slice port budgets | register latency about 950 ps; 5,895 hold endpoints missing, unrepaired | `runs/top_clock_tree.rst` |
+| Top IR drop, sensor supply drop, flat timing | 1.5%, 1%, met | not run: the top is not routed | |
+| Payload register stages | exactly 3 | 3 on all 1,089 bits (clock-treed top) | `scripts/check_targets.tcl` |
 
-| Item | State |
-|---|---|
-| Specification, plan, review table, sensor note, protocol models | landed |
-| RTL of slice and top, sensor views | landed |
-| Testbench | twelve runs pass at both levels, with mutants in CI |
-| Constraints and flow | both levels placed at full size; the slice routed to GDS; the top's clock tree not yet run |
-| Scan | four chains in each slice, sixteen at the top with lockup latches, stitched in the placed top; `scripts/scan_shift.sh` passes on the stitched netlists |
-| Sign-off runs | lock, design, bench and mutants, then the slice through global placement with its checks, `signoff --early` on both levels and the floorplan and scan check, in CI; one full run of the slice on its routed database passed 16 checks, DRC, LVS, routing, power grid, macros and coverage among them, and every miss is in `signoff/pending` |
+## Done and open
+
+Done:
+
+- RTL of slice and top, frozen at 5b77a8b, with its specification, plan, review table, sensor views and protocol models.
+- Testbench: twelve runs pass at both levels; mutants and coverage in CI (slice 100% of lines, 99.1% of branches).
+- Slice: every macro address is selected from registered state; the slice is routed to GDS and run through the full sign-off, with every miss listed in `signoff/pending`.
+- Slice pins on M5 alone, so that the top reaches them in all four orientations (checked with the top's pin access).
+- Top: own trunk and H-tree to twelve register taps, trunks of their own for the slices, SRAMs and the sensor clock gate (`runs/top_clock_tree.rst`).
+- Own scripts: scan-shift and four-state simulations, flat timing with insertion delay and skew across the levels, the floorplan and scan check, and the target checks with their bad cases; `make signoff` runs them all.
+- Sign-off feed points under the bump pads, and the sensor's current, for the top's IR analysis.
+
+Open:
+
+- Top: global and detailed routing, GDS and the full sign-off run in both modes; then flat timing, IR drop and the sensor supply drop.
+- Top clock: gated branches spread by about 280 ps, and 5,895 hold endpoints (port- and macro-facing registers and scan inputs) exceed what the resizer may add, so hold is not repaired at the top.
+- Slice: the misses in `signoff/pending`. The routed ECO (`make -f flow/Makefile slice-eco`, `flow/scripts/route_eco.tcl`) repairs them on sign-off's parasitics, but its router did not converge on the whole block, so `make signoff` leaves it out.
+- Four-state simulation and scan shift on the final netlists of the top.
 
 Known weaknesses:
 
-- The slice's mutant draw leaves four survivors (22, 97, 98 and 105) that change nothing visible at the top's ports, and the top's draw leaves survivor 3. The bars are met.
+- The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 and 5; 94 and top 5 change only which extent banks the split reads ahead, which no port shows. The bars are met.
 - About 8,200 of the top's cells are inverters after QN-only flops, which the kit's scan flop forces.
-- The routed slice misses setup by 143 ps on the extent banks' address pins (`runs/slice_route.rst`).
-- The slice's clock tree needs about 3,600 hold buffers, which the chain order by clock branch should cut; that order is not yet in a routed run.
 - The top has more cells than the 16,000 estimate, mostly the block-owner table (2,560 flops), the payload stations (3,267 flops) and the channel stations.
 
 ## Tools
@@ -60,8 +78,12 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It is what `.ci/run` calls and takes about 15 minutes at 8 threads.
+It is what `.ci/run` calls and took 17.5 minutes in a clean clone at 8 threads.
 
-Own scripts outside CI: `scripts/scan_shift.sh` (scan-shift simulation), `scripts/four_state.sh` (four-state simulation of the netlists after reset) and `scripts/flat_timing.tcl` (flat timing of both levels from sign-off's netlists and parasitics, not yet run).
+    make signoff
+
+rebuilds both levels from the checkout to GDS, runs `signoff run` on both, and then the project's own scripts: `scripts/scan_shift.sh` (a pattern through every scan chain of the final netlists), `scripts/four_state.sh` (no control output unknown after reset), `scripts/flat_timing.tcl` (both levels flat with sign-off's parasitics, slow and fast corners, both modes, with insertion delay and skew across the levels), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (utilization, outline, channels, SLVT share, payload stages, routed sensor keep-out, sensor supply drop) on the routed databases.
+It takes several hours, so it runs outside CI.
+`make -f flow/Makefile targets-cases` shows each target check failing on its bad case in `tests/cases/`.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
