@@ -144,7 +144,7 @@ Area is the standard-cell area without SRAMs.
      - 3,709.1
      - ``slice_route_2.rst``
    * - mtt_slice, fourth pass, pins on M5
-     - FOURTH_COMMIT
+     - 5edba1a
      - GDS and sign-off
      - -61.8
      - -3,261
@@ -155,7 +155,7 @@ Area is the standard-cell area without SRAMs.
      - 3,653.2
      - ``slice_route_2.rst``
    * - mtt_top, pin access of four slice abstracts
-     - FOURTH_COMMIT
+     - 5edba1a
      - Pin access only
      -
      -

@@ -14,7 +14,7 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 The design is not signed off.
 The slice is routed and judged by a full sign-off run; the top is placed and its clock tree is built, but it is not yet routed.
-Figures below are from runs of commit FIGURE_COMMIT, each named in the last column, with records in `runs/` and the runs listed in `runs/runs.rst`.
+Figures below are from runs of the flow at commit 5edba1a (the slice's fourth pass and the top's pin access) and at 5b77a8b (the top's clock-tree trials), each named in the last column, with records in `runs/` and the runs listed in `runs/runs.rst`.
 Figures that rest on the slice's timing views or on the SRAMs' typical-only views are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
