@@ -37,7 +37,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice clock-pin slew, typical corner | at most 60 ps | 112.5 ps on 26 of 4,087 pins | `runs/slice_route_2.rst` |
 | Slice static IR drop | 0.5% (the slice's share of 2%) | 0.32% | `runs/slice_route_2.rst` |
 | SLVT share | at most 25% | slice 9.3% routed, top 3.7% after the clock tree | `runs/slice_route_2.rst`, `scripts/check_targets.tcl` |
-| Top placed timing, slow corner | | WNS -26.6 ps after placement repair | `runs/top_clock_tree.rst` |
+| Top placed timing, slow corner | | WNS -26.6 ps after placement repair (flow of 9fc8a73, on the slice abstract of its third pass) | `runs/runs.rst` |
 | Top clock tree | insertion delay and skew within the slice port budgets | register latency about 950 ps; 5,895 hold endpoints missing, unrepaired | `runs/top_clock_tree.rst` |
 | Top IR drop, sensor supply drop, flat timing | 1.5%, 1%, met | not run: the top is not routed | |
 | Payload register stages | exactly 3 | 3 on all 1,089 bits (clock-treed top) | `scripts/check_targets.tcl` |
@@ -60,6 +60,7 @@ Open:
 - Top clock: gated branches spread by about 280 ps, and 5,895 hold endpoints (port- and macro-facing registers and scan inputs) exceed what the resizer may add, so hold is not repaired at the top.
 - Slice: the misses in `signoff/pending`. The routed ECO (`make -f flow/Makefile slice-eco`, `flow/scripts/route_eco.tcl`) repairs them on sign-off's parasitics, but its router did not converge on the whole block, so `make signoff` leaves it out.
 - Four-state simulation and scan shift on the final netlists of the top.
+- The floorplan check reads the routed slice at 54.5% of its core (cells, taps and macros), outside its placed band of 53% +/- 1 (listed in `signoff/pending`).
 
 Known weaknesses:
 
