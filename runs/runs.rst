@@ -165,3 +165,14 @@ Area is the standard-cell area without SRAMs.
      -
      -
      - ``top_clock_tree.rst``
+   * - mtt_top, on the third-pass slice abstract
+     - 9fc8a73 flow
+     - Placement repair, then the clock tree; global route stopped in pin access (``DRT-0073``)
+     - -26.6
+     - -65.0
+     - -64.7
+     - not routed
+     - not routed
+     - 49,004
+     - 7,943.5
+     - ``top_clock_tree.rst``
