@@ -161,6 +161,10 @@ The top's registers are balanced to the latency of the slice registers that the 
 The tree builder works only below the taps.
 The slices, the top's SRAMs and the sensor's clock gate have trunks of their own from the clock port, each lengthened until it meets the mean latency of the top's registers, because the tree builder balances clock gates and macros only coarsely and delayed the sensor gate by about 600 ps.
 
+At both levels the tree builder's leaf nets are then reworked, because behind clock gates it left leaves of up to 16 registers over 30 um and leaves that reach their registers up to 90 ps before the mean.
+A leaf is halved until it holds at most 10 registers within 25 um, and each leaf whose mean latency lies more than half a buffer below the registers' mean gets clock buffers in front of its driver.
+In a slice the tree's nets above the leaves are routed on M4 to M6, where its wire estimate lies.
+
 ``sensor_clk`` is a one-cycle pulse of ``clk`` in every eight, made by a clock gate that a free-running counter enables.
 The counter runs on through a core reset and is cleared as the reset is released, so the sensor domain, which takes its reset through a register on ``sensor_clk``, sees the reset.
 ``clk`` and ``sensor_clk`` are related and are timed together.
@@ -187,7 +191,7 @@ Floorplan
   +--------------------------------+--+--------------------------------+
   |  u_slice0 (R0)                 |ch|  u_slice1 (MY)                 |
   +--------------------------------+--+--------------------------------+
-  | station 1   sensor at 40%   descriptor banks     station 2  walker |
+  | station 1   descriptor banks   sensor at 40%     station 2  walker |
   | pld_in (west)               ingress, merge       fill buffers      |
   |                                                  station 3, AXI,   |
   |                                                  pld_out (east)    |
@@ -203,7 +207,9 @@ These figures are fixed at RTL freeze from the measured cell area.
 
 The spine's height is set by the tracks over the descriptor banks.
 Over an 84 um bank only M6 carries horizontal signals, which gives 84 / 0.064 = 1,312 tracks, while the payload bus, the fill channel and the west slices' channels need about 1,900 where they pass.
-The banks therefore stand against one edge of the spine, which leaves a band of 130 - 84 = 46 um with about 1,270 M2 and 950 M4 tracks, and payload station 2 stands at least 50 um east of them so that its 1,089 registers do not crowd the same band.
+The banks therefore stand 6 um from the south edge of the spine, which leaves a band of 40 um with about 1,110 M2 and 830 M4 tracks, and payload station 2 stands at least 50 um east of them so that its 1,089 registers do not crowd the same band.
+The bank row also stands west of the sensor, clear of the slices' pin groups.
+Placed over the pin groups at the spine centre, it left the south slices' pins only the 6 um strip under the banks to escape through, and global routing still overflowed in about 4,000 gcells there after 20 iterations.
 
 Every slice signal pin lies on the slice's spine edge within the 100 um nearest the die centre, and the clock pin at the middle of that edge.
 Every slice pin is on M5, 0.096 um (two tracks) from the next.

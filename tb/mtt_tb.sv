@@ -1772,6 +1772,69 @@ module mtt_tb;
       for (int item = 0; item < 20; item++)
         send(span_request(long_region, random.range(1, 3)));
       wait_idle();
+
+      reset_in_fill_write();
+    endtask
+
+    // a core reset while a fill writes its slice and every slice holds requests behind a stalled segment port
+    task automatic reset_in_fill_write();
+      int filled = 603;
+      int reused = 604;
+      int hot [4];
+      int fetches;
+      int beats;
+      int waited = 0;
+
+      ar_ready_percent = 100;
+      r_valid_percent = 100;
+      r_first_delay = 0;
+      seg_ready_percent = 100;
+      for (int slice = 0; slice < 4; slice++) begin
+        hot[slice] = 610 + slice;
+        define_region(hot[slice], slice, 0, 2, 48);
+        send(span_request(hot[slice]));
+      end
+      wait_idle();
+
+      // fetch in full, then cut in the write phase
+      define_region(filled, 1, 40, 8, 256, 1);
+      fetches = fills_of(filled);
+      beats = beats_seen;
+      send(span_request(filled, 3));
+      for (int item = 0; item < 400; item++)
+        send(span_request(hot[item % 4], random.range(1, 3)));
+      wait_fill_start(filled, fetches + 1);
+      while (beats_seen < beats + 64) begin
+        @(posedge clk);
+        if (++waited > 2000)
+          fail("the 256-extent list was not delivered within 2000 cycles");
+      end
+      wait_cycles(40);
+      seg_ready_percent = 0;
+      wait_cycles(30);
+      if (board.outstanding() == 0)
+        fail("no request was in flight when the core reset began");
+      assert_core_reset();
+      seg_ready_percent = 100;
+      wait_cycles(RESET_CYCLES);
+      release_core_reset();
+      wait_quiet_end();
+
+      // the cut fill must not resume, and its blocks take a new list
+      send(span_request(filled));
+      wait_idle();
+      if (fills_of(filled) != fetches + 1)
+        fail($sformatf("the list cut by the reset was fetched %0d times, once expected", fills_of(filled) - fetches));
+      define_region(reused, 1, 40, 8, 256, 2);
+      for (int slice = 0; slice < 4; slice++)
+        write_descriptor(hot[slice], region[hot[slice]]);
+      for (int item = 0; item < 300; item++) begin
+        send(span_request(reused, random.range(1, 3)));
+        send(span_request(hot[item % 4], random.range(1, 3)));
+      end
+      wait_idle();
+      if (fills_of(reused) != 1)
+        fail($sformatf("the region written over the cut fill was fetched %0d times, once expected", fills_of(reused)));
     endtask
 
     // reg_reset: port reset during a long command, then an access as it ends

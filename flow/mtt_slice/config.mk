@@ -77,6 +77,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export MTT_SDC = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
 
+# global routing
+# The tree's nets above the leaves stay on M4 to M6, where its wire estimate
+# lies. The global router keeps leaf nets on the signal layers whatever this
+# setting, so large leaves are split in the clock-tree hook instead.
+export MTT_CLOCK_LAYERS = M4-M6
+
 # ORFS lists only some hooks and none of the settings among a stage's
 # prerequisites.
 SLICE_RESULTS = $(or $(WORK_HOME),.)/results/$(PLATFORM)/$(DESIGN_NAME)/$(or $(FLOW_VARIANT),base)
@@ -85,4 +91,5 @@ $(SLICE_RESULTS)/2_1_floorplan.odb: $(SLICE_DIR)/config.mk $(POST_FLOORPLAN_TCL)
 $(SLICE_RESULTS)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL)
 $(SLICE_RESULTS)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL)
 $(SLICE_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(MTT_PLACE_REPORT)
-$(SLICE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(SLICE_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(SLICE_DIR)/../scripts/clock_leaves.tcl
+$(SLICE_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL)

@@ -63,6 +63,9 @@ export PLACE_DENSITY = 0.60
 # The spine is filled to a few percent, and the routability loop then
 # inflates cells without end against the payload fences.
 export GPL_ROUTABILITY_DRIVEN = 0
+# Timing-driven placement spent 29 minutes in its resizer passes on the payload
+# nets, which the resizer after placement repairs in half a minute.
+export GPL_TIMING_DRIVEN = 0
 export PRE_GLOBAL_PLACE_TCL = $(MTT_TOP_DIR)/channel_fill.tcl
 export POST_GLOBAL_PLACE_TCL = $(MTT_TOP_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MTT_TOP_DIR)/../scripts/place_repair.tcl
@@ -109,4 +112,4 @@ $(MTT_TOP_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
 $(MTT_TOP_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(MTT_TOP_DIR)/sizes.tcl \
 	$(MTT_TOP_DIR)/channel_blockage.tcl $(MTT_TOP_DIR)/../scripts/scan_stitch_top.tcl
 $(MTT_TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(MTT_PLACE_REPORT)
-$(MTT_TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL)
+$(MTT_TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(MTT_TOP_DIR)/../scripts/clock_leaves.tcl

@@ -50,26 +50,39 @@ set centre_x [expr {$die_width / 2.0}]
 set spine_bottom [expr {$core_lly + $slice_height}]
 set spine_top [expr {$spine_bottom + $spine}]
 
+# thermal sensor at 40% of the width
+set sensor_width 16.0
+set sensor_height 12.0
+set sensor_halo 4.0
+set sensor_centre_x [expr {0.40 * $die_width}]
+
 # descriptor banks, two facing pairs against the south edge of the spine
+# The row stands west of the slices' pin groups and of the sensor, because
+# over the pin groups the south slices' pins had only the strip under the
+# banks to escape through, and global routing overflowed there.
 set bank_width 16.72
 set bank_height 84.0
 set bank_band 40.0
 set bank_pin_channel 12.0
 set bank_back_gap 4.0
+set bank_sensor_gap 8.0
 set bank_standoff [snap_down [expr {$spine - $bank_height - $bank_band}] $row_height]
 set bank_row_width [expr {4 * $bank_width + 2 * $bank_pin_channel + $bank_back_gap}]
-set bank_west [snap_down [expr {$centre_x - $bank_row_width / 2.0}] $site_width]
+set bank_east [snap_down [expr {$sensor_centre_x - $sensor_width / 2.0 - $sensor_halo - $bank_sensor_gap}] $site_width]
+set bank_west [snap_down [expr {$bank_east - $bank_row_width}] $site_width]
 set bank_east [expr {$bank_west + $bank_row_width}]
 set bank_bottom [expr {$spine_bottom + $bank_standoff}]
 
 # payload station columns across the spine
+# Station 2 stands east of the east slices' pin groups, well clear of the
+# banks' band.
 set station_width [snap_up 10.0 $site_width]
 set station1_centre 30.0
 set station3_centre 30.0
-set station2_gap 50.0
+set station2_offset 100.0
 set station1_west [snap_down [expr {$station1_centre - $station_width / 2.0}] $site_width]
 set station3_west [snap_down [expr {$die_width - $station3_centre - $station_width / 2.0}] $site_width]
-set station2_west [snap_up [expr {$bank_east + $station2_gap}] $site_width]
+set station2_west [snap_up [expr {$centre_x + $station2_offset - $station_width / 2.0}] $site_width]
 
 # fill buffers, a facing pair at the east end west of station 3
 set fill_width 33.25
@@ -79,10 +92,6 @@ set fill_east [snap_down [expr {$station3_west - 8.0}] $site_width]
 set fill_west [snap_down [expr {$fill_east - 2 * $fill_width - $fill_pin_channel}] $site_width]
 
 # thermal sensor, level with the banks so that the band north of them stays clear
-set sensor_width 16.0
-set sensor_height 12.0
-set sensor_halo 4.0
-set sensor_centre_x [expr {0.40 * $die_width}]
 set sensor_centre_y [expr {$bank_bottom + $bank_height / 2.0}]
 set sensor_llx [snap_down [expr {$sensor_centre_x - $sensor_width / 2.0}] $site_width]
 set sensor_lly [snap_down [expr {$sensor_centre_y - $sensor_height / 2.0}] $row_height]

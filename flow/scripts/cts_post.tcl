@@ -28,7 +28,13 @@ set ::mtt_clock_corner slow
 set register_latency [dict get $register_means $::mtt_clock_corner]
 utl::info FLW 964 [format "clock tree: register latency %.1f ps at the %s corner" [expr {$register_latency * 1e12}] $::mtt_clock_corner]
 
-# slice trunk and H-tree at the top
+# leaf splitting and balancing, then the slice trunk and H-tree at the top
+source [file dirname [info script]]/clock_leaves.tcl
+estimate_parasitics -placement
+lassign [::clock_arrival::measure clk] name register_pins register_means
+set register_latency [dict get $register_means $::mtt_clock_corner]
+utl::info FLW 970 [format "clock tree: register latency %.1f ps after the leaf steps" [expr {$register_latency * 1e12}]]
+
 set top_level [expr {[info exists ::mtt_slice_clock_pins] && [llength $::mtt_slice_clock_pins] > 0}]
 if {$top_level} {
   source $::env(MTT_TOP_FLOW)/clock_tree.tcl
@@ -140,11 +146,15 @@ read_sdc $::env(MTT_SDC)
 estimate_parasitics -placement
 orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
-# At the top, hold misses after the tree reached the resizer's buffer limit
-# (RSZ-0060 after 12,500 buffers, with about 5,900 endpoints missing), so the
-# top repairs setup only and its hold misses are left for sign-off to list.
+# At the top, hold repair on the unbalanced tree reached the resizer's buffer
+# limit (RSZ-0060 after 12,500 buffers, with about 5,900 endpoints missing),
+# which stops the stage. Hold is repaired there within 4% of the instances,
+# and what remains is left for sign-off to list.
 if {$top_level} {
   repair_timing_helper -setup
+  if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
+    utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
+  }
 } else {
   repair_timing_helper
 }
