@@ -176,3 +176,25 @@ Area is the standard-cell area without SRAMs.
      - 49,004
      - 7,943.5
      - ``top_clock_tree.rst``
+   * - mtt_top, leaf step, banks at the spine centre
+     - 50299ea flow with the leaf step
+     - Clock tree, hold repaired within 4% (2,541 buffers); global route stopped at 476 gcells over capacity after 20 iterations
+     - -548.3
+     -
+     - -524.2
+     - 476 gcells
+     - not routed
+     - 48,667 placed
+     - 7,951.8
+     - ``top_route.rst``
+   * - mtt_slice, fifth pass, clock leaves reworked
+     - d771b85
+     - GDS and sign-off
+     - -68.9
+     - -4,469
+     - +2.3
+     - 0
+     - 0
+     - 26,614
+     - 3,695.1
+     - ``slice_route_3.rst``

@@ -1093,9 +1093,7 @@ module mtt_tb;
       r_valid_percent = 80;
 
       // the request rate of spread hits while a 256-extent fill writes its slice
-      ar_ready_percent = 100;
-      r_valid_percent = 100;
-      r_first_delay = 0;
+      memory_at_full_rate();
       watch_index = long_region;
       watched.delete();
       send(span_request(long_region));
@@ -1785,9 +1783,7 @@ module mtt_tb;
       int beats;
       int waited = 0;
 
-      ar_ready_percent = 100;
-      r_valid_percent = 100;
-      r_first_delay = 0;
+      memory_at_full_rate();
       seg_ready_percent = 100;
       for (int slice = 0; slice < 4; slice++) begin
         hot[slice] = 610 + slice;
@@ -2260,14 +2256,18 @@ module mtt_tb;
       wait_idle();
     endtask
 
+    task automatic memory_at_full_rate();
+      ar_ready_percent = 100;
+      r_valid_percent = 100;
+      r_first_delay = 0;
+    endtask
+
     task automatic test_fill_race();
       real rate;
       real worst = 1.0;
 
       watchdog_cycles = 40000;
-      ar_ready_percent = 100;
-      r_valid_percent = 100;
-      r_first_delay = 0;
+      memory_at_full_rate();
       for (int slice = 0; slice < 4; slice++) begin
         int base = 900 + 10 * slice;
         define_region(base, slice, 0, 2, 40, 2);

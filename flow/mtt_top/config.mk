@@ -63,9 +63,8 @@ export PLACE_DENSITY = 0.60
 # The spine is filled to a few percent, and the routability loop then
 # inflates cells without end against the payload fences.
 export GPL_ROUTABILITY_DRIVEN = 0
-# Timing-driven placement spent 29 minutes in its resizer passes on the payload
-# nets, which the resizer after placement repairs in half a minute.
-export GPL_TIMING_DRIVEN = 0
+# Timing-driven placement stays on. It spends about 29 minutes in its resizer
+# passes, and without it the resizer after placement took 64 minutes.
 export PRE_GLOBAL_PLACE_TCL = $(MTT_TOP_DIR)/channel_fill.tcl
 export POST_GLOBAL_PLACE_TCL = $(MTT_TOP_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(MTT_TOP_DIR)/../scripts/place_repair.tcl
