@@ -209,6 +209,7 @@ The spine's height is set by the tracks over the descriptor banks.
 Over an 84 um bank only M6 carries horizontal signals, which gives 84 / 0.064 = 1,312 tracks, while the payload bus, the fill channel and the west slices' channels need about 1,900 where they pass.
 The banks therefore stand 6 um from the south edge of the spine, which leaves a band of 40 um with about 1,110 M2 and 830 M4 tracks, and payload station 2 stands at least 50 um east of them so that its 1,089 registers do not crowd the same band.
 The bank row also stands west of the sensor, clear of the slices' pin groups.
+Every SRAM stands on a multiple of the M4 pitch in y, which puts its M4 pins on tracks.
 Placed over the pin groups at the spine centre, it left the south slices' pins only the 6 um strip under the banks to escape through, and global routing still overflowed in about 4,000 gcells there after 20 iterations.
 
 Every slice signal pin lies on the slice's spine edge within the 100 um nearest the die centre, and the clock pin at the middle of that edge.

@@ -198,3 +198,14 @@ Area is the standard-cell area without SRAMs.
      - 26,614
      - 3,695.1
      - ``slice_route_3.rst``
+   * - mtt_top, banks west of the sensor
+     - d771b85, without timing-driven placement
+     - Global route without overflow; detailed routing stopped on the west bank's pins (``DRT-0255``)
+     - -494.0
+     - -8,965
+     - -543.7
+     - 0
+     - not routed
+     - 47,616 placed
+     - 8,527.6
+     - ``top_route.rst``

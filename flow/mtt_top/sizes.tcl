@@ -71,7 +71,10 @@ set bank_row_width [expr {4 * $bank_width + 2 * $bank_pin_channel + $bank_back_g
 set bank_east [snap_down [expr {$sensor_centre_x - $sensor_width / 2.0 - $sensor_halo - $bank_sensor_gap}] $site_width]
 set bank_west [snap_down [expr {$bank_east - $bank_row_width}] $site_width]
 set bank_east [expr {$bank_west + $bank_row_width}]
-set bank_bottom [expr {$spine_bottom + $bank_standoff}]
+# The SRAMs' M4 pins lie on tracks only when the macro stands on a multiple of
+# the M4 pitch, as in the slice. At 112.86 um every pin lay 12 nm off its track
+# and detailed routing found no path to the west bank's pins (DRT-0255).
+set bank_bottom [snap_down [expr {$spine_bottom + $bank_standoff}] 0.048]
 
 # payload station columns across the spine
 # Station 2 stands east of the east slices' pin groups, well clear of the

@@ -15,7 +15,7 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 ## Status
 
 The design is not signed off.
-The slice is routed and judged by a full sign-off run (its fifth pass); the top is placed, clock-treed and globally routed without overflow on that slice, and its detailed routing was started but had not ended when these figures were written.
+The slice is routed and judged by a full sign-off run (its fifth pass). The top is placed, clock-treed and globally routed without overflow on that slice, but its detailed routing stopped on the descriptor banks' pins, which stood 12 nm off the M4 tracks. The banks now stand on the M4 pitch; the top's run from the floorplan with that fix had not reached detailed routing when these figures were written.
 Figures below are from runs of the flow at commit d771b85 (the slice's fifth pass, and the top's placement, clock tree and global route on it) unless the last column names another, with records in `runs/` and the runs listed in `runs/runs.rst`.
 The top's run used `GPL_TIMING_DRIVEN = 0`, which d771b85 sets and the next commit takes back.
 Figures that rest on the slice's timing views or on the SRAMs' typical-only views are estimates.
@@ -45,6 +45,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | SLVT share | at most 25% | slice 8.4% routed, top 5.9% after global routing | `scripts/check_targets.tcl` |
 | Top clock tree | insertion delay and skew within the slice port budgets | register latency 913 ps (flow estimate, slow corner); hold repaired up to the resizer's limit (2,495 buffers), 6,864 endpoints missed before | `runs/top_route.rst` |
 | Top global route | no overflow | 0 gcells over capacity after 8 iterations (476 after 20 with the banks at the spine centre) | `runs/top_route.rst` |
+| Top detailed route | no violations | not routed: stopped on the banks' off-track pins (`DRT-0255`), fixed in the floorplan and not yet rerun | `runs/top_route.rst` |
 | Top IR drop, sensor supply drop, flat timing | 1.5%, 1%, met | not run: the top is not yet routed in detail | |
 | Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the globally routed top |
 
@@ -63,7 +64,7 @@ Done:
 
 Open:
 
-- Top: detailed routing, GDS and the full sign-off run in both modes; then flat timing, IR drop, the sensor supply drop and the routed sensor keep-out, four-state simulation and scan shift on the final netlists.
+- Top: detailed routing with the banks on the M4 pitch, GDS and the full sign-off run in both modes; then flat timing, IR drop, the sensor supply drop and the routed sensor keep-out, four-state simulation and scan shift on the final netlists.
 - Top timing after global routing, flow estimate on placement parasitics with both corners in one session: setup -494 ps on 121 endpoints, hold -544 ps on 4,603 endpoints at the fast corner. Part of it is the flow's own reading (scan inputs against port budgets with `scan_en` free, and the sensor's generated clock whose latency mixes the corners); sign-off, one corner at a time, has not judged it yet.
 - Slice: the misses in `signoff/pending` (setup in the split recurrence, clock-pin slew on split leaves in `u_split`, data slew on 20 pins). The routed ECO (`make -f flow/Makefile slice-eco`, `flow/scripts/route_eco.tcl`) repairs such misses on sign-off's parasitics, but its router did not converge on the whole block, so `make signoff` leaves it out.
 - The floorplan check reads the routed slice at 54.6% of its core (cells, taps and macros), outside its placed band of 53% +/- 1 (listed in `signoff/pending`).
