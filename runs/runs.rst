@@ -209,3 +209,14 @@ Area is the standard-cell area without SRAMs.
      - 47,616 placed
      - 8,527.6
      - ``top_route.rst``
+   * - mtt_top, banks on the M4 pitch
+     - cba15b8
+     - Global route without overflow; detailed routing past the banks' pins, first pass unfinished at the stop
+     -
+     -
+     -
+     - 0
+     - 18,158 at 90% of the first pass
+     - 47,208 placed
+     - 7,679.0
+     - ``top_route.rst``

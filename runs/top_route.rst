@@ -39,3 +39,6 @@ The banks stood at y = 112.86 um, so every M4 pin of an SRAM lay 12 nm off the t
 The slice stands its SRAMs on a multiple of the M4 pitch for this reason, and the top now does the same (y = 112.848 um).
 Pin access on the top's pin-placed database was tried both ways: with the SRAMs 12 nm higher it gave 1,000 ``DRT-0419`` warnings on SRAM pins, at the new place none.
 Pin access was stopped after its warnings, and detailed routing at the new place had not run when this record was written.
+
+The top was then taken again from its floorplan with the flow of commit cba15b8 (banks on the M4 pitch, timing-driven placement) at 8 threads: 47,208 cells placed, 7,679.0 um2 of cells, 67.7% utilization; register latency 915.6 ps after the leaf step; 2,478 hold buffers before the resizer's limit; global routing without overflow after 6 iterations.
+Detailed routing passed the banks' pins this time and was in its first pass (90% done, 18,158 violations, 37 minutes in) when the session's runs ended, so it has no result.

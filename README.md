@@ -15,7 +15,7 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 ## Status
 
 The design is not signed off.
-The slice is routed and judged by a full sign-off run (its fifth pass). The top is placed, clock-treed and globally routed without overflow on that slice, but its detailed routing stopped on the descriptor banks' pins, which stood 12 nm off the M4 tracks. The banks now stand on the M4 pitch; the top's run from the floorplan with that fix had not reached detailed routing when these figures were written.
+The slice is routed and judged by a full sign-off run (its fifth pass). The top is placed, clock-treed and globally routed without overflow on that slice, but its detailed routing stopped on the descriptor banks' pins, which stood 12 nm off the M4 tracks. The banks now stand on the M4 pitch, and a run from the floorplan with that fix (commit cba15b8) routed globally without overflow and passed the banks' pins in detailed routing, whose first pass had not ended when the session's runs stopped.
 Figures below are from runs of the flow at commit d771b85 (the slice's fifth pass, and the top's placement, clock tree and global route on it) unless the last column names another, with records in `runs/` and the runs listed in `runs/runs.rst`.
 The top's run used `GPL_TIMING_DRIVEN = 0`, which d771b85 sets and the next commit takes back.
 Figures that rest on the slice's timing views or on the SRAMs' typical-only views are estimates.
@@ -45,7 +45,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | SLVT share | at most 25% | slice 8.4% routed, top 5.9% after global routing | `scripts/check_targets.tcl` |
 | Top clock tree | insertion delay and skew within the slice port budgets | register latency 913 ps (flow estimate, slow corner); hold repaired up to the resizer's limit (2,495 buffers), 6,864 endpoints missed before | `runs/top_route.rst` |
 | Top global route | no overflow | 0 gcells over capacity after 8 iterations (476 after 20 with the banks at the spine centre) | `runs/top_route.rst` |
-| Top detailed route | no violations | not routed: stopped on the banks' off-track pins (`DRT-0255`), fixed in the floorplan and not yet rerun | `runs/top_route.rst` |
+| Top detailed route | no violations | not routed: stopped on the banks' off-track pins (`DRT-0255`) at d771b85; at cba15b8 past them, first pass unfinished (18,158 violations at 90%) | `runs/top_route.rst` |
 | Top IR drop, sensor supply drop, flat timing | 1.5%, 1%, met | not run: the top is not yet routed in detail | |
 | Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the globally routed top |
 
@@ -86,7 +86,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It is what `.ci/run` calls and took 17.5 minutes in a clean clone at 8 threads.
+It is what `.ci/run` calls and took 14 minutes in a clean clone at 8 threads on cba15b8.
 
     make signoff
 
