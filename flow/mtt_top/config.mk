@@ -84,6 +84,7 @@ export PRE_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_pre.tcl
 export POST_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MTT_SDC = $(SDC_FILE)
+export MTT_FLOW_SCRIPTS = $(MTT_TOP_DIR)/../scripts
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R
 
 # global routing
@@ -91,6 +92,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # (RSZ-0060), so global routing repairs nothing, and timing is repaired at
 # the clock tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# Clock nets above the leaves stay on M4 to M7, where the tree's own
+# estimate (M5) puts them.
+export MTT_CLOCK_LAYERS = M4-M7
+$(MTT_TOP_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL)
 
 # routing layers
 # Signals stay on M1 to M7 and cross the slices on M7. M8 and M9 carry only
@@ -111,4 +117,6 @@ $(MTT_TOP_RESULTS)/2_1_floorplan.odb: $(POST_FLOORPLAN_TCL)
 $(MTT_TOP_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE_TCL) $(MTT_TOP_DIR)/sizes.tcl \
 	$(MTT_TOP_DIR)/channel_blockage.tcl $(MTT_TOP_DIR)/../scripts/scan_stitch_top.tcl
 $(MTT_TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(MTT_PLACE_REPORT)
-$(MTT_TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(MTT_TOP_DIR)/../scripts/clock_leaves.tcl
+$(MTT_TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(MTT_TOP_DIR)/../scripts/clock_leaves.tcl \
+	$(MTT_TOP_DIR)/../scripts/clock_probe.tcl $(MTT_TOP_DIR)/sram_clock.tcl $(MTT_TOP_DIR)/sensor_clock.tcl \
+	$(MTT_TOP_DIR)/clock_tree.tcl

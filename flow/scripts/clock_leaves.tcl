@@ -137,3 +137,48 @@ for {set round 0} {$round < 2} {incr round} {
   utl::info FLW 969 [format "clock tree: %d leaves delayed towards %.1f ps in round %d, mean %.1f ps before" \
     $delayed [expr {$target * 1e12}] $round [expr {$mean * 1e12}]]
 }
+
+# late leaves at the top
+# Gated branches of several hundred registers, such as the payload stations',
+# reached their registers 50 to 55 ps after the registers' mean, and their
+# input ports then missed hold against port budgets that count from the
+# mean. A leaf more than 35 ps after the mean takes its parent buffer's
+# input instead, one buffer level earlier, where that net is driven by a
+# clock buffer and keeps at most 10 loads; a parent left without loads is
+# removed. A first version also moved leaves onto clock gates' outputs,
+# whose weak drivers then made those branches 100 ps later.
+if {[info exists ::mtt_slice_clock_pins] && [llength $::mtt_slice_clock_pins] > 0} {
+  lassign [leaf_latencies $block] mean leaves
+  set advanced 0
+  set removed 0
+  dict for {name latency} $leaves {
+    if {$latency - $mean < 35e-12} { continue }
+    set net [$block findNet $name]
+    lassign [leaf_sinks $net] driver sinks buffers
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { continue }
+    set parent_net [[$driver findITerm A] getNet]
+    set parent ""
+    foreach iterm [$parent_net getITerms] {
+      if {[$iterm isOutputSignal]} { set parent [$iterm getInst] }
+    }
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} { continue }
+    set grand_net [[$parent findITerm A] getNet]
+    set grand ""
+    foreach iterm [$grand_net getITerms] {
+      if {[$iterm isOutputSignal]} { set grand [$iterm getInst] }
+    }
+    if {$grand eq "" || ![string match BUF* [[$grand getMaster] getName]]} { continue }
+    if {[llength [$grand_net getITerms]] > 10} { continue }
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $grand_net
+    incr advanced
+    if {[llength [$parent_net getITerms]] == 1} {
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $parent_net
+      incr removed
+    }
+  }
+  lassign [leaf_latencies $block] after leaves
+  utl::info FLW 979 [format "clock tree: %d late leaves moved one level up, %d parents removed, mean %.1f ps before and %.1f ps after" \
+    $advanced $removed [expr {$mean * 1e12}] [expr {$after * 1e12}]]
+}

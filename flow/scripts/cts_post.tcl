@@ -40,92 +40,113 @@ if {$top_level} {
   source $::env(MTT_TOP_FLOW)/clock_tree.tcl
 }
 
+# SRAM clock pins, by x, and in pairs that share a pin channel:
+# {pins x y} for each pair, with the pins' centre
+proc sram_clock_pins {block} {
+  set sram_pins {}
+  foreach entry $::mtt_sram_clock_pins {
+    set inst [$block findInst [lindex $entry 0]]
+    lappend sram_pins [list [$inst findITerm clk] {*}[pin_centre [$inst findITerm clk]]]
+  }
+  return [lsort -integer -index 1 $sram_pins]
+}
+
+proc sram_pairs {block} {
+  set pairs {}
+  foreach {first second} [sram_clock_pins $block] {
+    set members [list $first]
+    if {$second ne ""} { lappend members $second }
+    set x 0
+    set y 0
+    foreach member $members {
+      incr x [lindex $member 1]
+      incr y [lindex $member 2]
+    }
+    lappend pairs [list [lmap member $members {lindex $member 0}] \
+      [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  }
+  return $pairs
+}
+
 # SRAM subtree
-# The SRAMs take a tree of their own from the clock port: a trunk of buffers
+# In the slice the SRAMs take a tree of their own from the clock port: a trunk of buffers
 # at the port, then one buffer for each pair of macros that share a pin
 # channel. The trunk is lengthened until the SRAMs' latency meets the
 # registers', because the tree builder balances SRAMs against the registers
 # only coarsely.
+# At the top the SRAMs stand far from the clock port, and hang on the
+# register tree instead (sram_clock.tcl).
 set port_net [[$block findBTerm clk] getNet]
-set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-set port_y [expr {[$port_box yMax] + round(2.16 * $dbu)}]
+if {$top_level} {
+  source $::env(MTT_TOP_FLOW)/sram_clock.tcl
+} else {
+  set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {[$port_box yMax] + round(2.16 * $dbu)}]
 
-set sram_pins {}
-foreach entry $::mtt_sram_clock_pins {
-  set inst [$block findInst [lindex $entry 0]]
-  lappend sram_pins [list [$inst findITerm clk] {*}[pin_centre [$inst findITerm clk]]]
-}
-set sram_pins [lsort -integer -index 1 $sram_pins]
-
-set trunk_net [clock_net $block sram_clock_trunk]
-set index 0
-foreach {first second} $sram_pins {
-  set members [list $first]
-  if {$second ne ""} { lappend members $second }
-  set x 0
-  set y 0
-  foreach member $members {
-    incr x [lindex $member 1]
-    incr y [lindex $member 2]
+  set sram_pins [sram_clock_pins $block]
+  set trunk_net [clock_net $block sram_clock_trunk]
+  set index 0
+  foreach pair [sram_pairs $block] {
+    lassign $pair members x y
+    set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_$index"]
+    set leaf_net [clock_net $block "sram_clock_leaf_$index"]
+    [$buffer findITerm A] connect $trunk_net
+    [$buffer findITerm Y] connect $leaf_net
+    foreach member $members {
+      $member connect $leaf_net
+    }
+    place_at $buffer $x $y
+    incr index
   }
-  set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_buffer_$index"]
-  set leaf_net [clock_net $block "sram_clock_leaf_$index"]
-  [$buffer findITerm A] connect $trunk_net
-  [$buffer findITerm Y] connect $leaf_net
-  foreach member $members {
-    [lindex $member 0] connect $leaf_net
+
+  proc sram_latency {} {
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach entry $::mtt_sram_clock_pins {
+      set pin [sta::find_pin "[lindex $entry 0]/clk"]
+      set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+      set sum [expr {$sum + [dict get $times clk $::mtt_clock_corner]}]
+      incr count
+    }
+    return [expr {$sum / $count}]
   }
-  place_at $buffer [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
-  incr index
-}
 
-proc sram_latency {} {
-  sta::worst_slack_cmd max
-  set sum 0.0
-  set count 0
-  foreach entry $::mtt_sram_clock_pins {
-    set pin [sta::find_pin "[lindex $entry 0]/clk"]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-    set sum [expr {$sum + [dict get $times clk $::mtt_clock_corner]}]
-    incr count
+  # the trunk's last buffer stands at the centre of the pair buffers, and
+  # further buffers are put in front of it at the port
+  set centre_x 0
+  set centre_y 0
+  foreach member $sram_pins {
+    incr centre_x [lindex $member 1]
+    incr centre_y [lindex $member 2]
   }
-  return [expr {$sum / $count}]
-}
+  set trunk [odb::dbInst_create $block $clock_buffer sram_clock_trunk_0]
+  [$trunk findITerm A] connect $port_net
+  [$trunk findITerm Y] connect $trunk_net
+  place_at $trunk [expr {$centre_x / [llength $sram_pins]}] [expr {$centre_y / [llength $sram_pins]}]
+  set head $trunk
 
-# the trunk's last buffer stands at the centre of the pair buffers, and
-# further buffers are put in front of it at the port
-set centre_x 0
-set centre_y 0
-foreach member $sram_pins {
-  incr centre_x [lindex $member 1]
-  incr centre_y [lindex $member 2]
-}
-set trunk [odb::dbInst_create $block $clock_buffer sram_clock_trunk_0]
-[$trunk findITerm A] connect $port_net
-[$trunk findITerm Y] connect $trunk_net
-place_at $trunk [expr {$centre_x / [llength $sram_pins]}] [expr {$centre_y / [llength $sram_pins]}]
-set head $trunk
-
-# Each round adds most of the missing delay at once, at about 28 ps a buffer.
-set stage 1
-for {set round 0} {$round < 12} {incr round} {
-  estimate_parasitics -placement
-  set sram_latency [sram_latency]
-  utl::info FLW 965 [format "clock tree: SRAM latency %.1f ps with %d trunk buffers" [expr {$sram_latency * 1e12}] $stage]
-  set gap [expr {$register_latency - $sram_latency}]
-  if {$gap < 20e-12} { break }
-  set count [expr {max(1, int(0.7 * $gap / 28e-12))}]
-  for {set added 0} {$added < $count} {incr added} {
-    set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_trunk_$stage"]
-    set net [clock_net $block "sram_clock_stage_$stage"]
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect $net
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-    place_at $buffer $port_x [expr {$port_y + $stage * round(0.27 * $dbu)}]
-    set head $buffer
-    incr stage
+  # Each round adds most of the missing delay at once, at about 28 ps a buffer.
+  set stage 1
+  for {set round 0} {$round < 12} {incr round} {
+    estimate_parasitics -placement
+    set sram_latency [sram_latency]
+    utl::info FLW 965 [format "clock tree: SRAM latency %.1f ps with %d trunk buffers" [expr {$sram_latency * 1e12}] $stage]
+    set gap [expr {$register_latency - $sram_latency}]
+    if {$gap < 20e-12} { break }
+    set count [expr {max(1, int(0.7 * $gap / 28e-12))}]
+    for {set added 0} {$added < $count} {incr added} {
+      set buffer [odb::dbInst_create $block $clock_buffer "sram_clock_trunk_$stage"]
+      set net [clock_net $block "sram_clock_stage_$stage"]
+      [$head findITerm A] disconnect
+      [$head findITerm A] connect $net
+      [$buffer findITerm A] connect $port_net
+      [$buffer findITerm Y] connect $net
+      place_at $buffer $port_x [expr {$port_y + $stage * round(0.27 * $dbu)}]
+      set head $buffer
+      incr stage
+    }
   }
 }
 
@@ -148,11 +169,20 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # At the top, hold repair on the unbalanced tree reached the resizer's buffer
 # limit (RSZ-0060 after 12,500 buffers, with about 5,900 endpoints missing),
-# which stops the stage. Hold is repaired there within 4% of the instances,
-# and what remains is left for sign-off to list.
+# which stops the stage. Hold is repaired there within 15% of the instances,
+# and what remains is left for sign-off to list. The input ports alone (the
+# payload bus, the AXI read data and the request port, about 1,700 bits)
+# need about 100 ps each at the slow corner against their budgets' minimum
+# of 0: the reference register's early latency, with the 5% derates of the
+# constraints, lies about 120 ps before the capturing register's late one,
+# and no common path is credited to a port. 8% stopped at 4,953 buffers.
+# The kit's delay cells (HB*xp67), which the platform's *xp* pattern bars,
+# are freed for the top's hold repair: with buffers alone, 9,293 hold buffers
+# left the input ports 40 to 60 ps short.
 if {$top_level} {
   repair_timing_helper -setup
-  if {[catch {repair_timing_helper -hold -max_buffer_percent 4} message]} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
     utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
   }
 } else {
