@@ -220,3 +220,14 @@ Area is the standard-cell area without SRAMs.
      - 47,208 placed
      - 7,679.0
      - ``top_route.rst``
+   * - mtt_top, SRAMs on the register tree, sensor clock probed at one corner
+     - 9668f94 flow, placed database of cba15b8
+     - Clock tree and global route; detailed route cut off by the machine's stop
+     - -561.6 (scan path in the flow's functional mode); -80.8 on request data
+     -
+     - -7.3 (survey, placement parasitics)
+     - 0
+     - not routed
+     - 8,414 hold buffers added
+     -
+     - ``top_clock_tree_2.rst``
