@@ -44,4 +44,16 @@ signoff: build-all
 	  grep "^FLAT-TIMING" $(OWN_DIR)/flat_$${mode}_$$corner.log; \
 	done; done; \
 	$(MAKE) -f flow/Makefile slice-final-check top-final-check slice-targets top-targets || status=1; \
+	$(MAKE) own-cases || status=1; \
+	exit $$status
+
+# each own simulation and timing script on a bad input, where it must fail
+.PHONY: own-cases
+own-cases:
+	@mkdir -p $(OWN_DIR); status=0; \
+	tests/cases/scan_cut.sh mtt_slice $(OWN_DIR)/case_scan_cut_slice $(SLICE_FINAL) > $(OWN_DIR)/case_scan_cut_slice.log 2>&1 || status=1; \
+	tests/cases/scan_cut.sh mtt_top $(OWN_DIR)/case_scan_cut_top $(TOP_FINAL) $(SLICE_FINAL) > $(OWN_DIR)/case_scan_cut_top.log 2>&1 || status=1; \
+	tests/cases/four_state_undriven.sh $(TOP_FINAL) $(SLICE_FINAL) $(OWN_DIR)/case_four_state > $(OWN_DIR)/case_four_state.log 2>&1 || status=1; \
+	tests/cases/flat_timing_missing.sh $(SIGNOFF_DIR)/mtt_slice $(SIGNOFF_DIR)/mtt_top $(OWN_DIR)/case_flat_timing > $(OWN_DIR)/case_flat_timing.log 2>&1 || status=1; \
+	grep -h "CASE PASS\|CASE FAIL\|CUT PASS\|CUT FAIL" $(OWN_DIR)/case_*.log; \
 	exit $$status

@@ -120,3 +120,16 @@ $(MTT_TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(MTT_PLACE_REPORT
 $(MTT_TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(MTT_TOP_DIR)/../scripts/clock_leaves.tcl \
 	$(MTT_TOP_DIR)/../scripts/clock_probe.tcl $(MTT_TOP_DIR)/sram_clock.tcl $(MTT_TOP_DIR)/sensor_clock.tcl \
 	$(MTT_TOP_DIR)/clock_tree.tcl
+
+# The kit's RC setup gives M8 and M9 no resistance, and the top's grid runs
+# on them, so the IR analysis in the flow's final report stops (PSM-0021).
+# It is left out there; sign-off's IR check judges the top's grid.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
+# The slice's GDS goes into the top's. The sensor has no layout in the
+# project (its views are LEF and Liberty), so it stays an empty cell at its
+# LEF outline, as the SRAMs do.
+export MTT_SLICE_GDS ?= $(PROJECT_DIR)/build/flow/mtt_slice/results/asap7/mtt_slice/base/6_final.gds
+export ADDITIONAL_GDS = $(MTT_SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*|thermal_sensor
