@@ -46,3 +46,76 @@ The router reached 0 violations in 47 minutes, and fill, the final report and GD
 
 The ECO mends most setup endpoints and the clock-pin slew, but a buffer it placed drives a long routed wire that the placement estimate did not foresee, and the split clock leaves move the search's registers by up to 85 ps against hold.
 It is therefore not part of ``make signoff``; the routed slice stays as it was.
+
+Top
+---
+
+The top was synthesized, floorplanned and placed with ``make`` on the slice's views written from the slice's clock-tree database of this run, while the slice was still routing, so that the two runs overlapped.
+Its clock tree, global and detailed routing, fill and GDS then ran on the views written from the slice's final database.
+A rebuild with ``make`` writes the views from the final database before the top's synthesis, so the placement may differ a little from this run; the abstract that the layout was made with differs from the final one (see ``macros`` below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figures
+   * - Synthesis to detailed placement
+     - 41 min
+     - 35,433 cells synthesized; 67.7% of the core (cells, taps and macros) after placement
+   * - Clock tree
+     - 9 min
+     - register latency 913.1 ps (flow estimate, slow corner); slice clock pins 521.2 to 524.8 ps; SRAM pairs 931.5, 924.8 and 923.1 ps against the registers' 919.4 ps; sensor registers 952.1 ps against 940.3 ps with 16 delay buffers (slow corner alone); 8,793 hold buffers, the flow's two-corner reading still at -370.8 ps on ``u_sensor_if.sensor_threshold``
+   * - Global route
+     - 6 min
+     - no overflow after 5 extra iterations, 1,571,618 um
+   * - Detailed route
+     - 2 h 18 min
+     - 24,803, 3,665 and 2,761 violations after the first three passes, 0 at the end
+   * - Fill, final report, GDS
+     - about 20 min
+     - two stops, both fixed in ``flow/mtt_top/config.mk``: the final report's IR analysis stopped (``PSM-0021``, M8 and M9 have no resistance in the kit's RC setup) and is left to sign-off; the GDS merge stopped on the slice and the sensor without layout, so the slice's GDS is merged and the sensor stays an empty cell at its LEF outline, as the SRAMs do
+
+``scripts/timing_survey.tcl`` on the globally routed database (slow corner alone, placement parasitics): hold misses on 9 endpoints down to -17.7 ps (``u_command.threshold`` to ``u_sensor_if.sensor_threshold``); setup misses on 349 endpoints, among them AXI read data -47.7 ps (216), request data -79.2 ps (113) and ``scan_in`` into ``u_reg_port.u_host_side.command_addr`` -567.4 ps.
+
+Own scripts on the routed top
+-----------------------------
+
+- ``scripts/scan_shift.sh``: ``SCAN-SHIFT PASS: 16 chains`` of 1,756 to 1,834 flops.
+- ``scripts/four_state.sh``: ``FOUR-STATE PASS``, control outputs known for 399 cycles after reset.
+- ``make -f flow/Makefile top-final-check``: floorplan and scan checks passed.
+- ``make -f flow/Makefile top-targets``: SLVT 3.2%, outline 1.995:1, plain channels 10.03 um, 3 payload stages on all 1,089 bits are met; the sensor keep-out fails with 86 shapes on M1 to M5 within it (first on ``_00114_`` at 273.552, 162.820 um), and the drop at the sensor's supply pins fails on VSS, 7.15 mV or 1.02% of 0.700 V (VDD 4.82 mV, 0.69%), against 1%.
+- ``make own-cases``: the scan shift fails on a cut chain at both levels, the four-state simulation fails on a floating ``axi_arvalid`` (399 cycles unknown), and flat timing fails without the slice's parasitics.
+- ``scripts/flat_timing.tcl``, both levels flat with sign-off's parasitics (each slice copy by ``read_spef -path``), fails in every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - Hold
+     - Mean latency, top registers
+     - Slice copies' mean offset to the top
+   * - func, slow
+     - -545.8 ps, TNS -38.578 ns
+     - -16.1 ps
+     - 974.6 ps
+     - -4.7 to +10.0 ps
+   * - func, fast
+     - -80.0 ps
+     - -18.7 ps
+     - 544.8 ps
+     - -2.3 to +2.9 ps
+   * - shift, slow
+     - +646.8 ps
+     - -110.3 ps
+     - 980.9 ps
+     - -11.4 to +3.3 ps
+   * - shift, fast
+     - +1,626.3 ps
+     - -51.5 ps
+     - 549.7 ps
+     - -12.1 to -6.8 ps
+
+The slices' registers stand within 12 ps of the top's mean in every run, against the plan's 160 ps.
+In ``func`` the latency range across the levels (958.3 ps at the slow corner) runs from 241.2 ps on the earliest top register, which was not traced further; the shift runs count only the 462 top and 19 slice clock pins that reach an arrival there.

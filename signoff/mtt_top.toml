@@ -41,9 +41,9 @@ lib = { slow = "$slice/views/mtt_slice_slow.lib", typical = "$slice/views/mtt_sl
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are added after synthesis by the project's scan scripts"
+reason = "scan flops, lockup latches and chains are added after synthesis by the project's scan scripts, which also rewire the slices' scan inputs into the top's chains"
 
 # scan ports in func, which carry no functional data, at half the period
 [[timing.port]]
@@ -62,3 +62,59 @@ output_ns = [0.0, 2.5]
 # the sensor's 1.5 mA at the typical corner's 0.7 V
 [power.macro_mw]
 thermal_sensor = 1.05
+
+# clock-domain crossings and asynchronous inputs (the plan, Clocks)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.u_core_side.ack", "u_reg_port.u_core_side.ready", "u_reg_port.u_host_side.request"]
+reason = "four-phase handshake between reg_clk and clk, each phase signal through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_port.u_core_port_reset_sync.first_stage", "u_reg_port.u_core_port_reset_sync.sync_rst_n", "u_reg_port.u_host_reset_sync.first_stage", "u_reg_port.u_host_reset_sync.sync_rst_n"]
+reason = "the register-port reset is asserted asynchronously and released through a reset synchronizer in each domain that it resets"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n"]
+reason = "the core reset is asserted asynchronously and released through the core's reset synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_rst_n"]
+to = ["u_reg_port.u_host_core_reset_sync.first_stage", "u_reg_port.u_host_core_reset_sync.sync_rst_n"]
+reason = "the register port's host side learns of a core reset through a reset synchronizer on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_core_side.ack_rdata"]
+to = ["u_reg_port.u_host_side.reg_rdata"]
+reason = "read data held stable by the core side until the acknowledge, which reaches reg_clk through the handshake's synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.u_host_side.command_descriptor", "u_reg_port.u_host_side.command_addr", "u_reg_port.u_host_side.command_write", "u_reg_port.u_host_side.command_wdata"]
+reason = "command words held stable by the host side while the request is raised, and read on clk only after the request's synchronizer"
+
+# structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain enters a slice and where it leaves the reg_clk domain (the plan, Test)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rid", "reg_addr[0]", "reg_addr[1]"]
+reason = "the read manager issues every burst with ID 0, so rid carries nothing (the interface, Misses and fills); reg_addr[1:0] are ignored, accesses being whole words (the interface, Register port)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_arid", "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]", "axi_arsize", "axi_arburst"]
+reason = "the read manager issues INCR bursts of at most 16 beats of 64 bytes with ID 0 from 64-byte aligned addresses (the interface, Misses and fills)"
+
+[[allow]]
+what = "constant_output"
+names = ["seg_data[112]", "seg_data[113]", "seg_data[114]", "seg_data[115]", "seg_data[116]", "seg_data[117]", "seg_data[118]", "seg_data[119]", "seg_data[120]", "seg_data[121]", "seg_data[122]", "seg_data[123]", "seg_data[124]", "seg_data[125]", "seg_data[126]", "seg_data[127]"]
+reason = "bits 127 to 112 of the segment word are reserved and driven 0 (the interface, Segment word)"

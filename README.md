@@ -8,16 +8,16 @@ The design has 46 SRAMs.
 
 ![routed slice](runs/mtt_slice_route.png)
 
-![placed top](runs/mtt_top_place.png)
+![routed top](runs/mtt_top_route.png)
 
 The specification is in `doc/interface.rst` (ports, registers, translation, ordering, resets), the plan with its floorplan, clocking and budgets in `doc/plan.rst`, the sensor note in `doc/sensor.rst`, the protocol models in `doc/protocol_model.rst`, and the review of the plan in `doc/design_review.rst`.
 
 ## Status
 
 The design is not signed off.
-The slice is routed and judged by a full sign-off run (its fifth pass). The top is placed, clock-treed and globally routed without overflow on that slice, but its detailed routing stopped on the descriptor banks' pins, which stood 12 nm off the M4 tracks. The banks now stand on the M4 pitch, and a run from the floorplan with that fix (commit cba15b8) routed globally without overflow and passed the banks' pins in detailed routing, whose first pass had not ended when the session's runs stopped.
-Figures below are from runs of the flow at commit d771b85 (the slice's fifth pass, and the top's placement, clock tree and global route on it) unless the last column names another, with records in `runs/` and the runs listed in `runs/runs.rst`.
-The top's run used `GPL_TIMING_DRIVEN = 0`, which d771b85 sets and the next commit takes back.
+Both levels have been built from an empty `build/` on commit b599964 (whose flow is that of 9668f94), with the two fixes of commit 0b4a6c7 for the top's final report and GDS, and both have a routed database, a GDS and a full sign-off run in both modes: the slice SIGNOFF OPEN, every miss listed in `signoff/pending`; the top SIGNOFF FAIL on its first run, its misses since listed in `signoff/pending` as well.
+The record of these runs is `runs/full_pass.rst`; figures below come from them unless the last column names another run, and the runs are listed in `runs/runs.rst`.
+The top was placed on slice views written from the slice's clock-tree database, so that the two runs overlapped; its clock tree and routing used the views of the final slice (`runs/full_pass.rst`).
 Figures that rest on the slice's timing views or on the SRAMs' typical-only views are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
