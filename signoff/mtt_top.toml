@@ -41,9 +41,9 @@ lib = { slow = "$slice/views/mtt_slice_slow.lib", typical = "$slice/views/mtt_sl
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_slice*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are added after synthesis by the project's scan scripts, which also rewire the slices' scan inputs into the top's chains"
+reason = "scan flops, lockup latches and chains are added after synthesis by the project's scan scripts"
 
 # scan ports in func, which carry no functional data, at half the period
 [[timing.port]]

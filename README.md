@@ -22,7 +22,7 @@ Figures that rest on the slice's timing views or on the SRAMs' typical-only view
 
 RTL freeze is declared at commit 5b77a8b.
 The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.2% of its core after routing.
-The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells, taps and macros fill 68.1% of its core after placement.
+The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells, taps and macros fill 67.7% of its core after placement (`runs/full_pass.rst`; after routing with 8,793 hold buffers not yet measured).
 Later RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
 
 | Target | Limit | Measured | Run |
@@ -30,24 +30,28 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Hit latency | at most 18 cycles | 16 cycles | bench run workload |
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
-| Slice cells | 24,000 estimated | 26,614 routed, 3,695.1 um2 of cells (QUEUE_DEPTH 16) | `runs/slice_route_3.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,433 synthesized, 47,616 placed, 8,527.6 um2 | `runs/top_route.rst` |
-| Slice utilization (cells and macros over the core) | 53% | 54.2% routed (53.3% placed) | `scripts/check_targets.tcl`, `runs/slice_route_3.rst` |
-| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the globally routed top |
-| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the globally routed top |
-| Slice setup, slow corner | met | -68.9 ps, 173 endpoints, in the split stage's recurrence | `runs/slice_route_3.rst` |
-| Slice hold, fast corner | met | +2.3 ps | `runs/slice_route_3.rst` |
-| Slice clock-pin slew, typical corner | at most 60 ps | 82.8 ps on 16 of 4,087 pins | `runs/slice_route_3.rst` |
-| Slice port skew | at most 50 ps | 25.8 ps at the slow corner | `runs/slice_route_3.rst` |
-| Slice data slew | at most 0.32 ns | 0.357 ns on 20 pins at the slow corner | `runs/slice_route_3.rst` |
-| Slice static IR drop | 0.5% (the slice's share of 2%) | 0.34% | `runs/slice_route_3.rst` |
-| Slice power, typical corner, bench workload | | 57.8 mW, 56.3 mW of it in the SRAMs (estimate) | `runs/slice_route_3.rst` |
-| SLVT share | at most 25% | slice 8.4% routed, top 5.9% after global routing | `scripts/check_targets.tcl` |
-| Top clock tree | insertion delay and skew within the slice port budgets | register latency 913 ps (flow estimate, slow corner); hold repaired up to the resizer's limit (2,495 buffers), 6,864 endpoints missed before | `runs/top_route.rst` |
-| Top global route | no overflow | 0 gcells over capacity after 8 iterations (476 after 20 with the banks at the spine centre) | `runs/top_route.rst` |
-| Top detailed route | no violations | not routed: stopped on the banks' off-track pins (`DRT-0255`) at d771b85; at cba15b8 past them, first pass unfinished (18,158 violations at 90%) | `runs/top_route.rst` |
-| Top IR drop, sensor supply drop, flat timing | 1.5%, 1%, met | not run: the top is not yet routed in detail | |
-| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the globally routed top |
+| Slice cells | 24,000 estimated | 26,614 routed, 3,695.1 um2 of cells (QUEUE_DEPTH 16) | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,433 synthesized; 8,793 hold buffers added in the clock-tree step | `runs/full_pass.rst` |
+| Slice utilization (cells and macros over the core) | 53% | 54.2% routed (53.3% placed) | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
+| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
+| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
+| Slice setup, slow corner | met | -68.9 ps, 173 endpoints, in the split stage's recurrence | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice hold, fast corner | met | +2.3 ps | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice clock-pin slew, typical corner | at most 60 ps | 82.8 ps on 16 of 4,087 pins | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice port skew | at most 50 ps | 25.8 ps at the slow corner | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice data slew | at most 0.32 ns | 0.357 ns on 20 pins at the slow corner | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice static IR drop | 0.5% (the slice's share of 2%) | 0.34% | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice power, typical corner, bench workload | | 57.8 mW, 56.3 mW of it in the SRAMs (estimate) | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| SLVT share | at most 25% | slice 8.4%, top 3.2%, both routed | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
+| Top clock tree | insertion delay and skew within the slice port budgets | flat, slow corner: top registers 974.6 ps mean, slice copies within -4.7 to +10.0 ps of it (plan: 160 ps); sign-off port skew 100.2 ps on 303 of 3,143 port registers (limit 50), clock-pin slew 136.4 ps on 13 pins (limit 60) | `scripts/flat_timing.tcl`, sign-off, `runs/full_pass.rst` |
+| Top global route | no overflow | 0 gcells over capacity after 5 extra iterations, 1,571,618 um | `runs/full_pass.rst` |
+| Top detailed route | no violations | 0 router violations after 2 h 18 min; sign-off finds one short, VSS to `seg_data[48]` on M7 at the north edge | `runs/full_pass.rst` |
+| Sensor supply drop | at most 1% | VSS 1.02%, VDD 0.69% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/full_pass.rst` |
+| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
+| Sensor keep-out (cells and M1 to M5 wiring) | none inside | 86 wire shapes on M1 to M5 inside | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
+| Top setup and hold, sign-off | met | func setup -554.4 ps (a scan input into the register port, 576 endpoints in all), hold -14.5 ps (slow) and -11.6 ps (fast); shift hold -394.6 ps, reset removal -101.5 ps | sign-off, `runs/full_pass.rst` |
+| Flat timing, both levels | met | func setup -545.8 ps, hold -18.7 ps; shift hold -110.3 ps | `scripts/flat_timing.tcl`, `runs/full_pass.rst` |
+| Top data slew | at most 0.32 ns | 0.835 ns, 1,535 pins at the slow corner | sign-off, `runs/full_pass.rst` |
 
 ## Done and open
 
@@ -61,12 +65,14 @@ Done:
 - Top floorplan: the descriptor banks stand west of the sensor, clear of the slices' pin groups, and the top's global route has no overflow (`runs/top_route.rst`).
 - Own scripts: scan-shift and four-state simulations, flat timing with insertion delay and skew across the levels, the floorplan and scan check, and the target checks with their bad cases; `make signoff` runs them all.
 - Sign-off feed points under the bump pads, and the sensor's current, for the top's IR analysis.
+- First full pass of both levels from an empty `build/`: routed databases, GDS, full sign-off runs in func and shift, flat timing, scan shift (4 and 16 chains), four-state simulation and the target checks on the routed top, each own script also seen failing on a bad input (`make own-cases`); the top's crossings, latches, constant outputs and unread inputs listed in its sign-off configuration.
 
 Open:
 
-- Top: detailed routing with the banks on the M4 pitch, GDS and the full sign-off run in both modes; then flat timing, IR drop, the sensor supply drop and the routed sensor keep-out, four-state simulation and scan shift on the final netlists.
-- Top timing after global routing, flow estimate on placement parasitics with both corners in one session: setup -494 ps on 121 endpoints, hold -544 ps on 4,603 endpoints at the fast corner. Part of it is the flow's own reading (scan inputs against port budgets with `scan_en` free, and the sensor's generated clock whose latency mixes the corners); sign-off, one corner at a time, has not judged it yet.
-- Slice: the misses in `signoff/pending` (setup in the split recurrence, clock-pin slew on split leaves in `u_split`, data slew on 20 pins). The routed ECO (`make -f flow/Makefile slice-eco`, `flow/scripts/route_eco.tcl`) repairs such misses on sign-off's parasitics, but its router did not converge on the whole block, so `make signoff` leaves it out.
+- Top: the misses of its first full sign-off run, each listed in `signoff/pending` with its figure (`runs/full_pass.rst`): setup in func on scan inputs that the kit's unconditioned SI arcs keep in the functional mode, and on request and AXI inputs behind the hold buffers at the ports; output setup on `axi_araddr`; small hold misses at both corners; hold on the scan input and reset removal in shift; data slew on 1,535 pins; port skew and clock-pin slew; one short at the north edge; the RTL comparison (2,300 registers), not yet traced; the slice abstract that the top was placed on (macros and LVS), which a rebuild with `make` replaces.
+- Top targets: the sensor keep-out (86 wire shapes on M1 to M5) and the drop at the sensor's VSS pin (1.02% against 1%); flat timing fails in every mode and corner.
+- Top: a routed ECO stage (setup on the port inputs by moving hold delay off the port nets, slew, then hold) on sign-off's parasitics.
+- Slice: the misses in `signoff/pending` (setup in the split recurrence, clock-pin slew on split leaves in `u_split`, data slew on 20 pins). The routed ECO (`make -f flow/Makefile slice-eco`, `flow/scripts/route_eco.tcl`) was tried on a copy this time: it routed to 0 violations in 47 minutes, but left setup at -343.4 ps behind a long repair wire and hold at -85.1 ps, so it is not taken (`runs/full_pass.rst`).
 - The floorplan check reads the routed slice at 54.6% of its core (cells, taps and macros), outside its placed band of 53% +/- 1 (listed in `signoff/pending`).
 
 Known weaknesses:
@@ -86,12 +92,12 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It is what `.ci/run` calls and took 14 minutes in a clean clone at 8 threads on cba15b8.
+It is what `.ci/run` calls and took 15 minutes in a clean clone at 8 threads on b599964.
 
     make signoff
 
 rebuilds both levels from the checkout to GDS, runs `signoff run` on both, and then the project's own scripts: `scripts/scan_shift.sh` (a pattern through every scan chain of the final netlists), `scripts/four_state.sh` (no control output unknown after reset), `scripts/flat_timing.tcl` (both levels flat with sign-off's parasitics, slow and fast corners, both modes, with insertion delay and skew across the levels), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (utilization, outline, channels, SLVT share, payload stages, routed sensor keep-out, sensor supply drop) on the routed databases.
 It takes several hours, so it runs outside CI.
-`make -f flow/Makefile targets-cases` shows each target check failing on its bad case in `tests/cases/`.
+`make -f flow/Makefile targets-cases` shows each target check failing on its bad case in `tests/cases/`, and `make own-cases` does the same for the scan-shift, four-state and flat-timing scripts.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
