@@ -119,3 +119,40 @@ Own scripts on the routed top
 
 The slices' registers stand within 12 ps of the top's mean in every run, against the plan's 160 ps.
 In ``func`` the latency range across the levels (958.3 ps at the slow corner) runs from 241.2 ps on the earliest top register, which was not traced further; the shift runs count only the 462 top and 19 slice clock pins that reach an arrival there.
+
+Top sign-off
+------------
+
+``signoff run signoff/mtt_top.toml -j 7 --record`` took 65 minutes, most of it in DRC over 483 windows.
+Verdict: SIGNOFF FAIL, 16 checks passed (lock, size, placement, design, coverage, grid, bench, parasitics, corners, power, constrained, sdc, gatesim, mutants, exceptions, goals); failed equiv, rtl, structure, crossings, macros, routing, ir, drc, lvs, slack, clocks, electrical; ``levels`` open because the slice's run is OPEN.
+Figures: 35,422 cells synthesized, 60,069 placed, 9,428.3 um2 of cells, 68.5% of the core, 1,460,402 um of wire, 111,585 cells over both levels, 300.5 mW at the typical corner on the bench workload (266.4 mW in the macros, an estimate), coverage 99.9% of lines and 99.3% of branches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Miss
+   * - slack
+     - func setup -554.4 ps (slow) from ``scan_in[8]`` into the SI pin of ``u_reg_port.u_host_side.command_addr[7]``, 576 endpoints, TNS -21 ns; output setup -113.3 ps on ``axi_araddr`` (26); func hold -14.5 ps (slow, ``u_sensor_if.sensor_threshold``), -4.2 ps (typical), -11.6 ps (fast, 58 endpoints into ``u_walker.u_fill_station``); shift hold -394.6 ps on the same scan input; reset removal -101.5 ps from ``reg_rst_n`` in shift
+   * - electrical
+     - data slew up to 0.835 ns on 1,535 pins (slow), capacitance 24.2 fF on two pins, ``scan_in[8]`` without a port buffer
+   * - clocks
+     - port skew 100.2 ps (slow) on 303 of 3,143 port registers, worst ``u_walker.u_axi_reader.araddr_line[22]``; clock-pin slew 136.4 ps (typical) on 13 of 12,117 pins
+   * - ir
+     - static drop 3.88% on VSS and 2.54% on VDD against 1.5%, worst inside ``u_slice2`` and ``u_slice3``
+   * - drc
+     - 60 M6 bends near (21.6, 5.5) um, one M7 bend and two M7 spacings at the north edge by ``seg_data[48]``; the slice cell as under lvs
+   * - routing
+     - one short of VSS to ``seg_data[48]`` on M7 at (351.648, 343.952) um
+   * - macros, lvs
+     - the slice's final abstract differs from the one the top was placed on (12 obstruction sets), so LVS did not trace connections
+   * - equiv
+     - the slices' 16 scan inputs, tied in the synthesized netlist and stitched afterwards
+   * - rtl
+     - 2,300 of 12,065 registers' next states and 56 of 2,649 macro inputs differ from the RTL, while equiv with the synthesized netlist passes on registers; not yet traced
+   * - crossings, structure
+     - 914 crossings without entries; 18 lockup latches, 35 constant outputs and 6 unread inputs not listed
+
+The crossings and structure entries were then written into ``signoff/mtt_top.toml`` with their reasons, and ``signoff run signoff/mtt_top.toml --only crossings,structure`` passed both (8 of 8 and 7 of 7 items).
+The full run was not repeated after that, so the committed configuration's full verdict on this layout has not been seen.
+Every other miss stands in ``signoff/pending``.

@@ -231,3 +231,36 @@ Area is the standard-cell area without SRAMs.
      - 8,414 hold buffers added
      -
      - ``top_clock_tree_2.rst``
+   * - mtt_slice, rebuilt from an empty build folder
+     - b599964
+     - GDS and sign-off
+     - -68.9
+     - -4,469
+     - +2.3
+     - 0
+     - 0
+     - 26,614
+     - 3,695.1
+     - ``full_pass.rst``
+   * - mtt_slice, routed ECO on a copy (not taken)
+     - b599964
+     - ECO, routing, GDS; sign-off's timing checks only
+     - -343.4
+     - -1,043
+     - -31.2 (-85.1 at the slow corner)
+     - 0
+     - 0
+     -
+     -
+     - ``full_pass.rst``
+   * - mtt_top, first full pass
+     - b599964, with the final-report and GDS settings of 0b4a6c7
+     - GDS and sign-off
+     - -554.4
+     - -21,000
+     - -11.6 (-14.5 at the slow corner)
+     - 0
+     - 0 in the router; one short in sign-off
+     - 35,433 synthesized
+     -
+     - ``full_pass.rst``

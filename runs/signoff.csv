@@ -19,3 +19,24 @@ mtt_slice,setup_slack_ns,-0.068923
 mtt_slice,synth_cells,20836
 mtt_slice,timed_endpoints,19924
 mtt_slice,wire_length_um,389858
+mtt_top,bench_cycles,8723
+mtt_top,bench_fill_race_request_rate,0.9752
+mtt_top,bench_fill_request_rate,0.982
+mtt_top,bench_hit_latency_cycles,16
+mtt_top,bench_request_rate,1
+mtt_top,bench_segment_rate,1
+mtt_top,bench_window_end_ns,8287.5
+mtt_top,bench_window_start_ns,6287.5
+mtt_top,cell_area_um2,9428.35
+mtt_top,core_area_um2,227260
+mtt_top,die_area_um2,236087
+mtt_top,excepted_endpoints,1080
+mtt_top,exceptions,11
+mtt_top,hold_slack_ns,-0.394556
+mtt_top,max_delays_ns,1
+mtt_top,period_ns,1
+mtt_top,power_mw,300.484
+mtt_top,setup_slack_ns,-0.554386
+mtt_top,synth_cells,35422
+mtt_top,timed_endpoints,56937
+mtt_top,wire_length_um,1.4604e+06

@@ -15,14 +15,14 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 ## Status
 
 The design is not signed off.
-Both levels have been built from an empty `build/` on commit b599964 (whose flow is that of 9668f94), with the two fixes of commit 0b4a6c7 for the top's final report and GDS, and both have a routed database, a GDS and a full sign-off run in both modes: the slice SIGNOFF OPEN, every miss listed in `signoff/pending`; the top SIGNOFF FAIL on its first run, its misses since listed in `signoff/pending` as well.
+Both levels have been built from an empty `build/` on commit b599964 (whose flow is that of 9668f94), with the two fixes of commit 0b4a6c7 for the top's final report and GDS, and both have a routed database, a GDS and a full sign-off run in both modes: the slice SIGNOFF OPEN, every miss listed in `signoff/pending`; the top SIGNOFF FAIL on its first run; its crossings and structure entries were then written and pass (`--only crossings,structure`), and every other miss is listed in `signoff/pending`.
 The record of these runs is `runs/full_pass.rst`; figures below come from them unless the last column names another run, and the runs are listed in `runs/runs.rst`.
 The top was placed on slice views written from the slice's clock-tree database, so that the two runs overlapped; its clock tree and routing used the views of the final slice (`runs/full_pass.rst`).
 Figures that rest on the slice's timing views or on the SRAMs' typical-only views are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
 The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.2% of its core after routing.
-The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells, taps and macros fill 67.7% of its core after placement (`runs/full_pass.rst`; after routing with 8,793 hold buffers not yet measured).
+The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.5% of its core after routing (sign-off's figure; 67.7% with taps after placement, `runs/full_pass.rst`).
 Later RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
 
 | Target | Limit | Measured | Run |
@@ -31,7 +31,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
 | Slice cells | 24,000 estimated | 26,614 routed, 3,695.1 um2 of cells (QUEUE_DEPTH 16) | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,433 synthesized; 8,793 hold buffers added in the clock-tree step | `runs/full_pass.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,422 synthesized (sign-off count), 60,069 placed with 8,793 hold buffers, 9,428.3 um2; 111,585 cells over both levels | sign-off, `runs/full_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 54.2% routed (53.3% placed) | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
 | Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
 | Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
@@ -42,10 +42,12 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice data slew | at most 0.32 ns | 0.357 ns on 20 pins at the slow corner | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
 | Slice static IR drop | 0.5% (the slice's share of 2%) | 0.34% | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
 | Slice power, typical corner, bench workload | | 57.8 mW, 56.3 mW of it in the SRAMs (estimate) | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Top power, typical corner, bench workload | | 300.5 mW, 266.4 mW of it in the macros (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/full_pass.rst` |
 | SLVT share | at most 25% | slice 8.4%, top 3.2%, both routed | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
 | Top clock tree | insertion delay and skew within the slice port budgets | flat, slow corner: top registers 974.6 ps mean, slice copies within -4.7 to +10.0 ps of it (plan: 160 ps); sign-off port skew 100.2 ps on 303 of 3,143 port registers (limit 50), clock-pin slew 136.4 ps on 13 pins (limit 60) | `scripts/flat_timing.tcl`, sign-off, `runs/full_pass.rst` |
 | Top global route | no overflow | 0 gcells over capacity after 5 extra iterations, 1,571,618 um | `runs/full_pass.rst` |
 | Top detailed route | no violations | 0 router violations after 2 h 18 min; sign-off finds one short, VSS to `seg_data[48]` on M7 at the north edge | `runs/full_pass.rst` |
+| Top static IR drop | at most 1.5% | VSS 3.88%, VDD 2.54%, worst inside `u_slice2` and `u_slice3` | sign-off, `runs/full_pass.rst` |
 | Sensor supply drop | at most 1% | VSS 1.02%, VDD 0.69% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/full_pass.rst` |
 | Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
 | Sensor keep-out (cells and M1 to M5 wiring) | none inside | 86 wire shapes on M1 to M5 inside | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
@@ -71,6 +73,7 @@ Open:
 
 - Top: the misses of its first full sign-off run, each listed in `signoff/pending` with its figure (`runs/full_pass.rst`): setup in func on scan inputs that the kit's unconditioned SI arcs keep in the functional mode, and on request and AXI inputs behind the hold buffers at the ports; output setup on `axi_araddr`; small hold misses at both corners; hold on the scan input and reset removal in shift; data slew on 1,535 pins; port skew and clock-pin slew; one short at the north edge; the RTL comparison (2,300 registers), not yet traced; the slice abstract that the top was placed on (macros and LVS), which a rebuild with `make` replaces.
 - Top targets: the sensor keep-out (86 wire shapes on M1 to M5) and the drop at the sensor's VSS pin (1.02% against 1%); flat timing fails in every mode and corner.
+- Top static IR drop 3.88% against 1.5%, worst inside the slices; DRC markers at the south and north edges (60 M6 bends, and M7 at `seg_data[48]`).
 - Top: a routed ECO stage (setup on the port inputs by moving hold delay off the port nets, slew, then hold) on sign-off's parasitics.
 - Slice: the misses in `signoff/pending` (setup in the split recurrence, clock-pin slew on split leaves in `u_split`, data slew on 20 pins). The routed ECO (`make -f flow/Makefile slice-eco`, `flow/scripts/route_eco.tcl`) was tried on a copy this time: it routed to 0 violations in 47 minutes, but left setup at -343.4 ps behind a long repair wire and hold at -85.1 ps, so it is not taken (`runs/full_pass.rst`).
 - The floorplan check reads the routed slice at 54.6% of its core (cells, taps and macros), outside its placed band of 53% +/- 1 (listed in `signoff/pending`).
