@@ -85,6 +85,7 @@ Own scripts on the routed top
 - ``scripts/four_state.sh``: ``FOUR-STATE PASS``, control outputs known for 399 cycles after reset.
 - ``make -f flow/Makefile top-final-check``: floorplan and scan checks passed.
 - ``make -f flow/Makefile top-targets``: SLVT 3.2%, outline 1.995:1, plain channels 10.03 um, 3 payload stages on all 1,089 bits are met; the sensor keep-out fails with 86 shapes on M1 to M5 within it (first on ``_00114_`` at 273.552, 162.820 um), and the drop at the sensor's supply pins fails on VSS, 7.15 mV or 1.02% of 0.700 V (VDD 4.82 mV, 0.69%), against 1%.
+- ``make -f flow/Makefile targets-cases`` on the routed slice and top: each of the eight cases fails on its own target.
 - ``make own-cases``: the scan shift fails on a cut chain at both levels, the four-state simulation fails on a floating ``axi_arvalid`` (399 cycles unknown), and flat timing fails without the slice's parasitics.
 - ``scripts/flat_timing.tcl``, both levels flat with sign-off's parasitics (each slice copy by ``read_spef -path``), fails in every run:
 
