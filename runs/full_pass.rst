@@ -150,7 +150,7 @@ Figures: 35,422 cells synthesized, 60,069 placed, 9,428.3 um2 of cells, 68.5% of
    * - equiv
      - the slices' 16 scan inputs, tied in the synthesized netlist and stitched afterwards
    * - rtl
-     - 2,300 of 12,065 registers' next states and 56 of 2,649 macro inputs differ from the RTL, while equiv with the synthesized netlist passes on registers; not yet traced
+     - 2,300 of 12,065 registers' next states and 56 of 2,649 macro inputs differ from the RTL, while equiv with the synthesized netlist passes on registers. The check's points list names 1,144 RTL registers that have no register of that name in the final netlist and 106 final registers with generated names, so the differences may come from unmatched names rather than function (gate-level simulation of the benches passes); not yet traced
    * - crossings, structure
      - 914 crossings without entries; 18 lockup latches, 35 constant outputs and 6 unread inputs not listed
 
