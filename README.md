@@ -95,7 +95,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It is what `.ci/run` calls and took 15 minutes in a clean clone at 8 threads on b599964.
+It is what `.ci/run` calls and took 16 minutes in a clean clone at 8 threads on 4eab52e.
 
     make signoff
 
