@@ -74,6 +74,7 @@ Open:
 - Top: the misses of its first full sign-off run, each listed in `signoff/pending` with its figure (`runs/full_pass.rst`): setup in func on scan inputs that the kit's unconditioned SI arcs keep in the functional mode, and on request and AXI inputs behind the hold buffers at the ports; output setup on `axi_araddr`; small hold misses at both corners; hold on the scan input and reset removal in shift; data slew on 1,535 pins; port skew and clock-pin slew; one short at the north edge; the RTL comparison (2,300 registers), not yet traced; the slice abstract that the top was placed on (macros and LVS), which a rebuild with `make` replaces.
 - Top targets: the sensor keep-out (86 wire shapes on M1 to M5) and the drop at the sensor's VSS pin (1.02% against 1%); flat timing fails in every mode and corner.
 - Top static IR drop 3.88% against 1.5%, worst inside the slices; DRC markers at the south and north edges (60 M6 bends, and M7 at `seg_data[48]`).
+- Top: a rebuild with `make` on the final slice views, then the full sign-off again; the full run has not yet been repeated with the committed crossing and structure entries, which passed alone (`--only crossings,structure`).
 - Top: a routed ECO stage (setup on the port inputs by moving hold delay off the port nets, slew, then hold) on sign-off's parasitics.
 - Slice: the misses in `signoff/pending` (setup in the split recurrence, clock-pin slew on split leaves in `u_split`, data slew on 20 pins). The routed ECO (`make -f flow/Makefile slice-eco`, `flow/scripts/route_eco.tcl`) was tried on a copy this time: it routed to 0 violations in 47 minutes, but left setup at -343.4 ps behind a long repair wire and hold at -85.1 ps, so it is not taken (`runs/full_pass.rst`).
 - The floorplan check reads the routed slice at 54.6% of its core (cells, taps and macros), outside its placed band of 53% +/- 1 (listed in `signoff/pending`).
