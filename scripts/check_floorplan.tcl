@@ -82,11 +82,17 @@ if {$design eq "mtt_slice"} {
     if {[regexp {^(FILLER|DECAP)} [$master getName]]} { continue }
     set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
+  # The outline was sized at placement, so the routed database's figure, with
+  # the clock tree and repairs in it, is reported beside it and not judged.
   set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
-  if {abs($utilization - 53.0) > 1.0} {
-    fail [format "utilization %.1f%%, outside 53%% +/- 1" $utilization]
+  if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) eq "report"} {
+    utl::info FLW 973 [format "$design: utilization %.1f%% (routed, reported only)" $utilization]
+  } else {
+    if {abs($utilization - 53.0) > 1.0} {
+      fail [format "utilization %.1f%%, outside 53%% +/- 1" $utilization]
+    }
+    utl::info FLW 972 [format "$design: utilization %.1f%%" $utilization]
   }
-  utl::info FLW 972 [format "$design: utilization %.1f%%" $utilization]
 
   # pin side
   # The spine edge is the south edge, and its east end faces the die centre

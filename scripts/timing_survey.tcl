@@ -18,7 +18,7 @@ read_liberty $project/views/thermal_sensor/thermal_sensor_$corner.lib
 read_liberty $project/build/flow/mtt_slice/views/mtt_slice_$corner.lib
 read_db $::env(SURVEY_DB)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer [expr {[info exists ::env(MTT_CLOCK_RC_LAYER)] ? $::env(MTT_CLOCK_RC_LAYER) : "M5"}]
 estimate_parasitics -placement
 # The constraints are read after the parasitics, so that the port budgets'
 # reference register is chosen on the estimated latencies.

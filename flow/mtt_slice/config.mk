@@ -75,13 +75,14 @@ export PRE_CTS_TCL = $(SLICE_DIR)/../scripts/cts_pre.tcl
 export POST_CTS_TCL = $(SLICE_DIR)/../scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MTT_SDC = $(SDC_FILE)
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 
 # global routing
 # The tree's nets above the leaves stay on M4 to M6, where its wire estimate
 # lies. The global router keeps leaf nets on the signal layers whatever this
 # setting, so large leaves are split in the clock-tree hook instead.
 export MTT_CLOCK_LAYERS = M4-M6
+export MTT_CLOCK_RC_LAYER = M5
 
 # ORFS lists only some hooks and none of the settings among a stage's
 # prerequisites.

@@ -10,7 +10,7 @@ foreach library $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(PROBE_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $::env(MTT_CLOCK_RC_LAYER)
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PROBE_SDC)

@@ -42,8 +42,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# clock wires on M5 and above
-set_wire_rc -clock -layer M5
+# clock wires on the level's clock layers (MTT_CLOCK_RC_LAYER)
+set_wire_rc -clock -layer $::env(MTT_CLOCK_RC_LAYER)
 
 # small leaf clusters
 # A gated branch of 15 flops spread over 77 by 47 um had 200 ps of slew at its
