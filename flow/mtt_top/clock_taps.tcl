@@ -8,7 +8,7 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set tree_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set tree_buffer [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 set port_term [$block findBTerm clk]
 set port_net [$port_term getNet]
 
@@ -74,6 +74,9 @@ set middle_y [expr {($south_edge + $north_edge) / 2}]
 set width [$die xMax]
 
 # trunk up the south channel to the spine's centre
+# A BUFx12 drives 150 um of clock wire with a slew of about 20 ps, while each
+# stage adds about 20 ps of insertion delay, so the trunk and the H-tree take
+# few stages.
 set port_box [[lindex [$port_term getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2 - round(3 * $dbu)}]
 set y [expr {[$port_box yMax] + round(20 * $dbu)}]
@@ -91,11 +94,11 @@ while {$y < $arm_y} {
   }
   set source [tree_buffer $block $tree_buffer "clock_trunk_$index" $source $port_x [expr {min($y, $arm_y)}]]
   incr index
-  incr y [expr {round(45 * $dbu)}]
+  incr y [expr {round(150 * $dbu)}]
 }
 set source [tree_buffer $block $tree_buffer clock_centre $source [expr {$width / 2}] $arm_y]
 
-# H-tree: each level halves the span, with a repeater every 60 um of branch
+# H-tree: each level halves the span, with a repeater every 180 um of branch
 set nodes [list [list [expr {$width / 2}] $source]]
 for {set level 1} {$level <= 3} {incr level} {
   set offset [expr {$width / (2 ** ($level + 1))}]
@@ -104,7 +107,7 @@ for {set level 1} {$level <= 3} {incr level} {
     lassign $node x net
     foreach direction {-1 1} {
       set target [expr {$x + $direction * $offset}]
-      set repeaters [expr {int($offset / (60.0 * $dbu))}]
+      set repeaters [expr {int($offset / (180.0 * $dbu))}]
       set branch $net
       for {set step 1} {$step <= $repeaters} {incr step} {
         set branch [tree_buffer $block $tree_buffer "clock_h${level}_${target}_$step" $branch \
@@ -189,5 +192,5 @@ foreach net $listed {
   lappend names $name
 }
 utl::info FLW 976 "clock tree: [llength $names] nets for the tree builder"
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list [lindex $::env(CTS_BUF_LIST) 0] \
   -sink_clustering_size 10 -sink_clustering_max_diameter 20 -no_insertion_delay -clk_nets [join $names " "]]

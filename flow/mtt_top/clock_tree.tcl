@@ -99,7 +99,7 @@ foreach inst [$block getInsts] {
   set spine_top [expr {max($spine_top, [$box yMax])}]
 }
 set arm_y [expr {($spine_top + $north_edge) / 2}]
-set step [expr {round(45 * $dbu)}]
+set step [expr {round(150 * $dbu)}]
 set clearance [expr {round(3 * $dbu)}]
 
 proc in_macro {macros x y} {
@@ -143,7 +143,7 @@ while {1} {
 set centre_net $source
 
 # arms along the band and legs to the pins
-set arm_step [expr {round(60 * $dbu)}]
+set arm_step [expr {round(180 * $dbu)}]
 set legs {}
 foreach side {west east} {
   set pins {}

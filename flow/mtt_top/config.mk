@@ -85,7 +85,8 @@ export POST_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MTT_SDC = $(SDC_FILE)
 export MTT_FLOW_SCRIPTS = $(MTT_TOP_DIR)/../scripts
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_R
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF_LIST)
 
 # global routing
 # The top's hold misses after the clock tree exceed what the resizer may add
@@ -93,9 +94,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 # the clock tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Clock nets above the leaves stay on M4 to M7, where the tree's own
-# estimate (M5) puts them.
-export MTT_CLOCK_LAYERS = M4-M7
+# Clock nets above the leaves run on M6 and M7, whose resistance is about
+# 12 ohm/um against M5's 19. The trunk and H-tree cross 500 um or more, and
+# on M5 their wire was about a third of the registers' 560 ps at the slow
+# corner. The tree's estimate takes M6.
+export MTT_CLOCK_LAYERS = M6-M7
+export MTT_CLOCK_RC_LAYER = M6
 $(MTT_TOP_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL)
 
 # routing layers
@@ -119,7 +123,7 @@ $(MTT_TOP_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE
 $(MTT_TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(MTT_PLACE_REPORT)
 $(MTT_TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(MTT_TOP_DIR)/../scripts/clock_leaves.tcl \
 	$(MTT_TOP_DIR)/../scripts/clock_probe.tcl $(MTT_TOP_DIR)/sram_clock.tcl $(MTT_TOP_DIR)/sensor_clock.tcl \
-	$(MTT_TOP_DIR)/clock_tree.tcl
+	$(MTT_TOP_DIR)/clock_tree.tcl $(MTT_TOP_DIR)/hold_at_registers.tcl
 
 # The kit's RC setup gives M8 and M9 no resistance, and the top's grid runs
 # on them, so the IR analysis in the flow's final report stops (PSM-0021).

@@ -104,32 +104,51 @@ set keep_urx [expr {[$sensor_box xMax] + [um $sensor_halo]}]
 set keep_ury [expr {[$sensor_box yMax] + [um $sensor_halo]}]
 odb::dbBlockage_create $block $keep_llx $keep_lly $keep_urx $keep_ury
 
-# sensor keep-out for routing: M1 to M3 closed, M4 and M5 open only above the signal pins
-set pin_llx $keep_urx
-set pin_urx $keep_llx
+# sensor keep-out for routing
+# M1 to M3 are closed. On M4 and M5 the only openings are one column a pin
+# wide above each signal pin, on M5 from the pin up to the keep-out's north
+# edge and on M4 at the pin itself. A wider strip over the pin row let other
+# nets route through it.
 set pin_lly [$sensor_box yMax]
+set pin_ury [$sensor_box yMin]
+set columns {}
 foreach iterm [$sensor getITerms] {
   if {[$iterm getSigType] ne "SIGNAL"} {
     continue
   }
   set pin_box [$iterm getBBox]
-  set pin_llx [expr {min($pin_llx, [$pin_box xMin])}]
-  set pin_urx [expr {max($pin_urx, [$pin_box xMax])}]
+  lappend columns [list [$pin_box xMin] [$pin_box xMax]]
   set pin_lly [expr {min($pin_lly, [$pin_box yMin])}]
+  set pin_ury [expr {max($pin_ury, [$pin_box yMax])}]
 }
-set strip_llx [expr {$pin_llx - [um 0.5]}]
-set strip_urx [expr {$pin_urx + [um 0.5]}]
-set strip_lly [expr {$pin_lly - [um 0.2]}]
+set columns [lsort -integer -index 0 $columns]
 set tech [ord::get_db_tech]
 foreach layer_name {M1 M2 M3} {
   odb::dbObstruction_create $block [$tech findLayer $layer_name] $keep_llx $keep_lly $keep_urx $keep_ury
 }
-foreach layer_name {M4 M5} {
-  set layer [$tech findLayer $layer_name]
-  odb::dbObstruction_create $block $layer $keep_llx $keep_lly $keep_urx $strip_lly
-  odb::dbObstruction_create $block $layer $keep_llx $strip_lly $strip_llx $keep_ury
-  odb::dbObstruction_create $block $layer $strip_urx $strip_lly $keep_urx $keep_ury
+
+proc obstruct_between_columns {layer columns llx lly urx ury} {
+  set block [ord::get_db_block]
+  set x $llx
+  foreach column $columns {
+    lassign $column column_llx column_urx
+    if {$column_llx > $x} {
+      odb::dbObstruction_create $block $layer $x $lly $column_llx $ury
+    }
+    set x [expr {max($x, $column_urx)}]
+  }
+  if {$urx > $x} {
+    odb::dbObstruction_create $block $layer $x $lly $urx $ury
+  }
 }
+
+set m4 [$tech findLayer M4]
+odb::dbObstruction_create $block $m4 $keep_llx $keep_lly $keep_urx $pin_lly
+obstruct_between_columns $m4 $columns $keep_llx $pin_lly $keep_urx $pin_ury
+odb::dbObstruction_create $block $m4 $keep_llx $pin_ury $keep_urx $keep_ury
+set m5 [$tech findLayer M5]
+odb::dbObstruction_create $block $m5 $keep_llx $keep_lly $keep_urx $pin_lly
+obstruct_between_columns $m5 $columns $keep_llx $pin_lly $keep_urx $keep_ury
 
 # payload stations, each a column across the spine
 proc fence {name type llx lly urx ury members} {

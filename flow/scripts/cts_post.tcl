@@ -1,7 +1,10 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set clock_buffer [$db findMaster BUFx12_ASAP7_75t_R]
+# The tree's own buffers are the flow's clock buffer (CTS_BUF_LIST), an SLVT
+# BUFx12: against the RVT one it takes about a third off each stage's delay,
+# and with it the insertion delay that the derates turn into port loss.
+set clock_buffer [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -182,6 +185,20 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 if {$top_level} {
   repair_timing_helper -setup
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+  if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
+    utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
+  }
+  source $::env(MTT_TOP_FLOW)/hold_at_registers.tcl
+  detailed_placement
+  estimate_parasitics -placement
+
+  # The delay cells are weak, and the global route repairs nothing at the top,
+  # so slew and load are repaired here, ahead of a last hold pass.
+  set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 20}]
+  set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 20}]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  detailed_placement
+  estimate_parasitics -placement
   if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
     utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
   }

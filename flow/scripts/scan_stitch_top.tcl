@@ -3,6 +3,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -53,14 +54,13 @@ proc unbuffered {net} {
 
 source [file join [file dirname [info script]] scan_procs.tcl]
 
-proc serpentine {flops band} {
+proc serpentine {flops band {eastward 1}} {
   set rows {}
   foreach flop $flops {
     lassign [centre $flop] x y
     dict lappend rows [expr {$y / $band}] [list $flop $x]
   }
   set path {}
-  set eastward 1
   foreach key [lsort -integer [dict keys $rows]] {
     set row [lsort -integer -index 1 [dict get $rows $key]]
     if {!$eastward} { set row [lreverse $row] }
@@ -68,6 +68,24 @@ proc serpentine {flops band} {
     set eastward [expr {!$eastward}]
   }
   return $path
+}
+
+# the serpentine that starts nearest a point: either way round, from either end
+proc serpentine_from {flops band x y} {
+  set best {}
+  set best_distance -1
+  foreach eastward {1 0} {
+    set path [serpentine $flops $band $eastward]
+    foreach candidate [list $path [lreverse $path]] {
+      lassign [centre [lindex $candidate 0]] first_x first_y
+      set distance [expr {abs($first_x - $x) + abs($first_y - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
 }
 
 # flops sorted along x (index 0) or y (index 1) and cut into parts, each
@@ -142,15 +160,27 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set share [lindex [split_by [lindex $quadrants [expr {$chain / 4}]] 0 4 $carried] $slice_chain]
 
   # segments of one clock branch each, a lockup latch after every one
+  # The first segment starts at the flop nearest the chain's scan input pin.
+  set in_port [$block findBTerm "scan_in\[$chain\]"]
+  set in_box [[lindex [$in_port getBPins] 0] getBBox]
+  set in_x [expr {([$in_box xMin] + [$in_box xMax]) / 2}]
+  set in_y [expr {([$in_box yMin] + [$in_box yMax]) / 2}]
   set segments {}
   if {[dict exists $chain_heads $chain] && [llength [dict get $chain_heads $chain]] > 0} {
-    lappend segments [keep_first_stage_inside [serpentine [dict get $chain_heads $chain] $band]]
+    lappend segments [keep_first_stage_inside [serpentine_from [dict get $chain_heads $chain] $band $in_x $in_y]]
+  } else {
+    set share [serpentine_from $share $band $in_x $in_y]
   }
-  lappend segments [keep_first_stage_inside [serpentine $share $band]]
+  if {[llength $segments] == 0} {
+    lappend segments [keep_first_stage_inside $share]
+  } else {
+    lassign [centre [lindex $segments end end]] last_x last_y
+    lappend segments [keep_first_stage_inside [serpentine_from $share $band $last_x $last_y]]
+  }
 
   # the scan input leaves the slice's pin as the RTL connected it
   set slice_in [$slice findITerm "scan_in\[$slice_chain\]"]
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port_net [$in_port getNet]
   set old_net [$slice_in getNet]
   $slice_in disconnect
   if {$old_net ne "NULL" && $old_net ne $port_net} {
@@ -158,7 +188,23 @@ for {set chain 0} {$chain < 16} {incr chain} {
       if {[$iterm isOutputSignal]} { remove_dangling $block [$iterm getInst] }
     }
   }
-  set previous $port_net
+
+  # the scan input through a buffer at the pin
+  # buffer_ports buffered the port towards the slice pin, and that buffer went
+  # with the old net above, so the chain gets its own.
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set old [$iterm getInst]
+      $iterm disconnect
+      remove_dangling $block $old
+    }
+  }
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  [$in_buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$in_buffer findITerm Y] connect $previous
+  $in_buffer setLocation [$in_box xMin] [expr {[$in_box yMax] + round(1.08 * $dbu)}]
+  $in_buffer setPlacementStatus PLACED
   set segment_index 0
   foreach segment $segments {
     foreach inst $segment {
@@ -176,7 +222,18 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $lockup setPlacementStatus PLACED
     incr segment_index
   }
-  $slice_in connect $previous
+
+  # the slice chain behind an AND with scan_en, which holds the slice's scan
+  # input low in functional operation as the RTL ties it
+  set gate [odb::dbInst_create $block $gate_master "scan_gate_$chain"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect [[$slice findITerm scan_en] getNet]
+  set gated [odb::dbNet_create $block "scan_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  $slice_in connect $gated
+  lassign [centre $lockup] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
 
   # the slice's scan output to the top port through a buffer at the pin
   set slice_out [$slice findITerm "scan_out\[$slice_chain\]"]
