@@ -1,7 +1,7 @@
 SIGNOFF_OUT ?= build/signoff_ci
 LEVELS := mtt_slice mtt_top
 
-.PHONY: ci check model
+.PHONY: ci check model handoff
 
 # the landing test: lock, design, bench, coverage and mutant checks of both levels, then the
 # slice through global placement with its flow checks, early sign-off of both
@@ -27,6 +27,7 @@ OWN_DIR = build/own
 .PHONY: signoff build-all
 build-all:
 	$(MAKE) -f flow/Makefile slice-final
+	$(MAKE) -f flow/Makefile slice-eco
 	$(MAKE) -f flow/Makefile slice-views
 	$(MAKE) -f flow/Makefile top-final
 
@@ -55,5 +56,8 @@ own-cases:
 	tests/cases/scan_cut.sh mtt_top $(OWN_DIR)/case_scan_cut_top $(TOP_FINAL) $(SLICE_FINAL) > $(OWN_DIR)/case_scan_cut_top.log 2>&1 || status=1; \
 	tests/cases/four_state_undriven.sh $(TOP_FINAL) $(SLICE_FINAL) $(OWN_DIR)/case_four_state > $(OWN_DIR)/case_four_state.log 2>&1 || status=1; \
 	tests/cases/flat_timing_missing.sh $(SIGNOFF_DIR)/mtt_slice $(SIGNOFF_DIR)/mtt_top $(OWN_DIR)/case_flat_timing > $(OWN_DIR)/case_flat_timing.log 2>&1 || status=1; \
+	tests/cases/handoff_bad_views.sh > $(OWN_DIR)/case_handoff.log 2>&1 || status=1; \
 	grep -h "CASE PASS\|CASE FAIL\|CUT PASS\|CUT FAIL" $(OWN_DIR)/case_*.log; \
 	exit $$status
+
+include flow/handoff.mk
