@@ -54,7 +54,7 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # resets
 # As in func, both resets are released through a two-flop synchronizer in each
 # domain that they reach (the crossings check holds them to those flops), and
-# the tester holds them steady through shift, so their ports get a bound of one
-# shift period and no removal check.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# the tester holds them steady through shift, so their ports get the func bound
+# of 1 ns and no removal check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
