@@ -46,8 +46,14 @@ set_load 5 [all_outputs]
 # The tester drives and samples every port on clk, at half the shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2500 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
+set tester_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_full_name $port] ni {rst_n reg_rst_n}} {
+    lappend tester_inputs $port
+  }
+}
+set_input_delay {*}$outside -max 2500 $tester_inputs
+set_input_delay {*}$outside -min 0 $tester_inputs
 set_output_delay {*}$outside -max 2500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
@@ -55,6 +61,6 @@ set_output_delay {*}$outside -min 0 [all_outputs]
 # As in func, both resets are released through a two-flop synchronizer in each
 # domain that they reach (the crossings check holds them to those flops), and
 # the tester holds them steady through shift, so their ports get the func bound
-# of 1 ns and no removal check.
+# of 1 ns, no port budget and no removal check.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

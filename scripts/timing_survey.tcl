@@ -19,10 +19,13 @@ read_liberty $project/build/flow/mtt_slice/views/mtt_slice_$corner.lib
 read_db $::env(SURVEY_DB)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer [expr {[info exists ::env(MTT_CLOCK_RC_LAYER)] ? $::env(MTT_CLOCK_RC_LAYER) : "M5"}]
-estimate_parasitics -placement
-# The constraints are read after the parasitics, so that the port budgets'
+# The clock nets get their wire estimate only once the clocks propagate, and
+# the constraints are read again after that, so that the port budgets'
 # reference register is chosen on the estimated latencies.
 set ::clock_tree_built 1
+read_sdc $project/constraints/mtt_top_$::env(MODE).sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_sdc $project/constraints/mtt_top_$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl

@@ -160,22 +160,17 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set share [lindex [split_by [lindex $quadrants [expr {$chain / 4}]] 0 4 $carried] $slice_chain]
 
   # segments of one clock branch each, a lockup latch after every one
-  # The first segment starts at the flop nearest the chain's scan input pin.
+  # The chain starts on clk at the flop nearest its scan input pin, so that
+  # the port's path stays within clk, and the register-port or sensor group
+  # follows the core share.
   set in_port [$block findBTerm "scan_in\[$chain\]"]
   set in_box [[lindex [$in_port getBPins] 0] getBBox]
   set in_x [expr {([$in_box xMin] + [$in_box xMax]) / 2}]
   set in_y [expr {([$in_box yMin] + [$in_box yMax]) / 2}]
-  set segments {}
+  set segments [list [keep_first_stage_inside [serpentine_from $share $band $in_x $in_y]]]
   if {[dict exists $chain_heads $chain] && [llength [dict get $chain_heads $chain]] > 0} {
-    lappend segments [keep_first_stage_inside [serpentine_from [dict get $chain_heads $chain] $band $in_x $in_y]]
-  } else {
-    set share [serpentine_from $share $band $in_x $in_y]
-  }
-  if {[llength $segments] == 0} {
-    lappend segments [keep_first_stage_inside $share]
-  } else {
     lassign [centre [lindex $segments end end]] last_x last_y
-    lappend segments [keep_first_stage_inside [serpentine_from $share $band $last_x $last_y]]
+    lappend segments [keep_first_stage_inside [serpentine_from [dict get $chain_heads $chain] $band $last_x $last_y]]
   }
 
   # the scan input leaves the slice's pin as the RTL connected it
