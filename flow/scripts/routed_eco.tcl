@@ -1,8 +1,10 @@
-# Routed Vt ECO. Cells on the setup paths that miss at the slow corner, on
-# sign-off's parasitics of each corner (ECO_SPEF_DIR), are swapped to their
+# Routed ECO on sign-off's parasitics of each corner (ECO_SPEF_DIR).
+# Cells on the setup paths that miss at the slow corner are swapped to their
 # SLVT twin. The flavours share one footprint and one set of pin shapes, so
-# the wires stand as routed. A swap that costs an endpoint its hold margin at
-# the fast corner is taken back.
+# their wires stand as routed. A swap that costs an endpoint its hold margin
+# at the fast corner is taken back. Clock leaf buffers whose pins' slew is
+# over the limit are then moved to their sinks, and only their nets are
+# routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
@@ -105,5 +107,77 @@ for {set round 0} {$round < 20} {incr round} {
 utl::info FLW 992 [format "Vt ECO: %d cells to SLVT, %d taken back; setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
   $swapped $taken_back [worst max slow] [worst min slow] [worst min fast]]
 report_tns -digits 1
+
+# clock leaves
+# The legalizer left some leaf buffers up to 50 um from their sinks (81 ps of
+# slew at the typical corner, against 60). Each leaf whose pins read over
+# ECO_CLOCK_SLEW ps at the slow corner has its buffer moved to the sinks'
+# centre, and the buffer's two nets lose their wires.
+set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50.0}]
+set leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $clock_slew} { continue }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} { continue }
+  set net [$iterm getNet]
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [[$driver getInst] getName] [$net getName]
+    }
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+set moved_nets {}
+dict for {name net_name} $leaves {
+  set buffer [$block findInst $name]
+  set net [$block findNet $net_name]
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+  }
+  set master [$buffer getMaster]
+  set x [expr {$sum_x / $sinks - [$master getWidth] / 2}]
+  set y [expr {$sum_y / $sinks - [$master getHeight] / 2}]
+  utl::info FLW 993 [format "routed ECO: leaf %s with %d sinks moved from (%.2f %.2f) to (%.2f %.2f) um" $name $sinks \
+    [expr {[lindex [$buffer getLocation] 0] / 1000.0}] [expr {[lindex [$buffer getLocation] 1] / 1000.0}] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend moved_nets $net [[$buffer findITerm A] getNet]
+}
+
+if {[llength $moved_nets] > 0} {
+  # only the moved buffers are legalized
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $leaves [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach net [lsort -unique $moved_nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $moved_nets] > 0} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+}
+utl::info FLW 994 "routed ECO: [dict size $leaves] clock leaves moved, [llength [lsort -unique $moved_nets]] nets routed again"
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
