@@ -5,12 +5,13 @@ LEVELS := mtt_slice mtt_top
 
 # the landing test: lock, design, bench, coverage and mutant checks of both levels, then the
 # slice through global placement with its flow checks, early sign-off of both
-# levels and the floorplan and scan checks
+# levels, the floorplan and scan checks, and the protocol models
 ci check:
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$$level || exit 1; \
 	done
 	$(MAKE) -f flow/Makefile ci-place ci-early ci-check
+	$(MAKE) model
 
 model:
 	$(MAKE) -C model check

@@ -32,16 +32,14 @@ slice-place:
 slice-final:
 	$(ORFS_SLICE) finish
 
-# routed ECO on sign-off's parasitics (Vt swaps and clock leaf moves), then fill,
-# final report and GDS again
-# The routed database before the ECO is kept, so that the ECO can be rerun.
-SLICE_ECO_SPEF = $(FLOW_BUILD)/../signoff_eco/mtt_slice/parasitics
+# routed ECO (clock leaf moves, then Vt swaps), then fill, final report and GDS
+# again. The routed database before the ECO is kept, so that the ECO can be
+# rerun.
 .PHONY: slice-eco
 slice-eco:
-	cd $(PROJECT_DIR) && signoff run signoff/mtt_slice.toml --only parasitics --out $(FLOW_BUILD)/../signoff_eco/mtt_slice || true
-	test -s $(SLICE_ECO_SPEF)/SS.spef && test -s $(SLICE_ECO_SPEF)/FF.spef
 	[ -f $(SLICE_RESULTS)/5_2_route_pre_eco.odb ] || cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_eco.odb
-	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco ECO_SPEF_DIR=$(SLICE_ECO_SPEF)
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
 # layout picture of the placed slice

@@ -86,7 +86,7 @@ if {$design eq "mtt_slice"} {
   # the clock tree and repairs in it, is reported beside it and not judged.
   set utilization [expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}]
   if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) eq "report"} {
-    utl::info FLW 973 [format "$design: utilization %.1f%% (routed, reported only)" $utilization]
+    utl::info FLW 975 [format "$design: utilization %.1f%% (routed, reported only)" $utilization]
   } else {
     if {abs($utilization - 53.0) > 1.0} {
       fail [format "utilization %.1f%%, outside 53%% +/- 1" $utilization]

@@ -94,11 +94,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # the clock tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# Clock nets above the leaves run on M6 and M7, whose resistance is about
-# 12 ohm/um against M5's 19. The trunk and H-tree cross 500 um or more, and
-# on M5 their wire was about a third of the registers' 560 ps at the slow
-# corner. The tree's estimate takes M6.
-export MTT_CLOCK_LAYERS = M6-M7
+# The tree's estimate takes M6, whose resistance is about 12 ohm/um against
+# M5's 19, for the trunk and H-tree that cross 500 um or more. Clock nets
+# route on M4 to M7: held to M6 and M7, the 256 gated nets of the owner
+# table's entries met 180 tracks over capacity in single gcells.
+export MTT_CLOCK_LAYERS = M4-M7
 export MTT_CLOCK_RC_LAYER = M6
 $(MTT_TOP_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL)
 

@@ -1,10 +1,12 @@
-# Routed ECO on sign-off's parasitics of each corner (ECO_SPEF_DIR).
-# Cells on the setup paths that miss at the slow corner are swapped to their
-# SLVT twin. The flavours share one footprint and one set of pin shapes, so
-# their wires stand as routed. A swap that costs an endpoint its hold margin
-# at the fast corner is taken back. Clock leaf buffers whose pins' slew is
-# over the limit are then moved to their sinks, and only their nets are
-# routed again.
+# Routed ECO on the routed slice. Clock leaf buffers whose pins' slew, on
+# placement estimates, is over ECO_CLOCK_SLEW at the slow corner are moved to
+# their sinks, and only their nets are routed again. The wires are then
+# extracted with the kit's rules, and cells on the setup paths that
+# miss at the slow corner are then swapped to their SLVT twin. The flavours
+# share one footprint and one set of pin shapes, so their wires stand as
+# routed. A swap that costs an endpoint its hold margin at the fast corner is
+# taken back. flow/scripts/eco_apply.tcl then puts the swaps on the routed
+# database.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
@@ -12,9 +14,19 @@ set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-foreach {corner file} {slow SS.spef fast FF.spef} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$file
+define_process_corner -ext_model_index 0 X
+proc extract {name} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
 }
+
+# Extraction comes after the detailed route: run before it, it left the
+# router with broken connectivity on 2,858 nets.
+set_wire_rc -clock -layer $::env(MTT_CLOCK_RC_LAYER)
+estimate_parasitics -placement
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
@@ -50,67 +62,9 @@ proc hold_misses {margin} {
   return [lsort -unique $names]
 }
 
-utl::info FLW 990 [format "Vt ECO: before, setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
-  [worst max slow] [worst min slow] [worst min fast]]
-report_tns -digits 1
-set hold_before [hold_misses $hold_margin]
-
-set swapped 0
-set taken_back 0
-for {set round 0} {$round < 20} {incr round} {
-  set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
-    -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e-12}]]
-  if {[llength $path_ends] == 0} { break }
-
-  # every cell on each failing path, the launching flop included
-  set round_swaps {}
-  foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      set name [pin_instance $pin]
-      if {$name eq "" || [dict exists $round_swaps $name]} { continue }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { continue }
-      set master [$inst getMaster]
-      if {[$master isBlock]} { continue }
-      set twin [slvt_twin $master]
-      if {$twin eq "NULL"} { continue }
-      dict set round_swaps [$inst getName] [$master getName]
-      $inst swapMaster $twin
-    }
-  }
-  if {[dict size $round_swaps] == 0} { break }
-
-  # swaps on paths that now miss hold go back
-  set new_misses {}
-  foreach name [hold_misses $hold_margin] {
-    if {[lsearch -exact -sorted $hold_before $name] < 0} { lappend new_misses $name }
-  }
-  foreach endpoint $new_misses {
-    set to [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
-    foreach path_end [find_timing_paths -path_delay min -corner fast -to $to -group_path_count 1] {
-      foreach pin [[$path_end path] pins] {
-        set name [pin_instance $pin]
-        if {[dict exists $round_swaps $name]} {
-          [$block findInst $name] swapMaster [$db findMaster [dict get $round_swaps $name]]
-          dict unset round_swaps $name
-          incr taken_back
-        }
-      }
-    }
-  }
-  incr swapped [dict size $round_swaps]
-  utl::info FLW 991 [format "Vt ECO: round %d, %d cells to SLVT, %d taken back, setup %.1f ps" \
-    $round [dict size $round_swaps] $taken_back [worst max slow]]
-  if {[dict size $round_swaps] == 0} { break }
-}
-
-utl::info FLW 992 [format "Vt ECO: %d cells to SLVT, %d taken back; setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
-  $swapped $taken_back [worst max slow] [worst min slow] [worst min fast]]
-report_tns -digits 1
-
 # clock leaves
 # The legalizer left some leaf buffers up to 50 um from their sinks (81 ps of
-# slew at the typical corner, against 60). Each leaf whose pins read over
+# slew at the typical corner, against 60, on sign-off's parasitics). Each leaf whose pins read over
 # ECO_CLOCK_SLEW ps at the slow corner has its buffer moved to the sinks'
 # centre, and the buffer's two nets lose their wires.
 set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50.0}]
@@ -178,6 +132,84 @@ global_route -end_incremental
 if {[llength $moved_nets] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
+
+# The extraction leaves the wires in a state that the database can't keep
+# (a database written after it had 1,548 open nets), so the routed database
+# is written first, and the swaps are written out for flow/scripts/eco_apply.tcl.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_leaves.odb
+extract 5_2_eco
 utl::info FLW 994 "routed ECO: [dict size $leaves] clock leaves moved, [llength [lsort -unique $moved_nets]] nets routed again"
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
+set original_masters {}
+foreach inst [$block getInsts] {
+  dict set original_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+utl::info FLW 990 [format "Vt ECO: before, setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
+  [worst max slow] [worst min slow] [worst min fast]]
+report_tns -digits 1
+set hold_before [hold_misses $hold_margin]
+
+set swapped 0
+set taken_back 0
+for {set round 0} {$round < 20} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e-12}]]
+  if {[llength $path_ends] == 0} { break }
+
+  # every cell on each failing path, the launching flop included
+  set round_swaps {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set name [pin_instance $pin]
+      if {$name eq "" || [dict exists $round_swaps $name]} { continue }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { continue }
+      set master [$inst getMaster]
+      if {[$master isBlock]} { continue }
+      set twin [slvt_twin $master]
+      if {$twin eq "NULL"} { continue }
+      dict set round_swaps [$inst getName] [$master getName]
+      $inst swapMaster $twin
+    }
+  }
+  if {[dict size $round_swaps] == 0} { break }
+
+  # swaps on paths that now miss hold go back
+  set new_misses {}
+  foreach name [hold_misses $hold_margin] {
+    if {[lsearch -exact -sorted $hold_before $name] < 0} { lappend new_misses $name }
+  }
+  foreach endpoint $new_misses {
+    set to [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -to $to -group_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set name [pin_instance $pin]
+        if {[dict exists $round_swaps $name]} {
+          [$block findInst $name] swapMaster [$db findMaster [dict get $round_swaps $name]]
+          dict unset round_swaps $name
+          incr taken_back
+        }
+      }
+    }
+  }
+  incr swapped [dict size $round_swaps]
+  utl::info FLW 991 [format "Vt ECO: round %d, %d cells to SLVT, %d taken back, setup %.1f ps" \
+    $round [dict size $round_swaps] $taken_back [worst max slow]]
+  if {[dict size $round_swaps] == 0} { break }
+}
+
+utl::info FLW 992 [format "Vt ECO: %d cells to SLVT, %d taken back; setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
+  $swapped $taken_back [worst max slow] [worst min slow] [worst min fast]]
+report_tns -digits 1
+
+set channel [open $::env(RESULTS_DIR)/5_2_vt_swaps.txt w]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_ASAP7_75t_SL $name] && [dict exists $original_masters [$inst getName]] \
+    && [dict get $original_masters [$inst getName]] ne $name} {
+    puts $channel "[$inst getName] $name"
+  }
+}
+close $channel

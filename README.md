@@ -15,10 +15,10 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 ## Status
 
 The design is not signed off.
-Both levels have been built from an empty `build/` on commit b599964 (whose flow is that of 9668f94), with the two fixes of commit 0b4a6c7 for the top's final report and GDS, and both have a routed database, a GDS and a full sign-off run in both modes: the slice SIGNOFF OPEN, every miss listed in `signoff/pending`; the top SIGNOFF FAIL on its first run; its crossings and structure entries were then written and pass (`--only crossings,structure`), and every other miss is listed in `signoff/pending`.
-The record of these runs is `runs/full_pass.rst`; figures below come from them unless the last column names another run, and the runs are listed in `runs/runs.rst`.
-The top was placed on slice views written from the slice's clock-tree database, so that the two runs overlapped; its clock tree and routing used the views of the final slice (`runs/full_pass.rst`).
-Figures that rest on the slice's timing views or on the SRAMs' typical-only views are estimates.
+A second build of both levels from an empty `build/` is under way on this session's commits, with the clock trees, scan wiring, supply feed and sensor keep-out reworked and the slice given a routed ECO stage; its record is `runs/second_pass.rst`.
+At this commit the slice has been routed and is in its routed ECO (the ECO's attempts so far are in the record), and the top has been placed, given its clock tree and globally routed on the slice's views, and is in detailed routing; the top has not yet been run through sign-off, flat timing or its own scripts in this pass.
+Figures in the table that name `runs/full_pass.rst` are from the first full pass (commit b599964) and describe layouts that this pass replaces.
+Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
 The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.2% of its core after routing.
@@ -44,14 +44,17 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice power, typical corner, bench workload | | 57.8 mW, 56.3 mW of it in the SRAMs (estimate) | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
 | Top power, typical corner, bench workload | | 300.5 mW, 266.4 mW of it in the macros (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/full_pass.rst` |
 | SLVT share | at most 25% | slice 8.4%, top 3.2%, both routed | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
+| Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
 | Top clock tree | insertion delay and skew within the slice port budgets | flat, slow corner: top registers 974.6 ps mean, slice copies within -4.7 to +10.0 ps of it (plan: 160 ps); sign-off port skew 100.2 ps on 303 of 3,143 port registers (limit 50), clock-pin slew 136.4 ps on 13 pins (limit 60) | `scripts/flat_timing.tcl`, sign-off, `runs/full_pass.rst` |
-| Top global route | no overflow | 0 gcells over capacity after 5 extra iterations, 1,571,618 um | `runs/full_pass.rst` |
+| Top global route | no overflow | second pass: 0 gcells over capacity after 5 extra iterations, 1,555,161 um | `runs/second_pass.rst` |
 | Top detailed route | no violations | 0 router violations after 2 h 18 min; sign-off finds one short, VSS to `seg_data[48]` on M7 at the north edge | `runs/full_pass.rst` |
-| Top static IR drop | at most 1.5% | VSS 3.88%, VDD 2.54%, worst inside `u_slice2` and `u_slice3` | sign-off, `runs/full_pass.rst` |
+| Top static IR drop | at most 1.5% | first pass VSS 3.88%, VDD 2.54% (sign-off); new grid VSS 1.30%, VDD 0.77% in OpenROAD's analysis of the floorplan (estimate), not yet judged by sign-off | sign-off, `runs/full_pass.rst`; `runs/second_pass.rst` |
 | Sensor supply drop | at most 1% | VSS 1.02%, VDD 0.69% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/full_pass.rst` |
 | Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
 | Sensor keep-out (cells and M1 to M5 wiring) | none inside | 86 wire shapes on M1 to M5 inside | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
-| Top setup and hold, sign-off | met | func setup -554.4 ps (a scan input into the register port, 576 endpoints in all), hold -14.5 ps (slow) and -11.6 ps (fast); shift hold -394.6 ps, reset removal -101.5 ps | sign-off, `runs/full_pass.rst` |
+| Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
+| Top netlist against RTL and equivalence, second pass | pass | `rtl` and `equiv` pass on the clock-tree database (`--only rtl,equiv` with its odb) | sign-off, `runs/second_pass.rst` |
+| Top setup and hold, sign-off | met | first pass: func setup -554.4 ps (a scan input into the register port, 576 endpoints in all), hold -14.5 ps (slow) and -11.6 ps (fast); shift hold -394.6 ps, reset removal -101.5 ps | sign-off, `runs/full_pass.rst` |
 | Flat timing, both levels | met | func setup -545.8 ps, hold -18.7 ps; shift hold -110.3 ps | `scripts/flat_timing.tcl`, `runs/full_pass.rst` |
 | Top data slew | at most 0.32 ns | 0.835 ns, 1,535 pins at the slow corner | sign-off, `runs/full_pass.rst` |
 
