@@ -149,12 +149,23 @@ Each step below was judged by a whole sign-off run of the slice on its result, e
      - -
      - -
      - no
-   * - Leaves first, database written before the extraction, Vt swaps applied to it (``flow/scripts/eco_apply.tcl``)
-     - see the last section
-     -
-     -
-     -
-     -
+   * - Leaves first (2 moved), database written before the extraction, 376 Vt swaps applied to it (``flow/scripts/eco_apply.tcl``, 387e132)
+     - the ECO's reading -55.1 to -17.7 ps; routed to 0 violations
+     - -17.7 ps, 2 endpoints, TNS -25.1 ps
+     - met
+     - met
+     - yes
 
 The leaf that carried the slew miss, ``clkbuf_3_3__f_u_split.state_clk``, stood at (189.2, 56.2) um while its ten sinks lie along the slice's south edge near y = 6 um, 50 um away, after the legalizer.
 Moving it to the sinks puts their clock about 15 ps earlier, and the split stage's recurrence (``u_split.remaining_pages``) then misses setup from the SRAM read data by that amount; the setup miss and the slew miss share this leaf.
+
+The kept slice (``signoff run signoff/mtt_slice.toml``, recorded in ``runs/signoff.csv``) passes every check but ``slack``, which stays open on setup -17.7 ps at ``u_split.remaining_pages[18]`` (2 of 9,842 endpoints); hold +10.3 ps at the fast corner, 3,608.7 um2 of cells, 58.2 mW at the typical corner (estimate).
+The floorplan check passes on the placed slice (53.3%) and reports 54.3% routed.
+Its LEF abstract is the one the top was placed on; its Liberty moved by the ECO (clock-tree path at the slow corner 217.9 to 305.1 ps against 251.7 to 315.4 ps when the top's tree was balanced).
+
+Top detailed route
+------------------
+
+The top's detailed route (8 threads) fell from 21,765 violations after its first pass to 59 after its ninth, and then held at 59 for three more passes; it was stopped at the eleventh, after 3 hours, and the top was not finished in this pass.
+Every remaining violation was a wire or via of a sensor pin's net against the routing blockages of the sensor keep-out (``5_route_drc.rpt-10.rpt``): 21 shorts where the V4 via's M5 enclosure on a pin reached 11 nm below the pin into the blockage, 32 spacings and 6 end-of-line keep-outs against the walls of openings exactly a pin wide.
+``flow/mtt_top/floorplan.tcl`` now opens each pin's column 0.1 um clear of the pin all round; that change needs a new top floorplan and has not been routed.

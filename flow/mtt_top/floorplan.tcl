@@ -105,10 +105,12 @@ set keep_ury [expr {[$sensor_box yMax] + [um $sensor_halo]}]
 odb::dbBlockage_create $block $keep_llx $keep_lly $keep_urx $keep_ury
 
 # sensor keep-out for routing
-# M1 to M3 are closed. On M4 and M5 the only openings are one column a pin
-# wide above each signal pin, on M5 from the pin up to the keep-out's north
-# edge and on M4 at the pin itself. A wider strip over the pin row let other
-# nets route through it.
+# M1 to M3 are closed. On M4 and M5 the only openings are one column above
+# each signal pin, on M5 from the pin up to the keep-out's north edge and on
+# M4 at the pin itself. A wider strip over the pin row let other nets route
+# through it. Each opening stands 0.1 um clear of its pin all round, room for
+# the via's enclosure and the end-of-line rules: openings exactly a pin wide
+# left 59 violations against the blockage that the router could not clear.
 set pin_lly [$sensor_box yMax]
 set pin_ury [$sensor_box yMin]
 set columns {}
@@ -117,9 +119,9 @@ foreach iterm [$sensor getITerms] {
     continue
   }
   set pin_box [$iterm getBBox]
-  lappend columns [list [$pin_box xMin] [$pin_box xMax]]
-  set pin_lly [expr {min($pin_lly, [$pin_box yMin])}]
-  set pin_ury [expr {max($pin_ury, [$pin_box yMax])}]
+  lappend columns [list [expr {[$pin_box xMin] - [um 0.1]}] [expr {[$pin_box xMax] + [um 0.1]}]]
+  set pin_lly [expr {min($pin_lly, [$pin_box yMin] - [um 0.1])}]
+  set pin_ury [expr {max($pin_ury, [$pin_box yMax] + [um 0.1])}]
 }
 set columns [lsort -integer -index 0 $columns]
 set tech [ord::get_db_tech]

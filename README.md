@@ -16,7 +16,8 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 The design is not signed off.
 A second build of both levels from an empty `build/` is under way on this session's commits, with the clock trees, scan wiring, supply feed and sensor keep-out reworked and the slice given a routed ECO stage; its record is `runs/second_pass.rst`.
-At this commit the slice has been routed and is in its routed ECO (the ECO's attempts so far are in the record), and the top has been placed, given its clock tree and globally routed on the slice's views, and is in detailed routing; the top has not yet been run through sign-off, flat timing or its own scripts in this pass.
+The slice was routed, taken through its routed ECO and run through sign-off: every check passes but `slack`, open at -17.7 ps on two endpoints of the split stage's recurrence.
+The top was placed, given its clock tree and globally routed on the slice's views; its detailed route stopped at 59 violations, all of them sensor pin wires against the sensor keep-out's blockages, which the last commit widens, so the top has a new floorplan and route ahead and has not been run through sign-off, flat timing or its own scripts in this pass.
 Figures in the table that name `runs/full_pass.rst` are from the first full pass (commit b599964) and describe layouts that this pass replaces.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
@@ -30,18 +31,18 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Hit latency | at most 18 cycles | 16 cycles | bench run workload |
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
-| Slice cells | 24,000 estimated | 26,614 routed, 3,695.1 um2 of cells (QUEUE_DEPTH 16) | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice cells | 24,000 estimated | 20,836 synthesized, 3,608.7 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/second_pass.rst` |
 | Top cells | 16,000 estimated, 32,000 planned in the limits | 35,422 synthesized (sign-off count), 60,069 placed with 8,793 hold buffers, 9,428.3 um2; 111,585 cells over both levels | sign-off, `runs/full_pass.rst` |
-| Slice utilization (cells and macros over the core) | 53% | 54.2% routed (53.3% placed) | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
+| Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.3% routed | `scripts/check_floorplan.tcl`, `runs/second_pass.rst` |
 | Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
 | Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
-| Slice setup, slow corner | met | -68.9 ps, 173 endpoints, in the split stage's recurrence | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
-| Slice hold, fast corner | met | +2.3 ps | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
-| Slice clock-pin slew, typical corner | at most 60 ps | 82.8 ps on 16 of 4,087 pins | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice setup, slow corner | met | -17.7 ps, 2 endpoints (TNS -25.1 ps), in the split stage's recurrence, after the routed ECO (first pass -68.9 ps, 173 endpoints) | sign-off, `runs/second_pass.rst` |
+| Slice hold, fast corner | met | +10.3 ps | sign-off, `runs/second_pass.rst` |
+| Slice clock-pin slew, typical corner | at most 60 ps | met (first pass 82.8 ps on 16 pins) | sign-off, `runs/second_pass.rst` |
 | Slice port skew | at most 50 ps | 25.8 ps at the slow corner | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
-| Slice data slew | at most 0.32 ns | 0.357 ns on 20 pins at the slow corner | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice data slew | at most 0.32 ns | met (first pass 0.357 ns on 20 pins) | sign-off, `runs/second_pass.rst` |
 | Slice static IR drop | 0.5% (the slice's share of 2%) | 0.34% | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
-| Slice power, typical corner, bench workload | | 57.8 mW, 56.3 mW of it in the SRAMs (estimate) | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/second_pass.rst` |
 | Top power, typical corner, bench workload | | 300.5 mW, 266.4 mW of it in the macros (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/full_pass.rst` |
 | SLVT share | at most 25% | slice 8.4%, top 3.2%, both routed | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
@@ -70,17 +71,16 @@ Done:
 - Top floorplan: the descriptor banks stand west of the sensor, clear of the slices' pin groups, and the top's global route has no overflow (`runs/top_route.rst`).
 - Own scripts: scan-shift and four-state simulations, flat timing with insertion delay and skew across the levels, the floorplan and scan check, and the target checks with their bad cases; `make signoff` runs them all.
 - Sign-off feed points under the bump pads, and the sensor's current, for the top's IR analysis.
+- Second pass (this session): clock trees on SLVT buffers with long trunk stages (top registers 563 ps against 913 ps), slices' scan inputs gated by `scan_en` so that `rtl` and `equiv` pass on the top's clock-tree database, scan input buffers, shift constraints for the resets, a new supply grid, a routed slice ECO (Vt swaps and clock leaf moves), the die-area goals in the limits, `make handoff` with its check, `doc/integration.rst` and the one-page sensor note (`runs/second_pass.rst`).
 - First full pass of both levels from an empty `build/`: routed databases, GDS, full sign-off runs in func and shift, flat timing, scan shift (4 and 16 chains), four-state simulation and the target checks on the routed top, each own script also seen failing on a bad input (`make own-cases`); the top's crossings, latches, constant outputs and unread inputs listed in its sign-off configuration.
 
 Open:
 
-- Top: the misses of its first full sign-off run, each listed in `signoff/pending` with its figure (`runs/full_pass.rst`): setup in func on scan inputs that the kit's unconditioned SI arcs keep in the functional mode, and on request and AXI inputs behind the hold buffers at the ports; output setup on `axi_araddr`; small hold misses at both corners; hold on the scan input and reset removal in shift; data slew on 1,535 pins; port skew and clock-pin slew; one short at the north edge; the RTL comparison (2,300 registers), not yet traced; the slice abstract that the top was placed on (macros and LVS), which a rebuild with `make` replaces.
-- Top targets: the sensor keep-out (86 wire shapes on M1 to M5) and the drop at the sensor's VSS pin (1.02% against 1%); flat timing fails in every mode and corner.
-- Top static IR drop 3.88% against 1.5%, worst inside the slices; DRC markers at the south and north edges (60 M6 bends, and M7 at `seg_data[48]`).
-- Top: a rebuild with `make` on the final slice views, then the full sign-off again; the full run has not yet been repeated with the committed crossing and structure entries, which passed alone (`--only crossings,structure`).
-- Top: a routed ECO stage (setup on the port inputs by moving hold delay off the port nets, slew, then hold) on sign-off's parasitics.
-- Slice: the misses in `signoff/pending` (setup in the split recurrence, clock-pin slew on split leaves in `u_split`, data slew on 20 pins). The routed ECO (`make -f flow/Makefile slice-eco`, `flow/scripts/route_eco.tcl`) was tried on a copy this time: it routed to 0 violations in 47 minutes, but left setup at -343.4 ps behind a long repair wire and hold at -85.1 ps, so it is not taken (`runs/full_pass.rst`).
-- The floorplan check reads the routed slice at 54.6% of its core (cells, taps and macros), outside its placed band of 53% +/- 1 (listed in `signoff/pending`).
+- Top: a new floorplan and route with the widened sensor pin openings (the second pass's detailed route stopped at 59 violations against the old ones), then sign-off, flat timing, scan shift, four-state and the target checks on it (`runs/second_pass.rst`). The rows in `signoff/pending` for the top still carry the first pass's figures, each with what the second pass has changed.
+- Top timing: `scan_in[8]` into a register-port SI pin (-157.2 ps at the clock tree) goes with the chain order of e8bfa48, which is not yet built; shift hold on the ready and ack synchronizers' first stages (-30.7 and -14.1 ps); the aim of about 450 ps of insertion delay (563 ps now).
+- Top supply: the new grid reads 1.30% on VSS in OpenROAD's estimate, under the 1.5% limit with little margin, not yet judged by sign-off; the 60 M6 bends near (21.6, 5.5) um lie inside `u_slice2` and are not yet traced.
+- Slice: setup -17.7 ps on two endpoints of the split recurrence, where the clock leaf that fixed the slew miss moved their clock earlier (three attempts in `runs/second_pass.rst`).
+- Hand-off: `make handoff` and its check are written, but no real hand-off has been made; the slice-boundary table of `doc/integration.rst` awaits flat timing; the release run.
 
 Known weaknesses:
 
@@ -99,7 +99,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It is what `.ci/run` calls and took 16 minutes in a clean clone at 8 threads on 4eab52e.
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and took 16 minutes in a clean clone at 8 threads on 4eab52e, before the models were added.
 
     make signoff
 
