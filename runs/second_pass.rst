@@ -159,7 +159,7 @@ Each step below was judged by a whole sign-off run of the slice on its result, e
 The leaf that carried the slew miss, ``clkbuf_3_3__f_u_split.state_clk``, stood at (189.2, 56.2) um while its ten sinks lie along the slice's south edge near y = 6 um, 50 um away, after the legalizer.
 Moving it to the sinks puts their clock about 15 ps earlier, and the split stage's recurrence (``u_split.remaining_pages``) then misses setup from the SRAM read data by that amount; the setup miss and the slew miss share this leaf.
 
-The kept slice (``signoff run signoff/mtt_slice.toml``, recorded in ``runs/signoff.csv``) passes every check but ``slack``, which stays open on setup -17.7 ps at ``u_split.remaining_pages[18]`` (2 of 9,842 endpoints); hold +10.3 ps at the fast corner, 3,608.7 um2 of cells, 58.2 mW at the typical corner (estimate).
+The kept slice (``signoff run signoff/mtt_slice.toml`` on 35543db: SIGNOFF OPEN, 28 checks passed; its figures are in ``runs/signoff.csv``) passes every check but ``slack``, which stays open on setup -17.7 ps at ``u_split.remaining_pages[18]`` (2 of 9,842 endpoints); hold +10.3 ps at the fast corner, clock-pin slew 53.2 ps, port skew 29.1 ps, data slew 0.312 ns, static drop VDD 0.37% and VSS 0.28%, 3,608.7 um2 of cells, 58.2 mW at the typical corner (power and drop are estimates).
 The floorplan check passes on the placed slice (53.3%) and reports 54.3% routed.
 Its LEF abstract is the one the top was placed on; its Liberty moved by the ECO (clock-tree path at the slow corner 217.9 to 305.1 ps against 251.7 to 315.4 ps when the top's tree was balanced).
 

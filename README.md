@@ -16,7 +16,7 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 The design is not signed off.
 A second build of both levels from an empty `build/` is under way on this session's commits, with the clock trees, scan wiring, supply feed and sensor keep-out reworked and the slice given a routed ECO stage; its record is `runs/second_pass.rst`.
-The slice was routed, taken through its routed ECO and run through sign-off: every check passes but `slack`, open at -17.7 ps on two endpoints of the split stage's recurrence.
+The slice was routed, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence.
 The top was placed, given its clock tree and globally routed on the slice's views; its detailed route stopped at 59 violations, all of them sensor pin wires against the sensor keep-out's blockages, which the last commit widens, so the top has a new floorplan and route ahead and has not been run through sign-off, flat timing or its own scripts in this pass.
 Figures in the table that name `runs/full_pass.rst` are from the first full pass (commit b599964) and describe layouts that this pass replaces.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
@@ -38,10 +38,10 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
 | Slice setup, slow corner | met | -17.7 ps, 2 endpoints (TNS -25.1 ps), in the split stage's recurrence, after the routed ECO (first pass -68.9 ps, 173 endpoints) | sign-off, `runs/second_pass.rst` |
 | Slice hold, fast corner | met | +10.3 ps | sign-off, `runs/second_pass.rst` |
-| Slice clock-pin slew, typical corner | at most 60 ps | met (first pass 82.8 ps on 16 pins) | sign-off, `runs/second_pass.rst` |
-| Slice port skew | at most 50 ps | 25.8 ps at the slow corner | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
-| Slice data slew | at most 0.32 ns | met (first pass 0.357 ns on 20 pins) | sign-off, `runs/second_pass.rst` |
-| Slice static IR drop | 0.5% (the slice's share of 2%) | 0.34% | `runs/full_pass.rst` (same as `runs/slice_route_3.rst`) |
+| Slice clock-pin slew, typical corner | at most 60 ps | 53.2 ps (first pass 82.8 ps on 16 pins) | sign-off, `runs/second_pass.rst` |
+| Slice port skew | at most 50 ps | 29.1 ps at the slow corner | sign-off, `runs/second_pass.rst` |
+| Slice data slew | at most 0.32 ns | 0.312 ns at the slow corner (first pass 0.357 ns on 20 pins) | sign-off, `runs/second_pass.rst` |
+| Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.28% (estimate: SRAM power from the limits) | sign-off, `runs/second_pass.rst` |
 | Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/second_pass.rst` |
 | Top power, typical corner, bench workload | | 300.5 mW, 266.4 mW of it in the macros (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/full_pass.rst` |
 | SLVT share | at most 25% | slice 8.4%, top 3.2%, both routed | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
