@@ -169,3 +169,39 @@ Top detailed route
 The top's detailed route (8 threads) fell from 21,765 violations after its first pass to 59 after its ninth, and then held at 59 for three more passes; it was stopped at the eleventh, after 3 hours, and the top was not finished in this pass.
 Every remaining violation was a wire or via of a sensor pin's net against the routing blockages of the sensor keep-out (``5_route_drc.rpt-10.rpt``): 21 shorts where the V4 via's M5 enclosure on a pin reached 11 nm below the pin into the blockage, 32 spacings and 6 end-of-line keep-outs against the walls of openings exactly a pin wide.
 ``flow/mtt_top/floorplan.tcl`` now opens each pin's column 0.1 um clear of the pin all round; that change needs a new top floorplan and has not been routed.
+
+Top, third build to global route
+--------------------------------
+
+The top was built again with ``make -f flow/Makefile top-place`` and the clock-tree and global-route stages on commit b96c467 (chains starting on clk, widened sensor pin openings, shift reset constraints), on the slice views of its kept ECO.
+Placement took 39 minutes beside other runs, the clock tree 7 and global routing 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second build (c5c2b97 to 994d805)
+     - Third build (b96c467)
+   * - Top registers, flow estimate, slow corner
+     - 563.3 ps
+     - 541.7 ps (slice registers 563.1 ps)
+   * - Hold buffers at the clock tree
+     - 6,049
+     - 6,014
+   * - func setup, slow (survey, placement parasitics)
+     - 5 endpoints, -157.2 ps on ``scan_in[8]``
+     - 4 endpoints, -19.0 ps on a scan input into a payload station, -8.2 ps on ``axi_rdata`` into the AXI reader
+   * - func hold, slow and fast; func setup, fast
+     - met
+     - met
+   * - shift setup, slow
+     - met
+     - met
+   * - shift hold, slow
+     - -30.7 ps (ready and ack synchronizers)
+     - -17.3 and -4.2 ps (the same two)
+   * - Global route
+     - no overflow, 1,555,161 um
+     - no overflow after 8 extra iterations, 1,565,523 um
+
+Detailed routing of this build was started at the end of the session and is not part of this record.

@@ -54,6 +54,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
 | Sensor keep-out (cells and M1 to M5 wiring) | none inside | 86 wire shapes on M1 to M5 inside | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
 | Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
+| Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top netlist against RTL and equivalence, second pass | pass | `rtl` and `equiv` pass on the clock-tree database (`--only rtl,equiv` with its odb) | sign-off, `runs/second_pass.rst` |
 | Top setup and hold, sign-off | met | first pass: func setup -554.4 ps (a scan input into the register port, 576 endpoints in all), hold -14.5 ps (slow) and -11.6 ps (fast); shift hold -394.6 ps, reset removal -101.5 ps | sign-off, `runs/full_pass.rst` |
 | Flat timing, both levels | met | func setup -545.8 ps, hold -18.7 ps; shift hold -110.3 ps | `scripts/flat_timing.tcl`, `runs/full_pass.rst` |
@@ -76,8 +77,8 @@ Done:
 
 Open:
 
-- Top: a new floorplan and route with the widened sensor pin openings (the second pass's detailed route stopped at 59 violations against the old ones), then sign-off, flat timing, scan shift, four-state and the target checks on it (`runs/second_pass.rst`). The rows in `signoff/pending` for the top still carry the first pass's figures, each with what the second pass has changed.
-- Top timing: `scan_in[8]` into a register-port SI pin (-157.2 ps at the clock tree) goes with the chain order of e8bfa48, which is not yet built; shift hold on the ready and ack synchronizers' first stages (-30.7 and -14.1 ps); the aim of about 450 ps of insertion delay (563 ps now).
+- Top: the detailed route of the third build, with the widened sensor pin openings, placed and globally routed on b96c467 (the second build's detailed route stopped at 59 violations against the old openings), then sign-off, flat timing, scan shift, four-state and the target checks on it (`runs/second_pass.rst`). The rows in `signoff/pending` for the top still carry the first pass's figures, each with what the second pass has changed.
+- Top timing: with the chain order of e8bfa48 the `scan_in[8]` miss (-157.2 ps) is gone at the clock tree of the third build, which leaves func setup at -19.0 ps on four endpoints; shift hold on the ready and ack synchronizers' first stages (-17.3 and -4.2 ps); the aim of about 450 ps of insertion delay (563 ps now).
 - Top supply: the new grid reads 1.30% on VSS in OpenROAD's estimate, under the 1.5% limit with little margin, not yet judged by sign-off; the 60 M6 bends near (21.6, 5.5) um lie inside `u_slice2` and are not yet traced.
 - Slice: setup -17.7 ps on two endpoints of the split recurrence, where the clock leaf that fixed the slew miss moved their clock earlier (three attempts in `runs/second_pass.rst`).
 - Hand-off: `make handoff` and its check are written, but no real hand-off has been made; the slice-boundary table of `doc/integration.rst` awaits flat timing; the release run.
