@@ -26,10 +26,17 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */thermal_sensor]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */thermal_sensor]
 
 # test inputs
-# scan_en is held high for the whole shift, so the chains are timed through SI.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode is high throughout scan test.
-set_case_analysis 1 [get_ports test_mode]
+# scan_en is held high for the whole shift, so the chains are timed through
+# SI, and test_mode is high throughout scan test.
+# The top's routed ECO reads this file with MTT_TEST_CASE_FREE set, to list
+# the shift mode's hold misses: OpenSTA passes no clock edge through a clock
+# gate whose test enable is held at 1, which leaves the gated registers
+# untimed there, while sign-off times them. With both inputs free and clk
+# the only clock, the test clock muxes still pass clk.
+if {![info exists ::env(MTT_TEST_CASE_FREE)]} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
 
 # stopped sensor clock
 # test_mode holds the sensor clock gate's enable low, which the timer cannot

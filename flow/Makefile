@@ -99,9 +99,50 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS_TOP) place
 
+# The top is routed, then taken through its routed ECO (top-eco), then filled
+# and finished.
 .PHONY: top-final
 top-final: top-place
-	$(ORFS_TOP) finish
+	$(ORFS_TOP) $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco
+
+# routed ECO of the top
+# The flow's placement estimates at the top differ from sign-off's extraction
+# of the routed top (clock, slew and hold), so the ECO works on sign-off's
+# own parasitics: a slack run on the routed database (which fails there by
+# design; only its parasitics and constraints are read, and their absence
+# stops the ECO), then the shift mode's hold misses, listed by
+# scripts/timing_survey.tcl on them, one corner a session, then
+# flow/scripts/routed_eco.tcl: keep-out openings, leaf splits,
+# repair_design, setup and hold repair, the shift list, and one detailed
+# route of every net touched. The GDS merge doubles the shapes of cells that
+# the slice's GDS shares with the top's, which flow/scripts/gds_cells.py
+# undoes.
+TOP_LOGS = $(FLOW_BUILD)/mtt_top/logs/asap7/mtt_top/base
+TOP_PRE_ECO_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_eco
+TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast.txt
+TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_REPAIR="design setup hold" \
+	ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=1 \
+	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0
+.PHONY: top-eco top-eco-inputs
+top-eco-inputs:
+	[ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
+	  -D odb=$(TOP_RESULTS)/5_2_route_pre_eco.odb --out $(TOP_PRE_ECO_RUN)
+	for code in SS FF; do test -s $(TOP_PRE_ECO_RUN)/parasitics/$$code.spef || exit 1; done
+	for name in slow fast; do \
+	  MTT_TEST_CASE_FREE=1 SURVEY_CONSTANT_INPUTS="scan_en test_mode" \
+	  FLOW_HOME=$(FLOW_HOME) SURVEY_DB=$(TOP_RESULTS)/5_2_route_pre_eco.odb CORNER=$$name MODE=shift \
+	    SURVEY_PARASITICS=$(TOP_PRE_ECO_RUN)/parasitics SURVEY_LIST=$(TOP_RESULTS)/5_2_shift_$$name.txt \
+	    openroad -exit -threads $(TOP_THREADS) $(PROJECT_DIR)/scripts/timing_survey.tcl \
+	    > $(TOP_LOGS)/5_2_survey_shift_$$name.log 2>&1 || exit 1; \
+	done
+
+top-eco: top-eco-inputs
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco $(TOP_ECO_SETTINGS)
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
+	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 
 top-place-image: top-place
 	$(ORFS_TOP) 3_place.odb.def

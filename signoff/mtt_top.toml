@@ -3,12 +3,15 @@ design = "designs/mtt_top.json"
 related_clocks = [["clk", "sensor_clk"]]
 
 # the slice flow's work folder; CI passes its own with -D
+# The top's routed ECO passes its database before the ECO as odb, for the
+# parasitics of a slack run.
 [vars]
 slice = "build/flow/mtt_slice"
+odb = "build/flow/mtt_top/results/asap7/mtt_top/base/6_final.odb"
 
 [files]
 synth = "build/flow/mtt_top/results/asap7/mtt_top/base/1_2_yosys.v"
-odb = "build/flow/mtt_top/results/asap7/mtt_top/base/6_final.odb"
+odb = "$odb"
 gds = "build/flow/mtt_top/results/asap7/mtt_top/base/6_final.gds"
 
 [[mode]]

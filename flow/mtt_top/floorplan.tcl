@@ -111,11 +111,13 @@ odb::dbBlockage_create $block $keep_llx $keep_lly $keep_urx $keep_ury
 # through it. Each opening stands 0.1 um clear of its pin all round, room for
 # the via's enclosure and the end-of-line rules: openings exactly a pin wide
 # left 59 violations against the blockage that the router could not clear.
+# The clock pin has its column too: with signal pins alone, its net kept two
+# violations against the blockage over it.
 set pin_lly [$sensor_box yMax]
 set pin_ury [$sensor_box yMin]
 set columns {}
 foreach iterm [$sensor getITerms] {
-  if {[$iterm getSigType] ne "SIGNAL"} {
+  if {[$iterm getSigType] in {POWER GROUND}} {
     continue
   }
   set pin_box [$iterm getBBox]

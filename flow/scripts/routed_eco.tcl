@@ -25,8 +25,21 @@ proc extract {name} {
 
 # Extraction comes after the detailed route: run before it, it left the
 # router with broken connectivity on 2,858 nets.
-set_wire_rc -clock -layer $::env(MTT_CLOCK_RC_LAYER)
-estimate_parasitics -placement
+# With ECO_SPEF_DIR, sign-off's own extraction of this database (SS.spef for
+# the slow corner, FF.spef for the fast one) stands in for the estimates, and
+# the constraints are read again, so that the port budgets count from this
+# layout's mean arrival rather than the one the flow saw at the clock tree
+# (at the top: 541.7 ps estimated there, about 350 ps on the routed wires).
+if {[info exists ::env(ECO_SPEF_DIR)]} {
+  read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
+  read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+} else {
+  set_wire_rc -clock -layer $::env(MTT_CLOCK_RC_LAYER)
+  estimate_parasitics -placement
+}
 
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
@@ -46,7 +59,7 @@ proc pin_instance {pin} {
 }
 
 proc worst {kind corner} {
-  set path_ends [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1]
+  set path_ends [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack -group_path_count 1]
   if {[llength $path_ends] == 0} {
     return 1e9
   }
@@ -84,9 +97,359 @@ foreach pin [get_pins -hierarchical */CLK] {
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set moved_nets {}
+set dbu [$block getDbUnitsPerMicron]
+set clock_buffer [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# hold delay from a list
+# ECO_HOLD_LIST names files written by scripts/timing_survey.tcl on this
+# database (5_2_shift_slow.txt and 5_2_shift_fast.txt: the corner is read from
+# the name), in a mode that the flow does not repair (the flow's hold repair
+# reads the func constraints only). Each hold endpoint under ECO_HOLD_MARGIN
+# gets a chain of ECO_HOLD_CELL buffers at its input, one for each
+# ECO_HOLD_STEP ps (fast) or ECO_HOLD_STEP_SLOW ps (slow) that it lacks, so
+# that the delay stands at the capturing register and not on a shared net.
+# What the repairs below have added on the same endpoint in func is counted
+# against it first.
+set hold_cell [expr {[info exists ::env(ECO_HOLD_CELL)] ? $::env(ECO_HOLD_CELL) : "BUFx2_ASAP7_75t_R"}]
+set hold_steps [dict create fast [expr {[info exists ::env(ECO_HOLD_STEP)] ? $::env(ECO_HOLD_STEP) : 8.0}] \
+  slow [expr {[info exists ::env(ECO_HOLD_STEP_SLOW)] ? $::env(ECO_HOLD_STEP_SLOW) : 16.0}]]
+proc endpoint_slack {name corner} {
+  set path_ends [find_timing_paths -path_delay min -corner $corner -to [get_pins $name] -group_path_count 1]
+  if {[llength $path_ends] == 0} { return 1e9 }
+  return [expr {[[lindex $path_ends 0] slack] * 1e12}]
+}
+set hold_needs {}
+if {[info exists ::env(ECO_HOLD_LIST)]} {
+  foreach file $::env(ECO_HOLD_LIST) {
+    set corner [expr {[string match *slow* [file tail $file]] ? "slow" : "fast"}]
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+      lassign $line kind endpoint slack
+      if {$kind ne "hold" || [string first / $endpoint] < 0} { continue }
+      set need [expr {$hold_margin - $slack}]
+      if {$need <= 0} { continue }
+      set count [expr {int(ceil($need / [dict get $hold_steps $corner]))}]
+      if {![dict exists $hold_needs $endpoint] || [lindex [dict get $hold_needs $endpoint] 2] < $count} {
+        dict set hold_needs $endpoint [list $corner $need $count]
+      }
+    }
+    close $channel
+  }
+}
+set list_slack_before {}
+dict for {endpoint entry} $hold_needs {
+  dict set list_slack_before $endpoint [endpoint_slack $endpoint [lindex $entry 0]]
+}
+
+# sensor keep-out openings (the top)
+# Each of the sensor's pins has a column opened through the keep-out's M4 and
+# M5 blockages, 0.1 um clear of the pin (flow/mtt_top/floorplan.tcl). Its
+# earlier versions opened signal pins only, so that the clock pin's net kept
+# two violations against the blockage over it. Blockages
+# across a pin's column are cut around it here, and the pin's net is routed
+# again.
+foreach sensor [$block getInsts] {
+  if {[[$sensor getMaster] getName] ne "thermal_sensor"} { continue }
+  foreach iterm [$sensor getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
+    set pin_box [$iterm getBBox]
+    set column_llx [expr {[$pin_box xMin] - round(0.1 * $dbu)}]
+    set column_urx [expr {[$pin_box xMax] + round(0.1 * $dbu)}]
+    set column_lly [expr {[$pin_box yMin] - round(0.1 * $dbu)}]
+    set opened 0
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      set layer [$box getTechLayer]
+      if {[$layer getName] ni {M4 M5}} { continue }
+      if {[$box xMax] <= $column_llx || [$box xMin] >= $column_urx || [$box yMax] <= $column_lly \
+        || [$box yMin] >= [$pin_box yMax] + round(0.1 * $dbu) && [$layer getName] eq "M4"} { continue }
+      if {[$box yMax] <= $column_lly} { continue }
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] llx lly urx ury
+      # only the part above the column's foot is cut
+      odb::dbObstruction_destroy $obstruction
+      set cut_lly [expr {max($lly, $column_lly)}]
+      if {$cut_lly > $lly} { odb::dbObstruction_create $block $layer $llx $lly $urx $cut_lly }
+      if {$llx < $column_llx} { odb::dbObstruction_create $block $layer $llx $cut_lly $column_llx $ury }
+      if {$urx > $column_urx} { odb::dbObstruction_create $block $layer $column_urx $cut_lly $urx $ury }
+      incr opened
+    }
+    if {$opened > 0} {
+      lappend moved_nets [$iterm getNet]
+      utl::info FLW 980 "routed ECO: keep-out opened over the sensor's pin [[$iterm getMTerm] getName] ($opened blockages cut)"
+    }
+  }
+}
+
+# late gated branches (the top)
+# The tree builder balances the branches behind clock gates only coarsely. A
+# gate whose registers are spread wide takes its clock at the end of its
+# tap's tree and drives a tree of its own of three or four levels: the AXI
+# address registers, which stand beside their pins, were about 90 ps after
+# the registers' mean in the estimate, against sign-off's port-skew bar of
+# 50 ps. Taking the gate's clock one level earlier gained 13 ps and left its
+# clock pin at 105 ps of slew. With ECO_GATED_LATE (ps), each clock gate
+# with a port register more than that after the mean of all registers at the
+# slow corner is cloned instead: its registers are halved along the longer
+# side until each group has at most ECO_CLONE_SINKS (default 8) within 25 um,
+# and each group gets a gate of ECO_CLONE_DRIVE (default x3) beside it, with
+# the gate's enable and test inputs, clocked from the nearest net of the free
+# tree that its buffer reaches 25 to 80 ps before the mean. The first group
+# keeps the original gate. Buffers left without loads go. Gates of more than
+# ECO_CLONE_MAX registers (default 128) are left as they are.
+set gate_clones 0
+set moved_net_names {}
+proc sinks_below {net} {
+  set sinks {}
+  set buffers {}
+  set work [list $net]
+  while {[llength $work] > 0} {
+    set work [lassign $work net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend buffers $inst
+        lappend work [[$inst findITerm Y] getNet]
+      } elseif {[$master isSequential]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+  }
+  return [list $sinks $buffers]
+}
+proc gate_above {net} {
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return "" }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} { return $driver }
+    if {![string match BUF* $master]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+proc halve {sinks limit count} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $count && max($width, $height) <= $limit} { return [list $sinks] }
+  set sinks [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  return [concat [halve [lrange $sinks 0 [expr {$half - 1}]] $limit $count] [halve [lrange $sinks $half end] $limit $count]]
+}
+if {[info exists ::env(ECO_GATED_LATE)]} {
+  source /opt/signoff/sdc.tcl
+  lassign [::clock_arrival::measure clk] name register_pins register_means
+  set overall [dict get $register_means slow]
+  set clone_sinks [expr {[info exists ::env(ECO_CLONE_SINKS)] ? $::env(ECO_CLONE_SINKS) : 8}]
+  set clone_drive [expr {[info exists ::env(ECO_CLONE_DRIVE)] ? $::env(ECO_CLONE_DRIVE) : "x3"}]
+  # registers on port paths
+  set port_registers {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[string first / [get_full_name $pin]] > 0} { dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1 }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end startpoint]
+    if {[string first / [get_full_name $pin]] > 0} { dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1 }
+  }
+  # late gates
+  set late_gates {}
+  dict for {pin corners} $register_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set latency [dict get $corners slow]
+    set gate [gate_above $net]
+    if {$gate ne ""} {
+      if {$latency - $overall > $::env(ECO_GATED_LATE) * 1e-12 && [dict exists $port_registers [get_full_name [$pin instance]]]} {
+        dict set late_gates [$gate getName] 1
+      }
+    }
+  }
+  # sources: nets of the free tree (no gate above them) driven by a clock
+  # buffer that reaches its output 25 to 80 ps before the registers' mean,
+  # with fewer than 12 loads
+  set sources {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getITerms]] >= 12} { continue }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [gate_above $net] ne ""} { continue }
+    set pin [get_pins -quiet "[$driver getName]/Y"]
+    if {$pin eq ""} { continue }
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times clk slow]} { continue }
+    set ahead [expr {($overall - [dict get $times clk slow]) * 1e12}]
+    if {$ahead < 25 || $ahead > 80} { continue }
+    lassign [[$driver findITerm Y] getAvgXY] found x y
+    lappend sources [list [$net getName] $x $y]
+  }
+  utl::info FLW 982 "routed ECO: [llength $sources] nets of the free tree can clock a gate's copy"
+  set clone_limit [expr {[info exists ::env(ECO_CLONE_MAX)] ? $::env(ECO_CLONE_MAX) : 128}]
+  foreach gate_name [dict keys $late_gates] {
+    set gate [$block findInst $gate_name]
+    lassign [sinks_below [[$gate findITerm GCLK] getNet]] sinks buffers
+    if {[llength $sinks] > $clone_limit} {
+      utl::info FLW 981 "routed ECO: clock gate $gate_name has [llength $sinks] registers, over $clone_limit, and is not copied"
+      continue
+    }
+    set gate_master [$gate getMaster]
+    regsub {ICGx[0-9p]+(DC)?_} [$gate_master getName] "ICG${clone_drive}_" clone_master_name
+    set clone_master [$db findMaster $clone_master_name]
+    if {$clone_master eq "NULL"} { utl::error FLW 984 "routed ECO: no master $clone_master_name" }
+    set gate_net [[$gate findITerm GCLK] getNet]
+    lassign [sinks_below $gate_net] sinks buffers
+    set groups [halve $sinks [expr {25 * $dbu}] $clone_sinks]
+    set old_clock_net [[$gate findITerm CLK] getNet]
+    set index 0
+    foreach group $groups {
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      set best ""
+      set best_distance 1e12
+      foreach source $sources {
+        set distance [expr {abs([lindex $source 1] - $cx) + abs([lindex $source 2] - $cy)}]
+        if {$distance < $best_distance} { set best_distance $distance; set best [lindex $source 0] }
+      }
+      if {$best eq ""} { utl::error FLW 983 "routed ECO: no leaf net of the free tree to clock a copy of $gate_name" }
+      set source_net [$block findNet $best]
+      if {$index == 0} {
+        set clone $gate
+        $gate swapMaster $clone_master
+        [$gate findITerm CLK] disconnect
+        set clone_net $gate_net
+      } else {
+        set clone [odb::dbInst_create $block $clone_master "eco_gate_clone_$gate_clones"]
+        set clone_net [odb::dbNet_create $block "eco_gate_clone_${gate_clones}_net"]
+        $clone_net setSigType CLOCK
+        foreach iterm [$gate getITerms] {
+          set pin_name [[$iterm getMTerm] getName]
+          if {$pin_name in {CLK GCLK} || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+          [$clone findITerm $pin_name] connect [$iterm getNet]
+        }
+        [$clone findITerm GCLK] connect $clone_net
+        incr gate_clones
+      }
+      [$clone findITerm CLK] connect $source_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        lappend moved_net_names [[$iterm getNet] getName]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      set master [$clone getMaster]
+      $clone setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+      $clone setPlacementStatus PLACED
+      dict set leaves [$clone getName] ""
+      lappend moved_net_names $best [$clone_net getName]
+      utl::info FLW 985 [format "routed ECO: %s clocks %d registers at (%.1f %.1f) um from %s, %.1f um away" \
+        [$clone getName] [llength $group] [expr {$cx / double($dbu)}] [expr {$cy / double($dbu)}] $best [expr {$best_distance / double($dbu)}]]
+      incr index
+    }
+    # the gate's old tree
+    foreach buffer $buffers {
+      foreach pin_name {A Y} {
+        set net [[$buffer findITerm $pin_name] getNet]
+        if {$net ne "NULL"} { lappend moved_net_names [$net getName] }
+      }
+      odb::dbInst_destroy $buffer
+    }
+    foreach net [$block getNets] {
+      if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0 && [$net getSigType] eq "CLOCK"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    # buffers that drove only the gate
+    set net $old_clock_net
+    set driver [driver_of $net]
+    while {$driver ne "" && [llength [$net getITerms]] == 1 && [string match BUF* [[$driver getMaster] getName]] \
+      && ![string match clock_tap* [$driver getName]]} {
+      set up [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set net $up
+      set driver [driver_of $net]
+    }
+    lappend moved_net_names [$net getName]
+  }
+  utl::info FLW 986 "routed ECO: [dict size $late_gates] late clock gates, $gate_clones copies"
+}
+
+# With ECO_LEAF_SPLIT, a leaf of more than 10 registers or wider than 25 um
+# is halved along its longer side until each part meets both, as the
+# clock-tree step does; the copy takes the buffer's input and stands at its
+# half's centre.
+set ::leaf_split 0
+proc leaf_split {block master name} {
+  set limit [expr {25 * [$block getDbUnitsPerMicron]}]
+  set work [list $name]
+  set made {}
+  while {[llength $work] > 0} {
+    set work [lassign $work name]
+    set buffer [$block findInst $name]
+    set net [[$buffer findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= 10 && max($width, $height) <= $limit} { continue }
+    set sinks [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set copy_name "eco_leaf_split_$::leaf_split"
+    incr ::leaf_split
+    set copy [odb::dbInst_create $block $master $copy_name]
+    set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+    $copy_net setSigType CLOCK
+    foreach sink [lrange $sinks $half end] {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $copy_net
+    }
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    [$copy findITerm Y] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach sink [lrange $sinks $half end] {
+      incr sum_x [lindex $sink 1]
+      incr sum_y [lindex $sink 2]
+    }
+    $copy setLocation [expr {$sum_x / ([llength $sinks] - $half)}] [expr {$sum_y / ([llength $sinks] - $half)}]
+    $copy setPlacementStatus PLACED
+    lappend made $copy_name
+    lappend work $name $copy_name
+  }
+  return $made
+}
+
 dict for {name net_name} $leaves {
+  if {$net_name eq ""} { continue }
+  # a buffer that the gate moves removed
   set buffer [$block findInst $name]
   set net [$block findNet $net_name]
+  if {$buffer eq "NULL" || $net eq "NULL"} {
+    dict unset leaves $name
+    continue
+  }
+  if {[info exists ::env(ECO_LEAF_SPLIT)] && $::env(ECO_LEAF_SPLIT)} {
+    foreach copy [leaf_split $block $clock_buffer $name] {
+      dict set leaves $copy ""
+      utl::info FLW 987 "routed ECO: leaf $name split, copy $copy"
+    }
+  }
   set sum_x 0
   set sum_y 0
   set sinks 0
@@ -108,7 +471,91 @@ dict for {name net_name} $leaves {
   lappend moved_nets $net [[$buffer findITerm A] getNet]
 }
 
-if {[llength $moved_nets] > 0} {
+# repairs on sign-off's parasitics (the top)
+# At the top the flow's placement estimates read the clock about 190 ps
+# slower and the signal wires lighter than sign-off's extraction of the
+# routed database, which found 1,746 pins over the slew limit (the scan
+# enable's tree among them), setup -132 ps and hold misses on 309 to 511
+# endpoints. With ECO_REPAIR (any of design, setup, hold, in that order) and
+# ECO_SPEF_DIR, repair_design, repair_timing -setup and repair_timing -hold
+# run on sign-off's parasitics, without pin swaps, gate cloning or buffer
+# removal, which would change routed connections. New and resized cells are
+# legalized with the moved ones, and every net that they touch is routed
+# again; a change of flavour alone keeps its wires.
+proc instance_masters {block} {
+  set masters {}
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
+  set before [instance_masters $block]
+  utl::info FLW 978 [format "routed ECO: before repair, setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
+    [worst max slow] [worst min slow] [worst min fast]]
+  foreach repair $::env(ECO_REPAIR) {
+    switch $repair {
+      design { repair_design -slew_margin 10 -cap_margin 10 }
+      setup { repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -skip_gate_cloning -skip_pin_swap -skip_buffer_removal }
+      hold { repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -max_buffer_percent 5 }
+      default { utl::error FLW 977 "routed ECO: no repair $repair" }
+    }
+    utl::info FLW 979 [format "routed ECO: after repair %s, setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
+      $repair [worst max slow] [worst min slow] [worst min fast]]
+  }
+  set added 0
+  set resized 0
+  set swapped_flavour 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      set was [dict get $before $name]
+      set now [[$inst getMaster] getName]
+      if {$was eq $now} { continue }
+      # a swap between flavours keeps the footprint and the pin shapes
+      regsub {_ASAP7_75t_(R|L|SL)$} $was {} was_base
+      regsub {_ASAP7_75t_(R|L|SL)$} $now {} now_base
+      if {$was_base eq $now_base} { incr swapped_flavour; continue }
+      incr resized
+    } else {
+      incr added
+    }
+    dict set leaves $name ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend moved_net_names [[$iterm getNet] getName]
+      }
+    }
+  }
+  utl::info FLW 976 "routed ECO: repairs added $added cells, resized $resized and changed the flavour of $swapped_flavour"
+}
+
+set hold_buffers {}
+set index 0
+dict for {endpoint entry} $hold_needs {
+  lassign $entry corner need
+  set gained [expr {[endpoint_slack $endpoint $corner] - [dict get $list_slack_before $endpoint]}]
+  set need [expr {$need - max(0, $gained)}]
+  if {$need <= 0} { continue }
+  set count [expr {int(ceil($need / [dict get $hold_steps $corner]))}]
+  set pin [get_pins $endpoint]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  lappend moved_nets [$iterm getNet]
+  for {set step 0} {$step < $count} {incr step} {
+    # insert_buffer appends a number to each name given
+    set buffer [insert_buffer -buffer_cell $hold_cell -load_pins [list $endpoint] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index]
+    lappend hold_buffers [get_full_name $buffer]
+    incr index
+  }
+  utl::info FLW 995 [format "routed ECO: %d x %s before %s (hold %.1f ps short of the %.1f ps margin at the %s corner)" \
+    $count $hold_cell $endpoint $need $hold_margin $corner]
+}
+foreach name $hold_buffers {
+  dict set leaves $name ""
+}
+
+if {[llength $moved_nets] + [llength $moved_net_names] > 0} {
   # only the moved buffers are legalized
   set held {}
   foreach inst [$block getInsts] {
@@ -127,9 +574,35 @@ if {[llength $moved_nets] > 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  foreach name [lsort -unique $moved_net_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
+# With ECO_DRY_RUN, the edits are judged on placement estimates, nothing is
+# routed, and the edited database is written as 5_2_eco_dry.odb, for a probe.
+if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
+  estimate_parasitics -placement
+  if {[info exists ::env(ECO_GATED_LATE)]} {
+    lassign [::clock_arrival::measure clk] name register_pins register_means
+    utl::info FLW 988 [format "routed ECO, dry run: register mean %.1f ps" [expr {[dict get $register_means slow] * 1e12}]]
+  }
+  set worst 0
+  set over 0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew} { incr over }
+    set worst [expr {max($worst, $slew)}]
+  }
+  utl::info FLW 989 [format "routed ECO, dry run: %d clock pins over %.1f ps, worst %.1f ps" $over $clock_slew $worst]
+  write_db $::env(RESULTS_DIR)/5_2_eco_dry.odb
+  exit
 }
 global_route -end_incremental
-if {[llength $moved_nets] > 0} {
+if {[llength $moved_nets] + [llength $moved_net_names] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 
@@ -137,8 +610,16 @@ if {[llength $moved_nets] > 0} {
 # (a database written after it had 1,548 open nets), so the routed database
 # is written first, and the swaps are written out for flow/scripts/eco_apply.tcl.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_leaves.odb
+utl::info FLW 994 "routed ECO: [dict size $leaves] cells placed again, [llength $hold_buffers] hold buffers from lists, [llength [lsort -unique [concat $moved_nets $moved_net_names]]] nets routed again"
+
+# With ECO_VT_SWAP=0 (the top, whose repairs ran on sign-off's parasitics),
+# the swaps on the flow's own extraction are left out.
+if {[info exists ::env(ECO_VT_SWAP)] && !$::env(ECO_VT_SWAP)} {
+  close [open $::env(RESULTS_DIR)/5_2_vt_swaps.txt w]
+  utl::info FLW 975 "routed ECO: no Vt swaps on the flow's extraction"
+  exit
+}
 extract 5_2_eco
-utl::info FLW 994 "routed ECO: [dict size $leaves] clock leaves moved, [llength [lsort -unique $moved_nets]] nets routed again"
 
 
 set original_masters {}
