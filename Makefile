@@ -45,9 +45,24 @@ signoff: build-all
 	    sta -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
 	  grep "^FLAT-TIMING" $(OWN_DIR)/flat_$${mode}_$$corner.log; \
 	done; done; \
+	$(MAKE) boundary || status=1; \
 	$(MAKE) -f flow/Makefile slice-final-check top-final-check slice-targets top-targets || status=1; \
 	$(MAKE) own-cases || status=1; \
 	exit $$status
+
+# worst flat-timing slack at each slice boundary, written into the
+# integration notes' table by scripts/boundary_table.py
+BOUNDARY_RUN ?= make boundary on the sign-off runs in $(SIGNOFF_DIR)
+.PHONY: boundary
+boundary:
+	@mkdir -p $(OWN_DIR)
+	for mode in func shift; do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner SLICE_OUT=$(SIGNOFF_DIR)/mtt_slice TOP_OUT=$(SIGNOFF_DIR)/mtt_top \
+	    sta -exit scripts/boundary_slack.tcl > $(OWN_DIR)/boundary_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
+	python3 scripts/boundary_table.py doc/integration.rst "$(BOUNDARY_RUN)" \
+	  $(OWN_DIR)/boundary_func_slow.log $(OWN_DIR)/boundary_func_fast.log \
+	  $(OWN_DIR)/boundary_shift_slow.log $(OWN_DIR)/boundary_shift_fast.log
 
 # each own simulation and timing script on a bad input, where it must fail
 .PHONY: own-cases
@@ -58,6 +73,7 @@ own-cases:
 	tests/cases/four_state_undriven.sh $(TOP_FINAL) $(SLICE_FINAL) $(OWN_DIR)/case_four_state > $(OWN_DIR)/case_four_state.log 2>&1 || status=1; \
 	tests/cases/flat_timing_missing.sh $(SIGNOFF_DIR)/mtt_slice $(SIGNOFF_DIR)/mtt_top $(OWN_DIR)/case_flat_timing > $(OWN_DIR)/case_flat_timing.log 2>&1 || status=1; \
 	tests/cases/handoff_bad_views.sh > $(OWN_DIR)/case_handoff.log 2>&1 || status=1; \
+	tests/cases/boundary_table_partial.sh $(OWN_DIR)/case_boundary_table > $(OWN_DIR)/case_boundary_table.log 2>&1 || status=1; \
 	grep -h "CASE PASS\|CASE FAIL\|CUT PASS\|CUT FAIL" $(OWN_DIR)/case_*.log; \
 	exit $$status
 

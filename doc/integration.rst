@@ -491,112 +491,13 @@ At the slow corner the slice's registers lie 498 to 538 ps behind the pin (mean 
 The top balances the copies to its own registers through their clock pins, which it reaches at 521.2 to 524.8 ps at the slow corner (flow estimate, first full pass).
 
 The table below takes the worst slack of the flat design, both levels with sign-off's parasitics, over every path through a pin of the group, in either direction.
-Its cells are not yet measured.
+The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` four times on the sign-off runs in ``build/signoff`` and ``scripts/boundary_table.py`` writes the table between its two marker comments; its title names the run.
 
-.. list-table:: Worst flat-timing slack at each slice boundary (ps)
-   :header-rows: 1
+.. boundary table start
 
-   * - Group, check
-     - ``u_slice0`` R0, slow
-     - ``u_slice0`` R0, fast
-     - ``u_slice1`` MY, slow
-     - ``u_slice1`` MY, fast
-     - ``u_slice2`` MX, slow
-     - ``u_slice2`` MX, fast
-     - ``u_slice3`` R180, slow
-     - ``u_slice3`` R180, fast
-   * - Dispatch, setup
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Dispatch, hold
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Segment, setup
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Segment, hold
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Fill, setup
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Fill, hold
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Reset and test in ``func``, setup
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Reset and test in ``func``, hold
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Reset and test in ``shift``, setup
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-   * - Reset and test in ``shift``, hold
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
-     - not yet measured
+.. boundary table end
 
-The cells are filled from both levels' sign-off runs by ``scripts/boundary_slack.tcl``, which reads the flat design as ``scripts/flat_timing.tcl`` does and takes the same environment:
+``scripts/boundary_slack.tcl`` reads the flat design as ``scripts/flat_timing.tcl`` does and takes the same environment:
 
 .. code-block:: sh
 

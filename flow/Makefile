@@ -123,7 +123,9 @@ TOP_PRE_ECO_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_eco
 TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast.txt
 TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_REPAIR="design setup hold" \
 	ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=1 \
-	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0
+	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1
+# cells in a new or moved cell's row within this reach (um) are routed again
+TOP_ECO_REACH = 3
 .PHONY: top-eco top-eco-inputs
 top-eco-inputs:
 	[ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
@@ -140,9 +142,27 @@ top-eco-inputs:
 
 top-eco: top-eco-inputs
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco $(TOP_ECO_SETTINGS)
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
+
+# The ECO's detailed route, from 5_2_eco_placed.odb. On DRT-1231 (a pin
+# without access point, on a net the ECO did not touch) the pin is listed in
+# 5_2_eco_access.txt and the route runs again with that cell's nets and its
+# row neighbours' taken up; at most four times.
+.PHONY: top-eco-route
+top-eco-route:
+	rm -f $(TOP_RESULTS)/5_2_eco_access.txt $(TOP_RESULTS)/5_2_route_leaves.odb
+	for attempt in 1 2 3 4; do \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_route.tcl RUN_LOG_NAME_STEM=5_2_eco_route \
+	    ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) && break; \
+	  pin=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/5_2_eco_route.log | head -1); \
+	  [ -n "$$pin" ] || exit 1; \
+	  cp $(TOP_LOGS)/5_2_eco_route.log $(TOP_LOGS)/5_2_eco_route_$$attempt.log; \
+	  echo "$$pin" >> $(TOP_RESULTS)/5_2_eco_access.txt; \
+	done; \
+	test -f $(TOP_RESULTS)/5_2_route_leaves.odb
 
 top-place-image: top-place
 	$(ORFS_TOP) 3_place.odb.def

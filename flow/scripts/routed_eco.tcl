@@ -8,6 +8,7 @@
 # taken back. flow/scripts/eco_apply.tcl then puts the swaps on the routed
 # database.
 
+set eco_script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -582,6 +583,25 @@ if {[llength $moved_nets] + [llength $moved_net_names] > 0} {
   }
 }
 
+# With ECO_NEIGHBOUR_REACH (um), the nets of the cells beside each new or
+# moved cell are routed again too (flow/scripts/eco_neighbours.tcl).
+if {[info exists ::env(ECO_NEIGHBOUR_REACH)] && $::env(ECO_NEIGHBOUR_REACH) > 0} {
+  source [file join $eco_script_dir eco_neighbours.tcl]
+  set rows [eco_rows $block]
+  set reach_dbu [expr {int($::env(ECO_NEIGHBOUR_REACH) * $dbu)}]
+  set neighbour_nets {}
+  dict for {name unused} $leaves {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend neighbour_nets {*}[eco_row_neighbour_nets $block $rows $inst $reach_dbu]
+    }
+  }
+  set neighbour_nets [lsort -unique $neighbour_nets]
+  set destroyed [eco_destroy_wires $block $neighbour_nets]
+  lappend moved_net_names {*}$neighbour_nets
+  utl::info FLW 973 "routed ECO: wires of $destroyed nets of cells within $::env(ECO_NEIGHBOUR_REACH) um of a new or moved cell in its row taken up"
+}
+
 # With ECO_DRY_RUN, the edits are judged on placement estimates, nothing is
 # routed, and the edited database is written as 5_2_eco_dry.odb, for a probe.
 if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
@@ -602,6 +622,14 @@ if {[info exists ::env(ECO_DRY_RUN)] && $::env(ECO_DRY_RUN)} {
   exit
 }
 global_route -end_incremental
+# With ECO_ROUTE_SEPARATE, the edited database is written before the
+# detailed route, which flow/scripts/eco_route.tcl runs as a stage of its own
+# that can be run again from it.
+if {[info exists ::env(ECO_ROUTE_SEPARATE)] && $::env(ECO_ROUTE_SEPARATE)} {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_eco_placed.odb
+  utl::info FLW 972 "routed ECO: [dict size $leaves] cells placed again, [llength $hold_buffers] hold buffers from lists, [llength [lsort -unique [concat $moved_nets $moved_net_names]]] nets to route again; written before the detailed route"
+  exit
+}
 if {[llength $moved_nets] + [llength $moved_net_names] > 0} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }

@@ -1,0 +1,52 @@
+# Detailed route of the routed ECO's edited database (5_2_eco_placed.odb,
+# written by flow/scripts/routed_eco.tcl with ECO_ROUTE_SEPARATE=1).
+#
+# When the router stops on a pin without access point (DRT-1231) on a net that
+# the ECO did not touch, flow/Makefile adds the pin to 5_2_eco_access.txt and
+# runs this stage again: the wires of that cell's nets, and of the cells in
+# its row within ECO_NEIGHBOUR_REACH um, are then taken up before the route.
+# Writes 5_2_route_leaves.odb and an empty 5_2_vt_swaps.txt (the top takes
+# no Vt swaps on the flow's own extraction; see routed_eco.tcl).
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] eco_neighbours.tcl]
+load_design 5_2_eco_placed.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {[info exists ::env(ECO_NEIGHBOUR_REACH)] ? $::env(ECO_NEIGHBOUR_REACH) : 0}]
+
+set list_file $::env(RESULTS_DIR)/5_2_eco_access.txt
+set pins {}
+if {[file exists $list_file]} {
+  set channel [open $list_file]
+  set pins [split [string trim [read $channel]] "\n"]
+  close $channel
+}
+if {[llength $pins] > 0} {
+  set rows [eco_rows $block]
+  set names {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      utl::error FLW 971 "ECO route: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend names [$net getName]
+      }
+    }
+    lappend names {*}[eco_row_neighbour_nets $block $rows $inst [expr {int($reach * $dbu)}]]
+  }
+  set destroyed [eco_destroy_wires $block $names]
+  utl::info FLW 970 "ECO route: wires of $destroyed nets at [llength $pins] pins without access point taken up"
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_leaves.odb
+close [open $::env(RESULTS_DIR)/5_2_vt_swaps.txt w]
+utl::info FLW 969 "ECO route: routed; no Vt swaps on the flow's extraction"
