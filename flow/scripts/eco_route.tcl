@@ -46,6 +46,27 @@ if {[llength $pins] > 0} {
   utl::info FLW 970 "ECO route: wires of $destroyed nets at [llength $pins] pins without access point taken up"
 }
 
+# With ECO_ROUTE_ALL, every signal and clock wire is taken up and the whole
+# block is routed again on the global route's guides. The incremental route
+# of the top's ECO stopped twice in its third pass with DRT-1231 on nets that
+# it had not touched (u_lookup.fault_tag[2]$_DFF_P_/SI, then
+# u_dispatch_station3.skid_data[60]$_DFF_P_/SI): the router searches a net's
+# pins from its old wires, which need not end on the access points that the
+# ECO's new pin-access pass gives, and a pin whose access points then all lie
+# outside the worker stops the route. A full route starts every net from the
+# new access points.
+if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  utl::info FLW 968 "ECO route: wires of all $taken routed nets taken up; the block is routed again on its guides"
+}
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_leaves.odb
 close [open $::env(RESULTS_DIR)/5_2_vt_swaps.txt w]
