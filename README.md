@@ -15,10 +15,10 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 ## Status
 
 The design is not signed off.
-A second build of both levels from an empty `build/` is under way on this session's commits, with the clock trees, scan wiring, supply feed and sensor keep-out reworked and the slice given a routed ECO stage; its record is `runs/second_pass.rst`.
-The slice was routed, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence.
-The top was placed, given its clock tree and globally routed on the slice's views; its detailed route stopped at 59 violations, all of them sensor pin wires against the sensor keep-out's blockages, which the last commit widens, so the top has a new floorplan and route ahead and has not been run through sign-off, flat timing or its own scripts in this pass.
-Figures in the table that name `runs/full_pass.rst` are from the first full pass (commit b599964) and describe layouts that this pass replaces.
+The slice was rebuilt from an empty `build/`, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence (`runs/second_pass.rst`).
+The top's third build (b96c467 and the keep-out and ECO commits after it) was routed, judged by a whole sign-off run before its ECO (22 checks passed; setup -132.4 ps, output setup -201.0 ps, hold -54.7 ps, shift hold -124.5 ps, port skew 144.4 ps, data slew 0.726 ns; `rtl`, `equiv`, `macros` and `ir` pass on a routed top for the first time) and taken through a routed ECO on sign-off's own parasitics; the ECO's database is being routed again and has not yet been judged (`runs/third_pass.rst`).
+A change that takes the AXI read address registers off their clock gate brought the port registers beyond the 50 ps port-skew bar from 55 to 1 at the clock tree (placement estimates); it waits for the next build (`runs/third_pass.rst`).
+Figures in the table that name `runs/full_pass.rst` are from the first full pass (commit b599964) and describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
