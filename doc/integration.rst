@@ -495,6 +495,109 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
 
 .. boundary table start
 
+.. list-table:: Worst flat-timing slack at each slice boundary (ps), third pass after the routed ECO (flow of 13830c3), slice of 35543db
+   :header-rows: 1
+
+   * - Group, check
+     - ``u_slice0`` R0, slow
+     - ``u_slice0`` R0, fast
+     - ``u_slice1`` MY, slow
+     - ``u_slice1`` MY, fast
+     - ``u_slice2`` MX, slow
+     - ``u_slice2`` MX, fast
+     - ``u_slice3`` R180, slow
+     - ``u_slice3`` R180, fast
+   * - Dispatch, setup
+     - 382.5
+     - 677.0
+     - 271.3
+     - 614.9
+     - 375.5
+     - 667.6
+     - 357.6
+     - 636.7
+   * - Dispatch, hold
+     - 133.5
+     - 46.4
+     - 171.3
+     - 70.1
+     - 172.9
+     - 63.8
+     - 197.5
+     - 55.7
+   * - Segment, setup
+     - 332.1
+     - 656.4
+     - 396.3
+     - 659.5
+     - 396.9
+     - 663.5
+     - 409.2
+     - 648.4
+   * - Segment, hold
+     - 7.6
+     - -14.6
+     - 19.2
+     - -8.6
+     - 27.0
+     - 0.1
+     - 17.3
+     - -29.0
+   * - Fill, setup
+     - -54.8
+     - 277.2
+     - -3.4
+     - 323.2
+     - 74.1
+     - 394.9
+     - 121.0
+     - 440.4
+   * - Fill, hold
+     - 121.3
+     - 23.4
+     - 140.3
+     - 42.2
+     - 149.4
+     - 51.9
+     - 121.2
+     - 16.3
+   * - Reset and test in ``func``, setup
+     - -0.3
+     - 174.6
+     - 14.5
+     - 198.2
+     - 38.3
+     - 225.8
+     - 63.5
+     - 251.3
+   * - Reset and test in ``func``, hold
+     - 272.9
+     - 122.5
+     - 316.1
+     - 149.7
+     - 238.0
+     - 98.3
+     - 302.7
+     - 153.1
+   * - Reset and test in ``shift``, setup
+     - 4439.4
+     - 4697.4
+     - 4378.2
+     - 4666.5
+     - 4475.9
+     - 4722.0
+     - 4367.2
+     - 4660.8
+   * - Reset and test in ``shift``, hold
+     - 272.9
+     - 122.5
+     - 316.1
+     - 149.7
+     - 238.0
+     - 98.3
+     - 327.6
+     - 155.1
+
 .. boundary table end
 
 ``scripts/boundary_slack.tcl`` reads the flat design as ``scripts/flat_timing.tcl`` does and takes the same environment:

@@ -41,8 +41,8 @@ A routing blockage on M1 to M5 covers it, closed on M1 to M3 and open on M4 and 
 The sensor's own abstract obstructs M1 and M2 over the whole block, M3 and M4 up to the pin row, and M5 beside its straps up to y 11.4 um, so the pins are reached from above.
 Other nets cross the sensor on M6 and M7.
 
-On the routed top of the first full pass (commit b599964, ``make -f flow/Makefile top-targets``) the target was missed with 86 wire shapes of other nets on M1 to M5 within the keep-out, the first on net ``_00114_`` at (273.552, 162.820) um.
-The opening on M4 and M5 in that pass's floorplan was one strip over the whole pin row up to the keep-out's north edge, and that shape lies in it.
+On the routed top of the third pass (the routed ECO of commit 13830c3, which routed every net again, ``make -f flow/Makefile top-targets``) the target is missed with 47 wire shapes of other nets on M1 to M5 within the keep-out, the first on net ``_04340_`` at (279.504, 161.220) um; the first full pass had 86.
+The openings over the signal and clock pins are open to every net, and the router takes them for other nets as well; closing them to other nets is open.
 
 Supply
 ------
@@ -52,7 +52,7 @@ From M7 the supply runs through the M8 and M9 mesh (1.6 um straps on a 10.8 um p
 
 Sign-off's IR analysis takes the sensor's 1.5 mA as 1.05 mW at the typical corner's 0.70 V, and the static drop at its supply pins must stay within 1% of the supply.
 
-.. list-table:: Drop at the sensor's supply pins, first full pass (commit b599964), estimate
+.. list-table:: Drop at the sensor's supply pins, third pass after the routed ECO (13830c3), estimate
    :header-rows: 1
 
    * - Net
@@ -60,13 +60,13 @@ Sign-off's IR analysis takes the sensor's 1.5 mA as 1.05 mW at the typical corne
      - Share of 0.700 V
      - Limit
    * - ``VDD``
-     - 4.82 mV
-     - 0.69%
+     - 2.45 mV
+     - 0.35%
      - 1%
    * - ``VSS``
-     - 7.15 mV
-     - 1.02%
+     - 2.32 mV
+     - 0.33%
      - 1%
 
-The figures are sign-off's static IR results at ``u_sensor`` on the routed top, read by ``make -f flow/Makefile top-targets``, and rest on power from the SRAMs' typical-only views.
-The ``VSS`` drop misses its limit.
+The figures are sign-off's static IR results at ``u_sensor`` on the routed top (``build/signoff/mtt_top``), read by ``make -f flow/Makefile top-targets``, and rest on power from the SRAMs' typical-only views.
+Both meet the limit; the first full pass read 0.69% and 1.02% on the older grid.

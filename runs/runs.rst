@@ -264,3 +264,36 @@ Area is the standard-cell area without SRAMs.
      - 35,433 synthesized
      -
      - ``full_pass.rst``
+   * - mtt_slice, second pass with its routed ECO
+     - 35543db
+     - GDS and sign-off (OPEN)
+     - -17.7
+     - -25.1
+     - +10.3
+     - 0
+     - 0
+     -
+     - 3,608.7
+     - ``second_pass.rst``
+   * - mtt_top, third build, routed, before its ECO
+     - b96c467 and the floorplan of 35543db
+     - Detailed route and sign-off
+     - -132.4 (output -201.0)
+     -
+     - -31.1 (-54.7 at the slow corner)
+     - 0
+     - 2 in the router
+     -
+     - 8,851.7
+     - ``third_pass.rst``
+   * - mtt_top, third build after the routed ECO and a full route
+     - 13830c3 flow
+     - GDS and sign-off
+     - -258.3 (output -301.7)
+     - -7,398
+     - -64.2 (-101.0 at the slow corner)
+     - 0
+     - 0 in the router and in sign-off's routing check
+     -
+     -
+     - ``third_pass.rst``

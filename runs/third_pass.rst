@@ -110,4 +110,53 @@ The third attempt's change to ``rtl/mtt_axi_reader.sv`` replaces ``u_address_gat
 Results after the ECO
 ---------------------
 
-(filled from the sign-off run on the ECO's database)
+The ECO's database was routed in full on its guides (``make -f flow/Makefile top-eco-route`` with ``ECO_ROUTE_ALL``, 12 threads): 2 h 7 min, violations 23,440, 3,198, 2,561, 86, 22, 22 and 0 after the stubborn-tile pass, 1,458,375 um of wire.
+Fill, the final report and the GDS followed (``flow/scripts/gds_cells.py`` redrew 218 cells shared with the slice's GDS).
+Sign-off ran on it whole with ``--record`` (``build/signoff/mtt_top``, 8 threads, started 18:27).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO
+     - After the ECO and the full route
+   * - slack, func setup (slow)
+     - -132.4 ps, 69 endpoints (descriptor bank write data)
+     - -258.3 ps, 102 endpoints (``req_data[21]`` into ``u_ingress.out_request[21]``), TNS -7.4 ns
+   * - slack, output setup (slow)
+     - -201.0 ps, 38 (``axi_arlen``, ``axi_araddr``)
+     - -301.7 ps, 58 (``axi_araddr[13]`` from ``araddr_line[7]``)
+   * - slack, func hold
+     - -54.7 ps slow (309), -31.1 ps fast (405)
+     - -101.0 ps slow (512), -64.2 ps fast (557), fill buffer read data into ``read_hold0``
+   * - slack, shift hold
+     - -124.5 ps slow (427, ``reg_addr`` into ``command_addr``), -85.8 ps fast
+     - the same fill-buffer paths as in func (-101.0 ps slow, -64.2 ps fast); the register port's shift misses are gone
+   * - clocks
+     - port skew 144.4 ps (64 of 3,145); clock-pin slew 168.7 ps on 9 pins
+     - port skew 179.6 ps (64 of 3,145, ``araddr_line[49]``); clock-pin slew met
+   * - electrical
+     - data slew 0.726 ns on 1,746 pins; one pin at 26.8 fF
+     - data slew 0.792 ns on 632 pins; 61 pins up to 33.8 fF (``wire34675/Y``)
+   * - routing, lvs
+     - 2 router violations at the sensor clock pin; ``mtt_slice`` not drawn as in its library
+     - pass
+   * - equiv, rtl, macros, ir
+     - pass
+     - pass (static drop VSS 1.31%)
+   * - drc
+     - 60 M6 bends at the slices' outer straps, ``mtt_slice`` not drawn as in its library
+     - (see the sign-off log of this run)
+
+What the ECO gained: the register port's shift-mode hold misses, the sensor clock pin's violations, the clock-pin slew, two thirds of the slew misses, and the GDS that ``lvs`` and ``routing`` accept.
+What it lost: the repairs were made on the parasitics of the route before the ECO, and the full route that the DRT-1231 stops forced gave every net new wires.
+Setup at the input and output ports got worse, and the hold misses from the fill buffers' read data into ``read_hold0`` doubled; the ECO's own timing on sign-off's SPEF read hold at -4.6 ps before its repairs where sign-off read -54.7 ps on the same database, a difference that is not yet traced.
+
+Own checks on this layout (``build/own``):
+
+- ``scripts/flat_timing.tcl``: func fails, setup -318.7 ps at the slow corner (``axi_araddr[13]``) and hold -101.0 ps (slow) and -64.2 ps (fast) into ``read_hold0``; shift passes, hold +38.0 ps (slow) and +6.5 ps (fast). Slice copies' registers sit 11.9 to 30.7 ps ahead of the top's mean (slow).
+- ``make boundary``: the slice-boundary table of the integration notes; the worst cells are fill setup -54.8 ps at ``u_slice0`` (slow) and segment hold -29.0 ps at ``u_slice3`` (fast).
+- ``scripts/check_targets.tcl``: outline, channels, payload stages, SLVT share (8.5%) and the sensor's supply drop (VDD 0.35%, VSS 0.33%) pass; the sensor keep-out fails with 47 shapes of other nets on M1 to M5, which the full route put through the open columns over the sensor's pins.
+- ``scripts/check_floorplan.tcl`` on the final database: passes.
+- ``scripts/four_state.sh``: passes, control outputs known for 399 cycles after reset.
+- ``scripts/scan_shift.sh`` on the top: its first run hit the script's 20-minute limit while sign-off and CI shared the machine, and fails by that; a second run is below.

@@ -16,14 +16,15 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 The design is not signed off.
 The slice was rebuilt from an empty `build/`, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence (`runs/second_pass.rst`).
-The top's third build (b96c467 and the keep-out and ECO commits after it) was routed, judged by a whole sign-off run before its ECO (22 checks passed; setup -132.4 ps, output setup -201.0 ps, hold -54.7 ps, shift hold -124.5 ps, port skew 144.4 ps, data slew 0.726 ns; `rtl`, `equiv`, `macros` and `ir` pass on a routed top for the first time) and taken through a routed ECO on sign-off's own parasitics; the ECO's database is being routed again and has not yet been judged (`runs/third_pass.rst`).
+The top's third build (placed on the slice's final views, b96c467) was routed, judged by sign-off, taken through a routed ECO on sign-off's own parasitics and routed again in full, and judged by a whole sign-off run on the result (`build/signoff/mtt_top`, flow of commit 13830c3, record `runs/third_pass.rst`).
+On that layout `routing`, `lvs`, `macros`, `equiv`, `rtl` and `ir` pass for the first time on a finished top, and the sensor's supply drop and clock-pin slew are met; `slack`, `clocks`, `electrical` and `drc` stay open (see the table and `signoff/pending`), as do the sensor keep-out and flat timing in `func`; flat timing in `shift` passes.
 A change that takes the AXI read address registers off their clock gate brought the port registers beyond the 50 ps port-skew bar from 55 to 1 at the clock tree (placement estimates); it waits for the next build (`runs/third_pass.rst`).
 Figures in the table that name `runs/full_pass.rst` are from the first full pass (commit b599964) and describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
 The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.2% of its core after routing.
-The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.5% of its core after routing (sign-off's figure; 67.7% with taps after placement, `runs/full_pass.rst`).
+The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.3% of its core after routing (sign-off's figure on the third pass, `runs/third_pass.rst`; 67.7% with taps after placement in the first pass).
 Later RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
 
 | Target | Limit | Measured | Run |
@@ -32,10 +33,10 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
 | Slice cells | 24,000 estimated | 20,836 synthesized, 3,608.7 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/second_pass.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,422 synthesized (sign-off count), 60,069 placed with 8,793 hold buffers, 9,428.3 um2; 111,585 cells over both levels | sign-off, `runs/full_pass.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,422 synthesized, 33,565 logic cells after routing (sign-off count, limit 48,000), 56,739 placed with the hold buffers, 8,956.2 um2; about 111,000 cells over both levels | sign-off, `runs/third_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.3% routed | `scripts/check_floorplan.tcl`, `runs/second_pass.rst` |
-| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
-| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
+| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/third_pass.rst` |
+| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/third_pass.rst` |
 | Slice setup, slow corner | met | -17.7 ps, 2 endpoints (TNS -25.1 ps), in the split stage's recurrence, after the routed ECO (first pass -68.9 ps, 173 endpoints) | sign-off, `runs/second_pass.rst` |
 | Slice hold, fast corner | met | +10.3 ps | sign-off, `runs/second_pass.rst` |
 | Slice clock-pin slew, typical corner | at most 60 ps | 53.2 ps (first pass 82.8 ps on 16 pins) | sign-off, `runs/second_pass.rst` |
@@ -43,22 +44,22 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice data slew | at most 0.32 ns | 0.312 ns at the slow corner (first pass 0.357 ns on 20 pins) | sign-off, `runs/second_pass.rst` |
 | Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.28% (estimate: SRAM power from the limits) | sign-off, `runs/second_pass.rst` |
 | Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/second_pass.rst` |
-| Top power, typical corner, bench workload | | 300.5 mW, 266.4 mW of it in the macros (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/full_pass.rst` |
-| SLVT share | at most 25% | slice 8.4%, top 3.2%, both routed | `scripts/check_targets.tcl`, `runs/full_pass.rst` |
+| Top power, typical corner, bench workload | | 304.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/third_pass.rst` |
+| SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 8.5%, both routed | `scripts/check_targets.tcl`, `runs/third_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
-| Top clock tree | insertion delay and skew within the slice port budgets | flat, slow corner: top registers 974.6 ps mean, slice copies within -4.7 to +10.0 ps of it (plan: 160 ps); sign-off port skew 100.2 ps on 303 of 3,143 port registers (limit 50), clock-pin slew 136.4 ps on 13 pins (limit 60) | `scripts/flat_timing.tcl`, sign-off, `runs/full_pass.rst` |
+| Top clock tree | insertion delay and skew within the slice port budgets | flat, slow corner: top registers 639.3 ps mean, slice copies 11.9 to 30.7 ps ahead of it (plan: 160 ps); sign-off port skew 179.6 ps on 64 of 3,145 port registers (limit 50), clock-pin slew met | `scripts/flat_timing.tcl`, sign-off, `runs/third_pass.rst` |
 | Top global route | no overflow | second pass: 0 gcells over capacity after 5 extra iterations, 1,555,161 um | `runs/second_pass.rst` |
-| Top detailed route | no violations | 0 router violations after 2 h 18 min; sign-off finds one short, VSS to `seg_data[48]` on M7 at the north edge | `runs/full_pass.rst` |
-| Top static IR drop | at most 1.5% | first pass VSS 3.88%, VDD 2.54% (sign-off); new grid VSS 1.30%, VDD 0.77% in OpenROAD's analysis of the floorplan (estimate), not yet judged by sign-off | sign-off, `runs/full_pass.rst`; `runs/second_pass.rst` |
-| Sensor supply drop | at most 1% | VSS 1.02%, VDD 0.69% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/full_pass.rst` |
-| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
-| Sensor keep-out (cells and M1 to M5 wiring) | none inside | 86 wire shapes on M1 to M5 inside | `scripts/check_targets.tcl` on the routed top, `runs/full_pass.rst` |
+| Top detailed route | no violations | 0 router violations after the ECO's full route (2 h 7 min at 12 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/third_pass.rst` |
+| Top static IR drop | at most 1.5% | VDD 0.91%, VSS 1.31% (worst inside `u_slice2`) | sign-off, `runs/third_pass.rst` |
+| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/third_pass.rst` |
+| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/third_pass.rst` |
+| Sensor keep-out (cells and M1 to M5 wiring) | none inside | 47 wire shapes of other nets on M1 to M5 inside, through the open columns over the sensor's pins | `scripts/check_targets.tcl` on the routed top, `runs/third_pass.rst` |
 | Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
-| Top netlist against RTL and equivalence, second pass | pass | `rtl` and `equiv` pass on the clock-tree database (`--only rtl,equiv` with its odb) | sign-off, `runs/second_pass.rst` |
-| Top setup and hold, sign-off | met | first pass: func setup -554.4 ps (a scan input into the register port, 576 endpoints in all), hold -14.5 ps (slow) and -11.6 ps (fast); shift hold -394.6 ps, reset removal -101.5 ps | sign-off, `runs/full_pass.rst` |
-| Flat timing, both levels | met | func setup -545.8 ps, hold -18.7 ps; shift hold -110.3 ps | `scripts/flat_timing.tcl`, `runs/full_pass.rst` |
-| Top data slew | at most 0.32 ns | 0.835 ns, 1,535 pins at the slow corner | sign-off, `runs/full_pass.rst` |
+| Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/third_pass.rst` |
+| Top setup and hold, sign-off | met | func setup -258.3 ps (102 endpoints, input `req_data[21]`), output setup -301.7 ps (`axi_araddr`, 58), hold -101.0 ps slow and -64.2 ps fast (fill buffer read data into `read_hold0`), the same hold misses in shift | sign-off, `runs/third_pass.rst` |
+| Flat timing, both levels | met | func setup -318.7 ps, hold -101.0 ps (slow) and -64.2 ps (fast); shift passes (hold +38.0 and +6.5 ps) | `scripts/flat_timing.tcl`, `runs/third_pass.rst` |
+| Top data slew and capacitance | at most 0.32 ns, 23.04 fF | 0.792 ns on 632 pins, 33.8 fF on 61 pins, slow corner | sign-off, `runs/third_pass.rst` |
 
 ## Done and open
 
@@ -72,16 +73,20 @@ Done:
 - Top floorplan: the descriptor banks stand west of the sensor, clear of the slices' pin groups, and the top's global route has no overflow (`runs/top_route.rst`).
 - Own scripts: scan-shift and four-state simulations, flat timing with insertion delay and skew across the levels, the floorplan and scan check, and the target checks with their bad cases; `make signoff` runs them all.
 - Sign-off feed points under the bump pads, and the sensor's current, for the top's IR analysis.
-- Second pass (this session): clock trees on SLVT buffers with long trunk stages (top registers 563 ps against 913 ps), slices' scan inputs gated by `scan_en` so that `rtl` and `equiv` pass on the top's clock-tree database, scan input buffers, shift constraints for the resets, a new supply grid, a routed slice ECO (Vt swaps and clock leaf moves), the die-area goals in the limits, `make handoff` with its check, `doc/integration.rst` and the one-page sensor note (`runs/second_pass.rst`).
+- Second pass: clock trees on SLVT buffers with long trunk stages (top registers 563 ps against 913 ps), slices' scan inputs gated by `scan_en` so that `rtl` and `equiv` pass on the top's clock-tree database, scan input buffers, shift constraints for the resets, a new supply grid, a routed slice ECO (Vt swaps and clock leaf moves), the die-area goals in the limits, `make handoff` with its check, `doc/integration.rst` and the one-page sensor note (`runs/second_pass.rst`).
 - First full pass of both levels from an empty `build/`: routed databases, GDS, full sign-off runs in func and shift, flat timing, scan shift (4 and 16 chains), four-state simulation and the target checks on the routed top, each own script also seen failing on a bad input (`make own-cases`); the top's crossings, latches, constant outputs and unread inputs listed in its sign-off configuration.
+
+- Third pass (`runs/third_pass.rst`): the top routed on the slice's final views, a routed ECO on sign-off's own parasitics run as stages (`flow/scripts/routed_eco.tcl`, `eco_route.tcl`), the GDS merge fixed so that the slice is drawn as in its own GDS (`flow/scripts/gds_cells.py`); on that layout `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl` and `ir` pass, the sensor's supply drop and the clock-pin slew are met, and flat timing passes in `shift`. The slice-boundary table of `doc/integration.rst` is generated by `make boundary`.
 
 Open:
 
-- Top: the detailed route of the third build, with the widened sensor pin openings, placed and globally routed on b96c467 (the second build's detailed route stopped at 59 violations against the old openings), then sign-off, flat timing, scan shift, four-state and the target checks on it (`runs/second_pass.rst`). The rows in `signoff/pending` for the top still carry the first pass's figures, each with what the second pass has changed.
-- Top timing: with the chain order of e8bfa48 the `scan_in[8]` miss (-157.2 ps) is gone at the clock tree of the third build, which leaves func setup at -19.0 ps on four endpoints; shift hold on the ready and ack synchronizers' first stages (-17.3 and -4.2 ps); the aim of about 450 ps of insertion delay (563 ps now).
-- Top supply: the new grid reads 1.30% on VSS in OpenROAD's estimate, under the 1.5% limit with little margin, not yet judged by sign-off; the 60 M6 bends near (21.6, 5.5) um lie inside `u_slice2` and are not yet traced.
-- Slice: setup -17.7 ps on two endpoints of the split recurrence, where the clock leaf that fixed the slew miss moved their clock earlier (three attempts in `runs/second_pass.rst`).
-- Hand-off: `make handoff` and its check are written, but no real hand-off has been made; the slice-boundary table of `doc/integration.rst` awaits flat timing; the release run.
+- Top timing (`signoff/pending`): func setup -258.3 ps at the request inputs, output setup -301.7 ps at `axi_araddr`, hold -101.0 ps (slow) and -64.2 ps (fast) from the fill buffers' read data into `read_hold0`; the ECO's own timing read this hold path 50 ps better than sign-off does, which is not yet traced. Flat timing in `func` fails on the same paths.
+- Top clocks: port skew 179.6 ps on the AXI address registers behind their clock gate; the change that puts them on the free tree (55 to 1 port registers over the bar at the clock tree) waits for the next build of the top. The aim of about 450 ps of insertion delay is not reached (639 ps mean in flat timing, slow corner).
+- Top electrical: data slew 0.792 ns on 632 pins and 61 pins over the capacitance limit, on the ECO's repair buffers, not yet traced.
+- Sensor keep-out: 47 shapes of other nets pass through the open columns over the sensor's pins; those columns need closing to other nets.
+- `scripts/scan_shift.sh` on the third pass's top: its first run hit the script's 20-minute limit on a loaded machine; see `runs/third_pass.rst` for the rerun.
+- Slice: setup -17.7 ps on two endpoints of the split recurrence (three attempts in `runs/second_pass.rst`).
+- Hand-off and release: `make handoff` has not been run on a signed-off layout; the release run.
 
 Known weaknesses:
 
@@ -100,7 +105,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 17 min 45 s in a clean clone with an empty HOME on 9e7371a, beside other runs on the machine.
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 22 min 29 s in a clean clone with an empty HOME on 4276a8b, while a sign-off run of the top shared the machine.
 
     make signoff
 
