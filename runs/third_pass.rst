@@ -150,7 +150,12 @@ Sign-off ran on it whole with ``--record`` (``build/signoff/mtt_top``, 8 threads
 
 What the ECO gained: the register port's shift-mode hold misses, the sensor clock pin's violations, the clock-pin slew, two thirds of the slew misses, and the GDS that ``lvs`` and ``routing`` accept.
 What it lost: the repairs were made on the parasitics of the route before the ECO, and the full route that the DRT-1231 stops forced gave every net new wires.
-Setup at the input and output ports got worse, and the hold misses from the fill buffers' read data into ``read_hold0`` doubled; the ECO's own timing on sign-off's SPEF read hold at -4.6 ps before its repairs where sign-off read -54.7 ps on the same database, a difference that is not yet traced.
+Setup at the input and output ports got worse, and the hold misses from the fill buffers' read data into ``read_hold0`` doubled.
+Sign-off's hold report shows why: ``read_hold0`` sits behind its clock gate, and its clock pin reads 835.3 ps before the ECO and 888.1 ps after it at the slow corner, against 564.5 and 570.2 ps at the fill buffer's clock pin, with the registers' mean at 598.5 and 607.4 ps.
+The full route gave the gated branch 53 ps more latency, and the gated branches are the ones already late (port skew 144.4 to 179.6 ps on the AXI address registers, also behind a gate).
+An own check with OpenSTA on the final database and sign-off's SPEF (one corner, and slow and fast in one session) reads the same -101.0 ps as sign-off, with clock reconvergence pessimism credited; without that credit it reads -136.5 ps.
+The ECO's own figure before its repairs (-4.6 ps on the database before the ECO, where sign-off read -54.7 ps) is still not explained.
+The next ECO should keep the clock nets' wires when it routes the rest again, and the gated branches need their latency brought to the registers' mean at the clock-tree step.
 
 Own checks on this layout (``build/own``):
 

@@ -80,7 +80,7 @@ Done:
 
 Open:
 
-- Top timing (`signoff/pending`): func setup -258.3 ps at the request inputs, output setup -301.7 ps at `axi_araddr`, hold -101.0 ps (slow) and -64.2 ps (fast) from the fill buffers' read data into `read_hold0`; the ECO's own timing read this hold path 50 ps better than sign-off does, which is not yet traced. Flat timing in `func` fails on the same paths.
+- Top timing (`signoff/pending`): func setup -258.3 ps at the request inputs, output setup -301.7 ps at `axi_araddr`, hold -101.0 ps (slow) and -64.2 ps (fast) from the fill buffers' read data into `read_hold0`; the capturing registers sit behind a clock gate whose branch reads 888 ps against 570 ps at the fill buffer, 53 ps later than before the ECO's full route, so the next ECO keeps the clock wires and the gated branches need balancing at the clock-tree step. Flat timing in `func` fails on the same paths.
 - Top clocks: port skew 179.6 ps on the AXI address registers behind their clock gate; the change that puts them on the free tree (55 to 1 port registers over the bar at the clock tree) waits for the next build of the top. The aim of about 450 ps of insertion delay is not reached (639 ps mean in flat timing, slow corner).
 - Top electrical: data slew 0.792 ns on 632 pins and 61 pins over the capacitance limit, on the ECO's repair buffers, not yet traced.
 - Sensor keep-out: 47 shapes of other nets pass through the open columns over the sensor's pins; those columns need closing to other nets.
