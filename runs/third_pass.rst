@@ -164,4 +164,7 @@ Own checks on this layout (``build/own``):
 - ``scripts/check_targets.tcl``: outline, channels, payload stages, SLVT share (8.5%) and the sensor's supply drop (VDD 0.35%, VSS 0.33%) pass; the sensor keep-out fails with 47 shapes of other nets on M1 to M5, which the full route put through the open columns over the sensor's pins.
 - ``scripts/check_floorplan.tcl`` on the final database: passes.
 - ``scripts/four_state.sh``: passes, control outputs known for 399 cycles after reset.
-- ``scripts/scan_shift.sh`` on the top: its first run hit the script's 20-minute limit while sign-off and CI shared the machine, and fails by that; a second run is below.
+- ``scripts/scan_shift.sh`` on the top fails twice by its own 20-minute limit on ``vvp`` (the first run while sign-off and CI shared the machine, the second beside sign-off alone, 20 min 16 s of CPU); the same compiled bench run by hand with a 60-minute limit and line-buffered output passed in 18 min 24 s: ``SCAN-SHIFT PASS: 16 chains`` of 1,756 to 1,834 flops. The script's limit leaves too little room for the top and stays a listed miss until it is raised with a reason.
+
+Sign-off again on the seven checks that failed only on their old pending rows, with the renewed ``signoff/pending`` (``signoff run --only equiv,rtl,macros,routing,ir,drc,lvs``, ``build/signoff/mtt_top_recheck``): all seven pass (drc: 258 rules, no marker in the judged rules, on 483 of the die's 2,415 windows).
+A whole run with the renewed list has not been made, so the top's last whole verdict stays SIGNOFF FAIL, on pending rows alone.

@@ -18,6 +18,7 @@ The design is not signed off.
 The slice was rebuilt from an empty `build/`, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence (`runs/second_pass.rst`).
 The top's third build (placed on the slice's final views, b96c467) was routed, judged by sign-off, taken through a routed ECO on sign-off's own parasitics and routed again in full, and judged by a whole sign-off run on the result (`build/signoff/mtt_top`, flow of commit 13830c3, record `runs/third_pass.rst`).
 On that layout `routing`, `lvs`, `macros`, `equiv`, `rtl` and `ir` pass for the first time on a finished top, and the sensor's supply drop and clock-pin slew are met; `slack`, `clocks`, `electrical` and `drc` stay open (see the table and `signoff/pending`), as do the sensor keep-out and flat timing in `func`; flat timing in `shift` passes.
+The whole run's verdict was SIGNOFF FAIL, only on pending rows that nothing failed under any more; with those rows removed the seven checks pass in a rerun (`--only`, `build/signoff/mtt_top_recheck`), and no whole run with the renewed list has been made.
 A change that takes the AXI read address registers off their clock gate brought the port registers beyond the 50 ps port-skew bar from 55 to 1 at the clock tree (placement estimates); it waits for the next build (`runs/third_pass.rst`).
 Figures in the table that name `runs/full_pass.rst` are from the first full pass (commit b599964) and describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
@@ -84,7 +85,7 @@ Open:
 - Top clocks: port skew 179.6 ps on the AXI address registers behind their clock gate; the change that puts them on the free tree (55 to 1 port registers over the bar at the clock tree) waits for the next build of the top. The aim of about 450 ps of insertion delay is not reached (639 ps mean in flat timing, slow corner).
 - Top electrical: data slew 0.792 ns on 632 pins and 61 pins over the capacitance limit, on the ECO's repair buffers, not yet traced.
 - Sensor keep-out: 47 shapes of other nets pass through the open columns over the sensor's pins; those columns need closing to other nets.
-- `scripts/scan_shift.sh` on the third pass's top: its first run hit the script's 20-minute limit on a loaded machine; see `runs/third_pass.rst` for the rerun.
+- `scripts/scan_shift.sh` on the third pass's top fails by its own 20-minute simulation limit; the same bench run by hand passed in 18 min 24 s (16 chains), so the limit needs raising (`runs/third_pass.rst`).
 - Slice: setup -17.7 ps on two endpoints of the split recurrence (three attempts in `runs/second_pass.rst`).
 - Hand-off and release: `make handoff` has not been run on a signed-off layout; the release run.
 
