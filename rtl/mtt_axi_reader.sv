@@ -66,7 +66,6 @@ module mtt_axi_reader (
 
   logic line_clk;
   logic beats_clk;
-  logic address_clk;
   logic rdata_clk;
   logic row_clk;
 
@@ -147,16 +146,14 @@ module mtt_axi_reader (
   end
 
   // read address channel
-  mtt_clock_gate u_address_gate (
-    .clk(clk),
-    .enable(issue),
-    .test_enable(scan_en),
-    .gated_clk(address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    araddr_line <= line;
-    arlen <= burst_length[3:0] - 4'd1;
+  // The address and length registers drive the AXI outputs, so they stay on
+  // the free clock tree with a load enable: behind a clock gate they were
+  // clocked up to 144 ps after the registers' mean, over the port-skew bar.
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      araddr_line <= line;
+      arlen <= burst_length[3:0] - 4'd1;
+    end
   end
 
   // Only the valid flag sees arready, because arready is late in the cycle.

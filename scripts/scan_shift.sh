@@ -51,7 +51,12 @@ for length in ${SCAN_LENGTHS:-}; do
   chain=$((chain + 1))
 done
 
-timeout 1200 vvp -n "$work/scan_shift.vvp" "${plusargs[@]}" > "$work/scan_shift.log" 2>&1 || true
+# The limit is 60 minutes: the top's bench, 16 chains of about 1,800 flops
+# each through both slice netlists, took 18 min 24 s alone and overran 20
+# minutes beside a sign-off run. A limit still ends a bench that hangs, and
+# its end without a PASS line fails the check. SCAN_SHIFT_LIMIT (seconds)
+# may set another.
+timeout "${SCAN_SHIFT_LIMIT:-3600}" vvp -n "$work/scan_shift.vvp" "${plusargs[@]}" > "$work/scan_shift.log" 2>&1 || true
 grep "SCAN-SHIFT" "$work/scan_shift.log" || true
 grep -q "^SCAN-SHIFT PASS" "$work/scan_shift.log" || {
   echo "SCAN-SHIFT FAIL: see $work/scan_shift.log"

@@ -81,6 +81,8 @@ export POST_FLOORPLAN_TCL = $(MTT_TOP_DIR)/../scripts/scan_swap.tcl
 # views, and the SRAMs get a subtree of their own after the register tree is
 # built.
 export PRE_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_pre.tcl
+# clock gates moved to their registers before the tree is built (cts_pre.tcl)
+export MTT_GATES_TO_REGISTERS = 1
 export POST_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export MTT_SDC = $(SDC_FILE)
@@ -94,12 +96,17 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list $(CTS_BUF
 # the clock tree only.
 export SKIP_INCREMENTAL_REPAIR = 1
 
-# The tree's estimate takes M6, whose resistance is about 12 ohm/um against
-# M5's 19, for the trunk and H-tree that cross 500 um or more. Clock nets
-# route on M4 to M7: held to M6 and M7, the 256 gated nets of the owner
-# table's entries met 180 tracks over capacity in single gcells.
+# Clock nets route on M4 to M7: held to M6 and M7, the 256 gated nets of the
+# owner table's entries met 180 tracks over capacity in single gcells. The
+# router then put the third build's clock wires on M4 and M5 (13.0 mm), M2
+# and M3 (21.5 mm, mostly pin access) and hardly on M6 and M7 (0.7 mm), so
+# the tree's estimate takes M5. On that build's routed database and
+# sign-off's slow-corner SPEF, the registers' mean clock arrival was
+# 636.4 ps, against 604.0 ps estimated on M6, 640.7 on M5 and 667.2 on M4;
+# the mean of each clock gate's registers was 15 to 118 ps later than the
+# M6 estimate, and -18 to +46 ps off the M5 one (runs/fourth_pass.rst).
 export MTT_CLOCK_LAYERS = M4-M7
-export MTT_CLOCK_RC_LAYER = M6
+export MTT_CLOCK_RC_LAYER = M5
 $(MTT_TOP_RESULTS)/5_1_grt.odb: $(FASTROUTE_TCL)
 
 # routing layers

@@ -106,8 +106,11 @@ odb::dbBlockage_create $block $keep_llx $keep_lly $keep_urx $keep_ury
 
 # sensor keep-out for routing
 # M1 to M3 are closed. On M4 and M5 the only openings are one column above
-# each signal pin, on M5 from the pin up to the keep-out's north edge and on
-# M4 at the pin itself. A wider strip over the pin row let other nets route
+# each signal pin, on M5 from the pin up to 0.35 um above it and on M4 at the
+# pin itself. The sensor's nets leave their pins by a via to M5 and a second
+# to M6 within about 0.3 um (third build); with the M5 columns open up to the
+# keep-out's north edge, 15 other nets changed M6 tracks by M5 jogs inside
+# them (47 shapes). A wider strip over the pin row let other nets route
 # through it. Each opening stands 0.1 um clear of its pin all round, room for
 # the via's enclosure and the end-of-line rules: openings exactly a pin wide
 # left 59 violations against the blockage that the router could not clear.
@@ -151,8 +154,10 @@ odb::dbObstruction_create $block $m4 $keep_llx $keep_lly $keep_urx $pin_lly
 obstruct_between_columns $m4 $columns $keep_llx $pin_lly $keep_urx $pin_ury
 odb::dbObstruction_create $block $m4 $keep_llx $pin_ury $keep_urx $keep_ury
 set m5 [$tech findLayer M5]
+set column_ury [expr {$pin_ury + [um 0.35]}]
 odb::dbObstruction_create $block $m5 $keep_llx $keep_lly $keep_urx $pin_lly
-obstruct_between_columns $m5 $columns $keep_llx $pin_lly $keep_urx $keep_ury
+obstruct_between_columns $m5 $columns $keep_llx $pin_lly $keep_urx $column_ury
+odb::dbObstruction_create $block $m5 $keep_llx $column_ury $keep_urx $keep_ury
 
 # payload stations, each a column across the spine
 proc fence {name type llx lly urx ury members} {

@@ -193,10 +193,17 @@ if {$top_level} {
   estimate_parasitics -placement
 
   # The delay cells are weak, and the global route repairs nothing at the top,
-  # so slew and load are repaired here, ahead of a last hold pass.
+  # so slew and load are repaired here, ahead of a last hold pass. The delay
+  # cells are barred again for this repair: freed, they were taken as wire
+  # repeaters (346 HB1xp67 among the third build's wire buffers, one driving
+  # 27.5 fF at 0.636 ns of slew on req_data[21], sign-off's worst input
+  # setup path).
+  set hold_cells [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 20}]
   set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 20}]
+  set_dont_use $hold_cells
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  unset_dont_use $hold_cells
   detailed_placement
   estimate_parasitics -placement
   if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {

@@ -42,6 +42,59 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Clock gates at their registers (the top)
+# The placer puts a clock gate by its enable logic: the fill writer's first
+# hold gate stood 38 um west of its 257 registers, and the tree below it
+# reached them 140 to 165 ps after the registers' mean (third build, M5
+# estimate), whose hold from the fill buffers' read data then failed. Each
+# gate is moved to the centre of the registers behind it, so that the tree
+# below it is short; the enable's wire gets longer instead, which is data.
+if {[info exists ::env(MTT_GATES_TO_REGISTERS)] && $::env(MTT_GATES_TO_REGISTERS)} {
+  set moved 0
+  set distance 0.0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} { continue }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set nets [list $gclk]
+    set seen {}
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      if {[dict exists $seen $net]} { continue }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} { continue }
+        set sink [$iterm getInst]
+        set master [$sink getMaster]
+        if {[$master isBlock]} { continue }
+        if {[$master isSequential]} {
+          lassign [$iterm getAvgXY] found x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        } else {
+          foreach output [$sink getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+          }
+        }
+      }
+    }
+    if {$count == 0} { continue }
+    lassign [$inst getLocation] old_x old_y
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  detailed_placement
+  utl::info FLW 960 [format "clock tree: %d clock gates moved to their registers, %.0f um in all" $moved $distance]
+}
+
 # clock wires on the level's clock layers (MTT_CLOCK_RC_LAYER)
 set_wire_rc -clock -layer $::env(MTT_CLOCK_RC_LAYER)
 

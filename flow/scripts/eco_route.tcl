@@ -55,16 +55,22 @@ if {[llength $pins] > 0} {
 # ECO's new pin-access pass gives, and a pin whose access points then all lie
 # outside the worker stops the route. A full route starts every net from the
 # new access points.
+# With ECO_ROUTE_KEEP_CLOCK as well, clock nets that still have their wires
+# keep them: the third build's full route after its ECO gave the fill
+# writer's gated branch 53 ps more latency, and its hold from the fill
+# buffers doubled.
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
+  set keep_clock [expr {[info exists ::env(ECO_ROUTE_KEEP_CLOCK)] && $::env(ECO_ROUTE_KEEP_CLOCK)}]
   set taken 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
+    if {$keep_clock && [$net getSigType] eq "CLOCK"} { continue }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr taken
     }
   }
-  utl::info FLW 968 "ECO route: wires of all $taken routed nets taken up; the block is routed again on its guides"
+  utl::info FLW 968 "ECO route: wires of $taken routed nets taken up[expr {$keep_clock ? ", clock nets kept" : ""}]; the block is routed again on its guides"
 }
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1

@@ -492,6 +492,13 @@ if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
   set before [instance_masters $block]
   utl::info FLW 978 [format "routed ECO: before repair, setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
     [worst max slow] [worst min slow] [worst min fast]]
+  # The flow's barred cells are barred again in every loaded library, the
+  # delay cells among them: the third build's ECO took HB1xp67 as wire
+  # repeaters (one drove 27.5 fF at 0.636 ns of slew on req_data[21]).
+  foreach pattern [concat $::env(DONT_USE_CELLS) {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}] {
+    set cells [get_lib_cells -quiet */$pattern]
+    if {[llength $cells] > 0} { set_dont_use $cells }
+  }
   foreach repair $::env(ECO_REPAIR) {
     switch $repair {
       design { repair_design -slew_margin 10 -cap_margin 10 }
