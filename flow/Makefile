@@ -122,12 +122,8 @@ TOP_LOGS = $(FLOW_BUILD)/mtt_top/logs/asap7/mtt_top/base
 TOP_PRE_ECO_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_eco
 TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast.txt
 TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_REPAIR="design setup hold" \
-	ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 \
+	ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=1 \
 	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1
-# No leaf splits at the top: the third build's split of the fill writer's
-# gate feed put a buffer 38 um from its source (+132 ps) and that branch's
-# hold from the fill buffers doubled. The splits served the AXI address
-# registers' clock-pin slew, and those registers are now on the free tree.
 # cells in a new or moved cell's row within this reach (um) are routed again;
 # unused at the top, whose ECO routes every net again (TOP_ECO_ROUTE_ALL)
 TOP_ECO_REACH = 0

@@ -15,6 +15,11 @@ proc leaf_sinks {net} {
     } elseif {[[[$iterm getInst] getMaster] isSequential] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
       lassign [$iterm getAvgXY] found x y
       lappend sinks [list $iterm $x $y]
+    } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+      # the tree builder's dummy loads are neither sinks nor buffers; counted
+      # as buffers, they kept leaves of up to 100 um from being split (the
+      # register port's command_addr, 144 ps of slew in the fourth build)
+      continue
     } else {
       incr buffers
     }

@@ -82,12 +82,28 @@ proc hold_misses {margin} {
 # ECO_CLOCK_SLEW ps at the slow corner has its buffer moved to the sinks'
 # centre, and the buffer's two nets lose their wires.
 set clock_slew [expr {[info exists ::env(ECO_CLOCK_SLEW)] ? $::env(ECO_CLOCK_SLEW) : 50.0}]
+# Only leaves are taken: nets whose loads are registers, latches and the
+# tree builder's dummy loads (clkload*). A net that feeds clock gates or
+# other clock buffers is part of the tree above them: the third build's ECO
+# split the net feeding the fill writer's hold gates and moved a copy 38 um
+# from its source, which made that branch 132 ps later.
+proc clock_leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match clkload* [$inst getName]]} { continue }
+    if {![$master isSequential] || [string match ICG* [$master getName]]} { return 0 }
+  }
+  return 1
+}
 set leaves {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {[get_property $pin slew_max] <= $clock_slew} { continue }
   set iterm [sta::sta_to_db_pin $pin]
   if {$iterm eq "" || $iterm eq "NULL"} { continue }
   set net [$iterm getNet]
+  if {![clock_leaf_net $net]} { continue }
   foreach driver [$net getITerms] {
     if {[$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
       dict set leaves [[$driver getInst] getName] [$net getName]
