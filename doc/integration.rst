@@ -495,7 +495,7 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
 
 .. boundary table start
 
-.. list-table:: Worst flat-timing slack at each slice boundary (ps), third pass after the routed ECO (flow of 13830c3), slice of 35543db
+.. list-table:: Worst flat-timing slack at each slice boundary (ps), fourth pass, the top built on 1a34c5d without a routed ECO (sign-off run of 25 Dec 2026), slice of 35543db
    :header-rows: 1
 
    * - Group, check
@@ -508,95 +508,95 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
      - ``u_slice3`` R180, slow
      - ``u_slice3`` R180, fast
    * - Dispatch, setup
-     - 382.5
-     - 677.0
-     - 271.3
-     - 614.9
-     - 375.5
-     - 667.6
-     - 357.6
-     - 636.7
+     - 342.2
+     - 633.8
+     - 229.0
+     - 571.7
+     - 351.2
+     - 632.8
+     - 288.8
+     - 609.0
    * - Dispatch, hold
-     - 133.5
-     - 46.4
-     - 171.3
-     - 70.1
-     - 172.9
-     - 63.8
-     - 197.5
-     - 55.7
+     - 93.4
+     - 6.2
+     - 102.3
+     - 14.3
+     - 125.8
+     - 22.2
+     - 104.6
+     - 14.7
    * - Segment, setup
-     - 332.1
-     - 656.4
-     - 396.3
-     - 659.5
-     - 396.9
-     - 663.5
-     - 409.2
-     - 648.4
+     - 426.3
+     - 666.2
+     - 370.0
+     - 629.3
+     - 424.3
+     - 664.3
+     - 397.8
+     - 650.8
    * - Segment, hold
-     - 7.6
-     - -14.6
+     - 61.8
      - 19.2
-     - -8.6
-     - 27.0
-     - 0.1
-     - 17.3
-     - -29.0
+     - 68.5
+     - 30.1
+     - 64.7
+     - 14.3
+     - 79.3
+     - 31.7
    * - Fill, setup
-     - -54.8
-     - 277.2
-     - -3.4
-     - 323.2
-     - 74.1
-     - 394.9
-     - 121.0
-     - 440.4
+     - 190.4
+     - 514.3
+     - 198.0
+     - 525.4
+     - 268.4
+     - 604.4
+     - 267.7
+     - 622.5
    * - Fill, hold
-     - 121.3
-     - 23.4
-     - 140.3
-     - 42.2
-     - 149.4
-     - 51.9
-     - 121.2
-     - 16.3
-   * - Reset and test in ``func``, setup
-     - -0.3
-     - 174.6
-     - 14.5
-     - 198.2
-     - 38.3
      - 225.8
-     - 63.5
-     - 251.3
+     - 96.5
+     - 166.4
+     - 61.4
+     - 155.9
+     - 64.9
+     - 143.6
+     - 40.0
+   * - Reset and test in ``func``, setup
+     - -20.0
+     - 165.8
+     - 30.9
+     - 213.6
+     - 7.8
+     - 186.9
+     - 32.2
+     - 219.3
    * - Reset and test in ``func``, hold
-     - 272.9
-     - 122.5
-     - 316.1
-     - 149.7
-     - 238.0
-     - 98.3
-     - 302.7
-     - 153.1
+     - 201.3
+     - 60.1
+     - 299.1
+     - 142.0
+     - 185.1
+     - 51.1
+     - 292.4
+     - 131.3
    * - Reset and test in ``shift``, setup
-     - 4439.4
-     - 4697.4
-     - 4378.2
-     - 4666.5
-     - 4475.9
-     - 4722.0
-     - 4367.2
-     - 4660.8
+     - 4529.1
+     - 4765.6
+     - 4423.9
+     - 4678.0
+     - 4542.2
+     - 4774.4
+     - 4432.8
+     - 4690.0
    * - Reset and test in ``shift``, hold
-     - 272.9
-     - 122.5
-     - 316.1
-     - 149.7
-     - 238.0
-     - 98.3
-     - 327.6
-     - 155.1
+     - 201.3
+     - 60.1
+     - 299.1
+     - 142.0
+     - 185.1
+     - 51.1
+     - 292.4
+     - 131.3
 
 .. boundary table end
 

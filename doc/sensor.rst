@@ -37,12 +37,12 @@ Keep-out
 --------
 
 No cell may lie within 4 um of the sensor, so a placement blockage covers the keep-out (24 x 20 um).
-A routing blockage on M1 to M5 covers it, closed on M1 to M3 and open on M4 and M5 only above the signal pins, so each of the sensor's nets comes in from the north on M5 and drops onto its M4 pin through a via.
+A routing blockage on M1 to M5 covers it, closed on M1 to M3 and open on M4 and M5 only over each signal and clock pin, on M5 up to 0.35 um above the pin row, so each of the sensor's nets comes down from M6 through two vias onto its M4 pin.
 The sensor's own abstract obstructs M1 and M2 over the whole block, M3 and M4 up to the pin row, and M5 beside its straps up to y 11.4 um, so the pins are reached from above.
 Other nets cross the sensor on M6 and M7.
 
-On the routed top of the third pass (the routed ECO of commit 13830c3, which routed every net again, ``make -f flow/Makefile top-targets``) the target is missed with 47 wire shapes of other nets on M1 to M5 within the keep-out, the first on net ``_04340_`` at (279.504, 161.220) um; the first full pass had 86.
-The openings over the signal and clock pins are open to every net, and the router takes them for other nets as well; closing them to other nets is open.
+On the routed top of the fourth build (1a34c5d, ``make -f flow/Makefile top-targets`` on the final database) no shape of another net lies on M1 to M5 within the keep-out, over 57,625 routed nets.
+On the third pass, whose M5 openings ran up to the keep-out's north edge, 15 other nets had changed M6 tracks by M5 jogs inside them (47 shapes); the openings were shortened for that reason.
 
 Supply
 ------
@@ -52,7 +52,7 @@ From M7 the supply runs through the M8 and M9 mesh (1.6 um straps on a 10.8 um p
 
 Sign-off's IR analysis takes the sensor's 1.5 mA as 1.05 mW at the typical corner's 0.70 V, and the static drop at its supply pins must stay within 1% of the supply.
 
-.. list-table:: Drop at the sensor's supply pins, third pass after the routed ECO (13830c3), estimate
+.. list-table:: Drop at the sensor's supply pins, fourth build (1a34c5d), estimate
    :header-rows: 1
 
    * - Net
@@ -60,13 +60,13 @@ Sign-off's IR analysis takes the sensor's 1.5 mA as 1.05 mW at the typical corne
      - Share of 0.700 V
      - Limit
    * - ``VDD``
-     - 2.45 mV
+     - 2.44 mV
      - 0.35%
      - 1%
    * - ``VSS``
-     - 2.32 mV
+     - 2.31 mV
      - 0.33%
      - 1%
 
 The figures are sign-off's static IR results at ``u_sensor`` on the routed top (``build/signoff/mtt_top``), read by ``make -f flow/Makefile top-targets``, and rest on power from the SRAMs' typical-only views.
-Both meet the limit; the first full pass read 0.69% and 1.02% on the older grid.
+Both meet the limit; the third pass read 2.45 and 2.32 mV, and the first full pass 0.69% and 1.02% on the older grid.

@@ -83,3 +83,78 @@ Build to global route
    * - shift, fast
      - met
      - the same two, -29.2 and -17.8 ps
+
+Detailed route and finish
+-------------------------
+
+The flow's ``do-5_2_route`` at 12 threads (not the 8 that ``flow/Makefile`` pins, to fit the session), then fill, the final report and the GDS (``do-5_3_fillcell`` to ``do-gds``) and ``flow/scripts/gds_cells.py``: 2 h 1 min, violations 22,358 after the first pass, then 3,205, 2,271, 99, 15, 10, 10 and 0; 1,455,910 um of wire.
+No routed ECO followed: the top's ECO routes the whole block again (about two hours), which did not fit the session after the route.
+
+Sign-off
+--------
+
+A whole run on the finished top (``signoff run signoff/mtt_top.toml -j 8 --record``, ``build/signoff/mtt_top``, 45 minutes, with the pending list of 2ada7fe): SIGNOFF FAIL, 25 checks passed; ``levels`` failed; ``slack``, ``clocks`` and ``electrical`` open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third pass (after its routed ECO and full route)
+     - Fourth build, no routed ECO
+   * - slack, func setup (slow)
+     - -258.3 ps, 102 endpoints, TNS -7.4 ns (``req_data[21]``)
+     - -123.5 ps, 62 endpoints, TNS -2.39 ns: ``rresp[0]`` through the read issue's load enable into ``araddr_line[29]``; typical +73.1 ps, fast +132.0 ps
+   * - slack, output setup (slow)
+     - -301.7 ps, 58 (``axi_araddr``)
+     - -46.2 ps, 7 (``u_slice0/scan_out[2]`` to ``scan_out[2]``)
+   * - slack, func hold
+     - -101.0 ps slow (512), -64.2 ps fast (557), fill buffer read data into ``read_hold0``
+     - met: +9.9 ps slow, +7.3 ps typical, +1.2 ps fast
+   * - slack, shift hold
+     - the same fill-buffer paths as in func
+     - -147.3 ps slow (146 endpoints), -106.6 ps typical, -99.7 ps fast: ``reg_addr`` into the register port's command registers
+   * - clocks
+     - port skew 179.6 ps on 64 port registers; clock-pin slew met
+     - port skew met; clock-pin slew 164.1 ps at typical on 8 pins (``command_addr[7]``), the leaf named above
+   * - electrical
+     - slew 0.792 ns on 632 pins, 61 pins up to 33.8 fF
+     - slew 0.761 ns on 1,349 pins (slow), one pin at 23.5 fF (``_45405_/Y``)
+   * - routing, drc, lvs, macros, equiv, rtl, ir
+     - pass
+     - pass (drc on 483 of 2,415 windows; static drop 1.31% on the worse rail)
+   * - levels
+     - slice OPEN
+     - fail: the slice's report predates the change to ``rtl/mtt_axi_reader.sv``; the slice's own verdict is OPEN (setup -17.7 ps)
+
+Figures of the run (``runs/signoff.csv``): 55,063 cells placed, 33,688 logic cells, 12,099 registers, 8,778.1 um2 of cells, 68.2% of the core, 1,455,910 um of wire, 304.5 mW at the typical corner (an estimate: typical-only SRAM views and the slices' Liberty), 111,708 cells over both levels.
+
+What the changes gained and what is left:
+
+- Hold in func closed at every corner: the clock estimate on M5 and the gates at their registers put the latest gated branch 76 ps after the mean, where the third build's read_hold0 branch was 281 ps after it on sign-off's SPEF. Flat timing sees the same (below).
+- The AXI address registers on the free tree closed port skew and the ``axi_araddr`` output miss. They now capture the read issue's load enable, whose cone starts at ``rresp`` behind the gated rdata branch (launched at 595 ps, captured at 481 ps): the new worst setup path.
+- Barring the delay cells from slew repair removed the 0.6 ns wire repeaters from the request inputs, whose setup passes.
+- Without the third build's routed ECO on sign-off's SPEF, the slew misses are those of the flow's placement buffers: the scan enable's tree (a chain of BUFx3 and BUFx5 stages from ``input1865``) and select lines of the owner table and the descriptor unit with 50 to 130 loads each (a listing of the 1,349 pins' drivers by an OpenROAD probe on the final database, not committed).
+- The register port's shift hold misses (``reg_addr`` against the test clock mux's late branch) are the ones the third build's ECO repaired from its shift list; without the ECO they return.
+- The sensor keep-out is met: no shape of another net within it.
+
+Own checks on this layout (``build/own``)
+-----------------------------------------
+
+- ``scripts/flat_timing.tcl``: func fast passes (setup +107.1 ps, hold +1.2 ps); func slow fails on setup (-123.5 ps, TNS -3.53 ns; hold +28.7 ps); shift fails on hold (-31.6 ps slow, -29.7 ps fast; setup passes). Top registers' mean 569.7 ps (slow; 639.3 ps on the third pass, max 661.4 against 888.1 ps); the slice copies' registers are 43.6 to 55.9 ps after it.
+- ``make boundary``: the table of ``doc/integration.rst``; the worst cells are the reset and test inputs' func setup (-20.0 ps) and the dispatch hold at ``u_slice0`` fast (+6.2 ps); fill setup is +190.4 ps (-54.8 ps on the third pass), segment hold +14.3 ps (-29.0 ps).
+- ``scripts/check_targets.tcl`` (``make -f flow/Makefile top-targets``): all pass, the sensor keep-out among them (0 shapes on M1 to M5 over 57,625 routed nets), sensor drop VDD 0.35% and VSS 0.33%, SLVT 7.4%, outline 1.995:1, channels 10.03 um, 3 payload stages.
+- ``scripts/scan_shift.sh``: ``SCAN-SHIFT PASS: 16 chains`` (1,756 to 1,762 flops) in 20 minutes beside sign-off, within the new 60-minute limit.
+- ``scripts/four_state.sh``: passes, control outputs known for 399 cycles after reset.
+
+The slice
+---------
+
+An OpenSTA probe (not committed) on the slice's final database and sign-off's SPEF (slow and fast corners, func) read, for each SRAM, the worst setup slack into its inputs and out of its read data.
+The two extent banks on the failing pair read 4.5 and 24.5 ps into, -11.5 and -17.7 ps out of: bank 0's two sum to -7.0 ps, so no shift of that pair's clock closes it, and the path from the read data (an AO21x1 driving 15.4 fF at 127 ps of slew, then 12 stages) has to become faster. That is the slice's next step; it has not been run.
+
+Next steps
+----------
+
+1. A routed ECO on this database with sign-off's SPEF: slew repair with the delay cells barred, the shift list (register port), the command_addr leaf split, and setup on the load-enable cone; its route keeps the clock wires.
+2. At the cause, for the next build: the placement's high-fanout buffering judged against sign-off's extraction (a slew margin or a fanout limit in the flow), and the read issue's enable computed a cycle ahead or the AXI address registers' data path shortened.
+3. The slice's read-data path above, then the slice's views, sign-off, and the top again.
