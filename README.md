@@ -15,17 +15,16 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 ## Status
 
 The design is not signed off.
-The slice was rebuilt from an empty `build/`, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence (`runs/second_pass.rst`).
-The top's third build (placed on the slice's final views, b96c467) was routed, judged by sign-off, taken through a routed ECO on sign-off's own parasitics and routed again in full, and judged by a whole sign-off run on the result (`build/signoff/mtt_top`, flow of commit 13830c3, record `runs/third_pass.rst`).
-On that layout `routing`, `lvs`, `macros`, `equiv`, `rtl` and `ir` pass for the first time on a finished top, and the sensor's supply drop and clock-pin slew are met; `slack`, `clocks`, `electrical` and `drc` stay open (see the table and `signoff/pending`), as do the sensor keep-out and flat timing in `func`; flat timing in `shift` passes.
-The whole run's verdict was SIGNOFF FAIL, only on pending rows that nothing failed under any more; with those rows removed the seven checks pass in a rerun (`--only`, `build/signoff/mtt_top_recheck`), and no whole run with the renewed list has been made.
-A change that takes the AXI read address registers off their clock gate brought the port registers beyond the 50 ps port-skew bar from 55 to 1 at the clock tree (placement estimates); it waits for the next build (`runs/third_pass.rst`).
-Figures in the table that name `runs/full_pass.rst` are from the first full pass (commit b599964) and describe layouts that later passes replace.
+The slice was rebuilt from an empty `build/`, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence (`runs/second_pass.rst`); its sign-off was run again on the same layout beside the top's fourth build.
+The top's fourth build (synthesis to GDS on the flow of commit 1a34c5d, detailed route at 12 threads, no routed ECO) was judged by a whole sign-off run (`build/signoff/mtt_top`, record `runs/fourth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF FAIL, 25 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl` and `ir`; `slack`, `clocks` and `electrical` are open and `levels` fails on the slice.
+Against the third pass, func hold, port skew, the `axi_araddr` output miss and the sensor keep-out are closed; shift hold at the register port and data slew are worse, because no routed ECO on sign-off's parasitics followed this route.
+The make targets at HEAD differ from what built this layout in two ways: `flow/scripts/clock_leaves.tcl` splits leaves that carry the tree builder's dummy loads (22e090b, after this build's clock tree), and `make -f flow/Makefile top-final` runs the top's routed ECO, which this build skipped for time.
+Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst` or `runs/third_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
 The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.2% of its core after routing.
-The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.3% of its core after routing (sign-off's figure on the third pass, `runs/third_pass.rst`; 67.7% with taps after placement in the first pass).
+The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.2% of its core after routing (sign-off's figure on the fourth build, `runs/fourth_pass.rst`; 67.7% with taps after placement).
 Later RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
 
 | Target | Limit | Measured | Run |
@@ -34,10 +33,10 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
 | Slice cells | 24,000 estimated | 20,836 synthesized, 3,608.7 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/second_pass.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,422 synthesized, 33,565 logic cells after routing (sign-off count, limit 48,000), 56,739 placed with the hold buffers, 8,956.2 um2; about 111,000 cells over both levels | sign-off, `runs/third_pass.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,517 synthesized, 33,688 logic cells after routing (sign-off count, limit 48,000), 55,063 placed with the hold buffers, 8,778.1 um2; 111,708 cells over both levels | sign-off, `runs/fourth_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.3% routed | `scripts/check_floorplan.tcl`, `runs/second_pass.rst` |
-| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/third_pass.rst` |
-| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/third_pass.rst` |
+| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/fourth_pass.rst` |
+| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/fourth_pass.rst` |
 | Slice setup, slow corner | met | -17.7 ps, 2 endpoints (TNS -25.1 ps), in the split stage's recurrence, after the routed ECO (first pass -68.9 ps, 173 endpoints) | sign-off, `runs/second_pass.rst` |
 | Slice hold, fast corner | met | +10.3 ps | sign-off, `runs/second_pass.rst` |
 | Slice clock-pin slew, typical corner | at most 60 ps | 53.2 ps (first pass 82.8 ps on 16 pins) | sign-off, `runs/second_pass.rst` |
@@ -45,22 +44,23 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice data slew | at most 0.32 ns | 0.312 ns at the slow corner (first pass 0.357 ns on 20 pins) | sign-off, `runs/second_pass.rst` |
 | Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.28% (estimate: SRAM power from the limits) | sign-off, `runs/second_pass.rst` |
 | Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/second_pass.rst` |
-| Top power, typical corner, bench workload | | 304.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/third_pass.rst` |
-| SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 8.5%, both routed | `scripts/check_targets.tcl`, `runs/third_pass.rst` |
+| Top power, typical corner, bench workload | | 304.5 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/fourth_pass.rst` |
+| SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 7.4%, both routed | `scripts/check_targets.tcl`, `runs/fourth_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
-| Top clock tree | insertion delay and skew within the slice port budgets | flat, slow corner: top registers 639.3 ps mean, slice copies 11.9 to 30.7 ps ahead of it (plan: 160 ps); sign-off port skew 179.6 ps on 64 of 3,145 port registers (limit 50), clock-pin slew met | `scripts/flat_timing.tcl`, sign-off, `runs/third_pass.rst` |
-| Top global route | no overflow | second pass: 0 gcells over capacity after 5 extra iterations, 1,555,161 um | `runs/second_pass.rst` |
-| Top detailed route | no violations | 0 router violations after the ECO's full route (2 h 7 min at 12 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/third_pass.rst` |
-| Top static IR drop | at most 1.5% | VDD 0.91%, VSS 1.31% (worst inside `u_slice2`) | sign-off, `runs/third_pass.rst` |
-| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/third_pass.rst` |
-| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/third_pass.rst` |
-| Sensor keep-out (cells and M1 to M5 wiring) | none inside | 47 wire shapes of other nets on M1 to M5 inside, through the open columns over the sensor's pins | `scripts/check_targets.tcl` on the routed top, `runs/third_pass.rst` |
+| Top clock tree | insertion delay and skew within the slice port budgets | flat, slow corner: top registers 569.7 ps mean (max 661.4 ps), slice copies' registers 43.6 to 55.9 ps after it; sign-off port skew met; clock-pin slew 164.1 ps at typical on 8 pins of one leaf (limit 60) | `scripts/flat_timing.tcl`, sign-off, `runs/fourth_pass.rst` |
+| Top global route | no overflow | fourth build: no overflow, 1,562,645 um | `runs/fourth_pass.rst` |
+| Top detailed route | no violations | 0 router violations (2 h 1 min at 12 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/fourth_pass.rst` |
+| Top static IR drop | at most 1.5% | 1.31% on the worse rail (third pass: VDD 0.91%, VSS 1.31%) | sign-off, `runs/fourth_pass.rst` |
+| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/fourth_pass.rst` |
+| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/fourth_pass.rst` |
+| Sensor keep-out (cells and M1 to M5 wiring) | none inside | none (third pass: 47 wire shapes) | `scripts/check_targets.tcl` on the routed top, `runs/fourth_pass.rst` |
 | Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
-| Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/third_pass.rst` |
-| Top setup and hold, sign-off | met | func setup -258.3 ps (102 endpoints, input `req_data[21]`), output setup -301.7 ps (`axi_araddr`, 58), hold -101.0 ps slow and -64.2 ps fast (fill buffer read data into `read_hold0`), the same hold misses in shift | sign-off, `runs/third_pass.rst` |
-| Flat timing, both levels | met | func setup -318.7 ps, hold -101.0 ps (slow) and -64.2 ps (fast); shift passes (hold +38.0 and +6.5 ps) | `scripts/flat_timing.tcl`, `runs/third_pass.rst` |
-| Top data slew and capacitance | at most 0.32 ns, 23.04 fF | 0.792 ns on 632 pins, 33.8 fF on 61 pins, slow corner | sign-off, `runs/third_pass.rst` |
+| Top setup and hold at global route, fourth build (1a34c5d) | met | func setup -15.3 ps on 16 endpoints, func hold met, shift setup met, shift hold -35.0 and -16.0 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/fourth_pass.rst` |
+| Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/fourth_pass.rst` |
+| Top setup and hold, sign-off | met | func setup -123.5 ps (62 endpoints, the read issue's load enable into `araddr_line`), output setup -46.2 ps (7 scan outputs), func hold met (+9.9, +7.3, +1.2 ps at slow, typical, fast), shift hold -147.3 ps (`reg_addr` into the register port) | sign-off, `runs/fourth_pass.rst` |
+| Flat timing, both levels | met | func setup -123.5 ps (slow), shift hold -31.6 ps (slow) and -29.7 ps (fast); func fast passes (hold +1.2 ps) | `scripts/flat_timing.tcl`, `runs/fourth_pass.rst` |
+| Top data slew and capacitance | at most 0.32 ns, 23.04 fF | 0.761 ns on 1,349 pins, 23.5 fF on 1 pin, slow corner (no routed ECO) | sign-off, `runs/fourth_pass.rst` |
 
 ## Done and open
 
@@ -79,15 +79,16 @@ Done:
 
 - Third pass (`runs/third_pass.rst`): the top routed on the slice's final views, a routed ECO on sign-off's own parasitics run as stages (`flow/scripts/routed_eco.tcl`, `eco_route.tcl`), the GDS merge fixed so that the slice is drawn as in its own GDS (`flow/scripts/gds_cells.py`); on that layout `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl` and `ir` pass, the sensor's supply drop and the clock-pin slew are met, and flat timing passes in `shift`. The slice-boundary table of `doc/integration.rst` is generated by `make boundary`.
 
+- Fourth build (`runs/fourth_pass.rst`): the top built again from synthesis with the AXI address registers on the free tree, the clock estimate calibrated against sign-off's SPEF (M5), clock gates moved to their registers, the delay cells barred from slew repair and short sensor pin openings; func hold, port skew, the `axi_araddr` output and the sensor keep-out closed, every target check passes, and the top's scan-shift bench passes within its new 60-minute limit.
+
 Open:
 
-- Top timing (`signoff/pending`): func setup -258.3 ps at the request inputs, output setup -301.7 ps at `axi_araddr`, hold -101.0 ps (slow) and -64.2 ps (fast) from the fill buffers' read data into `read_hold0`; the capturing registers sit behind a clock gate whose branch reads 888 ps against 570 ps at the fill buffer, 53 ps later than before the ECO's full route, so the next ECO keeps the clock wires and the gated branches need balancing at the clock-tree step. Flat timing in `func` fails on the same paths.
-- Top clocks: port skew 179.6 ps on the AXI address registers behind their clock gate; the change that puts them on the free tree (55 to 1 port registers over the bar at the clock tree) waits for the next build of the top. The aim of about 450 ps of insertion delay is not reached (639 ps mean in flat timing, slow corner).
-- Top electrical: data slew 0.792 ns on 632 pins and 61 pins over the capacitance limit, on the ECO's repair buffers, not yet traced.
-- Sensor keep-out: 47 shapes of other nets pass through the open columns over the sensor's pins; those columns need closing to other nets.
-- `scripts/scan_shift.sh` on the third pass's top fails by its own 20-minute simulation limit; the same bench run by hand passed in 18 min 24 s (16 chains), so the limit needs raising (`runs/third_pass.rst`).
-- Slice: setup -17.7 ps on two endpoints of the split recurrence (three attempts in `runs/second_pass.rst`).
-- Hand-off and release: `make handoff` has not been run on a signed-off layout; the release run.
+- Top timing (`signoff/pending`): func setup -123.5 ps on the read issue's load enable into `araddr_line` (from `rresp`, behind the gated rdata branch), output setup -46.2 ps on 7 scan outputs, shift hold -147.3 ps from `reg_addr` into the register port (repaired by the third build's ECO, not run on this layout). Flat timing fails on the same setup path and on shift hold (-31.6 ps).
+- Top electrical: data slew 0.761 ns on 1,349 pins behind the placement's buffers of the scan enable and of select lines with 50 to 130 loads; one pin at 23.5 fF.
+- Top clocks: clock-pin slew 164.1 ps on the 8 pins of one register-port leaf that the tree builder's dummy load kept from being split (fixed in 22e090b, not yet built). The aim of about 450 ps of insertion delay is not reached (569.7 ps mean in flat timing, slow corner).
+- `levels` fails while the slice is OPEN.
+- Slice: setup -17.7 ps on two endpoints of the split recurrence (three attempts in `runs/second_pass.rst`); a probe shows that one extent bank's paths into and out of it sum to -7.0 ps, so its read-data path has to become faster (`runs/fourth_pass.rst`).
+- Next: a routed ECO of the fourth build on sign-off's parasitics (slew, shift list, the leaf split, setup), then the slice; hand-off and the release run on a signed-off layout.
 
 Known weaknesses:
 
@@ -106,7 +107,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 22 min 29 s in a clean clone with an empty HOME on 4276a8b, while a sign-off run of the top shared the machine.
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 25 min (1,498 s) in a clean clone with an empty HOME on 22e090b, while the top's detailed route held 12 of the 15 cores.
 
     make signoff
 
