@@ -124,7 +124,7 @@ A whole run on the finished top (``signoff run signoff/mtt_top.toml -j 8 --recor
      - pass (drc on 483 of 2,415 windows; static drop 1.31% on the worse rail)
    * - levels
      - slice OPEN
-     - fail: the slice's report predates the change to ``rtl/mtt_axi_reader.sv``; the slice's own verdict is OPEN (setup -17.7 ps)
+     - fail: the slice's report predates the change to ``rtl/mtt_axi_reader.sv``; once the slice's sign-off ran again on its unchanged layout (``signoff run signoff/mtt_slice.toml -j 8 --record``: SIGNOFF OPEN, 27 checks passed, setup -17.7 ps on the same two endpoints), ``--only levels`` on the top (``build/signoff/top_levels4``) reads OPEN, on the slice
 
 Figures of the run (``runs/signoff.csv``): 55,063 cells placed, 33,688 logic cells, 12,099 registers, 8,778.1 um2 of cells, 68.2% of the core, 1,455,910 um of wire, 304.5 mW at the typical corner (an estimate: typical-only SRAM views and the slices' Liberty), 111,708 cells over both levels.
 
@@ -158,3 +158,11 @@ Next steps
 1. A routed ECO on this database with sign-off's SPEF: slew repair with the delay cells barred, the shift list (register port), the command_addr leaf split, and setup on the load-enable cone; its route keeps the clock wires.
 2. At the cause, for the next build: the placement's high-fanout buffering judged against sign-off's extraction (a slew margin or a fanout limit in the flow), and the read issue's enable computed a cycle ahead or the AXI address registers' data path shortened.
 3. The slice's read-data path above, then the slice's views, sign-off, and the top again.
+
+Hand-off on this layout
+-----------------------
+
+``make handoff`` on the fourth build and the slice's rerun sign-off first failed its own check: ``mtt_slice/mtt_slice.lef: older than its database``.
+The slice's views after its routed ECO had been written by a session script outside ``make``, with the LEF written to another file and found identical, so ``build/``'s LEF kept its earlier date.
+Written again from the slice's final database by ``flow/scripts/write_views.tcl`` (slow corner), the LEF and the slow Liberty were identical in content to those in ``build/``; with the new LEF in place ``make handoff`` passed: 37 files, ``HANDOFF PASS`` against the manifest of 4f2348a.
+This layout is not signed off, so this is not the release hand-off.

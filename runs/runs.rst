@@ -297,3 +297,14 @@ Area is the standard-cell area without SRAMs.
      -
      -
      - ``third_pass.rst``
+   * - mtt_top, fourth build, routed without an ECO
+     - 1a34c5d flow
+     - GDS and sign-off
+     - -123.5 (output -46.2)
+     - -2,389
+     - +1.2 in func (shift -99.7; -147.3 at the slow corner)
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     - 55,063
+     - 8,778.1
+     - ``fourth_pass.rst``

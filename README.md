@@ -15,8 +15,8 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 ## Status
 
 The design is not signed off.
-The slice was rebuilt from an empty `build/`, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence (`runs/second_pass.rst`); its sign-off was run again on the same layout beside the top's fourth build.
-The top's fourth build (synthesis to GDS on the flow of commit 1a34c5d, detailed route at 12 threads, no routed ECO) was judged by a whole sign-off run (`build/signoff/mtt_top`, record `runs/fourth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF FAIL, 25 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl` and `ir`; `slack`, `clocks` and `electrical` are open and `levels` fails on the slice.
+The slice was rebuilt from an empty `build/`, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence (`runs/second_pass.rst`); its sign-off was run again on the same layout after the top's fourth build (SIGNOFF OPEN, 27 checks passed, the same miss), since the top's `levels` check found the slice's report older than the RTL change of 1a34c5d.
+The top's fourth build (synthesis to GDS on the flow of commit 1a34c5d, detailed route at 12 threads, no routed ECO) was judged by a whole sign-off run (`build/signoff/mtt_top`, record `runs/fourth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF FAIL, 25 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl` and `ir`; `slack`, `clocks` and `electrical` are open and `levels` failed on the slice's older report; rerun alone after the slice's new run, `levels` reads OPEN.
 Against the third pass, func hold, port skew, the `axi_araddr` output miss and the sensor keep-out are closed; shift hold at the register port and data slew are worse, because no routed ECO on sign-off's parasitics followed this route.
 The make targets at HEAD differ from what built this layout in two ways: `flow/scripts/clock_leaves.tcl` splits leaves that carry the tree builder's dummy loads (22e090b, after this build's clock tree), and `make -f flow/Makefile top-final` runs the top's routed ECO, which this build skipped for time.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst` or `runs/third_pass.rst` describe layouts that later passes replace.
@@ -86,9 +86,10 @@ Open:
 - Top timing (`signoff/pending`): func setup -123.5 ps on the read issue's load enable into `araddr_line` (from `rresp`, behind the gated rdata branch), output setup -46.2 ps on 7 scan outputs, shift hold -147.3 ps from `reg_addr` into the register port (repaired by the third build's ECO, not run on this layout). Flat timing fails on the same setup path and on shift hold (-31.6 ps).
 - Top electrical: data slew 0.761 ns on 1,349 pins behind the placement's buffers of the scan enable and of select lines with 50 to 130 loads; one pin at 23.5 fF.
 - Top clocks: clock-pin slew 164.1 ps on the 8 pins of one register-port leaf that the tree builder's dummy load kept from being split (fixed in 22e090b, not yet built). The aim of about 450 ps of insertion delay is not reached (569.7 ps mean in flat timing, slow corner).
-- `levels` fails while the slice is OPEN.
+- `levels` stays open while the slice is OPEN.
 - Slice: setup -17.7 ps on two endpoints of the split recurrence (three attempts in `runs/second_pass.rst`); a probe shows that one extent bank's paths into and out of it sum to -7.0 ps, so its read-data path has to become faster (`runs/fourth_pass.rst`).
-- Next: a routed ECO of the fourth build on sign-off's parasitics (slew, shift list, the leaf split, setup), then the slice; hand-off and the release run on a signed-off layout.
+- Hand-off: `make handoff` passes its check on the fourth build (37 files, `runs/fourth_pass.rst`), which is not signed off; the release run waits for a signed-off layout.
+- Next: a routed ECO of the fourth build on sign-off's parasitics (slew, shift list, the leaf split, setup), then the slice; then the release run.
 
 Known weaknesses:
 
