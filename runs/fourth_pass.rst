@@ -134,6 +134,7 @@ What the changes gained and what is left:
 - The AXI address registers on the free tree closed port skew and the ``axi_araddr`` output miss. They now capture the read issue's load enable, whose cone starts at ``rresp`` behind the gated rdata branch (launched at 595 ps, captured at 481 ps): the new worst setup path.
 - Barring the delay cells from slew repair removed the 0.6 ns wire repeaters from the request inputs, whose setup passes.
 - Without the third build's routed ECO on sign-off's SPEF, the slew misses are those of the flow's placement buffers: the scan enable's tree (a chain of BUFx3 and BUFx5 stages from ``input1865``) and select lines of the owner table and the descriptor unit with 50 to 130 loads each (a listing of the 1,349 pins' drivers by an OpenROAD probe on the final database, not committed).
+- An OpenSTA probe (not committed) on the final database read those nets at the slow corner with the flow's placement estimate and with sign-off's SPEF: the scan enable's branch ``place26041`` (a BUFx10 driving 116 loads, 105 to 133 fF, almost all of it pin capacitance) reaches 192 ps of slew estimated and 426 ps in the SPEF; five other such nets read 185 to 250 ps estimated and 393 to 530 ps in the SPEF, and the estimate on M2's or M3's resistance changes that little (194 to 310 ps). The wire capacitance differs less than the slew (21.8 against 21.9 fF on ``place26041``, 14.8 against 26.3 fF on ``place25914``), so most of the gap lies in the routed wires' resistance over nets of 50 to 130 loads. The repair at the clock tree cannot see these misses on estimates; the placement's buffering needs a fanout limit (a few tens of loads a buffer), or its slew repair a margin of about half the limit, before the next build.
 - The register port's shift hold misses (``reg_addr`` against the test clock mux's late branch) are the ones the third build's ECO repaired from its shift list; without the ECO they return.
 - The sensor keep-out is met: no shape of another net within it.
 
@@ -156,7 +157,7 @@ Next steps
 ----------
 
 1. A routed ECO on this database with sign-off's SPEF: slew repair with the delay cells barred, the shift list (register port), the command_addr leaf split, and setup on the load-enable cone; its route keeps the clock wires.
-2. At the cause, for the next build: the placement's high-fanout buffering judged against sign-off's extraction (a slew margin or a fanout limit in the flow), and the read issue's enable computed a cycle ahead or the AXI address registers' data path shortened.
+2. At the cause, for the next build: a fanout limit on the placement's buffering (the slew of nets with 50 to 130 loads reads about half of sign-off's on estimates), and the read issue's enable computed a cycle ahead or the AXI address registers' data path shortened.
 3. The slice's read-data path above, then the slice's views, sign-off, and the top again.
 
 Hand-off on this layout
