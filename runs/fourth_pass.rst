@@ -34,7 +34,7 @@ Clock estimate
   The latest gated branches on the M5 estimate were the fill writer's two hold banks and the fill station's data (806.6, 782.9 and 780.1 ps against the mean's 640.7): the gates stood up to 38 um from their registers, and the branch above them ran 170 um from its tap's tree.
 
 Wire repeaters
-  346 of the third build's wire repeaters were HB1xp67 delay cells, which the clock-tree step frees for hold repair and its slew repair then took as well.
+  346 of the third build's wire repeaters were HB1xp67 delay cells. The clock-tree step frees them for hold repair and runs its slew repair after that, and the routed ECO's slew repair ran on libraries read again; which of the two placed which repeater was not traced, and both now bar them.
   One drove 27.5 fF at 0.636 ns of slew on ``req_data[21]`` (the worst input setup path, -258.3 ps); 229 of the 632 slew misses are on ``wire`` cells' pins and 167 on the inputs of placement buffers that they drive.
 
 Sensor keep-out
@@ -49,7 +49,7 @@ Changes (1a34c5d)
 - ``flow/scripts/cts_pre.tcl``: clock gates moved to the centre of their registers before the tree is built (``MTT_GATES_TO_REGISTERS``).
 - ``flow/scripts/cts_post.tcl`` and ``flow/scripts/routed_eco.tcl``: the delay cells barred from slew repair.
 - ``flow/mtt_top/floorplan.tcl``: M5 columns over the sensor's pins 0.35 um tall.
-- The top's ECO keeps the clock wires and splits no leaves; ``scripts/scan_shift.sh`` allows the bench 60 minutes.
+- The top's ECO keeps the clock wires (``ECO_ROUTE_KEEP_CLOCK``); ``scripts/scan_shift.sh`` allows the bench 60 minutes. 22e090b then let the ECO split leaves again, but only true leaves (registers, latches and dummy loads), and made the clock-tree step split leaves that carry a dummy load; neither was used on this build.
 
 Build to global route
 ---------------------
