@@ -108,7 +108,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 25 min (1,498 s) in a clean clone with an empty HOME on 22e090b, while the top's detailed route held 12 of the 15 cores.
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 19 min (1,142 s) in a clean clone with an empty HOME on 18bfda9 (25 min on 22e090b beside the top's detailed route).
 
     make signoff
 
