@@ -29,6 +29,7 @@ OWN_DIR = build/own
 build-all:
 	$(MAKE) -f flow/Makefile slice-final
 	$(MAKE) -f flow/Makefile slice-eco
+	$(MAKE) -f flow/Makefile slice-eco-repair
 	$(MAKE) -f flow/Makefile slice-views
 	$(MAKE) -f flow/Makefile top-final
 

@@ -42,6 +42,26 @@ slice-eco:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 
+# second routed ECO of the slice: the first one's swaps leave every cell on
+# the worst paths at SLVT, and sign-off still read -17.7 ps out of the extent
+# banks' read data (an AO21x1 driving 15.4 fF at 127 ps of slew, then 12
+# stages). This stage sizes those cells: a slack run of sign-off on the first
+# ECO's database for its parasitics (it fails there by design; only its
+# parasitics are read), then repair_timing -setup on them, no leaf moves and
+# no Vt swaps, the touched nets routed again in place.
+SLICE_ECO1_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_slice.eco1
+SLICE_REPAIR_SETTINGS = ECO_SOURCE=5_2_route_eco1.odb ECO_SPEF_DIR=$(SLICE_ECO1_RUN)/parasitics \
+	ECO_REPAIR=setup ECO_VT_SWAP=0 ECO_CLOCK_SLEW=1000 ECO_SETUP_MARGIN=10
+.PHONY: slice-eco-repair
+slice-eco-repair:
+	[ -f $(SLICE_RESULTS)/5_2_route_eco1.odb ] || cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_eco1.odb
+	-cd $(PROJECT_DIR) && signoff run signoff/mtt_slice.toml -j $(SLICE_THREADS) --only slack \
+	  -D odb=$(SLICE_RESULTS)/5_2_route_eco1.odb --out $(SLICE_ECO1_RUN)
+	for code in SS FF; do test -s $(SLICE_ECO1_RUN)/parasitics/$$code.spef || exit 1; done
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_repair_eco $(SLICE_REPAIR_SETTINGS)
+	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_repair_apply
+	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+
 # layout picture of the placed slice
 SLICE_RESULTS = $(FLOW_BUILD)/mtt_slice/results/asap7/mtt_slice/base
 IMAGE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/, asap7_tech_1x_201209.lef \
@@ -123,7 +143,15 @@ TOP_PRE_ECO_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_eco
 TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast.txt
 TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_REPAIR="design setup hold" \
 	ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=1 \
-	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1
+	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1 \
+	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_MAX_FANOUT=$(TOP_ECO_MAX_FANOUT) ECO_SETUP_RESTRUCTURE=1
+# On the fourth build's sign-off the 1,349 slew misses were on 263 nets: 26
+# placement buffers with 27 to 132 loads, about 60 nets of 4 loads spanning
+# 200 to 290 um on BUFx3, and single loads 70 to 90 um from INVx1 or a flop's
+# output. The repair finds them on sign-off's parasitics; the margin and the
+# fanout limit make its estimate-sized buffering hold once routed.
+TOP_ECO_SLEW_MARGIN = 30
+TOP_ECO_MAX_FANOUT = 32
 # cells in a new or moved cell's row within this reach (um) are routed again;
 # unused at the top, whose ECO routes every net again (TOP_ECO_ROUTE_ALL)
 TOP_ECO_REACH = 0
@@ -144,11 +172,16 @@ top-eco-inputs:
 	done
 
 top-eco: top-eco-inputs
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco $(TOP_ECO_SETTINGS)
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-edit
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
+
+# the ECO's edits, up to 5_2_eco_placed.odb, on the inputs above
+.PHONY: top-eco-edit
+top-eco-edit:
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco $(TOP_ECO_SETTINGS)
 
 # The ECO's detailed route, from 5_2_eco_placed.odb. On DRT-1231 (a pin
 # without access point, on a net the ECO did not touch) the pin is listed in

@@ -1,9 +1,14 @@
 include = "signoff/mtt_slice.limits.toml"
 design = "designs/mtt_slice.json"
 
+# The slice's second routed ECO passes the first ECO's database as odb, for
+# the parasitics of a slack run.
+[vars]
+odb = "build/flow/mtt_slice/results/asap7/mtt_slice/base/6_final.odb"
+
 [files]
 synth = "build/flow/mtt_slice/results/asap7/mtt_slice/base/1_2_yosys.v"
-odb = "build/flow/mtt_slice/results/asap7/mtt_slice/base/6_final.odb"
+odb = "$odb"
 gds = "build/flow/mtt_slice/results/asap7/mtt_slice/base/6_final.gds"
 
 [[mode]]

@@ -10,7 +10,9 @@
 
 set eco_script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route_pre_eco.odb 5_1_grt.sdc
+# ECO_SOURCE names another routed database in the results (the slice's
+# second ECO starts from the first one's result).
+load_design [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route_pre_eco.odb"}] 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -165,44 +167,12 @@ dict for {endpoint entry} $hold_needs {
   dict set list_slack_before $endpoint [endpoint_slack $endpoint [lindex $entry 0]]
 }
 
-# sensor keep-out openings (the top)
-# Each of the sensor's pins has a column opened through the keep-out's M4 and
-# M5 blockages, 0.1 um clear of the pin (flow/mtt_top/floorplan.tcl). Its
-# earlier versions opened signal pins only, so that the clock pin's net kept
-# two violations against the blockage over it. Blockages
-# across a pin's column are cut around it here, and the pin's net is routed
-# again.
-foreach sensor [$block getInsts] {
-  if {[[$sensor getMaster] getName] ne "thermal_sensor"} { continue }
-  foreach iterm [$sensor getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} { continue }
-    set pin_box [$iterm getBBox]
-    set column_llx [expr {[$pin_box xMin] - round(0.1 * $dbu)}]
-    set column_urx [expr {[$pin_box xMax] + round(0.1 * $dbu)}]
-    set column_lly [expr {[$pin_box yMin] - round(0.1 * $dbu)}]
-    set opened 0
-    foreach obstruction [$block getObstructions] {
-      set box [$obstruction getBBox]
-      set layer [$box getTechLayer]
-      if {[$layer getName] ni {M4 M5}} { continue }
-      if {[$box xMax] <= $column_llx || [$box xMin] >= $column_urx || [$box yMax] <= $column_lly \
-        || [$box yMin] >= [$pin_box yMax] + round(0.1 * $dbu) && [$layer getName] eq "M4"} { continue }
-      if {[$box yMax] <= $column_lly} { continue }
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] llx lly urx ury
-      # only the part above the column's foot is cut
-      odb::dbObstruction_destroy $obstruction
-      set cut_lly [expr {max($lly, $column_lly)}]
-      if {$cut_lly > $lly} { odb::dbObstruction_create $block $layer $llx $lly $urx $cut_lly }
-      if {$llx < $column_llx} { odb::dbObstruction_create $block $layer $llx $cut_lly $column_llx $ury }
-      if {$urx > $column_urx} { odb::dbObstruction_create $block $layer $column_urx $cut_lly $urx $ury }
-      incr opened
-    }
-    if {$opened > 0} {
-      lappend moved_nets [$iterm getNet]
-      utl::info FLW 980 "routed ECO: keep-out opened over the sensor's pin [[$iterm getMTerm] getName] ($opened blockages cut)"
-    }
-  }
-}
+# The sensor keep-out's openings over its pins are made in the floorplan
+# (flow/mtt_top/floorplan.tcl, the clock pin's among them, on M5 only 0.35 um
+# above each pin). This ECO used to cut the blockages over each pin up to the
+# keep-out's top, which opened tall M5 columns again: on the fourth build the
+# step was found reopening all eleven columns before its full route, and it
+# is gone.
 
 # late gated branches (the top)
 # The tree builder balances the branches behind clock gates only coarsely. A
@@ -517,8 +487,25 @@ if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
   }
   foreach repair $::env(ECO_REPAIR) {
     switch $repair {
-      design { repair_design -slew_margin 10 -cap_margin 10 }
-      setup { repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -skip_gate_cloning -skip_pin_swap -skip_buffer_removal }
+      design {
+        # ECO_SLEW_MARGIN (percent, default 10) and ECO_MAX_FANOUT: repair_design
+        # finds its misses on sign-off's parasitics but sizes its buffering on
+        # its own estimates, which read the routed slew of long and
+        # high-fanout nets about half as high (192 against 426 ps on the
+        # scan enable's branch place26041, fourth build).
+        set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+        if {[info exists ::env(ECO_MAX_FANOUT)]} { set_max_fanout $::env(ECO_MAX_FANOUT) [current_design] }
+        repair_design -slew_margin $slew_margin -cap_margin 10
+      }
+      setup {
+        # With ECO_SETUP_RESTRUCTURE (the top, whose ECO routes every net
+        # again), gate cloning and pin swaps are allowed too.
+        if {[info exists ::env(ECO_SETUP_RESTRUCTURE)] && $::env(ECO_SETUP_RESTRUCTURE)} {
+          repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -skip_buffer_removal
+        } else {
+          repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+        }
+      }
       hold { repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -max_buffer_percent 5 }
       default { utl::error FLW 977 "routed ECO: no repair $repair" }
     }
