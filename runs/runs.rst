@@ -308,3 +308,14 @@ Area is the standard-cell area without SRAMs.
      - 55,063
      - 8,778.1
      - ``fourth_pass.rst``
+   * - mtt_slice, second routed ECO (setup repair on sign-off's parasitics)
+     - 5b41c4a flow
+     - GDS and sign-off (PASS)
+     - +0.04
+     - 0
+     - +10.3
+     - 0
+     - 0
+     -
+     - 3,608.7
+     - ``fifth_pass.rst``

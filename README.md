@@ -14,8 +14,8 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
-The design is not signed off.
-The slice was rebuilt from an empty `build/`, taken through its routed ECO and run through sign-off on commit 35543db: SIGNOFF OPEN, 28 checks passed, `slack` open at -17.7 ps on two endpoints of the split stage's recurrence (`runs/second_pass.rst`); its sign-off was run again on the same layout after the top's fourth build (SIGNOFF OPEN, 27 checks passed, the same miss), since the top's `levels` check found the slice's report older than the RTL change of 1a34c5d.
+The slice is signed off: `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`, layout of the flow of commit 5b41c4a: the slice routed on 35543db, its first routed ECO, then a second routed ECO that sized its read-data path on sign-off's parasitics, `runs/fifth_pass.rst`). Its setup margin is +0.04 ps at the slow corner, hold +10.3 ps at the fast corner.
+The top is not signed off.
 The top's fourth build (synthesis to GDS on the flow of commit 1a34c5d, detailed route at 12 threads, no routed ECO) was judged by a whole sign-off run (`build/signoff/mtt_top`, record `runs/fourth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF FAIL, 25 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl` and `ir`; `slack`, `clocks` and `electrical` are open and `levels` failed on the slice's older report; rerun alone after the slice's new run, `levels` reads OPEN.
 Against the third pass, func hold, port skew, the `axi_araddr` output miss and the sensor keep-out are closed; shift hold at the register port and data slew are worse, because no routed ECO on sign-off's parasitics followed this route.
 The make targets at HEAD differ from what built this layout in two ways: `flow/scripts/clock_leaves.tcl` splits leaves that carry the tree builder's dummy loads (22e090b, after this build's clock tree), and `make -f flow/Makefile top-final` runs the top's routed ECO, which this build skipped for time.
@@ -37,13 +37,13 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.3% routed | `scripts/check_floorplan.tcl`, `runs/second_pass.rst` |
 | Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/fourth_pass.rst` |
 | Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/fourth_pass.rst` |
-| Slice setup, slow corner | met | -17.7 ps, 2 endpoints (TNS -25.1 ps), in the split stage's recurrence, after the routed ECO (first pass -68.9 ps, 173 endpoints) | sign-off, `runs/second_pass.rst` |
-| Slice hold, fast corner | met | +10.3 ps | sign-off, `runs/second_pass.rst` |
-| Slice clock-pin slew, typical corner | at most 60 ps | 53.2 ps (first pass 82.8 ps on 16 pins) | sign-off, `runs/second_pass.rst` |
-| Slice port skew | at most 50 ps | 29.1 ps at the slow corner | sign-off, `runs/second_pass.rst` |
-| Slice data slew | at most 0.32 ns | 0.312 ns at the slow corner (first pass 0.357 ns on 20 pins) | sign-off, `runs/second_pass.rst` |
-| Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.28% (estimate: SRAM power from the limits) | sign-off, `runs/second_pass.rst` |
-| Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/second_pass.rst` |
+| Slice setup, slow corner | met | +0.04 ps (`g_extent_bank[0]` read data into `u_split.remaining_pages[18]`), after the second routed ECO (first pass -68.9 ps on 173 endpoints; -17.7 ps after the first ECO) | sign-off, `runs/fifth_pass.rst` |
+| Slice hold, fast corner | met | +10.3 ps | sign-off, `runs/fifth_pass.rst` |
+| Slice clock-pin slew, typical corner | at most 60 ps | 53.2 ps (first pass 82.8 ps on 16 pins) | sign-off, `runs/fifth_pass.rst` |
+| Slice port skew | at most 50 ps | 29.2 ps at the slow corner | sign-off, `runs/fifth_pass.rst` |
+| Slice data slew | at most 0.32 ns | 0.312 ns at the slow corner (first pass 0.357 ns on 20 pins) | sign-off, `runs/fifth_pass.rst` |
+| Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.28% (estimate: SRAM power from the limits) | sign-off, `runs/fifth_pass.rst` |
+| Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/fifth_pass.rst` |
 | Top power, typical corner, bench workload | | 304.5 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/fourth_pass.rst` |
 | SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 7.4%, both routed | `scripts/check_targets.tcl`, `runs/fourth_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
@@ -79,6 +79,8 @@ Done:
 
 - Third pass (`runs/third_pass.rst`): the top routed on the slice's final views, a routed ECO on sign-off's own parasitics run as stages (`flow/scripts/routed_eco.tcl`, `eco_route.tcl`), the GDS merge fixed so that the slice is drawn as in its own GDS (`flow/scripts/gds_cells.py`); on that layout `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl` and `ir` pass, the sensor's supply drop and the clock-pin slew are met, and flat timing passes in `shift`. The slice-boundary table of `doc/integration.rst` is generated by `make boundary`.
 
+- Slice signed off (`runs/fifth_pass.rst`): a second routed ECO sized the extent banks' read-data path on sign-off's parasitics (3 cells sized up, 4 to another flavour, 14 nets routed again); SIGNOFF PASS, 28 checks.
+
 - Fourth build (`runs/fourth_pass.rst`): the top built again from synthesis with the AXI address registers on the free tree, the clock estimate calibrated against sign-off's SPEF (M5), clock gates moved to their registers, the delay cells barred from slew repair and short sensor pin openings; func hold, port skew, the `axi_araddr` output and the sensor keep-out closed, every target check passes, and the top's scan-shift bench passes within its new 60-minute limit.
 
 Open:
@@ -86,10 +88,10 @@ Open:
 - Top timing (`signoff/pending`): func setup -123.5 ps on the read issue's load enable into `araddr_line` (from `rresp`, behind the gated rdata branch), output setup -46.2 ps on 7 scan outputs, shift hold -147.3 ps from `reg_addr` into the register port (repaired by the third build's ECO, not run on this layout). Flat timing fails on the same setup path and on shift hold (-31.6 ps).
 - Top electrical: data slew 0.761 ns on 1,349 pins behind the placement's buffers of the scan enable and of select lines with 50 to 130 loads; one pin at 23.5 fF.
 - Top clocks: clock-pin slew 164.1 ps on the 8 pins of one register-port leaf that the tree builder's dummy load kept from being split (fixed in 22e090b, not yet built). The aim of about 450 ps of insertion delay is not reached (569.7 ps mean in flat timing, slow corner).
-- `levels` stays open while the slice is OPEN.
-- Slice: setup -17.7 ps on two endpoints of the split recurrence (three attempts in `runs/second_pass.rst`); a probe shows that one extent bank's paths into and out of it sum to -7.0 ps, so its read-data path has to become faster (`runs/fourth_pass.rst`).
+- `levels` at the top reads the slice's report; the slice now passes, and the top's `levels` has not been run on it yet.
+- Slice: signed off with +0.04 ps of setup margin; a change anywhere near the extent banks' read data will need that margin looked at again.
 - Hand-off: `make handoff` passes its check on the fourth build (37 files, `runs/fourth_pass.rst`), which is not signed off; the release run waits for a signed-off layout.
-- Next: a routed ECO of the fourth build on sign-off's parasitics (slew, shift list, the leaf split, setup), then the slice; then the release run.
+- Next: the top's routed ECO of the fourth build on sign-off's parasitics (slew with a margin and a fanout limit, the shift list, the leaf split, setup) is routing on the flow of 5b41c4a; then its sign-off, then the release run.
 
 Known weaknesses:
 
