@@ -125,6 +125,7 @@ top-place: top-floorplan
 top-final: top-place
 	$(ORFS_TOP) $(TOP_RESULTS)/5_2_route.odb
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2
 
 # routed ECO of the top
 # The flow's placement estimates at the top differ from sign-off's extraction
@@ -182,6 +183,49 @@ top-eco: top-eco-inputs
 .PHONY: top-eco-edit
 top-eco-edit:
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco $(TOP_ECO_SETTINGS)
+
+# second routed ECO of the top, from the first one's routed database
+# (5_2_route_eco1.odb), on the parasitics of a slack run of sign-off on it.
+# The first ECO's fanout limit deepened the owner table's select trees and
+# its full route changed every wire; its slew repair left BUFx2 repeaters on
+# wires of 80 to 146 um. This one repairs slew with a 20% margin and no
+# fanout limit, then setup and hold, moves the clock leaves whose pins read over ECO_CLOCK_SLEW to their
+# sinks (a copy that its leaf split had left 40 to 95 um from its sinks), and
+# routes only the nets it touches and those of their row neighbours within
+# TOP_ECO2_REACH um.
+TOP_ECO1_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.eco1
+TOP_ECO2_HOLD_LISTS = $(TOP_RESULTS)/5_2_eco1_shift_slow.txt $(TOP_RESULTS)/5_2_eco1_shift_fast.txt
+TOP_ECO2_REACH = 3
+TOP_ECO2_SETTINGS = ECO_SOURCE=5_2_route_eco1.odb ECO_SPEF_DIR=$(TOP_ECO1_RUN)/parasitics ECO_REPAIR="design setup hold" \
+	ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_ECO2_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 \
+	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO2_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=20
+.PHONY: top-eco2 top-eco2-inputs
+top-eco2-inputs:
+	[ -f $(TOP_RESULTS)/5_2_route_eco1.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb
+	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
+	  -D odb=$(TOP_RESULTS)/5_2_route_eco1.odb --out $(TOP_ECO1_RUN)
+	for code in SS FF; do test -s $(TOP_ECO1_RUN)/parasitics/$$code.spef || exit 1; done
+	for name in slow fast; do \
+	  MTT_TEST_CASE_FREE=1 SURVEY_CONSTANT_INPUTS="scan_en test_mode" \
+	  FLOW_HOME=$(FLOW_HOME) SURVEY_DB=$(TOP_RESULTS)/5_2_route_eco1.odb CORNER=$$name MODE=shift \
+	    SURVEY_PARASITICS=$(TOP_ECO1_RUN)/parasitics SURVEY_LIST=$(TOP_RESULTS)/5_2_eco1_shift_$$name.txt \
+	    openroad -exit -threads $(TOP_THREADS) $(PROJECT_DIR)/scripts/timing_survey.tcl \
+	    > $(TOP_LOGS)/5_2_survey_eco1_shift_$$name.log 2>&1 || exit 1; \
+	done
+
+top-eco2: top-eco2-inputs
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2-edit
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2-route
+
+.PHONY: top-eco2-edit top-eco2-route
+top-eco2-edit:
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco2 $(TOP_ECO2_SETTINGS)
+
+top-eco2-route:
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route TOP_ECO_ROUTE_ALL=0 TOP_ECO_REACH=$(TOP_ECO2_REACH)
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
+	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 
 # The ECO's detailed route, from 5_2_eco_placed.odb. On DRT-1231 (a pin
 # without access point, on a net the ECO did not touch) the pin is listed in

@@ -34,3 +34,24 @@ The slice's views were written again from the new final database (``make -f flow
      - 27 pass
      - 27 pass; ``slack`` failed only on its pending row, which this pass removed
 
+The top: routed ECO of the fourth build
+---------------------------------------
+
+Causes read off the fourth build's sign-off
+  An OpenROAD probe (not committed) of the final database listed the drivers of the 1,349 pins over the slew limit: 263 nets.
+  26 are placement buffers with 27 to 132 loads (the scan enable's tree and select lines), 34 are nets of 4 loads spanning more than 150 um (BUFx3 drivers), and 164 are nets of one or two loads longer than 60 um from x1 drivers (64 INVx1, 52 SDFHx1 outputs).
+  The ECO's slew repair finds them on sign-off's parasitics but sizes its buffering on its own estimates, which read such nets about half as high as the routed wires.
+
+  The ECO's first step cut the sensor keep-out's M4 and M5 blockages over each sensor pin up to the keep-out's north edge.
+  Since 1a34c5d the floorplan makes those openings itself, 0.35 um tall on M5, so the step reopened the tall columns through which other nets had entered the keep-out on the third build.
+  A dry start of the ECO on this build logged all eleven columns cut; the step is removed (5b41c4a).
+
+Settings (5b41c4a)
+  ``make -f flow/Makefile top-eco`` with ``repair_design`` at a 30% slew margin and a fanout limit of 32 (``set_max_fanout`` in the ECO's session only; sign-off's constraints have none), ``repair_timing -setup`` with gate cloning and pin swaps allowed (the top's ECO routes every net again), ``repair_timing -hold``, the shift lists, leaf splits, and the full route on the global-route guides with the clock wires kept.
+
+The ECO's edits (log ``5_2_routed_eco.log``)
+  On sign-off's SPEF of the routed database before it (slack run ``build/signoff/mtt_top.pre_eco``: the same -123.5 ps as the whole sign-off): leaf splits of three leaves (the register port's command_addr leaf among them); ``repair_design`` found 1,766 slew and 434 fanout violations, resized 541 cells and inserted 2,370 buffers on 1,845 nets; setup read -123.5 ps before, -137.9 ps after the slew repair and -77.2 ps after ``repair_timing -setup`` (42 cells resized, 3 endpoints left in its own reading); hold after the hold repair +9.9 ps slow and +1.1 ps fast; 645 hold buffers from the shift lists; 3,602 cells placed again.
+
+Route
+  ``top-eco-route``, 11 threads: 2 h 20 min, violations 25,439, 4,123, 3,414, 43, 3, 3 and 0; 1,499,964 um of wire (1,455,910 before). Fill, the final report, the GDS and ``flow/scripts/gds_cells.py`` (219 cells redrawn) followed.
+
