@@ -495,7 +495,7 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
 
 .. boundary table start
 
-.. list-table:: Worst flat-timing slack at each slice boundary (ps), fourth pass, the top built on 1a34c5d without a routed ECO (sign-off run of 25 Dec 2026), slice of 35543db
+.. list-table:: Worst flat-timing slack at each slice boundary (ps), fifth pass, the top's fourth build after its first routed ECO (flow of 5b41c4a, sign-off run of 25 Dec 2026), slice after its second routed ECO (signed off)
    :header-rows: 1
 
    * - Group, check
@@ -508,95 +508,95 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
      - ``u_slice3`` R180, slow
      - ``u_slice3`` R180, fast
    * - Dispatch, setup
-     - 342.2
-     - 633.8
-     - 229.0
-     - 571.7
-     - 351.2
-     - 632.8
-     - 288.8
-     - 609.0
+     - 329.8
+     - 622.1
+     - 228.9
+     - 571.6
+     - 340.8
+     - 623.2
+     - 289.2
+     - 609.6
    * - Dispatch, hold
-     - 93.4
-     - 6.2
-     - 102.3
-     - 14.3
-     - 125.8
-     - 22.2
-     - 104.6
-     - 14.7
-   * - Segment, setup
-     - 426.3
-     - 666.2
-     - 370.0
-     - 629.3
-     - 424.3
-     - 664.3
-     - 397.8
-     - 650.8
-   * - Segment, hold
-     - 61.8
-     - 19.2
-     - 68.5
-     - 30.1
-     - 64.7
-     - 14.3
      - 79.3
-     - 31.7
+     - -6.9
+     - 103.5
+     - 14.1
+     - 113.0
+     - 10.8
+     - 104.2
+     - 14.0
+   * - Segment, setup
+     - 413.4
+     - 654.2
+     - 375.6
+     - 632.0
+     - 411.2
+     - 653.1
+     - 402.7
+     - 653.6
+   * - Segment, hold
+     - 72.5
+     - 8.7
+     - 64.3
+     - 30.6
+     - 73.0
+     - 4.4
+     - 74.6
+     - 34.0
    * - Fill, setup
-     - 190.4
-     - 514.3
-     - 198.0
-     - 525.4
-     - 268.4
-     - 604.4
-     - 267.7
-     - 622.5
+     - 203.4
+     - 527.1
+     - 251.1
+     - 535.3
+     - 284.2
+     - 604.1
+     - 310.4
+     - 624.6
    * - Fill, hold
-     - 225.8
-     - 96.5
+     - 211.3
+     - 94.3
      - 166.4
-     - 61.4
-     - 155.9
-     - 64.9
-     - 143.6
-     - 40.0
+     - 60.0
+     - 149.5
+     - 59.4
+     - 143.1
+     - 39.6
    * - Reset and test in ``func``, setup
-     - -20.0
-     - 165.8
-     - 30.9
-     - 213.6
-     - 7.8
-     - 186.9
-     - 32.2
-     - 219.3
+     - -41.2
+     - 143.7
+     - 23.7
+     - 209.5
+     - -5.2
+     - 192.4
+     - 25.8
+     - 220.2
    * - Reset and test in ``func``, hold
-     - 201.3
-     - 60.1
-     - 299.1
-     - 142.0
-     - 185.1
-     - 51.1
-     - 292.4
-     - 131.3
+     - 193.0
+     - 51.7
+     - 298.5
+     - 140.5
+     - 179.3
+     - 44.9
+     - 292.1
+     - 130.1
    * - Reset and test in ``shift``, setup
-     - 4529.1
-     - 4765.6
-     - 4423.9
-     - 4678.0
-     - 4542.2
-     - 4774.4
-     - 4432.8
-     - 4690.0
+     - 4534.2
+     - 4772.2
+     - 4422.2
+     - 4677.5
+     - 4544.8
+     - 4778.6
+     - 4430.8
+     - 4689.3
    * - Reset and test in ``shift``, hold
-     - 201.3
-     - 60.1
-     - 299.1
-     - 142.0
-     - 185.1
-     - 51.1
-     - 292.4
-     - 131.3
+     - 193.0
+     - 51.7
+     - 298.5
+     - 140.5
+     - 179.3
+     - 44.9
+     - 292.1
+     - 130.1
 
 .. boundary table end
 

@@ -55,3 +55,51 @@ The ECO's edits (log ``5_2_routed_eco.log``)
 Route
   ``top-eco-route``, 11 threads: 2 h 20 min, violations 25,439, 4,123, 3,414, 43, 3, 3 and 0; 1,499,964 um of wire (1,455,910 before). Fill, the final report, the GDS and ``flow/scripts/gds_cells.py`` (219 cells redrawn) followed.
 
+Results after the first ECO
+  Whole sign-off with ``--record`` (``build/signoff/mtt_top``, 8 threads, 44 minutes): SIGNOFF OPEN, 26 checks pass, ``levels`` among them now that the slice passes; ``slack``, ``clocks`` and ``electrical`` open under their pending rows.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Check
+       - Fourth build, no ECO
+       - After the first ECO and its full route
+     * - slack, func setup (slow)
+       - -123.5 ps, 62 endpoints
+       - -349.4 ps, 337 endpoints (TNS -26.1 ns in flat timing)
+     * - slack, func setup (typical)
+       - met
+       - -11.9 ps, 1 endpoint
+     * - slack, output setup (slow)
+       - -46.2 ps, 7
+       - -66.9 ps, 10 scan outputs
+     * - slack, func hold
+       - met (+1.2 ps fast)
+       - -2.6 ps fast, 3 owner-table scan inputs
+     * - slack, shift hold
+       - -147.3 ps slow, 146 endpoints; -99.7 ps fast
+       - -16.1 ps slow, -23.2 ps typical, -49.7 ps fast, 11 to 12 endpoints
+     * - clocks
+       - clock-pin slew 164.1 ps on 8 pins
+       - clock-pin slew 124.4 ps on 2 pins; shift port skew 251.3 ps (limit 250) on one register
+     * - electrical
+       - slew 0.761 ns on 1,349 pins; 23.5 fF on 1 pin
+       - slew 0.837 ns on 283 pins; 54.9 fF on 1 pin (limit 46.08)
+     * - ir
+       - 1.31%
+       - VDD 0.77%, VSS 1.31%
+     * - cells, wire
+       - 8,778.1 um2, 1,455,910 um
+       - 9,018.6 um2, 1,499,964 um
+     * - power (typical, estimate)
+       - 304.5 mW
+       - 305.1 mW
+
+  Own checks (``build/own``): flat timing passes in shift at both corners for the first time (hold +38.0 ps slow, +4.4 ps fast), fails in func (setup -349.4 ps slow, hold -6.9 ps fast on dispatch data into ``u_slice0``'s request buffer); scan shift passes (16 chains, 1,756 to 1,762 flops); four-state passes; ``make -f flow/Makefile top-targets`` passes (keep-out 0 shapes over 60,672 routed nets, sensor drop VDD 0.35% and VSS 0.33%, SLVT 7.5%). ``make boundary`` wrote the table of ``doc/integration.rst``: the worst cell is the dispatch hold at ``u_slice0``, fast corner, -6.9 ps.
+
+What the first ECO did wrong
+  - The fanout limit of 32 was not timing-aware: its buffer trees put another level into the owner table's select lines (``u_miss_control.block``), and 180 of the 337 setup misses sit behind them.
+  - Its slew repair placed repeaters by estimate. One (``wire33711``) stands in the row just south of the sensor keep-out, and its input wire from ``_48497_`` (OR3x1) was routed 279 um for a span of 42 um: 54.9 fF, 0.62 ns of slew, the worst setup path. Twenty BUFx2 repeaters drive 80 to 146 um.
+  - Its leaf split left a copy of the register port's command leaf 137 um of wire from ``command_addr[9]``.
+  - The full route changed every signal wire, so the setup repair made on the old wires (-77.2 ps in its own reading) did not hold.
+

@@ -319,3 +319,14 @@ Area is the standard-cell area without SRAMs.
      -
      - 3,608.7
      - ``fifth_pass.rst``
+   * - mtt_top, fourth build after its first routed ECO and full route
+     - 5b41c4a flow
+     - GDS and sign-off (OPEN)
+     - -349.4 (output -66.9)
+     - -26,059 (flat timing)
+     - -2.6 in func (shift -49.7)
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     -
+     - 9,018.6
+     - ``fifth_pass.rst``
