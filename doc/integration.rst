@@ -5,7 +5,7 @@ Twite-MTT integration notes
 It contains four copies of the hardened slice ``mtt_slice`` (333.83 x 102.60 um), whose layout is merged into the top's GDS, the analog team's thermal sensor ``u_sensor`` as a black box, and 46 SRAMs of the kit's ``fakeram_256x128`` and ``fakeram7_64x256`` cells.
 What is seen at its ports and registers is specified in the Twite-MTT interface, and its floorplan, clocking and budgets in the Twite-MTT plan.
 
-The block is not signed off.
+The slice is signed off (run record Fifth pass); the top is not.
 Layout figures on this page marked (first full pass) come from the run record First full pass of both levels, built from commit b599964 with the two fixes of commit 0b4a6c7 for the top's final report and GDS, and they will change with the next build.
 Figures that rest on the SRAMs' typical-only views, on the slice's timing views or on the sensor's own views are estimates.
 
@@ -371,7 +371,7 @@ A chip grid that feeds the block more sparsely will give a larger drop than the 
 For the drop analysis every SRAM is taken as active, adding 3.0 mW to each 256 x 128 macro and 2.0 mW to each 64 x 256 macro, and the sensor adds its 1.5 mA as 1.05 mW.
 The 2% static drop per rail is shared out as 1.5% for the top and 0.5% for each slice, since the drops of the levels add.
 
-.. list-table:: Static drop at the typical corner (first full pass, estimate)
+.. list-table:: Static drop at the typical corner (run record Fifth pass: the slice as signed off, the top after its first routed ECO, which is not signed off; estimate)
    :header-rows: 1
 
    * - Place
@@ -379,22 +379,25 @@ The 2% static drop per rail is shared out as 1.5% for the top and 0.5% for each 
      - Drop
    * - Top, ``VDD``
      - 1.5%
-     - 2.54%
+     - 0.77%
    * - Top, ``VSS``
      - 1.5%
-     - 3.88%
-   * - Slice alone, worse rail
+     - 1.31% (worst inside ``u_slice2``)
+   * - Slice alone, ``VDD``
      - 0.5%
-     - 0.34%
+     - 0.37%
+   * - Slice alone, ``VSS``
+     - 0.5%
+     - 0.28%
    * - Sensor supply pins, ``VDD``
      - 1%
-     - 0.69% (4.82 mV of 0.700 V)
+     - 0.35% (2.45 mV of 0.700 V)
    * - Sensor supply pins, ``VSS``
      - 1%
-     - 1.02% (7.15 mV of 0.700 V)
+     - 0.33% (2.33 mV of 0.700 V)
 
-The top's drop is worst inside ``u_slice2`` and ``u_slice3``, and it misses its limit on both rails, as the sensor's ``VSS`` drop does.
-The top drew 300.5 mW at the typical corner on the bench workload, 266.4 mW of it in the macros, and one slice alone 57.8 mW (first full pass, estimates from the SRAMs' typical-only views and the slice's Liberty).
+On the first full pass the top read 2.54% and 3.88% and the sensor's ``VSS`` pins 1.02%; the supply grid was designed again on the second pass.
+The top drew 305.1 mW at the typical corner on the bench workload and one slice alone 58.2 mW (same runs; estimates from the SRAMs' typical-only views and the slice's Liberty).
 
 Slices
 ------

@@ -103,3 +103,24 @@ What the first ECO did wrong
   - Its leaf split left a copy of the register port's command leaf 137 um of wire from ``command_addr[9]``.
   - The full route changed every signal wire, so the setup repair made on the old wires (-77.2 ps in its own reading) did not hold.
 
+The top: second routed ECO
+--------------------------
+
+``make -f flow/Makefile top-eco2`` (213e734) starts from the first ECO's routed database (``5_2_route_eco1.odb``): a slack run of sign-off on it (``build/signoff/mtt_top.eco1``, the same -349.4 ps), the shift survey on its parasitics (14 hold endpoints at each corner), then ``flow/scripts/routed_eco.tcl`` with ``repair_design`` at a 20% slew margin and no fanout limit, ``repair_timing -setup`` without pin swaps or gate cloning, ``repair_timing -hold``, the shift lists, leaves over 50 ps moved to their sinks and no leaf split; only the touched nets and those of their row neighbours within 3 um are routed again.
+
+The edits (log ``5_2_routed_eco2.log``, 4 threads, under 3 minutes):
+
+- one leaf moved: the split copy ``eco_leaf_split_5``, from (300.08, 109.08) to its sink ``command_addr[9]`` at (339.97, 41.59) um;
+- ``repair_design``: 326 slew and 1 capacitance violations, 78 cells resized, 335 buffers on 301 nets;
+- ``repair_timing -setup``: 220 endpoints; 228 cells resized (73 up, 155 to SLVT); its own reading went from -349.4 to -85.7 ps (slow), not all repaired;
+- ``repair_timing -hold``: 5 buffers; hold +21.6 ps slow and +0.7 ps fast; 43 hold buffers from the shift lists;
+- 516 cells placed again, wires of 6,096 neighbouring nets taken up, 6,941 nets to route.
+
+The read issue's path: an RTL change for the next build
+-------------------------------------------------------
+
+The fourth build's worst path before any ECO ran from ``u_walker.u_axi_reader.rresp[0]``, on the rdata gate's branch (595 ps at the slow corner), through the read issue's enable into ``araddr_line``, on the free tree since 1a34c5d (481 ps).
+``rresp`` is read only together with ``rvalid``, which is set only in the cycle after a load of the gated read-data registers, so a response register on the free tree that loads every cycle holds the same value whenever it is read.
+Branch ``exp-rresp`` (1ef158b) makes that change in ``rtl/mtt_axi_reader.sv``; ``signoff run signoff/mtt_top.toml --only design,bench`` passes on it (14 and 16 items, the same bench figures as on main).
+It needs a new build of the top from synthesis, so it is not on main; no layout has been built from it.
+
