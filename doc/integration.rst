@@ -498,7 +498,7 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
 
 .. boundary table start
 
-.. list-table:: Worst flat-timing slack at each slice boundary (ps), fifth pass, the top's fourth build after its first routed ECO (flow of 5b41c4a, sign-off run of 25 Dec 2026), slice after its second routed ECO (signed off)
+.. list-table:: Worst flat-timing slack at each slice boundary (ps), fifth pass, the top's fourth build after its second routed ECO (flow of 213e734, sign-off run of 25 Dec 2026), slice after its second routed ECO (signed off)
    :header-rows: 1
 
    * - Group, check
@@ -511,95 +511,95 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
      - ``u_slice3`` R180, slow
      - ``u_slice3`` R180, fast
    * - Dispatch, setup
-     - 329.8
-     - 622.1
-     - 228.9
-     - 571.6
-     - 340.8
-     - 623.2
-     - 289.2
-     - 609.6
+     - 338.4
+     - 629.6
+     - 234.6
+     - 577.9
+     - 348.1
+     - 629.5
+     - 299.3
+     - 617.7
    * - Dispatch, hold
-     - 79.3
-     - -6.9
-     - 103.5
-     - 14.1
-     - 113.0
-     - 10.8
-     - 104.2
-     - 14.0
+     - 88.6
+     - 1.6
+     - 110.7
+     - 20.9
+     - 120.3
+     - 17.1
+     - 112.0
+     - 20.5
    * - Segment, setup
-     - 413.4
-     - 654.2
-     - 375.6
-     - 632.0
-     - 411.2
-     - 653.1
-     - 402.7
-     - 653.6
+     - 422.0
+     - 662.1
+     - 384.4
+     - 639.4
+     - 420.5
+     - 660.3
+     - 411.0
+     - 660.8
    * - Segment, hold
-     - 72.5
-     - 8.7
-     - 64.3
-     - 30.6
-     - 73.0
-     - 4.4
-     - 74.6
-     - 34.0
+     - 62.0
+     - 16.5
+     - 51.9
+     - 21.1
+     - 64.0
+     - 10.7
+     - 64.6
+     - 27.9
    * - Fill, setup
-     - 203.4
-     - 527.1
-     - 251.1
-     - 535.3
-     - 284.2
-     - 604.1
-     - 310.4
-     - 624.6
+     - 211.4
+     - 517.2
+     - 240.1
+     - 526.5
+     - 293.6
+     - 612.3
+     - 300.4
+     - 616.5
    * - Fill, hold
-     - 211.3
-     - 94.3
-     - 166.4
-     - 60.0
-     - 149.5
-     - 59.4
-     - 143.1
-     - 39.6
+     - 217.9
+     - 99.6
+     - 175.0
+     - 67.3
+     - 160.1
+     - 68.7
+     - 151.9
+     - 47.1
    * - Reset and test in ``func``, setup
-     - -41.2
-     - 143.7
-     - 23.7
-     - 209.5
-     - -5.2
-     - 192.4
-     - 25.8
-     - 220.2
+     - -34.8
+     - 147.8
+     - 29.0
+     - 213.1
+     - 42.7
+     - 211.6
+     - 37.1
+     - 224.4
    * - Reset and test in ``func``, hold
-     - 193.0
-     - 51.7
-     - 298.5
-     - 140.5
-     - 179.3
-     - 44.9
-     - 292.1
-     - 130.1
+     - 200.1
+     - 57.7
+     - 305.0
+     - 145.8
+     - 186.4
+     - 50.9
+     - 298.6
+     - 135.4
    * - Reset and test in ``shift``, setup
-     - 4534.2
-     - 4772.2
-     - 4422.2
-     - 4677.5
-     - 4544.8
-     - 4778.6
-     - 4430.8
-     - 4689.3
+     - 4525.6
+     - 4765.0
+     - 4414.0
+     - 4671.0
+     - 4536.1
+     - 4771.5
+     - 4422.5
+     - 4682.8
    * - Reset and test in ``shift``, hold
-     - 193.0
-     - 51.7
-     - 298.5
-     - 140.5
-     - 179.3
-     - 44.9
-     - 292.1
-     - 130.1
+     - 200.1
+     - 57.7
+     - 305.0
+     - 145.8
+     - 186.4
+     - 50.9
+     - 298.6
+     - 135.4
 
 .. boundary table end
 

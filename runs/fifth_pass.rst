@@ -124,3 +124,49 @@ The fourth build's worst path before any ECO ran from ``u_walker.u_axi_reader.rr
 Branch ``exp-rresp`` (1ef158b) makes that change in ``rtl/mtt_axi_reader.sv``; ``signoff run signoff/mtt_top.toml --only design,bench`` passes on it (14 and 16 items, the same bench figures as on main).
 It needs a new build of the top from synthesis, so it is not on main; no layout has been built from it.
 
+Route (``top-eco2-route``, 11 threads, incremental): 1 h 54 min, no DRT-1231 stop; violations 18,223, 2,051, 1,567, 43, 7, 6, 6 and 0; 1,497,665 um of wire. Fill, the final report, the GDS and ``flow/scripts/gds_cells.py`` followed.
+
+Results after the second ECO
+  Whole sign-off with ``--record`` (``build/signoff/mtt_top``, 8 threads, 39 minutes): SIGNOFF OPEN, 26 checks pass; ``slack``, ``clocks`` and ``electrical`` open under their pending rows.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Check
+       - After the first ECO
+       - After the second ECO
+     * - slack, func setup (slow)
+       - -349.4 ps, 337 endpoints
+       - -39.0 ps, 4 endpoints (``scan_in[8]`` into ``u_payload_station1.out_data[951]``'s scan input; ``scan_in[15]`` -8.4 ps; two functional paths within -2.8 ps)
+     * - slack, func setup (typical)
+       - -11.9 ps, 1
+       - met (+59.5 ps)
+     * - slack, output setup (slow)
+       - -66.9 ps, 10
+       - -57.0 ps, 3 (``u_slice0/scan_out[3]``, ``[2]``, ``[1]``)
+     * - slack, hold, func and shift
+       - -2.6 ps func fast; shift -16.1, -23.2, -49.7 ps
+       - met at every corner in both modes (worst +2.8 ps, fast)
+     * - clocks
+       - clock-pin slew 124.4 ps on 2 pins; shift port skew 251.3 ps
+       - clock-pin slew 66.9 ps on 1 pin (``read_hold1[4]``); port skew met
+     * - electrical
+       - slew 0.837 ns on 283 pins; 54.9 fF on 1 pin
+       - slew 0.841 ns on 68 pins; capacitance met
+     * - ir
+       - VDD 0.77%, VSS 1.31%
+       - VDD 0.77%, VSS 1.31%
+     * - cells, wire, power (typical, estimate)
+       - 9,018.6 um2, 1,499,964 um, 305.1 mW
+       - 9,073.5 um2, 1,497,665 um, 305.1 mW
+
+  The remaining slew misses are 47 inverters on the payload bus (``pld_data1``, single loads 25 to 78 um apart, routed longer through the spine) and nets whose two ends lie on either side of the sensor keep-out, routed far round it (``net24333`` 338 um for an 81 um span, ``test_mode`` 551 um): an OpenROAD probe of the final database, not committed.
+  The output misses are the slice's own 544 ps from its clock pin to ``scan_out``, then 240 ps of repeaters and wire to the top's pins.
+
+  Own checks (``build/own``): flat timing passes in func at the fast corner (hold +1.6 ps) and in shift at both corners (hold +31.4 ps slow, +10.7 ps fast), fails in func at the slow corner (setup -63.4 ps, TNS -0.83 ns); scan shift passes (16 chains); four-state passes; ``top-targets`` passes (keep-out 0 shapes over 61,059 routed nets, sensor drop VDD 0.35% and VSS 0.33%, SLVT 7.6%). ``make boundary``: the worst cell is ``u_slice0``'s scan output in func at the slow corner, -34.8 ps; every hold cell is met (dispatch at ``u_slice0``, fast, +1.6 ps).
+
+Attempts on the open rows
+  ``mtt_top:slack`` and ``mtt_top:electrical`` now have three routed ECOs on record: the third build's (``runs/third_pass.rst``) and this pass's two. The best figures are this pass's second. What limits them: scan inputs routed far to their first flops in func mode, the slice's own scan-output delay, and wires that route round the sensor keep-out or through the spine's payload bus. These are placement and floorplan causes, for the next build from synthesis, with the ``rresp`` change of ``exp-rresp``.
+
+Hand-off on this layout
+  ``make handoff`` after the second ECO's sign-off: ``HANDOFF PASS: every view in build/handoff matches the manifest of commit 2982b19`` (the manifest names the commit checked out when it ran; the docs of this landing were not yet committed). The layout is not signed off, so this is not the release hand-off.

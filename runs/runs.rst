@@ -330,3 +330,14 @@ Area is the standard-cell area without SRAMs.
      -
      - 9,018.6
      - ``fifth_pass.rst``
+   * - mtt_top, fourth build after its second routed ECO (incremental route)
+     - 213e734 flow
+     - GDS and sign-off (OPEN)
+     - -39.0 (output -57.0)
+     - -830 (flat timing)
+     - +2.8 in func and shift
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     -
+     - 9,073.5
+     - ``fifth_pass.rst``

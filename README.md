@@ -16,9 +16,9 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 The slice is signed off: `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`, layout of the flow of commit 5b41c4a: the slice routed on 35543db, its first routed ECO, then a second routed ECO that sized its read-data path on sign-off's parasitics, `runs/fifth_pass.rst`). Its setup margin is +0.04 ps at the slow corner, hold +10.3 ps at the fast corner.
 The top is not signed off.
-Its fourth build (synthesis to GDS on the flow of commit 1a34c5d) was taken through a routed ECO on sign-off's parasitics and a full route on the flow of 5b41c4a, and judged by a whole sign-off run (`build/signoff/mtt_top`, record `runs/fifth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl`, `ir` and `levels`; `slack`, `clocks` and `electrical` are open under their rows in `signoff/pending`.
-Against the build without an ECO (`runs/fourth_pass.rst`), slew misses went from 1,349 to 283 pins and shift hold from -147.3 to -49.7 ps, and flat timing now passes in shift; func setup got worse (-349.4 ps on 337 endpoints, against -123.5 ps on 62), through the ECO's fanout buffering and one badly placed repeater.
-A second routed ECO from that database (`make -f flow/Makefile top-eco2`, 213e734) is routing; `make -f flow/Makefile top-final` runs both.
+Its fourth build (synthesis to GDS on the flow of commit 1a34c5d) was taken through two routed ECOs on sign-off's parasitics (the first with a full route, on the flow of 5b41c4a; the second from the first one's database with an incremental route, on the flow of 213e734) and judged by a whole sign-off run (`build/signoff/mtt_top`, record `runs/fifth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl`, `ir` and `levels`; `slack`, `clocks` and `electrical` are open under their rows in `signoff/pending`.
+Against the build without an ECO (`runs/fourth_pass.rst`), func setup went from -123.5 ps on 62 endpoints to -39.0 ps on 4, hold is met in both modes at every corner (shift was -147.3 ps), slew misses went from 1,349 to 68 pins, and clock-pin slew from 164.1 ps on 8 pins to 66.9 ps on one.
+`make -f flow/Makefile top-final` runs both ECOs.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
@@ -33,7 +33,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
 | Slice cells | 24,000 estimated | 20,836 synthesized, 3,608.7 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/second_pass.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,517 synthesized, 33,688 logic cells after routing (sign-off count, limit 48,000), 9,018.6 um2 of cells after the routed ECO; 111,708 cells over both levels on the fourth build | sign-off, `runs/fifth_pass.rst`, `runs/fourth_pass.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,517 synthesized, 33,688 logic cells after routing (sign-off count, limit 48,000), 9,073.5 um2 of cells after the routed ECOs; 111,708 cells over both levels on the fourth build | sign-off, `runs/fifth_pass.rst`, `runs/fourth_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.3% routed | `scripts/check_floorplan.tcl`, `runs/second_pass.rst` |
 | Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/fifth_pass.rst` |
 | Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/fifth_pass.rst` |
@@ -45,11 +45,11 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.28% (estimate: SRAM power from the limits) | sign-off, `runs/fifth_pass.rst` |
 | Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/fifth_pass.rst` |
 | Top power, typical corner, bench workload | | 305.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/fifth_pass.rst` |
-| SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 7.5%, both routed | `scripts/check_targets.tcl`, `runs/fifth_pass.rst` |
+| SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 7.6%, both routed | `scripts/check_targets.tcl`, `runs/fifth_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
-| Top clock tree | insertion delay and skew within the slice port budgets | flat, slow corner: top registers 580.0 ps mean (max 671.9 ps), slice copies' registers 46.4 to 63.9 ps after it; func port skew met, shift port skew 251.3 ps on one register (limit 250); clock-pin slew 124.4 ps at typical on 2 pins (limit 60) | `scripts/flat_timing.tcl`, sign-off, `runs/fifth_pass.rst` |
+| Top clock tree | insertion delay and skew within the slice port budgets | sign-off port skew met in both modes; clock-pin slew 66.9 ps at typical on 1 pin (limit 60); flat, slow corner, after the first ECO: top registers 580.0 ps mean (max 671.9 ps), slice copies' registers 46.4 to 63.9 ps after it | sign-off, `scripts/flat_timing.tcl`, `runs/fifth_pass.rst` |
 | Top global route | no overflow | fourth build: no overflow, 1,562,645 um | `runs/fourth_pass.rst` |
-| Top detailed route | no violations | 0 router violations after the ECO's full route (2 h 20 min at 11 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/fifth_pass.rst` |
+| Top detailed route | no violations | 0 router violations after the second ECO's incremental route (1 h 54 min at 11 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/fifth_pass.rst` |
 | Top static IR drop | at most 1.5% | VDD 0.77%, VSS 1.31% | sign-off, `runs/fifth_pass.rst` |
 | Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/fifth_pass.rst` |
 | Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/fifth_pass.rst` |
@@ -58,9 +58,9 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at global route, fourth build (1a34c5d) | met | func setup -15.3 ps on 16 endpoints, func hold met, shift setup met, shift hold -35.0 and -16.0 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/fourth_pass.rst` |
 | Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/fifth_pass.rst` |
-| Top setup and hold, sign-off | met | after the first routed ECO: func setup -349.4 ps (337 endpoints), -11.9 ps at typical, output setup -66.9 ps (10 scan outputs), func hold -2.6 ps fast (3), shift hold -16.1, -23.2, -49.7 ps at slow, typical, fast (11 to 12 endpoints, the register port); before it -123.5 ps and shift hold -147.3 ps (`runs/fourth_pass.rst`) | sign-off, `runs/fifth_pass.rst` |
-| Flat timing, both levels | met | shift passes at both corners (hold +38.0 ps slow, +4.4 ps fast); func fails: setup -349.4 ps (slow), hold -6.9 ps (fast, dispatch data into `u_slice0`) | `scripts/flat_timing.tcl`, `runs/fifth_pass.rst` |
-| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | 0.837 ns on 283 pins, 54.9 fF on 1 pin, slow corner, after the first routed ECO (0.761 ns on 1,349 pins before it) | sign-off, `runs/fifth_pass.rst` |
+| Top setup and hold, sign-off | met | after the second routed ECO: func setup -39.0 ps (4 endpoints, scan inputs into far first flops and two functional paths within -2.8 ps), output setup -57.0 ps (3 scan outputs of `u_slice0`), hold met in func and shift at every corner (+2.8 ps fast); before the ECOs -123.5 ps and shift hold -147.3 ps (`runs/fourth_pass.rst`) | sign-off, `runs/fifth_pass.rst` |
+| Flat timing, both levels | met | func fast (hold +1.6 ps) and shift at both corners pass; func slow fails on setup (-63.4 ps, TNS -0.83 ns) | `scripts/flat_timing.tcl`, `runs/fifth_pass.rst` |
+| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | 0.841 ns on 68 pins (payload-bus inverters and nets routed round the sensor keep-out), capacitance met, slow corner, after the second routed ECO (1,349 pins before the ECOs) | sign-off, `runs/fifth_pass.rst` |
 
 ## Done and open
 
@@ -85,13 +85,14 @@ Done:
 
 Open:
 
-- Top timing (`signoff/pending`), after the first routed ECO: func setup -349.4 ps on 337 endpoints (a repeater beside the sensor keep-out, and the owner table's select trees that the ECO's fanout limit deepened), output setup -66.9 ps on 10 scan outputs, func hold -2.6 ps (3), shift hold -49.7 ps (fast, register port). Flat timing fails in func (setup -349.4 ps, hold -6.9 ps); it passes in shift.
-- Top electrical: data slew 0.837 ns on 283 pins (payload-bus inverters and the ECO's BUFx2 repeaters), one pin at 54.9 fF.
-- Top clocks: clock-pin slew 124.4 ps on 2 pins and shift port skew 251.3 ps on `command_addr[9]`, behind a leaf copy from the ECO's split. The aim of about 450 ps of insertion delay is not reached (580.0 ps mean in flat timing, slow corner).
-- The read issue's path from `rresp` (-123.5 ps before the ECO) has an RTL change prepared for the next build of the top (the response register on the free tree); it is not on this branch and not yet tested.
+- Top timing (`signoff/pending`), after the second routed ECO: func setup -39.0 ps on 4 endpoints (scan inputs routed far to their first flops, two functional paths within -2.8 ps), output setup -57.0 ps on 3 scan outputs of `u_slice0`. Flat timing fails in func at the slow corner (-63.4 ps) and passes in the other three runs.
+- Top electrical: data slew 0.841 ns on 68 pins: payload-bus inverters in the spine and nets routed round the sensor keep-out.
+- Top clocks: clock-pin slew 66.9 ps on one pin (limit 60). The aim of about 450 ps of insertion delay is not reached (580.0 ps mean in flat timing after the first ECO, slow corner).
+- Three routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`); what is left has placement and floorplan causes, for the next build from synthesis.
+- The read issue's path from `rresp` (-123.5 ps before the ECOs, -1.0 ps after them) has an RTL change for the next build of the top on branch `exp-rresp` (the response register on the free tree); `signoff run --only design,bench` passes there, and no layout has been built from it.
 - Slice: signed off with +0.04 ps of setup margin; a change anywhere near the extent banks' read data will need that margin looked at again.
-- Hand-off: `make handoff` passed its check on the fourth build without an ECO (37 files, `runs/fourth_pass.rst`); it has not been run on the ECO's layout, and the release run waits for a signed-off top.
-- Next: the second routed ECO (`top-eco2`: slew at a 20% margin without a fanout limit, setup and hold, the leaf copy moved to its sink, an incremental route), then its sign-off.
+- Hand-off: `make handoff` passes its check on the layout after the second ECO (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout is not signed off, so this is not the release hand-off, and the release run waits for a signed-off top.
+- Next: a build of the top from synthesis with the `rresp` change, scan inputs and the first flops of each chain placed together, and the nets that cross the sensor keep-out's band given a way round it; then the release run.
 
 Known weaknesses:
 
