@@ -170,3 +170,6 @@ Attempts on the open rows
 
 Hand-off on this layout
   ``make handoff`` after the second ECO's sign-off: ``HANDOFF PASS: every view in build/handoff matches the manifest of commit 2982b19`` (the manifest names the commit checked out when it ran; the docs of this landing were not yet committed). The layout is not signed off, so this is not the release hand-off.
+
+Thread counts
+  The slice's second ECO ran with ``SLICE_THREADS=4`` and the top's ECO routes with 11 threads, against the make targets' defaults of 8, so a rebuild from an empty ``build/`` at the defaults will not repeat these layouts exactly.

@@ -81,6 +81,8 @@ Done:
 
 - Slice signed off (`runs/fifth_pass.rst`): a second routed ECO sized the extent banks' read-data path on sign-off's parasitics (3 cells sized up, 4 to another flavour, 14 nets routed again); SIGNOFF PASS, 28 checks.
 
+- Top's routed ECOs (`runs/fifth_pass.rst`): two ECOs on sign-off's parasitics of the fourth build, the second from the first one's database with an incremental route; hold met in both modes, func setup -39.0 ps on 4 endpoints, 68 slew pins, port skew met, flat timing passing in three of four runs, and `make handoff` passing on that layout.
+
 - Fourth build (`runs/fourth_pass.rst`): the top built again from synthesis with the AXI address registers on the free tree, the clock estimate calibrated against sign-off's SPEF (M5), clock gates moved to their registers, the delay cells barred from slew repair and short sensor pin openings; func hold, port skew, the `axi_araddr` output and the sensor keep-out closed, every target check passes, and the top's scan-shift bench passes within its new 60-minute limit.
 
 Open:
@@ -97,6 +99,7 @@ Open:
 Known weaknesses:
 
 - The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 and 5. The bars are met. Port logs of every bench run matched the unmutated design for each of them, and by reasoning (no formal proof was run) 24 and top 3 change nothing at the ports, 94 and top 5 change only which extent banks the split reads ahead, 97 changes only how long a fill waits behind faulted requests (449 against 509 cycles for a 256-extent fill), 98 shows only after a slice reset of one cycle, which the 32-cycle reset rule forbids, and 106 shows only in a bench of the slice alone, which the project does not have.
+- The layouts of this pass were routed at other thread counts than the make targets' defaults (the slice's second ECO at 4 threads, the top's ECO routes at 11), so `make` from an empty `build/` at the defaults would not repeat them exactly.
 - About 8,200 of the top's cells are inverters after QN-only flops, which the kit's scan flop forces.
 - The top has more cells than the 16,000 estimate, mostly the block-owner table (2,560 flops), the payload stations (3,267 flops) and the channel stations.
 
