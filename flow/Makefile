@@ -126,6 +126,7 @@ top-final: top-place
 	$(ORFS_TOP) $(TOP_RESULTS)/5_2_route.odb
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco3
 
 # routed ECO of the top
 # The flow's placement estimates at the top differ from sign-off's extraction
@@ -140,6 +141,23 @@ top-final: top-place
 # the slice's GDS shares with the top's, which flow/scripts/gds_cells.py
 # undoes.
 TOP_LOGS = $(FLOW_BUILD)/mtt_top/logs/asap7/mtt_top/base
+# the inputs of a routed ECO of the top: sign-off's slack run on the routed
+# database $(1) (which fails there by design; only its parasitics are read),
+# into $(2), and the shift mode's hold misses on them, listed in $(3)shift_*.txt
+define top_eco_inputs
+	[ -f $(TOP_RESULTS)/$(1) ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/$(1)
+	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
+	  -D odb=$(TOP_RESULTS)/$(1) --out $(2)
+	for code in SS FF; do test -s $(2)/parasitics/$$code.spef || exit 1; done
+	for name in slow fast; do \
+	  MTT_TEST_CASE_FREE=1 SURVEY_CONSTANT_INPUTS="scan_en test_mode" \
+	  FLOW_HOME=$(FLOW_HOME) SURVEY_DB=$(TOP_RESULTS)/$(1) CORNER=$$name MODE=shift \
+	    SURVEY_PARASITICS=$(2)/parasitics SURVEY_LIST=$(TOP_RESULTS)/$(3)shift_$$name.txt \
+	    openroad -exit -threads $(TOP_THREADS) $(PROJECT_DIR)/scripts/timing_survey.tcl \
+	    > $(TOP_LOGS)/$(3)survey_shift_$$name.log 2>&1 || exit 1; \
+	done
+endef
+
 TOP_PRE_ECO_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_eco
 TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast.txt
 TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_REPAIR="design setup hold" \
@@ -160,17 +178,7 @@ TOP_ECO_REACH = 0
 TOP_ECO_ROUTE_ALL = 1
 .PHONY: top-eco top-eco-inputs
 top-eco-inputs:
-	[ -f $(TOP_RESULTS)/5_2_route_pre_eco.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
-	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
-	  -D odb=$(TOP_RESULTS)/5_2_route_pre_eco.odb --out $(TOP_PRE_ECO_RUN)
-	for code in SS FF; do test -s $(TOP_PRE_ECO_RUN)/parasitics/$$code.spef || exit 1; done
-	for name in slow fast; do \
-	  MTT_TEST_CASE_FREE=1 SURVEY_CONSTANT_INPUTS="scan_en test_mode" \
-	  FLOW_HOME=$(FLOW_HOME) SURVEY_DB=$(TOP_RESULTS)/5_2_route_pre_eco.odb CORNER=$$name MODE=shift \
-	    SURVEY_PARASITICS=$(TOP_PRE_ECO_RUN)/parasitics SURVEY_LIST=$(TOP_RESULTS)/5_2_shift_$$name.txt \
-	    openroad -exit -threads $(TOP_THREADS) $(PROJECT_DIR)/scripts/timing_survey.tcl \
-	    > $(TOP_LOGS)/5_2_survey_shift_$$name.log 2>&1 || exit 1; \
-	done
+	$(call top_eco_inputs,5_2_route_pre_eco.odb,$(TOP_PRE_ECO_RUN),5_2_)
 
 top-eco: top-eco-inputs
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-edit
@@ -201,17 +209,7 @@ TOP_ECO2_SETTINGS = ECO_SOURCE=5_2_route_eco1.odb ECO_SPEF_DIR=$(TOP_ECO1_RUN)/p
 	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO2_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=20
 .PHONY: top-eco2 top-eco2-inputs
 top-eco2-inputs:
-	[ -f $(TOP_RESULTS)/5_2_route_eco1.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb
-	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
-	  -D odb=$(TOP_RESULTS)/5_2_route_eco1.odb --out $(TOP_ECO1_RUN)
-	for code in SS FF; do test -s $(TOP_ECO1_RUN)/parasitics/$$code.spef || exit 1; done
-	for name in slow fast; do \
-	  MTT_TEST_CASE_FREE=1 SURVEY_CONSTANT_INPUTS="scan_en test_mode" \
-	  FLOW_HOME=$(FLOW_HOME) SURVEY_DB=$(TOP_RESULTS)/5_2_route_eco1.odb CORNER=$$name MODE=shift \
-	    SURVEY_PARASITICS=$(TOP_ECO1_RUN)/parasitics SURVEY_LIST=$(TOP_RESULTS)/5_2_eco1_shift_$$name.txt \
-	    openroad -exit -threads $(TOP_THREADS) $(PROJECT_DIR)/scripts/timing_survey.tcl \
-	    > $(TOP_LOGS)/5_2_survey_eco1_shift_$$name.log 2>&1 || exit 1; \
-	done
+	$(call top_eco_inputs,5_2_route_eco1.odb,$(TOP_ECO1_RUN),5_2_eco1_)
 
 top-eco2: top-eco2-inputs
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2-edit
@@ -226,6 +224,31 @@ top-eco2-route:
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
+
+# third routed ECO of the top, from the second one's routed database
+# (5_2_route_eco2.odb), on the parasitics of a slack run of sign-off on it.
+# The second ECO's repairs saw no wire on the nets that they made (wire-load
+# models), so the last setup misses ran through BUFx2 repeaters on long wires
+# and the slice's scan outputs kept a 130 ps final wire to their pins. This
+# one estimates those nets from placement (ECO_ESTIMATE_NEW), builds the
+# repeater chains of the port paths that still miss again
+# (flow/scripts/eco_chains.tcl), and otherwise repeats the second ECO's steps.
+TOP_ECO2_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.eco2
+TOP_ECO3_HOLD_LISTS = $(TOP_RESULTS)/5_2_eco2_shift_slow.txt $(TOP_RESULTS)/5_2_eco2_shift_fast.txt
+TOP_ECO3_SETTINGS = ECO_SOURCE=5_2_route_eco2.odb ECO_SPEF_DIR=$(TOP_ECO2_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
+	ECO_REPAIR="design setup chains hold" ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_ECO3_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 \
+	ECO_LEAF_SPLIT=0 ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO2_REACH) ECO_ROUTE_SEPARATE=1 \
+	ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15
+.PHONY: top-eco3 top-eco3-inputs top-eco3-edit
+top-eco3-inputs:
+	$(call top_eco_inputs,5_2_route_eco2.odb,$(TOP_ECO2_RUN),5_2_eco2_)
+
+top-eco3: top-eco3-inputs
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco3-edit
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2-route
+
+top-eco3-edit:
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco3 $(TOP_ECO3_SETTINGS)
 
 # The ECO's detailed route, from 5_2_eco_placed.odb. On DRT-1231 (a pin
 # without access point, on a net the ECO did not touch) the pin is listed in

@@ -33,7 +33,16 @@ proc extract {name} {
 # the constraints are read again, so that the port budgets count from this
 # layout's mean arrival rather than the one the flow saw at the clock tree
 # (at the top: 541.7 ps estimated there, about 350 ps on the routed wires).
+# With ECO_ESTIMATE_NEW as well, every net is first estimated from placement
+# and the extraction then replaces the estimate on the nets that it holds, so
+# that the nets which the repairs create or change are estimated again as
+# they change. Without it they fall back to wire-load models, which gave the
+# second ECO's repeaters no wire at all (BUFx2 repeaters on 80 to 146 um).
 if {[info exists ::env(ECO_SPEF_DIR)]} {
+  if {[info exists ::env(ECO_ESTIMATE_NEW)] && $::env(ECO_ESTIMATE_NEW)} {
+    set_wire_rc -clock -layer $::env(MTT_CLOCK_RC_LAYER)
+    estimate_parasitics -placement
+  }
   read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
   read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
   set ::clock_tree_built 1
@@ -463,7 +472,7 @@ dict for {name net_name} $leaves {
 # slower and the signal wires lighter than sign-off's extraction of the
 # routed database, which found 1,746 pins over the slew limit (the scan
 # enable's tree among them), setup -132 ps and hold misses on 309 to 511
-# endpoints. With ECO_REPAIR (any of design, setup, hold, in that order) and
+# endpoints. With ECO_REPAIR (any of design, setup, chains, hold, in that order) and
 # ECO_SPEF_DIR, repair_design, repair_timing -setup and repair_timing -hold
 # run on sign-off's parasitics, without pin swaps, gate cloning or buffer
 # removal, which would change routed connections. New and resized cells are
@@ -506,6 +515,7 @@ if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
           repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
         }
       }
+      chains { source [file join $eco_script_dir eco_chains.tcl] }
       hold { repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -max_buffer_percent 5 }
       default { utl::error FLW 977 "routed ECO: no repair $repair" }
     }
