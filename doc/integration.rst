@@ -498,7 +498,7 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
 
 .. boundary table start
 
-.. list-table:: Worst flat-timing slack at each slice boundary (ps), fifth pass, the top's fourth build after its second routed ECO (flow of 213e734, sign-off run of 25 Dec 2026), slice after its second routed ECO (signed off)
+.. list-table:: Worst flat-timing slack at each slice boundary (ps), Worst flat-timing slack at each slice boundary (ps), sixth pass, the top's fourth build after its third routed ECO (flow of 23091e6, sign-off run of 25 Dec 2026), slice after its second routed ECO (signed off)
    :header-rows: 1
 
    * - Group, check
@@ -511,95 +511,95 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
      - ``u_slice3`` R180, slow
      - ``u_slice3`` R180, fast
    * - Dispatch, setup
-     - 338.4
-     - 629.6
-     - 234.6
-     - 577.9
-     - 348.1
-     - 629.5
-     - 299.3
-     - 617.7
+     - 337.6
+     - 629.2
+     - 233.9
+     - 577.4
+     - 347.4
+     - 629.1
+     - 298.6
+     - 617.2
    * - Dispatch, hold
-     - 88.6
-     - 1.6
-     - 110.7
-     - 20.9
-     - 120.3
-     - 17.1
-     - 112.0
-     - 20.5
+     - 87.8
+     - 1.1
+     - 110.0
+     - 20.4
+     - 119.6
+     - 16.6
+     - 111.8
+     - 20.6
    * - Segment, setup
-     - 422.0
-     - 662.1
-     - 384.4
-     - 639.4
-     - 420.5
+     - 421.5
+     - 661.7
+     - 383.6
+     - 638.9
+     - 419.9
+     - 659.8
+     - 410.4
      - 660.3
-     - 411.0
-     - 660.8
    * - Segment, hold
-     - 62.0
-     - 16.5
-     - 51.9
-     - 21.1
-     - 64.0
-     - 10.7
+     - 62.7
+     - 16.1
+     - 52.6
+     - 21.5
      - 64.6
-     - 27.9
+     - 10.3
+     - 65.1
+     - 28.3
    * - Fill, setup
-     - 211.4
-     - 517.2
-     - 240.1
-     - 526.5
-     - 293.6
-     - 612.3
-     - 300.4
-     - 616.5
+     - 209.9
+     - 517.6
+     - 240.8
+     - 526.9
+     - 293.0
+     - 612.0
+     - 301.1
+     - 616.9
    * - Fill, hold
-     - 217.9
-     - 99.6
-     - 175.0
-     - 67.3
-     - 160.1
-     - 68.7
-     - 151.9
-     - 47.1
+     - 218.4
+     - 100.0
+     - 174.4
+     - 66.9
+     - 159.5
+     - 68.3
+     - 151.2
+     - 46.6
    * - Reset and test in ``func``, setup
-     - -34.8
-     - 147.8
-     - 29.0
-     - 213.1
-     - 42.7
-     - 211.6
-     - 37.1
-     - 224.4
+     - -0.2
+     - 185.6
+     - 28.0
+     - 212.8
+     - 39.7
+     - 209.7
+     - 36.0
+     - 224.1
    * - Reset and test in ``func``, hold
-     - 200.1
-     - 57.7
-     - 305.0
-     - 145.8
-     - 186.4
-     - 50.9
-     - 298.6
-     - 135.4
+     - 199.4
+     - 57.3
+     - 304.2
+     - 145.3
+     - 185.7
+     - 50.4
+     - 297.9
+     - 134.9
    * - Reset and test in ``shift``, setup
-     - 4525.6
-     - 4765.0
-     - 4414.0
-     - 4671.0
-     - 4536.1
-     - 4771.5
-     - 4422.5
-     - 4682.8
+     - 4526.3
+     - 4765.5
+     - 4414.7
+     - 4671.5
+     - 4536.8
+     - 4771.9
+     - 4423.2
+     - 4683.2
    * - Reset and test in ``shift``, hold
-     - 200.1
-     - 57.7
-     - 305.0
-     - 145.8
-     - 186.4
-     - 50.9
-     - 298.6
-     - 135.4
+     - 199.4
+     - 57.3
+     - 304.2
+     - 145.3
+     - 185.7
+     - 50.4
+     - 297.9
+     - 134.9
 
 .. boundary table end
 

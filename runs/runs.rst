@@ -341,3 +341,25 @@ Area is the standard-cell area without SRAMs.
      -
      - 9,073.5
      - ``fifth_pass.rst``
+   * - mtt_top, fourth build after its third routed ECO (incremental route)
+     - 23091e6 flow
+     - GDS and sign-off (OPEN)
+     - -16.2 (output -21.9)
+     - -680 (flat timing)
+     - +2.6 in func and shift
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     -
+     - 9,079.3
+     - ``sixth_pass.rst``
+   * - mtt_top, sixth build (rresp change, new scan order), global route
+     - 468820a flow (branch exp-sixth)
+     - Global route
+     - -11.7 (placement parasitics)
+     -
+     - shift -54.8 (2 synchronizers)
+     - 0
+     -
+     -
+     -
+     - ``sixth_pass.rst``

@@ -27,16 +27,16 @@ mtt_top,bench_request_rate,1
 mtt_top,bench_segment_rate,1
 mtt_top,bench_window_end_ns,8287.5
 mtt_top,bench_window_start_ns,6287.5
-mtt_top,cell_area_um2,9073.54
+mtt_top,cell_area_um2,9079.33
 mtt_top,core_area_um2,227260
 mtt_top,die_area_um2,236087
 mtt_top,excepted_endpoints,1090
 mtt_top,exceptions,13
-mtt_top,hold_slack_ns,0.002776
+mtt_top,hold_slack_ns,0.002609
 mtt_top,max_delays_ns,1
 mtt_top,period_ns,1
 mtt_top,power_mw,305.076
-mtt_top,setup_slack_ns,-0.056973
+mtt_top,setup_slack_ns,-0.021929
 mtt_top,synth_cells,35517
 mtt_top,timed_endpoints,56919
-mtt_top,wire_length_um,1.49767e+06
+mtt_top,wire_length_um,1.49769e+06

@@ -16,9 +16,10 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 The slice is signed off: `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`, layout of the flow of commit 5b41c4a: the slice routed on 35543db, its first routed ECO, then a second routed ECO that sized its read-data path on sign-off's parasitics, `runs/fifth_pass.rst`). Its setup margin is +0.04 ps at the slow corner, hold +10.3 ps at the fast corner.
 The top is not signed off.
-Its fourth build (synthesis to GDS on the flow of commit 1a34c5d) was taken through two routed ECOs on sign-off's parasitics (the first with a full route, on the flow of 5b41c4a; the second from the first one's database with an incremental route, on the flow of 213e734) and judged by a whole sign-off run (`build/signoff/mtt_top`, record `runs/fifth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl`, `ir` and `levels`; `slack`, `clocks` and `electrical` are open under their rows in `signoff/pending`.
-Against the build without an ECO (`runs/fourth_pass.rst`), func setup went from -123.5 ps on 62 endpoints to -39.0 ps on 4, hold is met in both modes at every corner (shift was -147.3 ps), slew misses went from 1,349 to 68 pins, and clock-pin slew from 164.1 ps on 8 pins to 66.9 ps on one.
-`make -f flow/Makefile top-final` runs both ECOs.
+Its fourth build (synthesis to GDS on the flow of commit 1a34c5d) was taken through three routed ECOs on sign-off's parasitics (the first with a full route, on the flow of 5b41c4a; the second and third each from the previous one's database with an incremental route, on the flows of 213e734 and 23091e6) and judged by a whole sign-off run (`build/signoff/mtt_top`, records `runs/fifth_pass.rst` and `runs/sixth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl`, `ir` and `levels`; `slack`, `clocks` and `electrical` are open under their rows in `signoff/pending`.
+Against the build without an ECO (`runs/fourth_pass.rst`), func setup went from -123.5 ps on 62 endpoints to -16.2 ps on one, output setup from -46.2 to -21.9 ps, hold is met in both modes at every corner (shift was -147.3 ps), slew misses went from 1,349 to 68 pins, and clock-pin slew from 164.1 ps on 8 pins to 66.9 ps on one.
+`make -f flow/Makefile top-final` runs the three ECOs.
+A sixth build of the top from synthesis, with a new scan order and the `rresp` change, has reached global route (`runs/sixth_pass.rst`); it is on branch `exp-sixth` until its sign-off.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
@@ -33,10 +34,10 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
 | Slice cells | 24,000 estimated | 20,836 synthesized, 3,608.7 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/second_pass.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,517 synthesized, 33,688 logic cells after routing (sign-off count, limit 48,000), 9,073.5 um2 of cells after the routed ECOs; 111,708 cells over both levels on the fourth build | sign-off, `runs/fifth_pass.rst`, `runs/fourth_pass.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,517 synthesized, 33,688 logic cells after routing (sign-off count, limit 48,000), 9,079.3 um2 of cells after the routed ECOs; 111,708 cells over both levels on the fourth build | sign-off, `runs/sixth_pass.rst`, `runs/fourth_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.3% routed | `scripts/check_floorplan.tcl`, `runs/second_pass.rst` |
-| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/fifth_pass.rst` |
-| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/fifth_pass.rst` |
+| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
+| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
 | Slice setup, slow corner | met | +0.04 ps (`g_extent_bank[0]` read data into `u_split.remaining_pages[18]`), after the second routed ECO (first pass -68.9 ps on 173 endpoints; -17.7 ps after the first ECO) | sign-off, `runs/fifth_pass.rst` |
 | Slice hold, fast corner | met | +10.3 ps | sign-off, `runs/fifth_pass.rst` |
 | Slice clock-pin slew, typical corner | at most 60 ps | 53.2 ps (first pass 82.8 ps on 16 pins) | sign-off, `runs/fifth_pass.rst` |
@@ -44,23 +45,23 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice data slew | at most 0.32 ns | 0.312 ns at the slow corner (first pass 0.357 ns on 20 pins) | sign-off, `runs/fifth_pass.rst` |
 | Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.28% (estimate: SRAM power from the limits) | sign-off, `runs/fifth_pass.rst` |
 | Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/fifth_pass.rst` |
-| Top power, typical corner, bench workload | | 305.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/fifth_pass.rst` |
-| SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 7.6%, both routed | `scripts/check_targets.tcl`, `runs/fifth_pass.rst` |
+| Top power, typical corner, bench workload | | 305.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/sixth_pass.rst` |
+| SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 7.7%, both routed | `scripts/check_targets.tcl`, `runs/sixth_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
 | Top clock tree | insertion delay and skew within the slice port budgets | sign-off port skew met in both modes; clock-pin slew 66.9 ps at typical on 1 pin (limit 60); flat, slow corner, after the first ECO: top registers 580.0 ps mean (max 671.9 ps), slice copies' registers 46.4 to 63.9 ps after it | sign-off, `scripts/flat_timing.tcl`, `runs/fifth_pass.rst` |
 | Top global route | no overflow | fourth build: no overflow, 1,562,645 um | `runs/fourth_pass.rst` |
-| Top detailed route | no violations | 0 router violations after the second ECO's incremental route (1 h 54 min at 11 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/fifth_pass.rst` |
-| Top static IR drop | at most 1.5% | VDD 0.77%, VSS 1.31% | sign-off, `runs/fifth_pass.rst` |
-| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/fifth_pass.rst` |
-| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/fifth_pass.rst` |
-| Sensor keep-out (cells and M1 to M5 wiring) | none inside | none (third pass: 47 wire shapes) | `scripts/check_targets.tcl` on the routed top, `runs/fifth_pass.rst` |
+| Top detailed route | no violations | 0 router violations after the third ECO's incremental route (3 h 34 min at 5 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/sixth_pass.rst` |
+| Top static IR drop | at most 1.5% | VDD 0.77%, VSS 1.31% | sign-off, `runs/sixth_pass.rst` |
+| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/sixth_pass.rst` |
+| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
+| Sensor keep-out (cells and M1 to M5 wiring) | none inside | none (third pass: 47 wire shapes) | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
 | Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at global route, fourth build (1a34c5d) | met | func setup -15.3 ps on 16 endpoints, func hold met, shift setup met, shift hold -35.0 and -16.0 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/fourth_pass.rst` |
 | Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/fifth_pass.rst` |
-| Top setup and hold, sign-off | met | after the second routed ECO: func setup -39.0 ps (4 endpoints, scan inputs into far first flops and two functional paths within -2.8 ps), output setup -57.0 ps (3 scan outputs of `u_slice0`), hold met in func and shift at every corner (+2.8 ps fast); before the ECOs -123.5 ps and shift hold -147.3 ps (`runs/fourth_pass.rst`) | sign-off, `runs/fifth_pass.rst` |
-| Flat timing, both levels | met | func fast (hold +1.6 ps) and shift at both corners pass; func slow fails on setup (-63.4 ps, TNS -0.83 ns) | `scripts/flat_timing.tcl`, `runs/fifth_pass.rst` |
-| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | 0.841 ns on 68 pins (payload-bus inverters and nets routed round the sensor keep-out), capacitance met, slow corner, after the second routed ECO (1,349 pins before the ECOs) | sign-off, `runs/fifth_pass.rst` |
+| Top setup and hold, sign-off | met | after the third routed ECO: func setup -16.2 ps (1 endpoint, `scan_in[8]` into a far first flop), output setup -21.9 ps (3 scan outputs of `u_slice0`), hold met in func and shift at every corner (+2.6 ps fast); before the ECOs -123.5 ps and shift hold -147.3 ps (`runs/fourth_pass.rst`) | sign-off, `runs/sixth_pass.rst` |
+| Flat timing, both levels | met | func fast (hold +1.1 ps) and shift at both corners pass; func slow fails on setup (-40.1 ps, TNS -0.68 ns) | `scripts/flat_timing.tcl`, `runs/sixth_pass.rst` |
+| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | 0.845 ns on 68 pins (payload-bus inverters and nets routed round the sensor keep-out), capacitance met, slow corner, after the third routed ECO (1,349 pins before the ECOs) | sign-off, `runs/sixth_pass.rst` |
 
 ## Done and open
 
@@ -81,25 +82,27 @@ Done:
 
 - Slice signed off (`runs/fifth_pass.rst`): a second routed ECO sized the extent banks' read-data path on sign-off's parasitics (3 cells sized up, 4 to another flavour, 14 nets routed again); SIGNOFF PASS, 28 checks.
 
-- Top's routed ECOs (`runs/fifth_pass.rst`): two ECOs on sign-off's parasitics of the fourth build, the second from the first one's database with an incremental route; hold met in both modes, func setup -39.0 ps on 4 endpoints, 68 slew pins, port skew met, flat timing passing in three of four runs, and `make handoff` passing on that layout.
+- Top's routed ECOs (`runs/fifth_pass.rst`, `runs/sixth_pass.rst`): three ECOs on sign-off's parasitics of the fourth build, the second and third each from the previous one's database with an incremental route, the third with its repairs' new nets estimated from placement and the port paths' repeater chains built again (`flow/scripts/eco_chains.tcl`); hold met in both modes, func setup -16.2 ps on one endpoint, output setup -21.9 ps, 68 slew pins, port skew met, flat timing passing in three of four runs, and `make handoff` passing on the second ECO's layout.
 
 - Fourth build (`runs/fourth_pass.rst`): the top built again from synthesis with the AXI address registers on the free tree, the clock estimate calibrated against sign-off's SPEF (M5), clock gates moved to their registers, the delay cells barred from slew repair and short sensor pin openings; func hold, port skew, the `axi_araddr` output and the sensor keep-out closed, every target check passes, and the top's scan-shift bench passes within its new 60-minute limit.
 
 Open:
 
-- Top timing (`signoff/pending`), after the second routed ECO: func setup -39.0 ps on 4 endpoints (scan inputs routed far to their first flops, two functional paths within -2.8 ps), output setup -57.0 ps on 3 scan outputs of `u_slice0`. Flat timing fails in func at the slow corner (-63.4 ps) and passes in the other three runs.
-- Top electrical: data slew 0.841 ns on 68 pins: payload-bus inverters in the spine and nets routed round the sensor keep-out.
+- Top timing (`signoff/pending`), after the third routed ECO: func setup -16.2 ps on `scan_in[8]` (routed far to its first flop), output setup -21.9 ps on 3 scan outputs of `u_slice0` (the slice's 532 ps, then 306 um to the pin). Flat timing fails in func at the slow corner (-40.1 ps) and passes in the other three runs.
+- Top electrical: data slew 0.845 ns on 68 pins: payload-bus inverters in the spine and nets routed round the sensor keep-out.
 - Top clocks: clock-pin slew 66.9 ps on one pin (limit 60). The aim of about 450 ps of insertion delay is not reached (580.0 ps mean in flat timing after the first ECO, slow corner).
-- Three routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`); what is left has placement and floorplan causes, for the next build from synthesis.
-- The read issue's path from `rresp` (-123.5 ps before the ECOs, -1.0 ps after them) has an RTL change for the next build of the top on branch `exp-rresp` (the response register on the free tree); `signoff run --only design,bench` passes there, and no layout has been built from it.
+- Four routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`); what is left has placement and scan-order causes.
+- The sixth build of the top (branch `exp-sixth`, `runs/sixth_pass.rst`): the `rresp` change (the AXI response register on the free tree; `signoff run --only design,bench` passed on it) and a scan order whose chains start and end on top registers near the scan pins. At global route: no overflow, func setup -11.7 ps on 8 endpoints with no scan port among them. Its detailed route, ECO and sign-off are not done; its first route was killed for memory beside the third ECO's route.
 - Slice: signed off with +0.04 ps of setup margin; a change anywhere near the extent banks' read data will need that margin looked at again.
 - Hand-off: `make handoff` passes its check on the layout after the second ECO (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout is not signed off, so this is not the release hand-off, and the release run waits for a signed-off top.
-- Next: a build of the top from synthesis with the `rresp` change, scan inputs and the first flops of each chain placed together, and the nets that cross the sensor keep-out's band given a way round it; then the release run.
+- Next: the sixth build's route, one routed ECO with the third ECO's settings and a full sign-off; a repair of long single-load nets that keeps sign-off's extraction on them; the register left on a branch net of the fill writer's hold tree; then the release run.
 
 Known weaknesses:
 
 - The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 and 5. The bars are met. Port logs of every bench run matched the unmutated design for each of them, and by reasoning (no formal proof was run) 24 and top 3 change nothing at the ports, 94 and top 5 change only which extent banks the split reads ahead, 97 changes only how long a fill waits behind faulted requests (449 against 509 cycles for a 256-extent fill), 98 shows only after a slice reset of one cycle, which the 32-cycle reset rule forbids, and 106 shows only in a bench of the slice alone, which the project does not have.
-- The layouts of this pass were routed at other thread counts than the make targets' defaults (the slice's second ECO at 4 threads, the top's ECO routes at 11), so `make` from an empty `build/` at the defaults would not repeat them exactly.
+- The present layouts were routed at other thread counts than the make targets' defaults (the slice's second ECO at 4 threads, the top's ECO routes at 11, 11 and 5), so `make` from an empty `build/` at the defaults would not repeat them exactly.
+- The flow's stage dependencies go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it.
+- `make signoff` from an empty `build/` takes longer than one working session (the top alone: about 45 minutes to global route, 2 h 15 min of detailed route, then three routed ECOs of 2 to 3.5 hours each), so the release run has to span sessions.
 - About 8,200 of the top's cells are inverters after QN-only flops, which the kit's scan flop forces.
 - The top has more cells than the 16,000 estimate, mostly the block-owner table (2,560 flops), the payload stations (3,267 flops) and the channel stations.
 
