@@ -472,7 +472,7 @@ dict for {name net_name} $leaves {
 # slower and the signal wires lighter than sign-off's extraction of the
 # routed database, which found 1,746 pins over the slew limit (the scan
 # enable's tree among them), setup -132 ps and hold misses on 309 to 511
-# endpoints. With ECO_REPAIR (any of design, setup, chains, hold, in that order) and
+# endpoints. With ECO_REPAIR (any of slew, design, setup, chains, hold, in that order) and
 # ECO_SPEF_DIR, repair_design, repair_timing -setup and repair_timing -hold
 # run on sign-off's parasitics, without pin swaps, gate cloning or buffer
 # removal, which would change routed connections. New and resized cells are
@@ -515,6 +515,7 @@ if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
           repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
         }
       }
+      slew { source [file join $eco_script_dir eco_slew.tcl] }
       chains { source [file join $eco_script_dir eco_chains.tcl] }
       hold { repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -max_buffer_percent 5 }
       default { utl::error FLW 977 "routed ECO: no repair $repair" }

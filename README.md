@@ -117,7 +117,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 16 min (933 s) in a clean clone with an empty HOME on 6411101 (20 min on c1be9bd beside the top's detailed route).
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 21 min (1,271 s) in a clean clone with an empty HOME on 0891502, beside the sixth build's detailed route (16 min on 6411101 with the machine to itself).
 
     make signoff
 
