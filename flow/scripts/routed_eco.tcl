@@ -126,6 +126,44 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 set moved_nets {}
 set dbu [$block getDbUnitsPerMicron]
+
+# registers on branch nets
+# With ECO_BRANCH_SINKS, a register whose clock pin reads over ECO_CLOCK_SLEW ps on a net that also
+# drives clock buffers takes its clock from the leaf of the nearest of those
+# buffers instead, beside registers of its own branch at the same depth (the
+# fill writer's read_hold1[4] sat 50 um from its driver among 15 leaf
+# buffers, 66.9 ps at the typical corner on sign-off's parasitics).
+set branch_moves 0
+set branch_pins [expr {[info exists ::env(ECO_BRANCH_SINKS)] && $::env(ECO_BRANCH_SINKS) ? [get_pins -hierarchical */CLK] : {}}]
+foreach pin $branch_pins {
+  if {[get_property $pin slew_max] <= $clock_slew} { continue }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "" || $iterm eq "NULL"} { continue }
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [clock_leaf_net $net] || ![[[$iterm getInst] getMaster] isSequential]} { continue }
+  lassign [$iterm getAvgXY] found x y
+  set nearest NULL
+  set nearest_distance -1
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || ![string match BUF* [[[$load getInst] getMaster] getName]]} { continue }
+    set output [[$load getInst] findITerm Y]
+    set leaf [$output getNet]
+    if {$leaf eq "NULL" || ![clock_leaf_net $leaf]} { continue }
+    lassign [$output getAvgXY] found leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $leaf
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq "NULL"} { continue }
+  $iterm disconnect
+  $iterm connect $nearest
+  lappend moved_nets $net $nearest
+  incr branch_moves
+  utl::info FLW 965 [format "routed ECO: %s from branch net %s to leaf %s, whose buffer is %.1f um away" \
+    [get_full_name $pin] [$net getName] [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+}
 set clock_buffer [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
 
 proc driver_of {net} {
