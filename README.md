@@ -95,7 +95,7 @@ Open:
 - The sixth build of the top (branch `exp-sixth`, `runs/sixth_pass.rst`): the `rresp` change (the AXI response register on the free tree; `signoff run --only design,bench` passed on it) and a scan order whose chains start and end on top registers near the scan pins. At global route: no overflow, func setup -11.7 ps on 8 endpoints with no scan port among them. Its detailed route, ECO and sign-off are not done; its first route was killed for memory beside the third ECO's route.
 - Slice: signed off with +0.04 ps of setup margin; a change anywhere near the extent banks' read data will need that margin looked at again.
 - Hand-off: `make handoff` passes its check on the layout after the second ECO (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout is not signed off, so this is not the release hand-off, and the release run waits for a signed-off top.
-- Next: the sixth build's route, one routed ECO with the third ECO's settings and a full sign-off; a repair of long single-load nets that keeps sign-off's extraction on them; the register left on a branch net of the fill writer's hold tree; then the release run.
+- Next: the sixth build's route, then its one routed ECO (`make -f flow/Makefile top-eco` on branch `exp-sixth`) and a full sign-off. That ECO adds two steps written in this pass and tried only as edits on the third ECO's database, not routed: repeaters on single-load nets over the slew limit, judged on sign-off's parasitics before any repair (`flow/scripts/eco_slew.tcl`, 82 nets there), and registers on branch nets of the clock tree moved to a leaf (`ECO_BRANCH_SINKS`, `read_hold1[4]` among two). Then the release run.
 
 Known weaknesses:
 
