@@ -83,6 +83,12 @@ A new build of the top, on the flow of this pass with two changes:
 
 At global route (``scripts/timing_survey.tcl``, placement parasitics): no overflow, 1,554,366 um; func setup -11.7 ps on 8 endpoints (AXI read data into ``beat_data`` and the payload gate's enable), against -15.3 ps on 16 in the fourth build, with no scan port among them; func hold met; shift setup met; shift hold on the register port's two synchronizers (-54.8 and -36.6 ps) and ``reg_req`` (-11.4 ps), as in the fourth build.
 
+Checks on the placed and globally routed database (flow of 0035357 on branch ``exp-sixth``; the scan order and ``rresp`` as above):
+
+- ``make -f flow/Makefile top-check`` on ``3_place.odb``: floorplan and scan checks passed;
+- ``signoff run signoff/mtt_top.toml --early`` on ``3_place.odb``: 5 checks pass (``lock``, ``placement``, ``exceptions``, ``constrained``, ``sdc``);
+- ``scripts/scan_shift.sh`` on a netlist written from ``5_1_grt.odb`` with the slice's final netlist: SCAN-SHIFT PASS, 16 chains of 1,756 to 1,834 flops, the same lengths as before.
+
 What failed
   - The first detailed route of this build (10 threads) ran beside the third ECO's route (5 threads) and was killed by the kernel for memory at 26.9 GB, after 2 h 13 min, in its fourth iteration with 33 violations left. Two routes of the top do not fit in the machine's 47 GB.
   - Its second start rebuilt the placement, because a comment in ``flow/scripts/scan_stitch_top.tcl`` had changed after placement and the flow's stage dependencies go by file dates; it was stopped and started again from global route.
