@@ -83,7 +83,7 @@ A new build of the top, on the flow of this pass with two changes:
 
 At global route (``scripts/timing_survey.tcl``, placement parasitics): no overflow, 1,554,366 um; func setup -11.7 ps on 8 endpoints (AXI read data into ``beat_data`` and the payload gate's enable), against -15.3 ps on 16 in the fourth build, with no scan port among them; func hold met; shift setup met; shift hold on the register port's two synchronizers (-54.8 and -36.6 ps) and ``reg_req`` (-11.4 ps), as in the fourth build.
 
-Checks on the placed and globally routed database (flow of 0035357 on branch ``exp-sixth``; the scan order and ``rresp`` as above):
+Checks on the placed and globally routed database (flow of 468820a on branch ``exp-sixth``; the scan order and ``rresp`` as above):
 
 - ``make -f flow/Makefile top-check`` on ``3_place.odb``: floorplan and scan checks passed;
 - ``signoff run signoff/mtt_top.toml --early`` on ``3_place.odb``: 5 checks pass (``lock``, ``placement``, ``exceptions``, ``constrained``, ``sdc``);
