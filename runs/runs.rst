@@ -363,3 +363,14 @@ Area is the standard-cell area without SRAMs.
      -
      -
      - ``sixth_pass.rst``
+   * - mtt_top, sixth build, routed without an ECO (sign-off slack run only)
+     - 468820a flow (branch exp-sixth)
+     - Detailed route
+     - -80.5 (output -69.9)
+     - -4,664
+     - -18.6 in func (shift -143.7)
+     - 0
+     - 0 in the router
+     -
+     -
+     - ``sixth_pass.rst``

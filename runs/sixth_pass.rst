@@ -93,4 +93,27 @@ What failed
   - The first detailed route of this build (10 threads) ran beside the third ECO's route (5 threads) and was killed by the kernel for memory at 26.9 GB, after 2 h 13 min, in its fourth iteration with 33 violations left. Two routes of the top do not fit in the machine's 47 GB.
   - Its second start rebuilt the placement, because a comment in ``flow/scripts/scan_stitch_top.tcl`` had changed after placement and the flow's stage dependencies go by file dates; it was stopped and started again from global route.
 
-This build is not yet on main: its routed database, its ECO and its sign-off follow in the next landing.
+The third start routed the build (10 threads, 2 h 6 min, 27.7 GB at its peak): violations 21,447, 3,154, 2,223, 69, 9, 9 and 0; 1,451,537 um of wire (1,455,910 um in the fourth build).
+Sign-off's ``slack`` alone on that database (``make -f flow/Makefile top-eco-inputs`` on ``exp-sixth``, the ECO's first stage, ``build/signoff/mtt_top.pre_eco``), against the fourth build before its ECOs (``runs/fourth_pass.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fourth build, no ECO
+     - Sixth build, no ECO
+   * - func setup (slow)
+     - -123.5 ps, 62 endpoints
+     - -80.5 ps, 135 endpoints (``u_miss_control.block`` into ``owner_index``; TNS -4.66 ns)
+   * - output setup (slow)
+     - -46.2 ps, 7
+     - -69.9 ps, 3 (``araddr_line`` into ``axi_araddr``); no scan output among them
+   * - func hold
+     - +1.2 ps
+     - -18.6 ps fast on 113 endpoints (``scan_in[12]`` into a dispatch station's scan input first)
+   * - shift hold
+     - -147.3 ps slow, 146 endpoints
+     - -143.7 ps slow on 127 (the register port's ``reg_addr`` into ``command_addr``)
+
+The scan outputs no longer miss, and ``scan_in[8]`` is not among the setup misses.
+The routed ECO of this build (``top-eco``: the slew step, ``repair_design``, setup repair, the chains, hold repair and the shift list, the branch registers, an incremental route) and a whole sign-off are not run: they do not fit in what is left of this session, and the build's databases stay in ``build/``.

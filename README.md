@@ -19,7 +19,7 @@ The top is not signed off.
 Its fourth build (synthesis to GDS on the flow of commit 1a34c5d) was taken through three routed ECOs on sign-off's parasitics (the first with a full route, on the flow of 5b41c4a; the second and third each from the previous one's database with an incremental route, on the flows of 213e734 and 23091e6) and judged by a whole sign-off run (`build/signoff/mtt_top`, records `runs/fifth_pass.rst` and `runs/sixth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl`, `ir` and `levels`; `slack`, `clocks` and `electrical` are open under their rows in `signoff/pending`.
 Against the build without an ECO (`runs/fourth_pass.rst`), func setup went from -123.5 ps on 62 endpoints to -16.2 ps on one, output setup from -46.2 to -21.9 ps, hold is met in both modes at every corner (shift was -147.3 ps), slew misses went from 1,349 to 68 pins, and clock-pin slew from 164.1 ps on 8 pins to 66.9 ps on one.
 `make -f flow/Makefile top-final` runs the three ECOs.
-A sixth build of the top from synthesis, with a new scan order and the `rresp` change, has reached global route (`runs/sixth_pass.rst`); it is on branch `exp-sixth` until its sign-off.
+A sixth build of the top from synthesis, with a new scan order and the `rresp` change, is routed without an ECO (`runs/sixth_pass.rst`): sign-off's slack run reads func setup -80.5 ps, output setup -69.9 ps and no scan port among the misses; it is on branch `exp-sixth` until its ECO and sign-off.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
@@ -92,7 +92,7 @@ Open:
 - Top electrical: data slew 0.845 ns on 68 pins: payload-bus inverters in the spine and nets routed round the sensor keep-out.
 - Top clocks: clock-pin slew 66.9 ps on one pin (limit 60). The aim of about 450 ps of insertion delay is not reached (580.0 ps mean in flat timing after the first ECO, slow corner).
 - Four routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`); what is left has placement and scan-order causes.
-- The sixth build of the top (branch `exp-sixth`, `runs/sixth_pass.rst`): the `rresp` change (the AXI response register on the free tree; `signoff run --only design,bench` passed on it) and a scan order whose chains start and end on top registers near the scan pins. At global route: no overflow, func setup -11.7 ps on 8 endpoints with no scan port among them. Its detailed route, ECO and sign-off are not done; its first route was killed for memory beside the third ECO's route.
+- The sixth build of the top (branch `exp-sixth`, `runs/sixth_pass.rst`): the `rresp` change (the AXI response register on the free tree; `signoff run --only design,bench` passed on it) and a scan order whose chains start and end on top registers near the scan pins. At global route: no overflow, func setup -11.7 ps on 8 endpoints with no scan port among them. Routed (its first route was killed for memory beside the third ECO's route): func setup -80.5 ps on 135 endpoints, output setup -69.9 ps on `axi_araddr`, func hold -18.6 ps and shift hold -143.7 ps, no scan output missing. Its ECO and sign-off are not done.
 - Slice: signed off with +0.04 ps of setup margin; a change anywhere near the extent banks' read data will need that margin looked at again.
 - Hand-off: `make handoff` passes its check on the layout after the second ECO (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout is not signed off, so this is not the release hand-off, and the release run waits for a signed-off top.
 - Next: the sixth build's route, then its one routed ECO (`make -f flow/Makefile top-eco` on branch `exp-sixth`) and a full sign-off. That ECO adds two steps written in this pass and tried only as edits on the third ECO's database, not routed: repeaters on single-load nets over the slew limit, judged on sign-off's parasitics before any repair (`flow/scripts/eco_slew.tcl`, 82 nets there), and registers on branch nets of the clock tree moved to a leaf (`ECO_BRANCH_SINKS`, `read_hold1[4]` among two). Then the release run.
