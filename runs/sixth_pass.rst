@@ -117,5 +117,7 @@ Sign-off's ``slack`` alone on that database (``make -f flow/Makefile top-eco-inp
 
 The scan outputs no longer miss, and ``scan_in[8]`` is not among the setup misses.
 The ECO's edit stage then ran on those parasitics (``make -f flow/Makefile top-eco-edit`` on ``exp-sixth``, log ``5_2_routed_eco.log``, 8 threads, 6 minutes): two leaves moved to their sinks, repeaters on 1,092 single-load nets over the slew limit, ``repair_design`` on 846 more violations (768 buffers, 352 cells resized), ``repair_timing -hold`` (22 buffers) and the shift list's hold buffers (up to 12 before one register-port flop), 2,528 cells added in all.
-Its own timer read setup -168.1 ps before and -167.7 ps after ``repair_timing -setup``, which found only 12 endpoints within its 15 ps margin where sign-off counts 135 below zero. That difference between the ECO's reading and sign-off's has to be found before this edit is routed; the edited database is not routed.
+Its own timer read setup -168.1 ps before and -167.7 ps after ``repair_timing -setup``, which found only 12 endpoints within its 15 ps margin where sign-off counts 135 below zero.
+An OpenSTA probe (not committed) loaded the routed database as the ECO loads it, before any repair: it reads ``owner_index[3]`` at -80.52 ps as sign-off does, and its worst endpoint is ``u_slice3/scan_in[3]`` at -168.1 ps, a slice pin that sign-off's ``slack`` does not list.
+So the two timers agree until the repairs begin; after ``repair_design`` every net that it touched reads on placement estimates instead of sign-off's SPEF, which is the likely reason why ``repair_timing`` then saw 12 endpoints. That is to be settled before the edit is routed; the edited database is not routed.
 The routed ECO of this build (``top-eco``: the slew step, ``repair_design``, setup repair, the chains, hold repair and the shift list, the branch registers, an incremental route) and a whole sign-off are not run: they do not fit in what is left of this session, and the build's databases stay in ``build/``.
