@@ -119,5 +119,26 @@ The scan outputs no longer miss, and ``scan_in[8]`` is not among the setup misse
 The ECO's edit stage then ran on those parasitics (``make -f flow/Makefile top-eco-edit`` on ``exp-sixth``, log ``5_2_routed_eco.log``, 8 threads, 6 minutes): two leaves moved to their sinks, repeaters on 1,092 single-load nets over the slew limit, ``repair_design`` on 846 more violations (768 buffers, 352 cells resized), ``repair_timing -hold`` (22 buffers) and the shift list's hold buffers (up to 12 before one register-port flop), 2,528 cells added in all.
 Its own timer read setup -168.1 ps before and -167.7 ps after ``repair_timing -setup``, which found only 12 endpoints within its 15 ps margin where sign-off counts 135 below zero.
 An OpenSTA probe (not committed) loaded the routed database as the ECO loads it, before any repair: it reads ``owner_index[3]`` at -80.52 ps as sign-off does, and its worst endpoint is ``u_slice3/scan_in[3]`` at -168.1 ps, a slice pin that sign-off's ``slack`` does not list.
-So the two timers agree until the repairs begin; after ``repair_design`` every net that it touched reads on placement estimates instead of sign-off's SPEF, which is the likely reason why ``repair_timing`` then saw 12 endpoints. That is to be settled before the edit is routed; the edited database is not routed.
-The routed ECO of this build (``top-eco``: the slew step, ``repair_design``, setup repair, the chains, hold repair and the shift list, the branch registers, an incremental route) and a whole sign-off are not run: they do not fit in what is left of this session, and the build's databases stay in ``build/``.
+So the two timers agree until the repairs begin.
+
+The ECO of the sixth build
+--------------------------
+
+The cause of the gap was then found, with two more misses, and the ECO changed (flow of 57ebe02 on branch ``exp-sixth``):
+
+- The ECO reads the flow's constraints, which leave ``scan_en`` free so that shift paths get hold repair. Its setup repair therefore timed the scan paths into the slices' scan inputs at the func period (``u_slice3/scan_in[3]`` at -168.1 ps), where sign-off's func mode holds ``scan_en`` low and its shift mode times them at 5 ns. With ``ECO_SETUP_CASE="scan_en 0"`` setup is now judged and repaired with ``scan_en`` held, and the hold repair that follows has it free again. The ECO's timer then reads -80.5 ps on 138 endpoints before any repair, against sign-off's -80.5 ps on 135.
+- The 0.848 ns of slew at the top of sign-off's slew list (three pins, and the port at 0.564 ns) is ``test_mode``: the flow's ``buffer_ports`` skips inputs held by case analysis, so the port drove the sensor's test clock logic and the four slices over 394 um unbuffered. A new ECO step, ``ports`` (``flow/scripts/eco_ports.tcl``), puts a ``BUFx12f_ASAP7_75t_SL`` beside each input port that drives its loads directly, and a line of repeaters to each load farther than 60 um; ``test_mode`` is the one such port.
+- The slew step reads its pins on sign-off's parasitics, so it now has a margin of its own, 10% (``ECO_SLEW_STEP_MARGIN``): 297 nets, where the 30% share of ``repair_design`` took 1,092, most of them under the limit.
+
+The edit (``make -f flow/Makefile top-eco-edit``, 14 threads, 5 minutes), as read by its own timer (sign-off's SPEF on untouched nets, placement estimates on the nets that the repairs make or change):
+
+- before repair: setup -80.5 ps on 138 endpoints, hold -13.5 ps slow and -19.7 ps fast;
+- ``ports``: ``test_mode`` buffered, 7 repeater lines;
+- ``slew``: 297 single-load nets, setup -80.5 ps on 126 endpoints;
+- ``repair_design`` at a 30% slew margin: 1,633 violations, 1,554 buffers in 1,290 nets, 421 cells resized; setup -24.8 ps on 10 endpoints;
+- ``repair_timing -setup`` at a 15 ps margin: 11 cells resized (10 to SLVT), setup +2.9 ps;
+- ``chains``: no port path left within the margin;
+- ``repair_timing -hold``: 22 buffers, hold +0.1 ps fast; the shift lists: 672 hold buffers, most of them on the register port's staging and command registers;
+- 2,169 cells added, 3,270 cells placed again, 19,880 nets to route again.
+
+How much of the gain from ``repair_design`` stands on the routed wires is what the route and sign-off show, since the nets that it made read on placement estimates, which read this build's paths about 70 ps lighter than the routed wires before the ECO (-11.7 ps at global route against -80.5 ps routed).
