@@ -205,9 +205,16 @@ module mtt_axi_reader (
 
   always_ff @(posedge rdata_clk) begin
     rdata <= axi_rdata;
-    rresp <= axi_rresp;
     rlast <= axi_rlast;
   end
+
+  // The response register stands on the free tree and loads every cycle: it
+  // is read only with rvalid, which is set only in the cycle after a load
+  // of the gated registers above, so it holds the same beat's response.
+  // Behind the gate it launched the read issue's enable about 110 ps after
+  // the address registers that the enable loads (fourth build, -123.5 ps).
+  always_ff @(posedge clk)
+    rresp <= axi_rresp;
 
   // beat row
   mtt_clock_gate u_row_gate (
