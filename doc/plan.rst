@@ -176,9 +176,9 @@ The reset synchronizers themselves use asynchronous-reset flops and are left out
 Test
 ----
 
-Scan is full, with 4 chains in each slice and 16 at the top, each of which runs through a share of the top's registers and then one slice chain.
+Scan is full, with 4 chains in each slice and 16 at the top, each of which runs through a share of the top's registers, then one slice chain, and ends on eight top registers beside its scan output pin.
 Every register group of four bits or more that shares an enable is clock-gated through the clock gate wrapper, whose test enable is ``scan_en``.
-In ``shift`` every register is clocked by ``clk`` through branches of different insertion delay, so a lockup latch stands where a chain enters a slice and where it leaves the register-port domain.
+In ``shift`` every register is clocked by ``clk`` through branches of different insertion delay, so a lockup latch stands where a chain enters or leaves a slice and where it leaves the register-port domain.
 The sensor's own clock pin is stopped in ``test_mode``, because the sensor is rated for 125 MHz.
 Scan flops are swapped in and chains stitched by location by the project's own scripts, since the flow's scan replacement fails on ASAP7.
 

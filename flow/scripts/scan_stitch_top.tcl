@@ -140,6 +140,10 @@ foreach index {0 1 2 3} {
 }
 
 # the core flops in quadrants, west and east, then north and south, each quadrant to its slice
+# Each quadrant is cut into four bands along y, so that every chain's share
+# reaches the middle of the die, where the scan pins are. Cut along x, the
+# outer shares began 250 um or more from their scan input (scan_in[8] missed
+# func setup by 39 ps through its repeaters, fourth build).
 set quadrants {}
 lassign [split_by $core_flops 0 2] west east
 lassign [split_by $west 1 2] south_west north_west
@@ -147,6 +151,7 @@ lassign [split_by $east 1 2] south_east north_east
 set quadrants [list $north_west $north_east $south_west $south_east]
 
 set band [expr {round(5.4 * $dbu)}]
+set tail_length 8
 set chain_heads [dict create 0 $sensor_flops 8 $register_flops]
 
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -157,7 +162,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set head [expr {4 * ($chain / 4) + $member}]
     lappend carried [expr {[dict exists $chain_heads $head] ? [llength [dict get $chain_heads $head]] : 0}]
   }
-  set share [lindex [split_by [lindex $quadrants [expr {$chain / 4}]] 0 4 $carried] $slice_chain]
+  set share [lindex [split_by [lindex $quadrants [expr {$chain / 4}]] 1 4 $carried] $slice_chain]
 
   # segments of one clock branch each, a lockup latch after every one
   # The chain starts on clk at the flop nearest its scan input pin, so that
@@ -167,6 +172,24 @@ for {set chain 0} {$chain < 16} {incr chain} {
   set in_box [[lindex [$in_port getBPins] 0] getBBox]
   set in_x [expr {([$in_box xMin] + [$in_box xMax]) / 2}]
   set in_y [expr {([$in_box yMin] + [$in_box yMax]) / 2}]
+
+  # the chain ends on the share's flops nearest its scan output pin
+  # The slice's scan output lies up to 306 um from the scan pins. Driven
+  # straight to the port it missed func setup by 57 ps (fourth build), so the
+  # chain leaves the slice into the last $tail_length flops of its share, and
+  # the last of them, beside the pin, drives the port.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_box [[lindex [$out_port getBPins] 0] getBBox]
+  set out_x [expr {([$out_box xMin] + [$out_box xMax]) / 2}]
+  set out_y [expr {([$out_box yMin] + [$out_box yMax]) / 2}]
+  set by_distance [lsort -integer -index 1 [lmap flop $share {
+    lassign [centre $flop] x y
+    list $flop [expr {abs($x - $out_x) + abs($y - $out_y)}]
+  }]]
+  set tail [lmap item [lrange $by_distance 0 [expr {$tail_length - 1}]] { lindex $item 0 }]
+  set share [lmap item [lrange $by_distance $tail_length end] { lindex $item 0 }]
+  set tail [keep_first_stage_inside [lreverse [serpentine_from $tail $band $out_x $out_y]]]
+
   set segments [list [keep_first_stage_inside [serpentine_from $share $band $in_x $in_y]]]
   if {[dict exists $chain_heads $chain] && [llength [dict get $chain_heads $chain]] > 0} {
     lassign [centre [lindex $segments end end]] last_x last_y
@@ -230,14 +253,28 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  # the slice's scan output to the top port through a buffer at the pin
+  # the slice's scan output through a lockup latch on the slice's clock into
+  # the tail, and the tail's last flop to the top port through a buffer at the pin
   set slice_out [$slice findITerm "scan_out\[$slice_chain\]"]
   set out_net [$slice_out getNet]
   if {$out_net eq "NULL"} {
     set out_net [odb::dbNet_create $block "u_slice[expr {$chain / 4}]_scan_out_$slice_chain"]
     $slice_out connect $out_net
   }
-  set port [$block findBTerm "scan_out\[$chain\]"]
+  set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_slice"]
+  [$lockup findITerm D] connect $out_net
+  [$lockup findITerm CLK] connect [[$slice findITerm clk] getNet]
+  set previous [odb::dbNet_create $block "scan_lockup_${chain}_slice_q"]
+  [$lockup findITerm Q] connect $previous
+  lassign [$slice_out getAvgXY] found x y
+  $lockup setLocation $x $y
+  $lockup setPlacementStatus PLACED
+  foreach inst $tail {
+    [$inst findITerm SI] connect $previous
+    set previous [driver_net $block [$inst findITerm QN] "[$inst getName]_scan_qn"]
+  }
+  set out_net $previous
+  set port $out_port
   set port_net [$port getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -255,5 +292,5 @@ for {set chain 0} {$chain < 16} {incr chain} {
 
   set flops 0
   foreach segment $segments { incr flops [llength $segment] }
-  utl::info FLW 953 "top scan chain $chain: $flops flops in [llength $segments] segments, then u_slice[expr {$chain / 4}] chain $slice_chain"
+  utl::info FLW 953 "top scan chain $chain: $flops flops in [llength $segments] segments, then u_slice[expr {$chain / 4}] chain $slice_chain, then [llength $tail] flops"
 }
