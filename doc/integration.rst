@@ -325,7 +325,7 @@ The top has 16 chains, stitched by ``flow/scripts/scan_stitch_top.tcl``.
 Chain ``c`` runs from ``scan_in[c]`` through its segments of top registers, then through chain ``c mod 4`` of slice ``u_slice(c / 4)``, then through eight more top registers, the last of which drives ``scan_out[c]`` through a buffer at the pin.
 Each chain takes a share of the top's registers in the quadrant of its slice (north-west for ``u_slice0``, north-east for ``u_slice1``, south-west for ``u_slice2``, south-east for ``u_slice3``), one of four bands of that quadrant along y, so that every share reaches the middle of the die where the scan pins are.
 The eight registers of the share nearest ``scan_out[c]`` end the chain, and the rest start it in serpentine order from the register nearest ``scan_in[c]``, followed by the sensor-interface registers (chain 0 only) or the register-port registers (chain 8 only).
-Because these groups are clocked through branches of different insertion delay in ``shift``, a lockup latch (``DLLx1_ASAP7_75t_R``) follows every segment: one clocked by the last register of each top segment, so a latch stands where each chain enters its slice and where chains 0 and 8 leave their own domains, and one clocked by the slice's clock where each chain leaves its slice, 34 in all.
+Because these groups are clocked through branches of different insertion delay in ``shift``, a lockup latch (``DLLx1_ASAP7_75t_R``) follows every segment: one clocked by the last register of each top segment, so a latch stands where each chain enters its slice and where chains 0 and 8 leave their own domains, and one where each chain leaves its slice, which the clock tree puts on a leaf of the top's register tree beside the slice's pin, 34 in all.
 
 .. list-table::
    :header-rows: 1

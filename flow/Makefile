@@ -125,8 +125,6 @@ top-place: top-floorplan
 top-final: top-place
 	$(ORFS_TOP) $(TOP_RESULTS)/5_2_route.odb
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco3
 
 # routed ECO of the top
 # The flow's placement estimates at the top differ from sign-off's extraction
@@ -135,11 +133,13 @@ top-final: top-place
 # design; only its parasitics and constraints are read, and their absence
 # stops the ECO), then the shift mode's hold misses, listed by
 # scripts/timing_survey.tcl on them, one corner a session, then
-# flow/scripts/routed_eco.tcl: keep-out openings, leaf splits,
-# repair_design, setup and hold repair, the shift list, and one detailed
-# route of every net touched. The GDS merge doubles the shapes of cells that
-# the slice's GDS shares with the top's, which flow/scripts/gds_cells.py
-# undoes.
+# flow/scripts/routed_eco.tcl: repair_design with a slew margin, setup
+# repair, the port paths' repeater chains, hold repair and the shift list,
+# with the nets that the repairs make estimated from placement. Only the
+# nets that it touches and those of their row neighbours within
+# TOP_ECO_REACH um are routed again. The GDS merge doubles the shapes of
+# cells that the slice's GDS shares with the top's, which
+# flow/scripts/gds_cells.py undoes.
 TOP_LOGS = $(FLOW_BUILD)/mtt_top/logs/asap7/mtt_top/base
 # the inputs of a routed ECO of the top: sign-off's slack run on the routed
 # database $(1) (which fails there by design; only its parasitics are read),
@@ -160,23 +160,18 @@ endef
 
 TOP_PRE_ECO_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_eco
 TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast.txt
-TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_REPAIR="design setup hold" \
-	ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=1 \
-	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1 \
-	ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_MAX_FANOUT=$(TOP_ECO_MAX_FANOUT) ECO_SETUP_RESTRUCTURE=1
-# On the fourth build's sign-off the 1,349 slew misses were on 263 nets: 26
-# placement buffers with 27 to 132 loads, about 60 nets of 4 loads spanning
-# 200 to 290 um on BUFx3, and single loads 70 to 90 um from INVx1 or a flop's
-# output. The repair finds them on sign-off's parasitics; the margin and the
-# fanout limit make its estimate-sized buffering hold once routed.
-TOP_ECO_SLEW_MARGIN = 30
-TOP_ECO_MAX_FANOUT = 32
-# cells in a new or moved cell's row within this reach (um) are routed again;
-# unused at the top, whose ECO routes every net again (TOP_ECO_ROUTE_ALL)
-TOP_ECO_REACH = 0
-# the top's ECO routes the whole block again on its guides (eco_route.tcl)
-TOP_ECO_ROUTE_ALL = 1
-.PHONY: top-eco top-eco-inputs
+# The fourth build's ECOs showed the settings: a fanout limit deepened the
+# select trees (setup -349.4 ps after the first), leaf splits left copies 40
+# to 95 um from their sinks, and gate cloning and pin swaps need every net
+# routed again, so none of them is used; the slew margin of 30% took 1,349
+# slew misses to 283 pins and 20% then took them to 68.
+TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
+	ECO_REPAIR="design setup chains hold" ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" \
+	ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 \
+	ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15
+TOP_ECO_REACH = 3
+TOP_ECO_ROUTE_ALL = 0
+.PHONY: top-eco top-eco-inputs top-eco-edit
 top-eco-inputs:
 	$(call top_eco_inputs,5_2_route_pre_eco.odb,$(TOP_PRE_ECO_RUN),5_2_)
 
@@ -187,68 +182,8 @@ top-eco: top-eco-inputs
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 
-# the ECO's edits, up to 5_2_eco_placed.odb, on the inputs above
-.PHONY: top-eco-edit
 top-eco-edit:
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco $(TOP_ECO_SETTINGS)
-
-# second routed ECO of the top, from the first one's routed database
-# (5_2_route_eco1.odb), on the parasitics of a slack run of sign-off on it.
-# The first ECO's fanout limit deepened the owner table's select trees and
-# its full route changed every wire; its slew repair left BUFx2 repeaters on
-# wires of 80 to 146 um. This one repairs slew with a 20% margin and no
-# fanout limit, then setup and hold, moves the clock leaves whose pins read over ECO_CLOCK_SLEW to their
-# sinks (a copy that its leaf split had left 40 to 95 um from its sinks), and
-# routes only the nets it touches and those of their row neighbours within
-# TOP_ECO2_REACH um.
-TOP_ECO1_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.eco1
-TOP_ECO2_HOLD_LISTS = $(TOP_RESULTS)/5_2_eco1_shift_slow.txt $(TOP_RESULTS)/5_2_eco1_shift_fast.txt
-TOP_ECO2_REACH = 3
-TOP_ECO2_SETTINGS = ECO_SOURCE=5_2_route_eco1.odb ECO_SPEF_DIR=$(TOP_ECO1_RUN)/parasitics ECO_REPAIR="design setup hold" \
-	ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_ECO2_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 \
-	ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO2_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=20
-.PHONY: top-eco2 top-eco2-inputs
-top-eco2-inputs:
-	$(call top_eco_inputs,5_2_route_eco1.odb,$(TOP_ECO1_RUN),5_2_eco1_)
-
-top-eco2: top-eco2-inputs
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2-edit
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2-route
-
-.PHONY: top-eco2-edit top-eco2-route
-top-eco2-edit:
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco2 $(TOP_ECO2_SETTINGS)
-
-top-eco2-route:
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route TOP_ECO_ROUTE_ALL=0 TOP_ECO_REACH=$(TOP_ECO2_REACH)
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
-	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
-
-# third routed ECO of the top, from the second one's routed database
-# (5_2_route_eco2.odb), on the parasitics of a slack run of sign-off on it.
-# The second ECO's repairs saw no wire on the nets that they made (wire-load
-# models), so the last setup misses ran through BUFx2 repeaters on long wires
-# and the slice's scan outputs kept a 130 ps final wire to their pins. This
-# one estimates those nets from placement (ECO_ESTIMATE_NEW), builds the
-# repeater chains of the port paths that still miss again
-# (flow/scripts/eco_chains.tcl), and otherwise repeats the second ECO's steps.
-TOP_ECO2_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.eco2
-TOP_ECO3_HOLD_LISTS = $(TOP_RESULTS)/5_2_eco2_shift_slow.txt $(TOP_RESULTS)/5_2_eco2_shift_fast.txt
-TOP_ECO3_SETTINGS = ECO_SOURCE=5_2_route_eco2.odb ECO_SPEF_DIR=$(TOP_ECO2_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
-	ECO_REPAIR="design setup chains hold" ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_ECO3_HOLD_LISTS)" ECO_HOLD_STEP_SLOW=18 \
-	ECO_LEAF_SPLIT=0 ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 ECO_NEIGHBOUR_REACH=$(TOP_ECO2_REACH) ECO_ROUTE_SEPARATE=1 \
-	ECO_SLEW_MARGIN=20 ECO_SETUP_MARGIN=15
-.PHONY: top-eco3 top-eco3-inputs top-eco3-edit
-top-eco3-inputs:
-	$(call top_eco_inputs,5_2_route_eco2.odb,$(TOP_ECO2_RUN),5_2_eco2_)
-
-top-eco3: top-eco3-inputs
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco3-edit
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco2-route
-
-top-eco3-edit:
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco3 $(TOP_ECO3_SETTINGS)
 
 # The ECO's detailed route, from 5_2_eco_placed.odb. On DRT-1231 (a pin
 # without access point, on a net the ECO did not touch) the pin is listed in

@@ -253,8 +253,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
-  # the slice's scan output through a lockup latch on the slice's clock into
-  # the tail, and the tail's last flop to the top port through a buffer at the pin
+  # the slice's scan output through a lockup latch into the tail, and the
+  # tail's last flop to the top port through a buffer at the pin
+  # The latch takes the slice's clock net here, and the clock tree moves it
+  # onto a leaf of the top's register tree beside the slice's pin.
   set slice_out [$slice findITerm "scan_out\[$slice_chain\]"]
   set out_net [$slice_out getNet]
   if {$out_net eq "NULL"} {
