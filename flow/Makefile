@@ -133,8 +133,9 @@ top-final: top-place
 # design; only its parasitics and constraints are read, and their absence
 # stops the ECO), then the shift mode's hold misses, listed by
 # scripts/timing_survey.tcl on them, one corner a session, then
-# flow/scripts/routed_eco.tcl: repair_design with a slew margin, setup
-# repair, the port paths' repeater chains, hold repair and the shift list,
+# flow/scripts/routed_eco.tcl: repeaters on single-load nets over the slew
+# limit, repair_design with a slew margin, setup repair, the port paths'
+# repeater chains, hold repair and the shift list,
 # with the nets that the repairs make estimated from placement. Only the
 # nets that it touches and those of their row neighbours within
 # TOP_ECO_REACH um are routed again. The GDS merge doubles the shapes of
@@ -166,7 +167,7 @@ TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast
 # routed again, so none of them is used; the slew margin of 30% took 1,349
 # slew misses to 283 pins and 20% then took them to 68.
 TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
-	ECO_REPAIR="design setup chains hold" ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" \
+	ECO_REPAIR="slew design setup chains hold" ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" \
 	ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 \
 	ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15
 TOP_ECO_REACH = 3
