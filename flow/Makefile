@@ -168,7 +168,7 @@ TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast
 # slew misses to 283 pins and 20% then took them to 68.
 TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
 	ECO_REPAIR="slew design setup chains hold" ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" \
-	ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 ECO_CLOCK_SLEW=50 ECO_VT_SWAP=0 \
+	ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 ECO_CLOCK_SLEW=50 ECO_BRANCH_SINKS=1 ECO_VT_SWAP=0 \
 	ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15
 TOP_ECO_REACH = 3
 TOP_ECO_ROUTE_ALL = 0
