@@ -165,20 +165,27 @@ TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast
 # select trees (setup -349.4 ps after the first), leaf splits left copies 40
 # to 95 um from their sinks, and gate cloning and pin swaps need every net
 # routed again, so none of them is used; the slew margin of 30% took 1,349
-# slew misses to 283 pins and 20% then took them to 68.
+# slew misses to 283 pins and 20% then took them to 68. The slew step reads
+# sign-off's parasitics, so 10% serves it; setup is judged with scan_en held
+# low, as in sign-off's func mode.
 TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
-	ECO_REPAIR="slew design setup chains hold" ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" \
+	ECO_REPAIR="ports slew design setup chains hold" ECO_SETUP_CASE="scan_en 0" ECO_SLEW_STEP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" \
 	ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 ECO_CLOCK_SLEW=50 ECO_BRANCH_SINKS=1 ECO_VT_SWAP=0 \
 	ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15
 TOP_ECO_REACH = 3
 TOP_ECO_ROUTE_ALL = 0
-.PHONY: top-eco top-eco-inputs top-eco-edit
+.PHONY: top-eco top-eco-inputs top-eco-edit top-eco-finish
 top-eco-inputs:
 	$(call top_eco_inputs,5_2_route_pre_eco.odb,$(TOP_PRE_ECO_RUN),5_2_)
 
 top-eco: top-eco-inputs
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-edit
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-finish
+
+# fill, final database and GDS from the ECO's routed database
+.PHONY: top-eco-finish
+top-eco-finish:
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds

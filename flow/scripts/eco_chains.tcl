@@ -15,7 +15,7 @@ source [file join $eco_script_dir eco_lines.tcl]
 set chain_runs {}
 set chain_endpoints {}
 set chain_seen [dict create]
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
   -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e-12}]] {
   set names {}
   foreach pin [[$path_end path] pins] {

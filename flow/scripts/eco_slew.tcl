@@ -9,7 +9,13 @@
 set chain_cell [expr {[info exists ::env(ECO_CHAIN_CELL)] ? $::env(ECO_CHAIN_CELL) : "BUFx12f_ASAP7_75t_SL"}]
 set chain_step [expr {[info exists ::env(ECO_CHAIN_STEP)] ? $::env(ECO_CHAIN_STEP) : 60.0}]
 set slew_limit [expr {[info exists ::env(ECO_SLEW_LIMIT)] ? $::env(ECO_SLEW_LIMIT) : 320.0}]
-set slew_share [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+# ECO_SLEW_STEP_MARGIN (percent, default ECO_SLEW_MARGIN): these pins are read
+# on sign-off's parasitics, so their margin needs to cover only the change
+# that routing the ECO brings, where repair_design's must also cover its
+# estimates (the sixth build's ECO took 1,092 nets at a 30% share, most of
+# them under the limit).
+set slew_share [expr {[info exists ::env(ECO_SLEW_STEP_MARGIN)] ? $::env(ECO_SLEW_STEP_MARGIN) : \
+  ([info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10)}]
 set slew_over [expr {$slew_limit * (1.0 - $slew_share / 100.0)}]
 
 source [file join $eco_script_dir eco_lines.tcl]

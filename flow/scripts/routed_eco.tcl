@@ -70,6 +70,33 @@ proc pin_instance {pin} {
   return [expr {$slash < 0 ? "" : [string range $name 0 [expr {$slash - 1}]]}]
 }
 
+# With ECO_SETUP_CASE (port and value pairs), setup is judged and repaired
+# with those ports held, as sign-off's func mode holds them: the flow's
+# constraints leave scan_en free so that shift paths get hold repair, which
+# times the scan paths into the slices' scan inputs at the func period (the
+# sixth build's ECO read -168.1 ps on u_slice3/scan_in[3], which sign-off,
+# timing them in shift at its own period, does not list).
+proc setup_case {on} {
+  if {![info exists ::env(ECO_SETUP_CASE)]} { return }
+  foreach {port value} $::env(ECO_SETUP_CASE) {
+    if {$on} {
+      set_case_analysis $value [get_ports $port]
+    } else {
+      unset_case_analysis [get_ports $port]
+    }
+  }
+}
+
+# endpoints below zero setup slack at the slow corner, with the setup case
+proc setup_misses {} {
+  setup_case 1
+  set count [llength [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  set worst_slack [worst max slow]
+  setup_case 0
+  return [format "setup %.1f ps slow on %d endpoints" $worst_slack $count]
+}
+
 proc worst {kind corner} {
   set path_ends [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack -group_path_count 1]
   if {[llength $path_ends] == 0} {
@@ -510,7 +537,7 @@ dict for {name net_name} $leaves {
 # slower and the signal wires lighter than sign-off's extraction of the
 # routed database, which found 1,746 pins over the slew limit (the scan
 # enable's tree among them), setup -132 ps and hold misses on 309 to 511
-# endpoints. With ECO_REPAIR (any of slew, design, setup, chains, hold, in that order) and
+# endpoints. With ECO_REPAIR (any of ports, slew, design, setup, chains, hold, in that order) and
 # ECO_SPEF_DIR, repair_design, repair_timing -setup and repair_timing -hold
 # run on sign-off's parasitics, without pin swaps, gate cloning or buffer
 # removal, which would change routed connections. New and resized cells are
@@ -523,8 +550,8 @@ proc instance_masters {block} {
 }
 if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
   set before [instance_masters $block]
-  utl::info FLW 978 [format "routed ECO: before repair, setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
-    [worst max slow] [worst min slow] [worst min fast]]
+  utl::info FLW 978 [format "routed ECO: before repair, %s, hold %.1f ps slow, %.1f ps fast" \
+    [setup_misses] [worst min slow] [worst min fast]]
   # The flow's barred cells are barred again in every loaded library, the
   # delay cells among them: the third build's ECO took HB1xp67 as wire
   # repeaters (one drove 27.5 fF at 0.636 ns of slew on req_data[21]).
@@ -545,6 +572,7 @@ if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
         repair_design -slew_margin $slew_margin -cap_margin 10
       }
       setup {
+        setup_case 1
         # With ECO_SETUP_RESTRUCTURE (the top, whose ECO routes every net
         # again), gate cloning and pin swaps are allowed too.
         if {[info exists ::env(ECO_SETUP_RESTRUCTURE)] && $::env(ECO_SETUP_RESTRUCTURE)} {
@@ -552,14 +580,20 @@ if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
         } else {
           repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
         }
+        setup_case 0
       }
       slew { source [file join $eco_script_dir eco_slew.tcl] }
-      chains { source [file join $eco_script_dir eco_chains.tcl] }
+      chains {
+        setup_case 1
+        source [file join $eco_script_dir eco_chains.tcl]
+        setup_case 0
+      }
+      ports { source [file join $eco_script_dir eco_ports.tcl] }
       hold { repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -max_buffer_percent 5 }
       default { utl::error FLW 977 "routed ECO: no repair $repair" }
     }
-    utl::info FLW 979 [format "routed ECO: after repair %s, setup %.1f ps slow, hold %.1f ps slow, %.1f ps fast" \
-      $repair [worst max slow] [worst min slow] [worst min fast]]
+    utl::info FLW 979 [format "routed ECO: after repair %s, %s, hold %.1f ps slow, %.1f ps fast" \
+      $repair [setup_misses] [worst min slow] [worst min fast]]
   }
   set added 0
   set resized 0
