@@ -47,11 +47,17 @@ slice-eco:
 # banks' read data (an AO21x1 driving 15.4 fF at 127 ps of slew, then 12
 # stages). This stage sizes those cells: a slack run of sign-off on the first
 # ECO's database for its parasitics (it fails there by design; only its
-# parasitics are read), then repair_timing -setup on them, no leaf moves and
-# no Vt swaps, the touched nets routed again in place.
+# parasitics are read), then repairs on them, no Vt swaps, the touched nets
+# routed again in place. Built from an empty build/, the slice's first ECO
+# judged its clock leaves on the flow's own extraction and left one leaf at
+# 83 ps on 7 of its 8 pins and a placement buffer driving 49 loads at 0.36 ns,
+# both read on sign-off's parasitics; so this stage moves the leaves whose
+# pins read over 50 ps there to their sinks, runs repair_design before the
+# setup repair, and repairs hold after it, with the nets that it makes or
+# moves estimated from placement.
 SLICE_ECO1_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_slice.eco1
-SLICE_REPAIR_SETTINGS = ECO_SOURCE=5_2_route_eco1.odb ECO_SPEF_DIR=$(SLICE_ECO1_RUN)/parasitics \
-	ECO_REPAIR=setup ECO_VT_SWAP=0 ECO_CLOCK_SLEW=1000 ECO_SETUP_MARGIN=10
+SLICE_REPAIR_SETTINGS = ECO_SOURCE=5_2_route_eco1.odb ECO_SPEF_DIR=$(SLICE_ECO1_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
+	ECO_REPAIR="design setup hold" ECO_VT_SWAP=0 ECO_CLOCK_SLEW=50 ECO_SETUP_MARGIN=10
 .PHONY: slice-eco-repair
 slice-eco-repair:
 	[ -f $(SLICE_RESULTS)/5_2_route_eco1.odb ] || cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_eco1.odb

@@ -1,0 +1,69 @@
+Seventh pass: both levels built again from an empty build folder
+================================================================
+
+The machine that held the earlier builds was replaced, and every build result went with it: the slice's signed-off database, the fourth build of the top after its three routed ECOs, and the sixth build's routed database with its ECO edit.
+This pass builds both levels again from an empty ``build/`` with ``make -f flow/Makefile`` targets on the flow of 57ebe02 (branch ``exp-sixth``: the sixth build's scan order and ``rresp`` change, and its one routed ECO), with one change to the slice's second ECO made during the pass (below).
+Runs used 8 threads where a target's default gives them, except where a step names its count.
+
+The slice
+---------
+
+``slice-final`` (synthesis to GDS, 8 threads) took 54 minutes, 41 of them in detailed routing (15,303 violations after the first iteration, 0 after the last).
+``slice-eco`` (8 threads, 28 minutes) moved one clock leaf (``clkbuf_3_7__f_u_split.state_clk``, 10 sinks, 43 um), routed its two nets, and swapped 408 cells to SLVT on the flow's own extraction, which read setup -83.6 ps before the swaps and +1.7 ps after them.
+``slice-eco-repair`` with its settings of 57ebe02 (setup repair only) found nothing to do: sign-off's ``slack`` on the first ECO's database read setup +1.7 ps at the slow corner and hold +8.6 ps at the fast corner.
+
+The whole sign-off of that database (``signoff run signoff/mtt_slice.toml -j 4``, 15 minutes) read SIGNOFF FAIL with 27 checks passed and two failed:
+
+- ``clocks``: clock-pin slew 81.4 ps at the typical corner (limit 60) on 7 of the 8 pins of the leaf ``clkbuf_3_6__f_u_split.state_clk``, which stood at (198.1, 58.3) um, about 35 um from its registers (``u_split.next_extent[4]`` to ``[10]``); 83.5 ps on sign-off's slow parasitics.
+- ``electrical``: data slew 0.360 ns (limit 0.32) on 18 pins, all on ``net6290``, which the placement buffer ``place6291`` (BUFx5) drives to 49 loads.
+
+Both were read with an OpenSTA probe (not committed) on the final database and sign-off's SPEF.
+The first ECO judges its clock leaves on the flow's own extraction, on which this leaf read under its 50 ps bar; sign-off's parasitics read it at 83.5 ps.
+So the second ECO now judges the leaves on sign-off's parasitics and repairs slew there as well (flow/Makefile, ``SLICE_REPAIR_SETTINGS``): leaves whose pins read over 50 ps are moved to their sinks (``ECO_CLOCK_SLEW=50``), ``repair_design`` runs before the setup repair and ``repair_timing -hold`` after it (``ECO_REPAIR="design setup hold"``), and the nets that it makes or moves are estimated from placement (``ECO_ESTIMATE_NEW=1``).
+
+The second ECO with these settings, from the first ECO's database (8 threads): the leaf moved 48 um to (223.7, 80.5) um; ``repair_design`` found 13 slew violations and put 18 buffers in 13 nets; setup and hold repair found nothing within their margins (setup +1.7 ps and hold +8.6 ps on the ECO's own reading).
+
+The whole sign-off of the result (``signoff run signoff/mtt_slice.toml -j 2``, ``build/signoff/mtt_slice``, 25 minutes beside the top's route) reads SIGNOFF PASS, 29 checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - After the first ECO
+     - After the second ECO with the new settings
+   * - slack: setup, slow corner
+     - +1.7 ps
+     - +2.2 ps (``u_search.candidate_offset[15]`` into ``u_search.result_multi``)
+   * - slack: hold, fast corner
+     - +8.6 ps
+     - +8.6 ps
+   * - clocks: clock-pin slew, typical corner (limit 60 ps)
+     - 81.4 ps on 7 pins
+     - 32.9 ps
+   * - clocks: port skew, slow corner (limit 50 ps)
+     - met
+     - 26.4 ps
+   * - electrical: data slew (limit 0.32 ns)
+     - 0.360 ns on 18 pins
+     - 0.299 ns (fast corner), 0.280 ns (slow)
+   * - ir (limit 0.5%, estimate)
+     - met
+     - VDD 0.37%, VSS 0.27%
+   * - cells, wire, power (typical, estimate)
+     -
+     - 3,659 um2, 388,790 um, 58.3 mW
+
+The project's own checks on it pass: ``scripts/scan_shift.sh`` (4 chains), ``make -f flow/Makefile slice-final-check`` and ``slice-targets``.
+The slice signed off in the fifth pass was a different layout (routed on an older flow, with ECOs run at other thread counts); this one is what ``make`` gives from an empty ``build/`` at 8 threads, through ``slice-final``, ``slice-eco`` and ``slice-eco-repair`` as they stand at this pass's commit.
+
+The top
+-------
+
+The first ``top-place`` ran beside ``slice-eco``, on views written from the slice's first routed database.
+When the slice's views were written again from its final database, the flow's stage dependencies (by file date, on the slice's LEF and Liberty) started the top again from synthesis, so the top's synthesis, placement, clock tree and global route all ran on the views of the slice's first ECO (8 threads): 45 minutes from synthesis to global route, 28 of them in global placement; the clock tree's hold repair put in 5,322 buffers, then 56.
+
+At global route: no overflow, 1,564,859 um of wire (the sixth build 1,554,366 um).
+``scripts/timing_survey.tcl`` on ``5_1_grt.odb`` (placement parasitics, one corner a session): func setup -24.2 ps on 12 endpoints (``u_walker.u_fill_writer.staged_extent`` into ``u_walker.u_fill_station.fill_data``, 3 endpoints; AXI read data into ``beat_data``, 9 endpoints within -3.1 ps), func hold met, shift setup met, shift hold on the register port's two synchronizers (-21.4 and -8.5 ps slow, -22.5 and -14.0 ps fast).
+The sixth build read -11.7 ps on 8 endpoints there, with the same synchronizers in shift.
+
+TOP_RESULT
