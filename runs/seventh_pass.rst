@@ -21,7 +21,7 @@ Both were read with an OpenSTA probe (not committed) on the final database and s
 The first ECO judges its clock leaves on the flow's own extraction, on which this leaf read under its 50 ps bar; sign-off's parasitics read it at 83.5 ps.
 So the second ECO now judges the leaves on sign-off's parasitics and repairs slew there as well (flow/Makefile, ``SLICE_REPAIR_SETTINGS``): leaves whose pins read over 50 ps are moved to their sinks (``ECO_CLOCK_SLEW=50``), ``repair_design`` runs before the setup repair and ``repair_timing -hold`` after it (``ECO_REPAIR="design setup hold"``), and the nets that it makes or moves are estimated from placement (``ECO_ESTIMATE_NEW=1``).
 
-The second ECO with these settings, from the first ECO's database (8 threads): the leaf moved 48 um to (223.7, 80.5) um; ``repair_design`` found 13 slew violations and put 18 buffers in 13 nets; setup and hold repair found nothing within their margins (setup +1.7 ps and hold +8.6 ps on the ECO's own reading).
+The second ECO with these settings, from the first ECO's database (8 threads; the steps of ``slice-eco-repair`` after its ``slack`` run, run one by one on that run's parasitics, after a start at 3 threads was stopped because its route and the top's would not both fit in memory): the leaf moved 48 um to (223.7, 80.5) um; ``repair_design`` found 13 slew violations and put 18 buffers in 13 nets; setup and hold repair found nothing within their margins (setup +1.7 ps and hold +8.6 ps on the ECO's own reading).
 
 The whole sign-off of the result (``signoff run signoff/mtt_slice.toml -j 2``, ``build/signoff/mtt_slice``, 25 minutes beside the top's route) reads SIGNOFF PASS, 29 checks passed:
 
@@ -53,7 +53,7 @@ The whole sign-off of the result (``signoff run signoff/mtt_slice.toml -j 2``, `
      -
      - 3,659 um2, 388,790 um, 58.3 mW
 
-The project's own checks on it pass: ``scripts/scan_shift.sh`` (4 chains), ``make -f flow/Makefile slice-final-check`` and ``slice-targets``.
+The project's own checks on it pass: ``scripts/scan_shift.sh`` (4 chains), ``make -f flow/Makefile slice-final-check`` (floorplan and scan checks; utilization 53.3% placed, 54.5% routed) and ``slice-targets`` (SLVT 13.6%, 3,511 of 25,803 logic cells, limit 25%).
 The slice signed off in the fifth pass was a different layout (routed on an older flow, with ECOs run at other thread counts); this one is what ``make`` gives from an empty ``build/`` at 8 threads, through ``slice-final``, ``slice-eco`` and ``slice-eco-repair`` as they stand at this pass's commit.
 
 The top

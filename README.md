@@ -14,12 +14,13 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
-The slice is signed off: `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`, layout of the flow of commit 5b41c4a: the slice routed on 35543db, its first routed ECO, then a second routed ECO that sized its read-data path on sign-off's parasitics, `runs/fifth_pass.rst`). Its setup margin is +0.04 ps at the slow corner, hold +10.3 ps at the fast corner.
+The machine that held the earlier builds was replaced before the seventh pass, and every database, GDS and sign-off folder of earlier passes went with it; their figures stay on record in `runs/`, but the layouts they describe are no longer on disk (`runs/seventh_pass.rst`).
+
+The slice is signed off: built again from an empty `build/` in the seventh pass (`make -f flow/Makefile slice-final slice-eco slice-eco-repair`, 8 threads, flow of commit 1535f82), `signoff run signoff/mtt_slice.toml` reads SIGNOFF PASS, 29 checks passed (`build/signoff/mtt_slice`, `runs/seventh_pass.rst`). Its setup margin is +2.2 ps at the slow corner and hold +8.6 ps at the fast corner; clock-pin slew 32.9 ps, data slew 0.299 ns.
 The top is not signed off.
-Its fourth build (synthesis to GDS on the flow of commit 1a34c5d) was taken through three routed ECOs on sign-off's parasitics (the first with a full route, on the flow of 5b41c4a; the second and third each from the previous one's database with an incremental route, on the flows of 213e734 and 23091e6) and judged by a whole sign-off run (`build/signoff/mtt_top`, records `runs/fifth_pass.rst` and `runs/sixth_pass.rst`, figures in `runs/signoff.csv`): SIGNOFF OPEN, 26 checks pass, among them `routing`, `drc`, `lvs`, `macros`, `equiv`, `rtl`, `ir` and `levels`; `slack`, `clocks` and `electrical` are open under their rows in `signoff/pending`.
-Against the build without an ECO (`runs/fourth_pass.rst`), func setup went from -123.5 ps on 62 endpoints to -16.2 ps on one, output setup from -46.2 to -21.9 ps, hold is met in both modes at every corner (shift was -147.3 ps), slew misses went from 1,349 to 68 pins, and clock-pin slew from 164.1 ps on 8 pins to 66.9 ps on one.
-`make -f flow/Makefile top-final` runs the three ECOs.
-A sixth build of the top from synthesis, with a new scan order and the `rresp` change, is routed without an ECO (`runs/sixth_pass.rst`): sign-off's slack run reads func setup -80.5 ps, output setup -69.9 ps and no scan port among the misses; it is on branch `exp-sixth` until its ECO and sign-off.
+The best top layout on record was the fourth build after three routed ECOs (flows of 5b41c4a, 213e734 and 23091e6; `runs/fifth_pass.rst`, `runs/sixth_pass.rst`): SIGNOFF OPEN, 26 checks passed, `slack`, `clocks` and `electrical` open, func setup -16.2 ps on one endpoint, output setup -21.9 ps, hold met, slew 0.845 ns on 68 pins, clock-pin slew 66.9 ps on one pin. That layout was lost with the machine.
+`make -f flow/Makefile top-final` now builds the sixth build (a scan order whose chains start and end on top registers near the scan pins, and the `rresp` change) and takes it through one routed ECO (`top-eco`).
+In the seventh pass the sixth build was built again from synthesis on the views of the slice's first ECO (`runs/seventh_pass.rst`): at global route no overflow (1,564,859 um) and func setup -24.2 ps on 12 endpoints on placement parasitics; its detailed route, routed ECO and sign-off are the next step.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
@@ -33,20 +34,20 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Hit latency | at most 18 cycles | 16 cycles | bench run workload |
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
-| Slice cells | 24,000 estimated | 20,836 synthesized, 3,608.7 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/second_pass.rst` |
+| Slice cells | 24,000 estimated | 20,836 synthesized, 3,659 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/seventh_pass.rst` |
 | Top cells | 16,000 estimated, 32,000 planned in the limits | 35,517 synthesized, 33,688 logic cells after routing (sign-off count, limit 48,000), 9,079.3 um2 of cells after the routed ECOs; 111,708 cells over both levels on the fourth build | sign-off, `runs/sixth_pass.rst`, `runs/fourth_pass.rst` |
-| Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.3% routed | `scripts/check_floorplan.tcl`, `runs/second_pass.rst` |
+| Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.5% routed | `scripts/check_floorplan.tcl`, `runs/seventh_pass.rst` |
 | Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
 | Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
-| Slice setup, slow corner | met | +0.04 ps (`g_extent_bank[0]` read data into `u_split.remaining_pages[18]`), after the second routed ECO (first pass -68.9 ps on 173 endpoints; -17.7 ps after the first ECO) | sign-off, `runs/fifth_pass.rst` |
-| Slice hold, fast corner | met | +10.3 ps | sign-off, `runs/fifth_pass.rst` |
-| Slice clock-pin slew, typical corner | at most 60 ps | 53.2 ps (first pass 82.8 ps on 16 pins) | sign-off, `runs/fifth_pass.rst` |
-| Slice port skew | at most 50 ps | 29.2 ps at the slow corner | sign-off, `runs/fifth_pass.rst` |
-| Slice data slew | at most 0.32 ns | 0.312 ns at the slow corner (first pass 0.357 ns on 20 pins) | sign-off, `runs/fifth_pass.rst` |
-| Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.28% (estimate: SRAM power from the limits) | sign-off, `runs/fifth_pass.rst` |
-| Slice power, typical corner, bench workload | | 58.2 mW (estimate) | sign-off, `runs/fifth_pass.rst` |
+| Slice setup, slow corner | met | +2.2 ps (`u_search.candidate_offset[15]` into `u_search.result_multi`), after the two routed ECOs of `make` (the flow's own reading -83.6 ps before the first ECO's 408 Vt swaps) | sign-off, `runs/seventh_pass.rst` |
+| Slice hold, fast corner | met | +8.6 ps | sign-off, `runs/seventh_pass.rst` |
+| Slice clock-pin slew, typical corner | at most 60 ps | 32.9 ps (81.4 ps on 7 pins before the second ECO's leaf move) | sign-off, `runs/seventh_pass.rst` |
+| Slice port skew | at most 50 ps | 26.4 ps at the slow corner | sign-off, `runs/seventh_pass.rst` |
+| Slice data slew | at most 0.32 ns | 0.299 ns at the fast corner, 0.280 ns at the slow (0.360 ns on 18 pins before the second ECO's slew repair) | sign-off, `runs/seventh_pass.rst` |
+| Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.27% (estimate: SRAM power from the limits) | sign-off, `runs/seventh_pass.rst` |
+| Slice power, typical corner, bench workload | | 58.3 mW (estimate) | sign-off, `runs/seventh_pass.rst` |
 | Top power, typical corner, bench workload | | 305.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/sixth_pass.rst` |
-| SLVT share | at most 25% | slice 8.4% (`runs/full_pass.rst`), top 7.7%, both routed | `scripts/check_targets.tcl`, `runs/sixth_pass.rst` |
+| SLVT share | at most 25% | slice 13.6% (3,511 of 25,803 logic cells, `runs/seventh_pass.rst`), top 7.7% (fourth build, `runs/sixth_pass.rst`), both routed | `scripts/check_targets.tcl` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
 | Top clock tree | insertion delay and skew within the slice port budgets | sign-off port skew met in both modes; clock-pin slew 66.9 ps at typical on 1 pin (limit 60); flat, slow corner, after the first ECO: top registers 580.0 ps mean (max 671.9 ps), slice copies' registers 46.4 to 63.9 ps after it | sign-off, `scripts/flat_timing.tcl`, `runs/fifth_pass.rst` |
 | Top global route | no overflow | fourth build: no overflow, 1,562,645 um | `runs/fourth_pass.rst` |
