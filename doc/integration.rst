@@ -5,7 +5,7 @@ Twite-MTT integration notes
 It contains four copies of the hardened slice ``mtt_slice`` (333.83 x 102.60 um), whose layout is merged into the top's GDS, the analog team's thermal sensor ``u_sensor`` as a black box, and 46 SRAMs of the kit's ``fakeram_256x128`` and ``fakeram7_64x256`` cells.
 What is seen at its ports and registers is specified in the Twite-MTT interface, and its floorplan, clocking and budgets in the Twite-MTT plan.
 
-The slice is signed off (run record Fifth pass); the top is not.
+The slice is signed off (run record Seventh pass, built from an empty build folder; before that, run record Fifth pass); the top is not.
 Layout figures on this page marked (first full pass) come from the run record First full pass of both levels, built from commit b599964 with the two fixes of commit 0b4a6c7 for the top's final report and GDS, and they will change with the next build.
 Figures that rest on the SRAMs' typical-only views, on the slice's timing views or on the sensor's own views are estimates.
 
@@ -701,7 +701,7 @@ Rebuilding the views
 --------------------
 
 Every view is rebuilt from the checkout and the installed tools.
-The times are those of the first full pass, with the flow on 8 threads.
+The times are those of the run record Seventh pass, which built both levels from an empty ``build/``; the thread count of each step is given beside its time.
 
 .. list-table::
    :header-rows: 1
@@ -711,31 +711,43 @@ The times are those of the first full pass, with the flow on 8 threads.
      - Time
    * - Slice, synthesis to GDS
      - ``make -f flow/Makefile slice-final``
-     - 55 min
+     - 54 min (8 threads), 41 of them in detailed routing
+   * - Slice, first routed ECO (clock leaves, Vt swaps)
+     - ``make -f flow/Makefile slice-eco``
+     - 28 min (8 threads)
+   * - Slice, second routed ECO on sign-off's parasitics
+     - ``make -f flow/Makefile slice-eco-repair``
+     - About 26 min (8 threads): 4 min for sign-off's ``slack`` run, 22 min for the edit, its route, fill and GDS
    * - Slice abstract and timing models
      - ``make -f flow/Makefile slice-views``
-     - Not timed
+     - About 1 min (three sessions, one corner each)
    * - Top, synthesis to placement
      - ``make -f flow/Makefile top-place``
-     - 41 min
+     - 33 min (8 threads), 28 of them in global placement
    * - Top, clock tree
      - ``make -f flow/Makefile top-final``, which continues from placement
-     - 9 min
+     - 7 min (8 threads)
    * - Top, global route
      - (same run)
-     - 6 min
+     - 5 min (8 threads)
    * - Top, detailed route
      - (same run)
-     - 2 h 18 min
-   * - Top, fill, final report and GDS
-     - (same run)
-     - About 20 min
+     - 1 h 19 min (14 threads; 2 h 6 min at 10 threads in the run record Sixth pass)
+   * - Top, routed ECO: sign-off's ``slack`` run and the shift mode's hold lists
+     - (same run, ``top-eco-inputs``)
+     - 8 min (14 threads)
+   * - Top, routed ECO: edit
+     - (same run, ``top-eco-edit``)
+     - 4 min (14 threads)
+   * - Top, routed ECO: route of the touched nets, fill, final report and GDS
+     - (same run, ``top-eco-route`` and ``top-eco-finish``)
+     - Running when this table was written (1 h 54 min at 11 threads for a smaller ECO in the run record Fifth pass)
    * - Slice sign-off
      - ``signoff run signoff/mtt_slice.toml -j 8 --out build/signoff/mtt_slice``
-     - 14 min (6 jobs in that pass)
+     - 25 min (2 jobs, beside the top's route); 15 min at 4 jobs
    * - Top sign-off
      - ``signoff run signoff/mtt_top.toml -j 8 --out build/signoff/mtt_top``
-     - 65 min (7 jobs in that pass)
+     - 35 min (12 jobs, run record Sixth pass)
    * - Hand-off folder and its check
      - ``make handoff``
      - Not timed

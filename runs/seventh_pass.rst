@@ -66,4 +66,39 @@ At global route: no overflow, 1,564,859 um of wire (the sixth build 1,554,366 um
 ``scripts/timing_survey.tcl`` on ``5_1_grt.odb`` (placement parasitics, one corner a session): func setup -24.2 ps on 12 endpoints (``u_walker.u_fill_writer.staged_extent`` into ``u_walker.u_fill_station.fill_data``, 3 endpoints; AXI read data into ``beat_data``, 9 endpoints within -3.1 ps), func hold met, shift setup met, shift hold on the register port's two synchronizers (-21.4 and -8.5 ps slow, -22.5 and -14.0 ps fast).
 The sixth build read -11.7 ps on 8 endpoints there, with the same synchronizers in shift.
 
-TOP_RESULT
+The detailed route started once the slice's second ECO had routed, since two routes do not fit in memory together; it ran at 14 threads and took 1 h 19 min (27.4 GB at its peak): violations 22,806, 3,563, 2,486, 147, 18 and 0; 1,456,556 um of wire (the sixth build 1,451,537 um).
+The slice's views were written again from its final database while the top's route ran, so sign-off and the ECO below read the signed-off slice's views.
+
+Sign-off's ``slack`` alone on the routed database (``make -f flow/Makefile top-eco TOP_THREADS=14``, its first stage, ``build/signoff/mtt_top.pre_eco``), against the sixth build's first route (``runs/sixth_pass.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Sixth build, no ECO
+     - Seventh pass, no ECO
+   * - func setup (slow)
+     - -80.5 ps, 135 endpoints
+     - -139.7 ps, 332 endpoints (``u_desc_unit.read_bank[0]`` into the descriptor bank's write data ``u_desc_bank0.u_macro/wd_in[79]``)
+   * - output setup (slow)
+     - -69.9 ps, 3
+     - -42.0 ps, 2 (``araddr_line`` into ``axi_araddr``)
+   * - func hold
+     - -18.6 ps fast, 113 endpoints
+     - -9.6 ps fast on 5 endpoints, -1.1 ps slow on 1 (``req_data[8]``)
+   * - shift hold
+     - -143.7 ps slow, 127
+     - -133.0 ps slow on 87 (the register port's ``reg_addr`` into ``command_addr``)
+
+The ECO's edit (``top-eco-edit``, 14 threads), as its own timer reads it (sign-off's SPEF on untouched nets, placement estimates on the nets that the repairs make or change), with ``scan_en`` held low for setup:
+
+- before repair: setup -139.7 ps on 334 endpoints, hold -1.8 ps slow and -9.6 ps fast; one clock leaf of the register port's command clock moved to its 5 sinks (about 66 um);
+- ``ports``: ``test_mode`` buffered, 7 repeater lines;
+- ``slew``: repeaters on 363 single-load nets (setup -139.7 ps on 310 endpoints);
+- ``repair_design`` at a 30% slew margin: 1,580 violations, 1,515 buffers in 1,287 nets, 389 cells resized; setup -138.5 ps on 206 endpoints;
+- ``repair_timing -setup`` at a 15 ps margin: 45 cells swapped to a faster flavour; setup +0.2 ps on the estimates;
+- ``chains``: no port path within the margin;
+- ``repair_timing -hold``: 12 buffers, hold +11.6 ps slow and +0.4 ps fast; the shift lists (87 endpoints slow, 81 fast): 403 hold buffers, up to 12 before one register-port flop;
+- 2,107 cells added, 395 resized, 2,906 cells placed again, 18,820 nets to route again.
+
+The route of the touched nets (``top-eco-route``, 14 threads) began at once; its result and the sign-off of the ECO follow in this record when they end.

@@ -87,21 +87,21 @@ Done:
 
 - Fourth build (`runs/fourth_pass.rst`): the top built again from synthesis with the AXI address registers on the free tree, the clock estimate calibrated against sign-off's SPEF (M5), clock gates moved to their registers, the delay cells barred from slew repair and short sensor pin openings; func hold, port skew, the `axi_araddr` output and the sensor keep-out closed, every target check passes, and the top's scan-shift bench passes within its new 60-minute limit.
 
+- Seventh pass (`runs/seventh_pass.rst`): after the machine was replaced, the slice was built from an empty `build/` with `make` at its default 8 threads and signs off (SIGNOFF PASS, 29 checks), once its second ECO moved clock leaves and repaired slew on sign-off's parasitics; the top's sixth build was built again on its views, routed without violations and taken through its ECO's edit.
+
 Open:
 
-- Top timing (`signoff/pending`), after the third routed ECO: func setup -16.2 ps on `scan_in[8]` (routed far to its first flop), output setup -21.9 ps on 3 scan outputs of `u_slice0` (the slice's 532 ps, then 306 um to the pin). Flat timing fails in func at the slow corner (-40.1 ps) and passes in the other three runs.
-- Top electrical: data slew 0.845 ns on 68 pins: payload-bus inverters in the spine and nets routed round the sensor keep-out.
-- Top clocks: clock-pin slew 66.9 ps on one pin (limit 60). The aim of about 450 ps of insertion delay is not reached (580.0 ps mean in flat timing after the first ECO, slow corner).
-- Four routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`); what is left has placement and scan-order causes.
-- The sixth build of the top (branch `exp-sixth`, `runs/sixth_pass.rst`): the `rresp` change (the AXI response register on the free tree; `signoff run --only design,bench` passed on it) and a scan order whose chains start and end on top registers near the scan pins. At global route: no overflow, func setup -11.7 ps on 8 endpoints with no scan port among them. Routed (its first route was killed for memory beside the third ECO's route): func setup -80.5 ps on 135 endpoints, output setup -69.9 ps on `axi_araddr`, func hold -18.6 ps and shift hold -143.7 ps, no scan output missing. Its ECO and sign-off are not done.
-- Slice: signed off with +0.04 ps of setup margin; a change anywhere near the extent banks' read data will need that margin looked at again.
-- Hand-off: `make handoff` passes its check on the layout after the second ECO (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout is not signed off, so this is not the release hand-off, and the release run waits for a signed-off top.
-- Next: the sixth build's route, then its one routed ECO (`make -f flow/Makefile top-eco` on branch `exp-sixth`) and a full sign-off. That ECO adds two steps written in this pass and tried only as edits on the third ECO's database, not routed: repeaters on single-load nets over the slew limit, judged on sign-off's parasitics before any repair (`flow/scripts/eco_slew.tcl`, 82 nets there), and registers on branch nets of the clock tree moved to a leaf (`ECO_BRANCH_SINKS`, `read_hold1[4]` among two). Then the release run.
+- Top timing (`signoff/pending`). The fourth build after its third routed ECO read func setup -16.2 ps on `scan_in[8]` and output setup -21.9 ps on 3 scan outputs of `u_slice0`, with hold met (`runs/sixth_pass.rst`); flat timing failed in func at the slow corner (-40.1 ps). That layout is gone. The seventh pass's rebuild of the sixth build reads, before its ECO, func setup -139.7 ps on 332 endpoints (the descriptor bank's write data), output setup -42.0 ps on `axi_araddr`, func hold -9.6 ps and shift hold -133.0 ps (`runs/seventh_pass.rst`); its ECO's own timer reads setup +0.2 ps and hold +0.4 ps after its repairs, which the route and sign-off have to confirm.
+- Top electrical: data slew 0.845 ns on 68 pins on the fourth build; `test_mode`'s unbuffered port net, found in the sixth pass, gets a buffer and repeater lines in the ECO (`flow/scripts/eco_ports.tcl`).
+- Top clocks: clock-pin slew 66.9 ps on one pin (limit 60) on the fourth build; the ECO now moves registers on branch nets of the tree to a leaf (`ECO_BRANCH_SINKS`), and on the seventh pass's parasitics found none over its 50 ps bar. The aim of about 450 ps of insertion delay is not reached (585 ps mean clock arrival at the slow corner at the seventh pass's global route).
+- Five routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`).
+- Hand-off: `make handoff` passed its check on the fourth build's second-ECO layout (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout was not signed off and is gone, and the release run waits for a signed-off top.
+- Next: route the seventh pass's ECO, run the whole sign-off and the project's own scripts on it, and read the misses that are left; then the release run, which needs both levels built in one session or a build folder that outlives the session.
 
 Known weaknesses:
 
 - The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 and 5. The bars are met. Port logs of every bench run matched the unmutated design for each of them, and by reasoning (no formal proof was run) 24 and top 3 change nothing at the ports, 94 and top 5 change only which extent banks the split reads ahead, 97 changes only how long a fill waits behind faulted requests (449 against 509 cycles for a 256-extent fill), 98 shows only after a slice reset of one cycle, which the 32-cycle reset rule forbids, and 106 shows only in a bench of the slice alone, which the project does not have.
-- The present layouts were routed at other thread counts than the make targets' defaults (the slice's second ECO at 4 threads, the top's ECO routes at 11, 11 and 5), so `make` from an empty `build/` at the defaults would not repeat them exactly.
+- The seventh pass's top was routed at 14 threads (its route and its ECO), where `make`'s default is 8, so `make` from an empty `build/` at the defaults would not repeat it exactly; the slice's stages ran at the default 8.
 - The flow's stage dependencies go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it.
 - `make signoff` from an empty `build/` takes longer than one working session (the top alone: about 45 minutes to global route, 2 h 15 min of detailed route, then three routed ECOs of 2 to 3.5 hours each), so the release run has to span sessions.
 - About 8,200 of the top's cells are inverters after QN-only flops, which the kit's scan flop forces.
@@ -118,7 +118,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 21 min (1,271 s) in a clean clone with an empty HOME on 0891502, beside the sixth build's detailed route (16 min on 6411101 with the machine to itself).
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 18 min (1,078 s) in a clean clone with an empty HOME on 57ebe02, at the lowest priority beside the slice's build (16 min on 6411101 with the machine to itself).
 
     make signoff
 
