@@ -90,6 +90,9 @@ Sign-off's ``slack`` alone on the routed database (``make -f flow/Makefile top-e
      - -143.7 ps slow, 127
      - -133.0 ps slow on 87 (the register port's ``reg_addr`` into ``command_addr``)
 
+The worst path, read in sign-off's report: ``u_desc_unit.read_bank[0]`` (SDFHx4) steers the descriptor unit's one read mux (``read_row = read_data[read_bank]``, four banks of 128 bits) through a tree of placement buffers (fanouts 3, 15, 19, 84 and 29, 0.52 ns from the register's clock pin to the last buffer's output); the mux's row then passes the row's modification into the write data of banks 0 and 1 (``wd_in[79]``), three gates later, and the bank's clock arrives 31 ps before the register's, after the SRAM tree's delay chain.
+The one select bit loads every bit of the 128-bit mux; the fix at its cause (copies of the select register, or the write data registered before the banks) is an RTL change, not made in this pass.
+
 The ECO's edit (``top-eco-edit``, 14 threads), as its own timer reads it (sign-off's SPEF on untouched nets, placement estimates on the nets that the repairs make or change), with ``scan_en`` held low for setup:
 
 - before repair: setup -139.7 ps on 334 endpoints, hold -1.8 ps slow and -9.6 ps fast; one clock leaf of the register port's command clock moved to its 5 sinks (about 66 um);
