@@ -104,4 +104,7 @@ The ECO's edit (``top-eco-edit``, 14 threads), as its own timer reads it (sign-o
 - ``repair_timing -hold``: 12 buffers, hold +11.6 ps slow and +0.4 ps fast; the shift lists (87 endpoints slow, 81 fast): 403 hold buffers, up to 12 before one register-port flop;
 - 2,107 cells added, 395 resized, 2,906 cells placed again, 18,820 nets to route again.
 
-The route of the touched nets (``top-eco-route``, 14 threads) began at once; its result and the sign-off of the ECO follow in this record when they end.
+The route of the touched nets (``top-eco-route``, 14 threads, incremental, no DRT-1231 stop) took 1 h 29 min: violations 52,536, 4,022, 2,939, 111, 7, 1, 1 and 0; 1,483,847 um of wire.
+Fill, the final report, the GDS and ``flow/scripts/gds_cells.py`` (217 cells redrawn as in the slice's GDS) followed in 3 minutes (``top-eco-finish``).
+
+The whole sign-off of this layout (``signoff run signoff/mtt_top.toml -j 14``) was running when this part of the record was written.

@@ -20,7 +20,7 @@ The slice is signed off: built again from an empty `build/` in the seventh pass 
 The top is not signed off.
 The best top layout on record was the fourth build after three routed ECOs (flows of 5b41c4a, 213e734 and 23091e6; `runs/fifth_pass.rst`, `runs/sixth_pass.rst`): SIGNOFF OPEN, 26 checks passed, `slack`, `clocks` and `electrical` open, func setup -16.2 ps on one endpoint, output setup -21.9 ps, hold met, slew 0.845 ns on 68 pins, clock-pin slew 66.9 ps on one pin. That layout was lost with the machine.
 `make -f flow/Makefile top-final` now builds the sixth build (a scan order whose chains start and end on top registers near the scan pins, and the `rresp` change) and takes it through one routed ECO (`top-eco`).
-In the seventh pass the sixth build was built again from synthesis on the views of the slice's first ECO (`runs/seventh_pass.rst`): at global route no overflow (1,564,859 um) and func setup -24.2 ps on 12 endpoints on placement parasitics; its detailed route, routed ECO and sign-off are the next step.
+In the seventh pass the sixth build was built again from synthesis on the views of the slice's first ECO (`runs/seventh_pass.rst`): at global route no overflow (1,564,859 um) and func setup -24.2 ps on 12 endpoints on placement parasitics; routed at 14 threads to 0 violations, then taken through its routed ECO (edit, incremental route to 0 violations, fill and GDS); the whole sign-off of that layout was running at this commit.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
@@ -91,12 +91,12 @@ Done:
 
 Open:
 
-- Top timing (`signoff/pending`). The fourth build after its third routed ECO read func setup -16.2 ps on `scan_in[8]` and output setup -21.9 ps on 3 scan outputs of `u_slice0`, with hold met (`runs/sixth_pass.rst`); flat timing failed in func at the slow corner (-40.1 ps). That layout is gone. The seventh pass's rebuild of the sixth build reads, before its ECO, func setup -139.7 ps on 332 endpoints (the descriptor bank's write data), output setup -42.0 ps on `axi_araddr`, func hold -9.6 ps and shift hold -133.0 ps (`runs/seventh_pass.rst`); its ECO's own timer reads setup +0.2 ps and hold +0.4 ps after its repairs, which the route and sign-off have to confirm.
+- Top timing (`signoff/pending`). The fourth build after its third routed ECO read func setup -16.2 ps on `scan_in[8]` and output setup -21.9 ps on 3 scan outputs of `u_slice0`, with hold met (`runs/sixth_pass.rst`); flat timing failed in func at the slow corner (-40.1 ps). That layout is gone. The seventh pass's rebuild of the sixth build reads, before its ECO, func setup -139.7 ps on 332 endpoints (the descriptor bank's write data), output setup -42.0 ps on `axi_araddr`, func hold -9.6 ps and shift hold -133.0 ps (`runs/seventh_pass.rst`); its ECO's own timer reads setup +0.2 ps and hold +0.4 ps after its repairs; the ECO routed to 0 violations (1 h 29 min at 14 threads), and its whole sign-off was running at this commit.
 - Top electrical: data slew 0.845 ns on 68 pins on the fourth build; `test_mode`'s unbuffered port net, found in the sixth pass, gets a buffer and repeater lines in the ECO (`flow/scripts/eco_ports.tcl`).
 - Top clocks: clock-pin slew 66.9 ps on one pin (limit 60) on the fourth build; the ECO now moves registers on branch nets of the tree to a leaf (`ECO_BRANCH_SINKS`), and on the seventh pass's parasitics found none over its 50 ps bar. The aim of about 450 ps of insertion delay is not reached (585 ps mean clock arrival at the slow corner at the seventh pass's global route).
 - Five routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`).
 - Hand-off: `make handoff` passed its check on the fourth build's second-ECO layout (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout was not signed off and is gone, and the release run waits for a signed-off top.
-- Next: route the seventh pass's ECO, run the whole sign-off and the project's own scripts on it, and read the misses that are left; then the release run, which needs both levels built in one session or a build folder that outlives the session.
+- Next: read the whole sign-off and the project's own scripts on the seventh pass's ECO layout, and the misses that are left; the descriptor unit's read-mux select (one register bit on a 128-bit 4:1 mux, the worst path before the ECO) wants copies of its register or registered write data, an RTL change; then the release run, which needs both levels built in one session or a build folder that outlives the session.
 
 Known weaknesses:
 
