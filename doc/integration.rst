@@ -741,7 +741,7 @@ The times are those of the run record Seventh pass, which built both levels from
      - 4 min (14 threads)
    * - Top, routed ECO: route of the touched nets, fill, final report and GDS
      - (same run, ``top-eco-route`` and ``top-eco-finish``)
-     - Running when this table was written (1 h 54 min at 11 threads for a smaller ECO in the run record Fifth pass)
+     - 1 h 29 min for the route of 18,820 nets and 3 min for fill, final report and GDS (14 threads)
    * - Slice sign-off
      - ``signoff run signoff/mtt_slice.toml -j 8 --out build/signoff/mtt_slice``
      - 25 min (2 jobs, beside the top's route); 15 min at 4 jobs
