@@ -107,4 +107,46 @@ The ECO's edit (``top-eco-edit``, 14 threads), as its own timer reads it (sign-o
 The route of the touched nets (``top-eco-route``, 14 threads, incremental, no DRT-1231 stop) took 1 h 29 min: violations 52,536, 4,022, 2,939, 111, 7, 1, 1 and 0; 1,483,847 um of wire.
 Fill, the final report, the GDS and ``flow/scripts/gds_cells.py`` (217 cells redrawn as in the slice's GDS) followed in 3 minutes (``top-eco-finish``).
 
-The whole sign-off of this layout (``signoff run signoff/mtt_top.toml -j 14``) was running when this part of the record was written.
+The whole sign-off of this layout (``signoff run signoff/mtt_top.toml -j 14``, ``build/signoff/mtt_top``, 23 minutes) reads SIGNOFF FAIL, 25 checks passed, among them ``routing``, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``ir``, ``levels`` and ``goals``; ``slack`` and ``electrical`` open under their pending rows; ``macros``, ``clocks`` and ``record`` failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Before the ECO (``mtt_top.pre_eco``)
+     - After the ECO
+   * - func setup (slow)
+     - -139.7 ps, 332 endpoints
+     - -86.1 ps, 145 endpoints (``read_bank[0]`` into ``u_desc_bank0.u_macro/wd_in[82]``), TNS -4.44 ns
+   * - output setup (slow)
+     - -42.0 ps, 2
+     - met, +32.3 ps (``axi_rready``)
+   * - func hold
+     - -9.6 ps fast, 5 endpoints
+     - -5.5 ps slow on 1 (``req_data[77]`` into ``u_ingress.skid_request[77]``), -1.9 ps fast on 3
+   * - shift hold
+     - -133.0 ps slow, 87
+     - -31.0 ps slow on 32 (``reg_wdata`` into the register port's staging values)
+   * - clocks
+     - not run
+     - clock-pin slew 32.1 ps at the typical corner (limit 60), port skew 31.4 ps on ``clk`` at the slow corner (limit 50); the check fails only because its pending row has nothing left under it
+   * - electrical: data slew (limit 0.32 ns)
+     - not run
+     - 0.473 ns on 73 pins at the slow corner (``wire34812/A``, a repeater that ``repair_design`` placed, and the inputs of one net's loads near 0.386 ns)
+   * - macros
+     - not run
+     - the slice's LEF differs from the one the top was built on (below)
+   * - ir (limit 1.5%, estimate)
+     - not run
+     - VDD 0.82%, VSS 1.31%
+   * - cells, wire, power (typical, estimate)
+     -
+     - 9,351.2 um2 (33,551 logic cells; 111,571 over both levels), 68.5% of the core, 1,483,848 um, 307.2 mW
+
+What the misses show:
+
+- The setup repair's gain was read on estimates. Before ``repair_timing -setup`` the ECO's timer read -138.5 ps; 45 flavour swaps then took it to +0.2 ps, which a few cells on the select tree cannot give. A resized cell's nets lose sign-off's parasitics in the ECO's timer and are estimated again from placement (``ECO_ESTIMATE_NEW``), and the estimate reads this select tree's routed wires much lighter; sign-off reads the same path at -86.1 ps, through the same buffer tree (``place25904`` BUFx5 to 15 loads 151 ps, ``place25900`` BUFx10 to 84 loads, ``place25899`` BUFx2 to 29 loads 112 ps). The swaps that changed the flavour only should keep the routed parasitics of their nets.
+- The slew misses are on nets that ``repair_design`` made or changed, judged on its own estimates once touched, as in the fourth build's ECOs.
+- ``macros``: the top was synthesized and placed on the LEF written from the slice's first ECO; the slice's second ECO added 18 buffers, and its route took the slice's occupied area 18 nm higher (the obstruction on M1 to M6 and on the Vt layers now ends at y = 102.533 um, against 102.515 um), so the abstract in the top's database is no longer the slice's. ``drc`` on the merged GDS passes. A build of the top after the slice's final views, the order that the integration notes give and that ``make signoff`` follows, closes it; in this pass the slice's second ECO was changed and run again after the top had started.
+- ``record``: ``runs/signoff.csv`` held the fourth build's figures.
+

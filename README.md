@@ -20,7 +20,7 @@ The slice is signed off: built again from an empty `build/` in the seventh pass 
 The top is not signed off.
 The best top layout on record was the fourth build after three routed ECOs (flows of 5b41c4a, 213e734 and 23091e6; `runs/fifth_pass.rst`, `runs/sixth_pass.rst`): SIGNOFF OPEN, 26 checks passed, `slack`, `clocks` and `electrical` open, func setup -16.2 ps on one endpoint, output setup -21.9 ps, hold met, slew 0.845 ns on 68 pins, clock-pin slew 66.9 ps on one pin. That layout was lost with the machine.
 `make -f flow/Makefile top-final` now builds the sixth build (a scan order whose chains start and end on top registers near the scan pins, and the `rresp` change) and takes it through one routed ECO (`top-eco`).
-In the seventh pass the sixth build was built again from synthesis on the views of the slice's first ECO (`runs/seventh_pass.rst`): at global route no overflow (1,564,859 um) and func setup -24.2 ps on 12 endpoints on placement parasitics; routed at 14 threads to 0 violations, then taken through its routed ECO (edit, incremental route to 0 violations, fill and GDS); the whole sign-off of that layout was running at this commit.
+In the seventh pass the sixth build was built again from synthesis on the views of the slice's first ECO (`runs/seventh_pass.rst`): at global route no overflow (1,564,859 um) and func setup -24.2 ps on 12 endpoints on placement parasitics; routed at 14 threads to 0 violations, then taken through its routed ECO (edit, incremental route to 0 violations, fill and GDS). Its whole sign-off (`build/signoff/mtt_top`) reads SIGNOFF FAIL, 25 checks passed, among them `routing`, `drc`, `lvs`, `equiv`, `rtl`, `ir` and `levels`: `slack` (func setup -86.1 ps on 145 endpoints, func hold -5.5 ps, shift hold -31.0 ps) and `electrical` (slew 0.473 ns on 73 pins) are open under their pending rows, `macros` under a new row (the top was built on the LEF of the slice's first ECO), `clocks` now passes in every item and fails only on its pending row, which is removed, and `record` failed on the fourth build's recorded figures.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
@@ -35,7 +35,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
 | Slice cells | 24,000 estimated | 20,836 synthesized, 3,659 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/seventh_pass.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,517 synthesized, 33,688 logic cells after routing (sign-off count, limit 48,000), 9,079.3 um2 of cells after the routed ECOs; 111,708 cells over both levels on the fourth build | sign-off, `runs/sixth_pass.rst`, `runs/fourth_pass.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,378 synthesized, 33,551 logic cells after routing (sign-off count, limit 48,000), 9,351.2 um2 of cells after the routed ECO; 111,571 cells over both levels | sign-off, `runs/seventh_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.5% routed | `scripts/check_floorplan.tcl`, `runs/seventh_pass.rst` |
 | Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
 | Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
@@ -46,23 +46,23 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice data slew | at most 0.32 ns | 0.299 ns at the fast corner, 0.280 ns at the slow (0.360 ns on 18 pins before the second ECO's slew repair) | sign-off, `runs/seventh_pass.rst` |
 | Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.27% (estimate: SRAM power from the limits) | sign-off, `runs/seventh_pass.rst` |
 | Slice power, typical corner, bench workload | | 58.3 mW (estimate) | sign-off, `runs/seventh_pass.rst` |
-| Top power, typical corner, bench workload | | 305.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/sixth_pass.rst` |
+| Top power, typical corner, bench workload | | 307.2 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/seventh_pass.rst` |
 | SLVT share | at most 25% | slice 13.6% (3,511 of 25,803 logic cells, `runs/seventh_pass.rst`), top 7.7% (fourth build, `runs/sixth_pass.rst`), both routed | `scripts/check_targets.tcl` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
-| Top clock tree | insertion delay and skew within the slice port budgets | sign-off port skew met in both modes; clock-pin slew 66.9 ps at typical on 1 pin (limit 60); flat, slow corner, after the first ECO: top registers 580.0 ps mean (max 671.9 ps), slice copies' registers 46.4 to 63.9 ps after it | sign-off, `scripts/flat_timing.tcl`, `runs/fifth_pass.rst` |
-| Top global route | no overflow | fourth build: no overflow, 1,562,645 um | `runs/fourth_pass.rst` |
-| Top detailed route | no violations | 0 router violations after the third ECO's incremental route (3 h 34 min at 5 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/sixth_pass.rst` |
-| Top static IR drop | at most 1.5% | VDD 0.77%, VSS 1.31% | sign-off, `runs/sixth_pass.rst` |
+| Top clock tree | insertion delay and skew within the slice port budgets | sign-off's `clocks` items all pass after the seventh pass's ECO: port skew 31.4 ps on `clk` at the slow corner (limit 50), clock-pin slew 32.1 ps at typical (limit 60); mean clock arrival 570.5 ps at the slow corner | sign-off, `runs/seventh_pass.rst` |
+| Top global route | no overflow | seventh pass: no overflow, 1,564,859 um | `runs/seventh_pass.rst` |
+| Top detailed route | no violations | 0 router violations after the seventh pass's first route (1 h 19 min) and its ECO's incremental route (1 h 29 min), both at 14 threads; sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/seventh_pass.rst` |
+| Top static IR drop | at most 1.5% | VDD 0.82%, VSS 1.31% (estimate) | sign-off, `runs/seventh_pass.rst` |
 | Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/sixth_pass.rst` |
 | Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
 | Sensor keep-out (cells and M1 to M5 wiring) | none inside | none (third pass: 47 wire shapes) | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
 | Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at global route, fourth build (1a34c5d) | met | func setup -15.3 ps on 16 endpoints, func hold met, shift setup met, shift hold -35.0 and -16.0 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/fourth_pass.rst` |
-| Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/fifth_pass.rst` |
-| Top setup and hold, sign-off | met | after the third routed ECO: func setup -16.2 ps (1 endpoint, `scan_in[8]` into a far first flop), output setup -21.9 ps (3 scan outputs of `u_slice0`), hold met in func and shift at every corner (+2.6 ps fast); before the ECOs -123.5 ps and shift hold -147.3 ps (`runs/fourth_pass.rst`) | sign-off, `runs/sixth_pass.rst` |
+| Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/seventh_pass.rst` |
+| Top setup and hold, sign-off | met | seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints (the descriptor read mux's select into the banks' write data), output setup met (+32.3 ps), func hold -5.5 ps on 1 endpoint, shift hold -31.0 ps on 32; before the ECO -139.7 ps, -42.0 ps, -9.6 ps and -133.0 ps; the fourth build after its third ECO read -16.2 ps and -21.9 ps with hold met (`runs/sixth_pass.rst`, layout lost) | sign-off, `runs/seventh_pass.rst` |
 | Flat timing, both levels | met | func fast (hold +1.1 ps) and shift at both corners pass; func slow fails on setup (-40.1 ps, TNS -0.68 ns) | `scripts/flat_timing.tcl`, `runs/sixth_pass.rst` |
-| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | 0.845 ns on 68 pins (payload-bus inverters and nets routed round the sensor keep-out), capacitance met, slow corner, after the third routed ECO (1,349 pins before the ECOs) | sign-off, `runs/sixth_pass.rst` |
+| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | 0.473 ns on 73 pins at the slow corner after the seventh pass's ECO, on nets that its `repair_design` made or changed; capacitance met (fourth build after its third ECO: 0.845 ns on 68 pins) | sign-off, `runs/seventh_pass.rst` |
 
 ## Done and open
 
@@ -91,9 +91,10 @@ Done:
 
 Open:
 
-- Top timing (`signoff/pending`). The fourth build after its third routed ECO read func setup -16.2 ps on `scan_in[8]` and output setup -21.9 ps on 3 scan outputs of `u_slice0`, with hold met (`runs/sixth_pass.rst`); flat timing failed in func at the slow corner (-40.1 ps). That layout is gone. The seventh pass's rebuild of the sixth build reads, before its ECO, func setup -139.7 ps on 332 endpoints (the descriptor bank's write data), output setup -42.0 ps on `axi_araddr`, func hold -9.6 ps and shift hold -133.0 ps (`runs/seventh_pass.rst`); its ECO's own timer reads setup +0.2 ps and hold +0.4 ps after its repairs; the ECO routed to 0 violations (1 h 29 min at 14 threads), and its whole sign-off was running at this commit.
-- Top electrical: data slew 0.845 ns on 68 pins on the fourth build; `test_mode`'s unbuffered port net, found in the sixth pass, gets a buffer and repeater lines in the ECO (`flow/scripts/eco_ports.tcl`).
-- Top clocks: clock-pin slew 66.9 ps on one pin (limit 60) on the fourth build; the ECO now moves registers on branch nets of the tree to a leaf (`ECO_BRANCH_SINKS`), and on the seventh pass's parasitics found none over its 50 ps bar. The aim of about 450 ps of insertion delay is not reached (585 ps mean clock arrival at the slow corner at the seventh pass's global route).
+- Top timing (`signoff/pending`), seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints, from the descriptor unit's read-mux select (`read_bank[0]`, one register bit through a placement buffer tree of 15, 19, 84 and 29 loads) into the banks' write data; func hold -5.5 ps on one endpoint; shift hold -31.0 ps on 32 (the register port's staging values). The ECO's setup repair read +0.2 ps because the nets of the cells it resized were estimated from placement again. The fourth build after its third ECO had read -16.2 and -21.9 ps with hold met; that layout is gone. Flat timing has not been read on the new layout.
+- Top electrical: data slew 0.473 ns on 73 pins, on nets that the ECO's `repair_design` made or changed (fourth build: 0.845 ns on 68).
+- Top macros: the top was built on the LEF of the slice's first ECO; the second ECO took the slice's occupied area 18 nm higher. A top built after the slice's final views closes it.
+- Top clocks: every item passes (clock-pin slew 32.1 ps, port skew 31.4 ps); the aim of about 450 ps of insertion delay is not reached (570.5 ps mean arrival at the slow corner).
 - Five routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`).
 - Hand-off: `make handoff` passed its check on the fourth build's second-ECO layout (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout was not signed off and is gone, and the release run waits for a signed-off top.
 - Next: read the whole sign-off and the project's own scripts on the seventh pass's ECO layout, and the misses that are left; the descriptor unit's read-mux select (one register bit on a 128-bit 4:1 mux, the worst path before the ECO) wants copies of its register or registered write data, an RTL change; then the release run, which needs both levels built in one session or a build folder that outlives the session.
