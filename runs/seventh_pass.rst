@@ -143,6 +143,11 @@ The whole sign-off of this layout (``signoff run signoff/mtt_top.toml -j 14``, `
      -
      - 9,351.2 um2 (33,551 logic cells; 111,571 over both levels), 68.5% of the core, 1,483,848 um, 307.2 mW
 
+The project's own scripts on this layout (``build/own``):
+
+- flat timing (``scripts/flat_timing.tcl``, both levels with each slice copy's parasitics): func slow fails on setup (-86.1 ps, TNS -4.46 ns, the same select tree) with hold -0.1 ps; func fast fails on hold (-1.9 ps) with setup +173.3 ps; shift passes at both corners (hold +38.6 ps slow, +0.6 ps fast); mean register clock arrival 601.1 ps at the slow corner (191.0 to 721.8 ps);
+- ``make -f flow/Makefile top-final-check top-targets``: floorplan and scan checks pass; SLVT 8.4% (4,861 of 57,929 logic cells), outline 1.995:1, plain channels 10.03 um, 3 payload stages on 1,089 bits, no shape inside the sensor keep-out over 60,420 routed nets, sensor supply drop VDD 0.35% and VSS 0.34%: all pass.
+
 What the misses show:
 
 - The setup repair's gain was read on estimates. Before ``repair_timing -setup`` the ECO's timer read -138.5 ps; 45 flavour swaps then took it to +0.2 ps, which a few cells on the select tree cannot give. A resized cell's nets lose sign-off's parasitics in the ECO's timer and are estimated again from placement (``ECO_ESTIMATE_NEW``), and the estimate reads this select tree's routed wires much lighter; sign-off reads the same path at -86.1 ps, through the same buffer tree (``place25904`` BUFx5 to 15 loads 151 ps, ``place25900`` BUFx10 to 84 loads, ``place25899`` BUFx2 to 29 loads 112 ps). The swaps that changed the flavour only should keep the routed parasitics of their nets.

@@ -37,8 +37,8 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice cells | 24,000 estimated | 20,836 synthesized, 3,659 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/seventh_pass.rst` |
 | Top cells | 16,000 estimated, 32,000 planned in the limits | 35,378 synthesized, 33,551 logic cells after routing (sign-off count, limit 48,000), 9,351.2 um2 of cells after the routed ECO; 111,571 cells over both levels | sign-off, `runs/seventh_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.5% routed | `scripts/check_floorplan.tcl`, `runs/seventh_pass.rst` |
-| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
-| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
+| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/seventh_pass.rst` |
+| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/seventh_pass.rst` |
 | Slice setup, slow corner | met | +2.2 ps (`u_search.candidate_offset[15]` into `u_search.result_multi`), after the two routed ECOs of `make` (the flow's own reading -83.6 ps before the first ECO's 408 Vt swaps) | sign-off, `runs/seventh_pass.rst` |
 | Slice hold, fast corner | met | +8.6 ps | sign-off, `runs/seventh_pass.rst` |
 | Slice clock-pin slew, typical corner | at most 60 ps | 32.9 ps (81.4 ps on 7 pins before the second ECO's leaf move) | sign-off, `runs/seventh_pass.rst` |
@@ -47,21 +47,21 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.27% (estimate: SRAM power from the limits) | sign-off, `runs/seventh_pass.rst` |
 | Slice power, typical corner, bench workload | | 58.3 mW (estimate) | sign-off, `runs/seventh_pass.rst` |
 | Top power, typical corner, bench workload | | 307.2 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/seventh_pass.rst` |
-| SLVT share | at most 25% | slice 13.6% (3,511 of 25,803 logic cells, `runs/seventh_pass.rst`), top 7.7% (fourth build, `runs/sixth_pass.rst`), both routed | `scripts/check_targets.tcl` |
+| SLVT share | at most 25% | slice 13.6% (3,511 of 25,803 logic cells), top 8.4% (4,861 of 57,929), both routed | `scripts/check_targets.tcl`, `runs/seventh_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
 | Top clock tree | insertion delay and skew within the slice port budgets | sign-off's `clocks` items all pass after the seventh pass's ECO: port skew 31.4 ps on `clk` at the slow corner (limit 50), clock-pin slew 32.1 ps at typical (limit 60); mean clock arrival 570.5 ps at the slow corner | sign-off, `runs/seventh_pass.rst` |
 | Top global route | no overflow | seventh pass: no overflow, 1,564,859 um | `runs/seventh_pass.rst` |
 | Top detailed route | no violations | 0 router violations after the seventh pass's first route (1 h 19 min) and its ECO's incremental route (1 h 29 min), both at 14 threads; sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/seventh_pass.rst` |
 | Top static IR drop | at most 1.5% | VDD 0.82%, VSS 1.31% (estimate) | sign-off, `runs/seventh_pass.rst` |
-| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/sixth_pass.rst` |
-| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
-| Sensor keep-out (cells and M1 to M5 wiring) | none inside | none (third pass: 47 wire shapes) | `scripts/check_targets.tcl` on the routed top, `runs/sixth_pass.rst` |
+| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.34% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/seventh_pass.rst` |
+| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/seventh_pass.rst` |
+| Sensor keep-out (cells and M1 to M5 wiring) | none inside | none over 60,420 routed nets (third pass: 47 wire shapes) | `scripts/check_targets.tcl` on the routed top, `runs/seventh_pass.rst` |
 | Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at global route, fourth build (1a34c5d) | met | func setup -15.3 ps on 16 endpoints, func hold met, shift setup met, shift hold -35.0 and -16.0 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/fourth_pass.rst` |
 | Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/seventh_pass.rst` |
 | Top setup and hold, sign-off | met | seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints (the descriptor read mux's select into the banks' write data), output setup met (+32.3 ps), func hold -5.5 ps on 1 endpoint, shift hold -31.0 ps on 32; before the ECO -139.7 ps, -42.0 ps, -9.6 ps and -133.0 ps; the fourth build after its third ECO read -16.2 ps and -21.9 ps with hold met (`runs/sixth_pass.rst`, layout lost) | sign-off, `runs/seventh_pass.rst` |
-| Flat timing, both levels | met | func fast (hold +1.1 ps) and shift at both corners pass; func slow fails on setup (-40.1 ps, TNS -0.68 ns) | `scripts/flat_timing.tcl`, `runs/sixth_pass.rst` |
+| Flat timing, both levels | met | seventh pass after its ECO: shift passes at both corners (hold +38.6 ps slow, +0.6 ps fast); func slow fails on setup (-86.1 ps, TNS -4.46 ns), func fast on hold (-1.9 ps) | `scripts/flat_timing.tcl`, `runs/seventh_pass.rst` |
 | Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | 0.473 ns on 73 pins at the slow corner after the seventh pass's ECO, on nets that its `repair_design` made or changed; capacitance met (fourth build after its third ECO: 0.845 ns on 68 pins) | sign-off, `runs/seventh_pass.rst` |
 
 ## Done and open
@@ -91,7 +91,7 @@ Done:
 
 Open:
 
-- Top timing (`signoff/pending`), seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints, from the descriptor unit's read-mux select (`read_bank[0]`, one register bit through a placement buffer tree of 15, 19, 84 and 29 loads) into the banks' write data; func hold -5.5 ps on one endpoint; shift hold -31.0 ps on 32 (the register port's staging values). The ECO's setup repair read +0.2 ps because the nets of the cells it resized were estimated from placement again. The fourth build after its third ECO had read -16.2 and -21.9 ps with hold met; that layout is gone. Flat timing has not been read on the new layout.
+- Top timing (`signoff/pending`), seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints, from the descriptor unit's read-mux select (`read_bank[0]`, one register bit through a placement buffer tree of 15, 19, 84 and 29 loads) into the banks' write data; func hold -5.5 ps on one endpoint; shift hold -31.0 ps on 32 (the register port's staging values). The ECO's setup repair read +0.2 ps because the nets of the cells it resized were estimated from placement again. The fourth build after its third ECO had read -16.2 and -21.9 ps with hold met; that layout is gone. Flat timing on the new layout fails in func: setup -86.1 ps at the slow corner, hold -1.9 ps at the fast; shift passes.
 - Top electrical: data slew 0.473 ns on 73 pins, on nets that the ECO's `repair_design` made or changed (fourth build: 0.845 ns on 68).
 - Top macros: the top was built on the LEF of the slice's first ECO; the second ECO took the slice's occupied area 18 nm higher. A top built after the slice's final views closes it.
 - Top clocks: every item passes (clock-pin slew 32.1 ps, port skew 31.4 ps); the aim of about 450 ps of insertion delay is not reached (570.5 ps mean arrival at the slow corner).
