@@ -499,7 +499,7 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
 
 .. boundary table start
 
-.. list-table:: Worst flat-timing slack at each slice boundary (ps), Worst flat-timing slack at each slice boundary (ps), sixth pass, the top's fourth build after its third routed ECO (flow of 23091e6, sign-off run of 25 Dec 2026), slice after its second routed ECO (signed off)
+.. list-table:: Worst flat-timing slack at each slice boundary (ps), seventh pass, the top after its routed ECO (make boundary on that pass's sign-off runs)
    :header-rows: 1
 
    * - Group, check
@@ -512,95 +512,95 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
      - ``u_slice3`` R180, slow
      - ``u_slice3`` R180, fast
    * - Dispatch, setup
-     - 337.6
-     - 629.2
-     - 233.9
-     - 577.4
-     - 347.4
-     - 629.1
-     - 298.6
-     - 617.2
+     - 355.1
+     - 645.5
+     - 299.7
+     - 614.4
+     - 373.0
+     - 657.3
+     - 323.9
+     - 634.0
    * - Dispatch, hold
-     - 87.8
-     - 1.1
-     - 110.0
-     - 20.4
-     - 119.6
-     - 16.6
-     - 111.8
-     - 20.6
-   * - Segment, setup
-     - 421.5
-     - 661.7
-     - 383.6
-     - 638.9
-     - 419.9
-     - 659.8
-     - 410.4
-     - 660.3
-   * - Segment, hold
-     - 62.7
-     - 16.1
-     - 52.6
-     - 21.5
-     - 64.6
-     - 10.3
-     - 65.1
-     - 28.3
-   * - Fill, setup
-     - 209.9
-     - 517.6
-     - 240.8
-     - 526.9
-     - 293.0
-     - 612.0
-     - 301.1
-     - 616.9
-   * - Fill, hold
-     - 218.4
-     - 100.0
-     - 174.4
-     - 66.9
-     - 159.5
-     - 68.3
-     - 151.2
+     - 125.2
+     - 36.7
+     - 153.2
+     - 56.0
+     - 158.2
+     - 55.7
+     - 135.9
      - 46.6
+   * - Segment, setup
+     - 391.2
+     - 654.9
+     - 381.1
+     - 653.2
+     - 425.4
+     - 685.9
+     - 396.2
+     - 667.5
+   * - Segment, hold
+     - 32.4
+     - 4.2
+     - 42.5
+     - 8.3
+     - 24.7
+     - -0.0
+     - 33.4
+     - -0.3
+   * - Fill, setup
+     - 131.7
+     - 460.8
+     - 166.3
+     - 489.0
+     - 253.7
+     - 554.9
+     - 248.1
+     - 567.8
+   * - Fill, hold
+     - 174.3
+     - 62.9
+     - 169.7
+     - 64.0
+     - 183.7
+     - 80.9
+     - 172.7
+     - 64.2
    * - Reset and test in ``func``, setup
-     - -0.2
-     - 185.6
-     - 28.0
-     - 212.8
-     - 39.7
-     - 209.7
-     - 36.0
-     - 224.1
+     - 120.1
+     - 282.0
+     - 167.1
+     - 312.2
+     - 126.2
+     - 283.6
+     - 171.1
+     - 317.4
    * - Reset and test in ``func``, hold
-     - 199.4
-     - 57.3
-     - 304.2
-     - 145.3
-     - 185.7
-     - 50.4
-     - 297.9
-     - 134.9
+     - 161.2
+     - 69.3
+     - 119.4
+     - 37.2
+     - 152.8
+     - 66.3
+     - 111.9
+     - 32.7
    * - Reset and test in ``shift``, setup
-     - 4526.3
-     - 4765.5
-     - 4414.7
-     - 4671.5
-     - 4536.8
-     - 4771.9
-     - 4423.2
-     - 4683.2
+     - 4458.4
+     - 4721.6
+     - 4397.9
+     - 4670.5
+     - 4492.2
+     - 4743.4
+     - 4387.4
+     - 4665.0
    * - Reset and test in ``shift``, hold
-     - 199.4
-     - 57.3
-     - 304.2
-     - 145.3
-     - 185.7
-     - 50.4
-     - 297.9
-     - 134.9
+     - 270.0
+     - 100.9
+     - 324.2
+     - 145.8
+     - 240.3
+     - 80.0
+     - 334.7
+     - 150.8
 
 .. boundary table end
 

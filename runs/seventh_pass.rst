@@ -146,6 +146,8 @@ The whole sign-off of this layout (``signoff run signoff/mtt_top.toml -j 14``, `
 The project's own scripts on this layout (``build/own``):
 
 - flat timing (``scripts/flat_timing.tcl``, both levels with each slice copy's parasitics): func slow fails on setup (-86.1 ps, TNS -4.46 ns, the same select tree) with hold -0.1 ps; func fast fails on hold (-1.9 ps) with setup +173.3 ps; shift passes at both corners (hold +38.6 ps slow, +0.6 ps fast); mean register clock arrival 601.1 ps at the slow corner (191.0 to 721.8 ps);
+- ``make boundary`` (the slice-boundary table of the integration notes, written again): the worst cells are the segment outputs' hold at the fast corner in ``u_slice3`` (R180, -0.3 ps) and ``u_slice2`` (MX, -0.0 ps); every other cell is met, the reset and test group in func at +32.7 ps or more;
+- ``scripts/four_state.sh``: FOUR-STATE PASS, control outputs known for 399 cycles after reset;
 - ``make -f flow/Makefile top-final-check top-targets``: floorplan and scan checks pass; SLVT 8.4% (4,861 of 57,929 logic cells), outline 1.995:1, plain channels 10.03 um, 3 payload stages on 1,089 bits, no shape inside the sensor keep-out over 60,420 routed nets, sensor supply drop VDD 0.35% and VSS 0.34%: all pass.
 
 What the misses show:
