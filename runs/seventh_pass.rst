@@ -148,6 +148,7 @@ The project's own scripts on this layout (``build/own``):
 - flat timing (``scripts/flat_timing.tcl``, both levels with each slice copy's parasitics): func slow fails on setup (-86.1 ps, TNS -4.46 ns, the same select tree) with hold -0.1 ps; func fast fails on hold (-1.9 ps) with setup +173.3 ps; shift passes at both corners (hold +38.6 ps slow, +0.6 ps fast); mean register clock arrival 601.1 ps at the slow corner (191.0 to 721.8 ps);
 - ``make boundary`` (the slice-boundary table of the integration notes, written again): the worst cells are the segment outputs' hold at the fast corner in ``u_slice3`` (R180, -0.3 ps) and ``u_slice2`` (MX, -0.0 ps); every other cell is met, the reset and test group in func at +32.7 ps or more;
 - ``scripts/four_state.sh``: FOUR-STATE PASS, control outputs known for 399 cycles after reset;
+- ``scripts/scan_shift.sh`` on the final netlists of both levels: SCAN-SHIFT PASS, 16 chains (20 minutes);
 - ``make -f flow/Makefile top-final-check top-targets``: floorplan and scan checks pass; SLVT 8.4% (4,861 of 57,929 logic cells), outline 1.995:1, plain channels 10.03 um, 3 payload stages on 1,089 bits, no shape inside the sensor keep-out over 60,420 routed nets, sensor supply drop VDD 0.35% and VSS 0.34%: all pass.
 
 What the misses show:
@@ -155,5 +156,5 @@ What the misses show:
 - The setup repair's gain was read on estimates. Before ``repair_timing -setup`` the ECO's timer read -138.5 ps; 45 flavour swaps then took it to +0.2 ps, which a few cells on the select tree cannot give. A resized cell's nets lose sign-off's parasitics in the ECO's timer and are estimated again from placement (``ECO_ESTIMATE_NEW``), and the estimate reads this select tree's routed wires much lighter; sign-off reads the same path at -86.1 ps, through the same buffer tree (``place25904`` BUFx5 to 15 loads 151 ps, ``place25900`` BUFx10 to 84 loads, ``place25899`` BUFx2 to 29 loads 112 ps). The swaps that changed the flavour only should keep the routed parasitics of their nets.
 - The slew misses are on nets that ``repair_design`` made or changed, judged on its own estimates once touched, as in the fourth build's ECOs.
 - ``macros``: the top was synthesized and placed on the LEF written from the slice's first ECO; the slice's second ECO added 18 buffers, and its route took the slice's occupied area 18 nm higher (the obstruction on M1 to M6 and on the Vt layers now ends at y = 102.533 um, against 102.515 um), so the abstract in the top's database is no longer the slice's. ``drc`` on the merged GDS passes. A build of the top after the slice's final views, the order that the integration notes give and that ``make signoff`` follows, closes it; in this pass the slice's second ECO was changed and run again after the top had started.
-- ``record``: ``runs/signoff.csv`` held the fourth build's figures.
+- ``record``: ``runs/signoff.csv`` held the fourth build's figures. A second whole run with ``--record`` (``build/signoff/mtt_top.record``, 10 jobs, 31 minutes, started before the pending rows above were changed) wrote this layout's figures into it; it read the same checks, with ``macros`` and ``clocks`` failed for want of those rows.
 

@@ -119,7 +119,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 18 min (1,078 s) in a clean clone with an empty HOME on 57ebe02, at the lowest priority beside the slice's build (16 min on 6411101 with the machine to itself).
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 22 min (1,332 s) in a clean clone with an empty HOME on b87c41b, at the lowest priority beside a whole sign-off run and the scan-shift bench (18 min on 57ebe02 beside the slice's build; 16 min on 6411101 with the machine to itself).
 
     make signoff
 
