@@ -153,12 +153,13 @@ The project's own scripts on this layout (``build/own``):
 
 What the misses show:
 
-- The ECO's last timer reading was no forecast of the routed result. Its session read +0.2 ps after ``repair_timing -setup`` (45 flavour swaps), before it placed 2,906 cells again; sign-off reads -86.1 ps after the route, through the same buffer tree (``place25904`` BUFx5 to 15 loads, 151 ps; ``place25900`` BUFx10 to 84 loads; a BUFx2 to 29 loads, 112 ps), with the data path 55 ps faster than before the ECO and the two clock pins each about 25 ps later. Two OpenSTA probes (not committed, 14 threads) narrowed the cause:
+- The ECO's last timer reading was no forecast of the routed result. Its session read +0.2 ps after ``repair_timing -setup`` (45 flavour swaps); sign-off reads -86.1 ps after the route, through the same buffer tree (``place25904`` BUFx5 to 15 loads, 151 ps; ``place25900`` BUFx10 to 84 loads; a BUFx2 to 29 loads, 112 ps), with the data path 55 ps faster than before the ECO and the two clock pins each about 25 ps later. Three probes (OpenSTA in OpenROAD, not committed, 14 threads) narrowed the cause:
 
-  - ``repair_timing -setup`` alone on the routed database before the ECO, loaded as the ECO loads it, took the worst path from -139.7 to +0.1 ps with 109 cells resized (9 sized up, 100 flavour swaps), and reading sign-off's SPEF again after it left +0.1 ps: a resize that re-estimates its nets does not explain the gap;
-  - the ECO's placed database (``5_2_eco_placed.odb``), loaded fresh the same way, reads -78.3 ps on the same path (read_bank[0] into ``wd_in[82]``), near sign-off's -86.1 ps.
+  - the ECO's edit run again as a dry run (``ECO_DRY_RUN=1``, with a reading added after its placement step) repeats every reading of the edit and still reads +0.2 ps after its 2,906 cells are placed again, so the placement moves are not the gap;
+  - the ECO's placed database (``5_2_eco_placed.odb``), loaded fresh the way the ECO loads a database (placement estimates, then sign-off's pre-ECO SPEF on every net it lists), reads -78.3 ps on the same path (``read_bank[0]`` into ``wd_in[82]``), near sign-off's -86.1 ps after the route;
+  - ``repair_timing -setup`` alone on the routed database before the ECO took the worst path from -139.7 to +0.1 ps with 109 cells resized, and reading sign-off's SPEF again afterwards left +0.1 ps; whether that second reading replaced the parasitics that the session had already estimated again for the resized cells' nets was not checked, so this probe settles nothing.
 
-  So the gap opens between the ECO's last reading and its written database: in the cells placed again, or in the parasitics that the session kept on the nets its repairs changed, which a fresh load takes from the SPEF instead. The probes do not tell which of the two. The ECO should judge its result on a fresh load of the database it writes.
+  So the gap lies in the parasitics that the session holds for the nets its repairs touched, which read this path about 80 ps lighter than the routed wires. The ECO should judge its result on a fresh load of the database it writes, and its setup repair should keep the routed parasitics of nets whose wires it does not change.
 - The slew misses are on nets that ``repair_design`` made or changed, judged on its own estimates once touched, as in the fourth build's ECOs.
 - ``macros``: the top was synthesized and placed on the LEF written from the slice's first ECO; the slice's second ECO added 18 buffers, and its route took the slice's occupied area 18 nm higher (the obstruction on M1 to M6 and on the Vt layers now ends at y = 102.533 um, against 102.515 um), so the abstract in the top's database is no longer the slice's. ``drc`` on the merged GDS passes. A build of the top after the slice's final views, the order that the integration notes give and that ``make signoff`` follows, closes it; in this pass the slice's second ECO was changed and run again after the top had started.
 - ``record``: ``runs/signoff.csv`` held the fourth build's figures. A second whole run with ``--record`` (``build/signoff/mtt_top.record``, 10 jobs, 31 minutes, started before the pending rows above were changed) wrote this layout's figures into it; it read the same checks, with ``macros`` and ``clocks`` failed for want of those rows.

@@ -91,7 +91,7 @@ Done:
 
 Open:
 
-- Top timing (`signoff/pending`), seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints, from the descriptor unit's read-mux select (`read_bank[0]`, one register bit through a placement buffer tree of 15, 19, 84 and 29 loads) into the banks' write data; func hold -5.5 ps on one endpoint; shift hold -31.0 ps on 32 (the register port's staging values). The ECO's session read +0.2 ps after its setup repair, but a fresh load of the database it wrote reads -78.3 ps on that path (an OpenSTA probe, `runs/seventh_pass.rst`), so the ECO must judge its result on what it writes. The fourth build after its third ECO had read -16.2 and -21.9 ps with hold met; that layout is gone. Flat timing on the new layout fails in func: setup -86.1 ps at the slow corner, hold -1.9 ps at the fast; shift passes.
+- Top timing (`signoff/pending`), seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints, from the descriptor unit's read-mux select (`read_bank[0]`, one register bit through a placement buffer tree of 15, 19, 84 and 29 loads) into the banks' write data; func hold -5.5 ps on one endpoint; shift hold -31.0 ps on 32 (the register port's staging values). The ECO's session read +0.2 ps after its setup repair, also after placing its cells again, but a fresh load of the database it wrote reads -78.3 ps on that path (OpenSTA probes, `runs/seventh_pass.rst`): the session's parasitics on the nets its repairs touched read the path about 80 ps light, so the ECO must judge its result on what it writes. The fourth build after its third ECO had read -16.2 and -21.9 ps with hold met; that layout is gone. Flat timing on the new layout fails in func: setup -86.1 ps at the slow corner, hold -1.9 ps at the fast; shift passes.
 - Top electrical: data slew 0.473 ns on 73 pins, on nets that the ECO's `repair_design` made or changed (fourth build: 0.845 ns on 68).
 - Top macros: the top was built on the LEF of the slice's first ECO; the second ECO took the slice's occupied area 18 nm higher. A top built after the slice's final views closes it.
 - Top clocks: every item passes (clock-pin slew 32.1 ps, port skew 31.4 ps); the aim of about 450 ps of insertion delay is not reached (570.5 ps mean arrival at the slow corner).
