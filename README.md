@@ -25,8 +25,8 @@ Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `ru
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
-The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.2% of its core after routing.
-The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.2% of its core after routing (sign-off's figure on the fourth build, `runs/fourth_pass.rst`; 67.7% with taps after placement).
+The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.1% of its core after routing (`slice-targets` on the seventh pass's slice).
+The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.5% of its core after routing (sign-off's figure on the seventh pass's top after its ECO, `runs/seventh_pass.rst`; the fourth build 68.2%).
 Later RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
 
 | Target | Limit | Measured | Run |
