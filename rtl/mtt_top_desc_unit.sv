@@ -43,6 +43,13 @@ module mtt_top_desc_unit
     PORT_WRITE
   } port_state_t;
 
+  // The read mux's select is held in one register copy for each 16-bit lane
+  // of the row, so that no register drives the whole row: with one copy,
+  // sign-off of the seventh pass read a placement buffer tree of 84 and 29
+  // loads on that register, and the design's worst setup path through it.
+  localparam int SELECT_COPIES = 8;
+  localparam int LANE_BITS = 128 / SELECT_COPIES;
+
   port_state_t state;
   port_state_t state_next;
   logic [7:0] clear_row;
@@ -67,7 +74,7 @@ module mtt_top_desc_unit
   logic overlap;
 
   logic [3:0][127:0] read_data;
-  logic [1:0] read_bank;
+  logic [SELECT_COPIES-1:0][1:0] read_bank;
   logic [3:0] bank_enable;
   logic [3:0] bank_write;
   logic [3:0][7:0] bank_address;
@@ -79,14 +86,18 @@ module mtt_top_desc_unit
   assign op_row = op_index[9:2];
   assign port_row = descriptor_t'(read_row);
 
-  // one read mux for the lookup and the write port, steered by the bank of the last read
-  assign read_row = read_data[read_bank];
+  // one read mux for the lookup and the write port, steered by the bank of the last read;
+  // the copies are equal, and keep stops synthesis from merging them
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (port_read)
+        read_bank[copy] <= op_bank;
+      else if (lookup_read)
+        read_bank[copy] <= lookup_index[1:0];
+    end
 
-  always_ff @(posedge clk) begin
-    if (port_read)
-      read_bank <= op_bank;
-    else if (lookup_read)
-      read_bank <= lookup_index[1:0];
+    assign read_row[copy*LANE_BITS +: LANE_BITS] = read_data[read_bank[copy]][copy*LANE_BITS +: LANE_BITS];
   end
 
   // eviction test on the row as read again
