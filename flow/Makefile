@@ -177,7 +177,8 @@ TOP_HOLD_LISTS = $(TOP_RESULTS)/5_2_shift_slow.txt $(TOP_RESULTS)/5_2_shift_fast
 TOP_ECO_SETTINGS = ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
 	ECO_REPAIR="ports slew design setup chains hold" ECO_SETUP_CASE="scan_en 0" ECO_SLEW_STEP_MARGIN=10 ECO_HOLD_MARGIN=8 ECO_HOLD_LIST="$(TOP_HOLD_LISTS)" \
 	ECO_HOLD_STEP_SLOW=18 ECO_LEAF_SPLIT=0 ECO_CLOCK_SLEW=50 ECO_BRANCH_SINKS=1 ECO_VT_SWAP=0 \
-	ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15
+	ECO_NEIGHBOUR_REACH=$(TOP_ECO_REACH) ECO_ROUTE_SEPARATE=1 ECO_SLEW_MARGIN=30 ECO_SETUP_MARGIN=15 \
+	ECO_SPEF_MERGE=1 ECO_REPAIR_ROUNDS=8 ECO_ROUND_SETUP=12 ECO_ROUND_HOLD=3
 TOP_ECO_REACH = 3
 TOP_ECO_ROUTE_ALL = 0
 .PHONY: top-eco top-eco-inputs top-eco-edit top-eco-finish
@@ -196,8 +197,16 @@ top-eco-finish:
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 
+# The edit judges its repairs again on merged parasitics (ECO_SPEF_MERGE,
+# ECO_REPAIR_ROUNDS: sign-off's on each net whose connections stand,
+# placement estimates on the rest) and repairs again while they miss; a
+# second session then only reads the written database the same way
+# (5_2_eco_judge.log).
+TOP_ECO_JUDGE_SETTINGS = ECO_SOURCE=5_2_eco_placed.odb ECO_SPEF_DIR=$(TOP_PRE_ECO_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
+	ECO_SPEF_MERGE=1 ECO_SETUP_CASE="scan_en 0" ECO_JUDGE_ONLY=1
 top-eco-edit:
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco $(TOP_ECO_SETTINGS)
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_eco_judge $(TOP_ECO_JUDGE_SETTINGS)
 
 # The ECO's detailed route, from 5_2_eco_placed.odb. On DRT-1231 (a pin
 # without access point, on a net the ECO did not touch) the pin is listed in

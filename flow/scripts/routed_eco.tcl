@@ -26,6 +26,33 @@ proc extract {name} {
   }
 }
 
+# sign-off's parasitics on each net whose connections the database still
+# has, placement estimates on every other net: one file a corner, written by
+# flow/scripts/spef_merge.py from the extraction and a placement estimate of
+# the database as it stands. Returns the files by corner.
+proc merged_parasitics {spef_files} {
+  estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_2_eco_estimate.spef
+  set pins_file $::env(RESULTS_DIR)/5_2_eco_net_pins.txt
+  set channel [open $pins_file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    puts $channel "[$net getName] [join $pins { }]"
+  }
+  close $channel
+  set merged_files {}
+  dict for {corner file} $spef_files {
+    set estimate $::env(RESULTS_DIR)/5_2_eco_estimate_$corner.spef
+    if {![file exists $estimate]} { utl::error FLW 958 "routed ECO: no estimate $estimate" }
+    set merged $::env(RESULTS_DIR)/5_2_eco_merged_$corner.spef
+    utl::info FLW 960 [exec python3 [file join $::eco_script_dir spef_merge.py] $file $estimate $pins_file $merged]
+    dict set merged_files $corner $merged
+  }
+  return $merged_files
+}
+
 # Extraction comes after the detailed route: run before it, it left the
 # router with broken connectivity on 2,858 nets.
 # With ECO_SPEF_DIR, sign-off's own extraction of this database (SS.spef for
@@ -33,18 +60,32 @@ proc extract {name} {
 # the constraints are read again, so that the port budgets count from this
 # layout's mean arrival rather than the one the flow saw at the clock tree
 # (at the top: 541.7 ps estimated there, about 350 ps on the routed wires).
-# With ECO_ESTIMATE_NEW as well, every net is first estimated from placement
-# and the extraction then replaces the estimate on the nets that it holds, so
-# that the nets which the repairs create or change are estimated again as
-# they change. Without it they fall back to wire-load models, which gave the
-# second ECO's repeaters no wire at all (BUFx2 repeaters on 80 to 146 um).
+# With ECO_ESTIMATE_NEW as well, the nets are estimated from placement before
+# the extraction is read, so that the nets which the repairs create or change
+# are estimated again as they change. Without it they fall back to wire-load
+# models, which gave the second ECO's repeaters no wire at all (BUFx2
+# repeaters on 80 to 146 um). The extraction then replaces every estimate:
+# see ECO_SPEF_MERGE for a database whose nets it no longer matches.
 if {[info exists ::env(ECO_SPEF_DIR)]} {
+  set ::signoff_spef_files [dict create slow $::env(ECO_SPEF_DIR)/SS.spef fast $::env(ECO_SPEF_DIR)/FF.spef]
+  set spef_files $::signoff_spef_files
   if {[info exists ::env(ECO_ESTIMATE_NEW)] && $::env(ECO_ESTIMATE_NEW)} {
     set_wire_rc -clock -layer $::env(MTT_CLOCK_RC_LAYER)
-    estimate_parasitics -placement
+    # read_spef drops every parasitic that the session holds, estimates
+    # included, so a net that the extraction lacks reads no wire at all. With
+    # ECO_SPEF_MERGE, each net whose connections this database still has
+    # takes sign-off's parasitics, and every other net (new, or with pins that
+    # an earlier edit changed) its placement estimate, merged into one file a
+    # corner by flow/scripts/spef_merge.py. A probe on the seventh pass's ECO
+    # found its hold buffers' new nets read with no wire on a fresh load.
+    if {[info exists ::env(ECO_SPEF_MERGE)] && $::env(ECO_SPEF_MERGE)} {
+      set spef_files [merged_parasitics $spef_files]
+    } else {
+      estimate_parasitics -placement
+    }
   }
-  read_spef -corner slow $::env(ECO_SPEF_DIR)/SS.spef
-  read_spef -corner fast $::env(ECO_SPEF_DIR)/FF.spef
+  read_spef -corner slow [dict get $spef_files slow]
+  read_spef -corner fast [dict get $spef_files fast]
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
   set_propagated_clock [all_clocks]
@@ -97,6 +138,14 @@ proc setup_misses {} {
   return [format "setup %.1f ps slow on %d endpoints" $worst_slack $count]
 }
 
+proc setup_miss_count {} {
+  setup_case 1
+  set count [llength [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+  setup_case 0
+  return $count
+}
+
 proc worst {kind corner} {
   set path_ends [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack -group_path_count 1]
   if {[llength $path_ends] == 0} {
@@ -112,6 +161,21 @@ proc hold_misses {margin} {
     lappend names [get_full_name [$path_end pin]]
   }
   return [lsort -unique $names]
+}
+
+# With ECO_JUDGE_ONLY, the database (ECO_SOURCE) is only read, the way
+# this script loads one, and its setup, hold and slew misses are logged. An
+# ECO's session reads the nets that its repairs touch on its own estimates:
+# the seventh pass's session read +0.2 ps after its setup repair, a fresh
+# load of the database that it wrote -78.3 ps, and sign-off -86.1 ps after
+# the route. A fresh load gives each touched net that keeps its name the
+# routed parasitics of sign-off's extraction again.
+if {[info exists ::env(ECO_JUDGE_ONLY)] && $::env(ECO_JUDGE_ONLY)} {
+  utl::info FLW 966 [format "routed ECO, fresh load of %s: %s, hold %.1f ps slow, %.1f ps fast, %d pins over their slew limit" \
+    [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route_pre_eco.odb"}] \
+    [setup_misses] [worst min slow] [worst min fast] [sta::max_slew_violation_count]]
+  report_check_types -max_slew -violators -digits 3
+  exit
 }
 
 # clock leaves
@@ -568,6 +632,13 @@ if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
         # high-fanout nets about half as high (192 against 426 ps on the
         # scan enable's branch place26041, fourth build).
         set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+  # The rounds stop once the worst setup slack reads at least
+  # ECO_ROUND_SETUP ps and hold at least ECO_ROUND_HOLD ps at both corners:
+  # the new cells' legalization and the hold buffers from lists, which come
+  # after the rounds, cost the seventh pass's worst path another 14 ps
+  # (-9.5 ps in the last round, -23.6 ps on a fresh load of the result).
+  set round_setup [expr {[info exists ::env(ECO_ROUND_SETUP)] ? $::env(ECO_ROUND_SETUP) : 0.0}]
+  set round_hold [expr {[info exists ::env(ECO_ROUND_HOLD)] ? $::env(ECO_ROUND_HOLD) : 0.0}]
         if {[info exists ::env(ECO_MAX_FANOUT)]} { set_max_fanout $::env(ECO_MAX_FANOUT) [current_design] }
         repair_design -slew_margin $slew_margin -cap_margin 10
       }
@@ -594,6 +665,45 @@ if {[info exists ::env(ECO_REPAIR)] && [llength $::env(ECO_REPAIR)] > 0} {
     }
     utl::info FLW 979 [format "routed ECO: after repair %s, %s, hold %.1f ps slow, %.1f ps fast" \
       $repair [setup_misses] [worst min slow] [worst min fast]]
+  }
+  # With ECO_SPEF_MERGE and ECO_REPAIR_ROUNDS, the repairs are judged again on
+  # merged parasitics (sign-off's on every net whose connections stand,
+  # estimates on the rest), and design, setup and hold repair, as far as
+  # ECO_REPAIR names them, run again while that reading misses, up to
+  # ECO_REPAIR_ROUNDS readings. The repairs estimate each net that they touch
+  # from placement, and a resized driver's net then reads lighter than its
+  # routed wire: on the seventh pass's ECO, a second edit read +0.5 ps after
+  # its setup repair and -47.9 ps on a fresh load of what it wrote. Rerun on
+  # that ECO (ECO_REPAIR_ROUNDS=4), the readings went -78.3, -47.9, -28.1
+  # and -9.5 ps.
+  set rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 0}]
+  set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+  if {[info exists ::env(ECO_SPEF_MERGE)] && $::env(ECO_SPEF_MERGE) && [info exists ::signoff_spef_files]} {
+    for {set round 1} {$round <= $rounds} {incr round} {
+      set merged [merged_parasitics $::signoff_spef_files]
+      read_spef -corner slow [dict get $merged slow]
+      read_spef -corner fast [dict get $merged fast]
+      setup_case 1
+      set setup_worst [worst max slow]
+      setup_case 0
+      set hold_slow [worst min slow]
+      set hold_fast [worst min fast]
+      utl::info FLW 957 [format "routed ECO: reading %d on merged parasitics, %s, hold %.1f ps slow, %.1f ps fast" \
+        $round [setup_misses] $hold_slow $hold_fast]
+      if {$setup_worst >= $round_setup && min($hold_slow, $hold_fast) >= $round_hold} { break }
+      if {$round == $rounds} { break }
+      foreach repair $::env(ECO_REPAIR) {
+        switch $repair {
+          design { repair_design -slew_margin $slew_margin -cap_margin 10 }
+          setup {
+            setup_case 1
+            repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+            setup_case 0
+          }
+          hold { repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -max_buffer_percent 5 }
+        }
+      }
+    }
   }
   set added 0
   set resized 0
