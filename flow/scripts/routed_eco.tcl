@@ -596,6 +596,18 @@ dict for {name net_name} $leaves {
   lappend moved_nets $net [[$buffer findITerm A] getNet]
 }
 
+# With ECO_SPEF_MERGE, the parasitics are read again once the clock moves
+# have changed connections: after a register's clock pin had moved from a
+# branch net to a leaf (ECO_BRANCH_SINKS), the first repair that followed
+# stopped with EST-0104 (inconsistent parasitics state) on the eighth
+# pass's top, whose moved nets still held the extraction's networks.
+if {[info exists ::env(ECO_SPEF_MERGE)] && $::env(ECO_SPEF_MERGE) && [info exists ::signoff_spef_files] \
+  && [llength $moved_nets] + $branch_moves > 0} {
+  set merged [merged_parasitics $::signoff_spef_files]
+  read_spef -corner slow [dict get $merged slow]
+  read_spef -corner fast [dict get $merged fast]
+}
+
 # repairs on sign-off's parasitics (the top)
 # At the top the flow's placement estimates read the clock about 190 ps
 # slower and the signal wires lighter than sign-off's extraction of the
