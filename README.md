@@ -21,7 +21,7 @@ The top is not signed off.
 The best top layout on record was the fourth build after three routed ECOs (flows of 5b41c4a, 213e734 and 23091e6; `runs/fifth_pass.rst`, `runs/sixth_pass.rst`): SIGNOFF OPEN, 26 checks passed, `slack`, `clocks` and `electrical` open, func setup -16.2 ps on one endpoint, output setup -21.9 ps, hold met, slew 0.845 ns on 68 pins, clock-pin slew 66.9 ps on one pin. That layout was lost with the machine.
 `make -f flow/Makefile top-final` now builds the sixth build (a scan order whose chains start and end on top registers near the scan pins, and the `rresp` change) and takes it through one routed ECO (`top-eco`).
 In the seventh pass the sixth build was built again from synthesis on the views of the slice's first ECO (`runs/seventh_pass.rst`): at global route no overflow (1,564,859 um) and func setup -24.2 ps on 12 endpoints on placement parasitics; routed at 14 threads to 0 violations, then taken through its routed ECO (edit, incremental route to 0 violations, fill and GDS). Its whole sign-off (`build/signoff/mtt_top`) reads SIGNOFF FAIL, 25 checks passed, among them `routing`, `drc`, `lvs`, `equiv`, `rtl`, `ir` and `levels`: `slack` (func setup -86.1 ps on 145 endpoints, func hold -5.5 ps, shift hold -31.0 ps) and `electrical` (slew 0.473 ns on 73 pins) are open under their pending rows, `macros` under a new row (the top was built on the LEF of the slice's first ECO), `clocks` now passes in every item and fails only on its pending row, which is removed, and `record` failed on the fourth build's recorded figures, which a second run with `--record` has since replaced with this layout's (`runs/signoff.csv`).
-In the eighth pass (`runs/eighth_pass.rst`) the top was built again from synthesis on the slice's final views, after two changes: the descriptor unit's read-mux select is held in eight register copies (f02b428, the RTL change for the seventh pass's worst path), and the routed ECO judges its repairs on merged parasitics, sign-off's on each net whose connections stand and placement estimates on the rest, and repairs again while they miss (9a5de19, 19dd2d8). Routed at 13 threads to 0 violations, its sign-off `slack` before the ECO read func setup -73.5 ps on 25 endpoints (the seventh pass -139.7 ps on 332), output setup -23.7 ps, func hold -8.3 ps and shift hold -178.7 ps on 147 (`build/signoff/mtt_top.pre_eco`); the ECO's edit ended with setup +2.8 ps, hold +10.7 ps slow and -2.8 ps fast and no slew miss on a fresh load of its database. Its incremental route stopped twice, each time after about 66 minutes, with DRT-1231 on a pin of a net that the ECO had not touched, and was running its third start when this was written, so the eighth pass's top has no sign-off verdict yet; the figures of the whole sign-off below are the seventh pass's.
+In the eighth pass (`runs/eighth_pass.rst`) the top was built again from synthesis on the slice's final views, after two changes: the descriptor unit's read-mux select is held in eight register copies (f02b428, the RTL change for the seventh pass's worst path), and the routed ECO judges its repairs on merged parasitics, sign-off's on each net whose connections stand and placement estimates on the rest, and repairs again while they miss (9a5de19, 19dd2d8). Routed at 13 threads to 0 violations, its sign-off `slack` before the ECO read func setup -73.5 ps on 25 endpoints (the seventh pass -139.7 ps on 332), output setup -23.7 ps, func hold -8.3 ps and shift hold -178.7 ps on 147 (`build/signoff/mtt_top.pre_eco`); the ECO's edit ended with setup +2.8 ps, hold +10.7 ps slow and -2.8 ps fast and no slew miss on a fresh load of its database. Its incremental route stopped twice, each time after about 66 minutes, with DRT-1231 on a pin of a net that the ECO had not touched, and was started again as a full route on its guides (`TOP_ECO_ROUTE_ALL=1`) when this was written, so the eighth pass's top has no sign-off verdict yet; the figures of the whole sign-off below are the seventh pass's.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
