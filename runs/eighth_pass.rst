@@ -71,12 +71,41 @@ The judge session on the written database (``5_2_eco_judge.log``) read setup +2.
 The ECO's detailed route (``top-eco-route``, 14 threads) reached 50,655 and 3,834 violations in its first two iterations and then stopped after 66 minutes with DRT-1231 (no access point) on ``u_merge.skid_data[109]$_DFF_P_/D``, a pin on a net that the ECO had not touched; the stage listed the pin, took up the wires of that cell's nets and its row neighbours' (12 nets) and started the route again at 03:59, as it does up to four times.
 The second start stopped the same way after 67 minutes (50,693 and 3,843 violations), on ``u_payload_station1.out_data[733]$_DFF_P_/SE``, again a pin on a net that the ECO had not touched, and the stage started a third time at 05:06; that start was stopped after 8 minutes, and the route was started again at 05:14 as a full route on the ECO's guides (``make -f flow/Makefile top-eco-route TOP_THREADS=14 TOP_ECO_ROUTE_ALL=1``: every signal wire taken up, the clock nets' wires kept), which starts every net from the new access points.
 Each start costs over an hour before the router reaches the iteration where it finds such a pin, so listing the pins one at a time does not serve the top: the incremental route of 19,233 nets needs its untouched pins' access settled before it starts (or the full route on the guides that ``ECO_ROUTE_ALL`` gives, about as long as the first route), and that is the next change to the ECO's route stage.
-At 07:07 the full route had passed four iterations (23,493, 3,640, 2,761 and 76 violations, 1 h 53 min at 14 threads) and was still running; the fill, GDS and whole sign-off of the eighth pass's top follow it (``top-eco-finish``, then ``signoff run signoff/mtt_top.toml``), and are not in this record.
+The full route ended at 07:14 with 0 violations (23,493, 3,640, 2,761, 76, 13, 11, 11 and 0; 2 h at 14 threads), and ``top-eco-finish`` wrote the fill, final database and GDS.
+Sign-off's ``slack``, ``electrical`` and ``macros`` on the result (``signoff run signoff/mtt_top.toml -j 14 --only slack,electrical,clocks,macros``, ``build/signoff/mtt_top.eco``; ``clocks`` had not reported when this was written), against the seventh pass after its ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, after the ECO
+     - Seventh pass
+     - Eighth pass
+   * - func setup (slow)
+     - -86.1 ps, 145 endpoints
+     - -24.4 ps, 5 endpoints (``u_walker.u_fill_writer.staged_extent`` into ``u_walker.u_fill_station.fill_data[217]``)
+   * - output setup (slow)
+     - met
+     - -3.5 ps on 1 (``axi_arvalid``)
+   * - func hold (fast)
+     - -1.9 ps on 3
+     - -13.3 ps on 12 (``araddr_line[56]`` into ``u_walker.u_fill_writer.read_hold0[253]``'s scan input)
+   * - shift hold (slow)
+     - -31.0 ps on 32
+     - -58.1 ps on 31 (``reg_wdata[18]`` into ``g_staging[0].value[18]``)
+   * - data slew (slow; limit 0.32 ns)
+     - 0.473 ns on 73 pins
+     - 0.473 ns on 9 pins (``eco_slew_1736409/A``, ``hold34383/Y``); 0.334 ns on 25 at the fast corner
+   * - macros
+     - open (the slice's first-ECO LEF)
+     - all 20 items pass; its pending row is removed
+
+The ECO's judge read setup +2.8 ps and hold -2.8 ps fast on its written database; sign-off after the full route reads -24.4 ps and -13.3 ps. The full route rerouted every signal net, not only the ECO's 19,233, so part of the gap is the route itself; the shift hold misses are on the register port's inputs, where the hold buffers from the shift lists were counted at 18 ps a step.
+The whole sign-off of this layout (drc, lvs, equiv, rtl, ir and the rest), flat timing and the project's own scripts on it were not run in this session.
 
 Where this pass stands
 ----------------------
 
-- The top has no sign-off verdict from this pass. The pending rows ``mtt_top:slack``, ``mtt_top:electrical``, ``mtt_top:macros`` and ``flat_timing`` keep the seventh pass's figures until sign-off reads the eighth pass's layout.
+- The top has no whole sign-off verdict from this pass: ``slack`` and ``electrical`` stay open with the eighth pass's figures, ``macros`` passes and its row is removed; ``flat_timing`` keeps the seventh pass's figures.
 - The RTL change took the worst path before the ECO from -139.7 ps on 332 endpoints to -73.5 ps on 25, on a different path (``u_miss_control``).
-- The ECO's merged parasitics made its readings agree with a fresh load of what it writes (setup +2.8 ps both); whether they agree with sign-off after the route is what the route above will show.
+- The ECO's merged parasitics made its readings agree with a fresh load of what it writes (setup +2.8 ps both); after the full route sign-off read setup 27 ps and hold 10 ps worse than the judge.
 - The ECO's route stage: the incremental route's DRT-1231 stops on untouched pins cost two starts of over an hour each; the full route on guides is the fallback used here.
