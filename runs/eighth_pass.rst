@@ -109,3 +109,5 @@ Where this pass stands
 - The RTL change took the worst path before the ECO from -139.7 ps on 332 endpoints to -73.5 ps on 25, on a different path (``u_miss_control``).
 - The ECO's merged parasitics made its readings agree with a fresh load of what it writes (setup +2.8 ps both); after the full route sign-off read setup 27 ps and hold 10 ps worse than the judge.
 - The ECO's route stage: the incremental route's DRT-1231 stops on untouched pins cost two starts of over an hour each; the full route on guides is the fallback used here.
+
+The layout picture ``runs/mtt_top_route.png`` is this layout after its ECO (``make -f flow/Makefile top-route-image``).
