@@ -72,7 +72,7 @@ The ECO's detailed route (``top-eco-route``, 14 threads) reached 50,655 and 3,83
 The second start stopped the same way after 67 minutes (50,693 and 3,843 violations), on ``u_payload_station1.out_data[733]$_DFF_P_/SE``, again a pin on a net that the ECO had not touched, and the stage started a third time at 05:06; that start was stopped after 8 minutes, and the route was started again at 05:14 as a full route on the ECO's guides (``make -f flow/Makefile top-eco-route TOP_THREADS=14 TOP_ECO_ROUTE_ALL=1``: every signal wire taken up, the clock nets' wires kept), which starts every net from the new access points.
 Each start costs over an hour before the router reaches the iteration where it finds such a pin, so listing the pins one at a time does not serve the top: the incremental route of 19,233 nets needs its untouched pins' access settled before it starts (or the full route on the guides that ``ECO_ROUTE_ALL`` gives, about as long as the first route), and that is the next change to the ECO's route stage.
 The full route ended at 07:14 with 0 violations (23,493, 3,640, 2,761, 76, 13, 11, 11 and 0; 2 h at 14 threads), and ``top-eco-finish`` wrote the fill, final database and GDS.
-Sign-off's ``slack``, ``electrical`` and ``macros`` on the result (``signoff run signoff/mtt_top.toml -j 14 --only slack,electrical,clocks,macros``, ``build/signoff/mtt_top.eco``; ``clocks`` had not reported when this was written), against the seventh pass after its ECO:
+Sign-off's ``slack``, ``electrical`` and ``macros`` on the result (``signoff run signoff/mtt_top.toml -j 14 --only slack,electrical,clocks,macros``, ``build/signoff/mtt_top.eco``, 18 minutes for ``clocks``), against the seventh pass after its ECO:
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +98,9 @@ Sign-off's ``slack``, ``electrical`` and ``macros`` on the result (``signoff run
    * - macros
      - open (the slice's first-ECO LEF)
      - all 20 items pass; its pending row is removed
+   * - clocks: port skew (slow; limit 50 ps func, 250 ps shift)
+     - met (31.4 ps)
+     - 54.1 ps on 1 of 3,162 port registers in func (``u_miss_control.walker_extent_count[5]``), 301.1 ps on 3 in shift (``u_reg_port.u_host_side.command_addr[3]``); a new pending row; the other 14 items pass
 
 The ECO's judge read setup +2.8 ps and hold -2.8 ps fast on its written database; sign-off after the full route reads -24.4 ps and -13.3 ps. The full route rerouted every signal net, not only the ECO's 19,233, so part of the gap is the route itself; the shift hold misses are on the register port's inputs, where the hold buffers from the shift lists were counted at 18 ps a step.
 The whole sign-off of this layout (drc, lvs, equiv, rtl, ir and the rest), flat timing and the project's own scripts on it were not run in this session.

@@ -21,7 +21,7 @@ The top is not signed off.
 The best top layout on record was the fourth build after three routed ECOs (flows of 5b41c4a, 213e734 and 23091e6; `runs/fifth_pass.rst`, `runs/sixth_pass.rst`): SIGNOFF OPEN, 26 checks passed, `slack`, `clocks` and `electrical` open, func setup -16.2 ps on one endpoint, output setup -21.9 ps, hold met, slew 0.845 ns on 68 pins, clock-pin slew 66.9 ps on one pin. That layout was lost with the machine.
 `make -f flow/Makefile top-final` now builds the sixth build (a scan order whose chains start and end on top registers near the scan pins, and the `rresp` change) and takes it through one routed ECO (`top-eco`).
 In the seventh pass the sixth build was built again from synthesis on the views of the slice's first ECO (`runs/seventh_pass.rst`): at global route no overflow (1,564,859 um) and func setup -24.2 ps on 12 endpoints on placement parasitics; routed at 14 threads to 0 violations, then taken through its routed ECO (edit, incremental route to 0 violations, fill and GDS). Its whole sign-off (`build/signoff/mtt_top`) reads SIGNOFF FAIL, 25 checks passed, among them `routing`, `drc`, `lvs`, `equiv`, `rtl`, `ir` and `levels`: `slack` (func setup -86.1 ps on 145 endpoints, func hold -5.5 ps, shift hold -31.0 ps) and `electrical` (slew 0.473 ns on 73 pins) are open under their pending rows, `macros` under a new row (the top was built on the LEF of the slice's first ECO), `clocks` now passes in every item and fails only on its pending row, which is removed, and `record` failed on the fourth build's recorded figures, which a second run with `--record` has since replaced with this layout's (`runs/signoff.csv`).
-In the eighth pass (`runs/eighth_pass.rst`) the top was built again from synthesis on the slice's final views, after two changes: the descriptor unit's read-mux select is held in eight register copies (f02b428, the RTL change for the seventh pass's worst path), and the routed ECO judges its repairs on merged parasitics, sign-off's on each net whose connections stand and placement estimates on the rest, and repairs again while they miss (9a5de19, 19dd2d8). Routed at 13 threads to 0 violations, its sign-off `slack` before the ECO read func setup -73.5 ps on 25 endpoints (the seventh pass -139.7 ps on 332), output setup -23.7 ps, func hold -8.3 ps and shift hold -178.7 ps on 147 (`build/signoff/mtt_top.pre_eco`); the ECO's edit ended with setup +2.8 ps, hold +10.7 ps slow and -2.8 ps fast and no slew miss on a fresh load of its database. Its incremental route stopped twice, each time after about 66 minutes, with DRT-1231 on a pin of a net that the ECO had not touched; a full route on its guides (`TOP_ECO_ROUTE_ALL=1`, 2 h at 14 threads) ended with 0 violations. Sign-off's `slack`, `electrical` and `macros` on that layout (`build/signoff/mtt_top.eco`): func setup -24.4 ps on 5 endpoints (seventh pass -86.1 ps on 145), output setup -3.5 ps on 1, func hold -13.3 ps on 12, shift hold -58.1 ps on 31, slew 0.473 ns on 9 pins (seventh pass 73), and `macros` passes in every item, so its pending row is removed. The whole sign-off, flat timing and the own scripts were not run on it in this session; the table's other top figures are the seventh pass's.
+In the eighth pass (`runs/eighth_pass.rst`) the top was built again from synthesis on the slice's final views, after two changes: the descriptor unit's read-mux select is held in eight register copies (f02b428, the RTL change for the seventh pass's worst path), and the routed ECO judges its repairs on merged parasitics, sign-off's on each net whose connections stand and placement estimates on the rest, and repairs again while they miss (9a5de19, 19dd2d8). Routed at 13 threads to 0 violations, its sign-off `slack` before the ECO read func setup -73.5 ps on 25 endpoints (the seventh pass -139.7 ps on 332), output setup -23.7 ps, func hold -8.3 ps and shift hold -178.7 ps on 147 (`build/signoff/mtt_top.pre_eco`); the ECO's edit ended with setup +2.8 ps, hold +10.7 ps slow and -2.8 ps fast and no slew miss on a fresh load of its database. Its incremental route stopped twice, each time after about 66 minutes, with DRT-1231 on a pin of a net that the ECO had not touched; a full route on its guides (`TOP_ECO_ROUTE_ALL=1`, 2 h at 14 threads) ended with 0 violations. Sign-off's `slack`, `electrical` and `macros` on that layout (`build/signoff/mtt_top.eco`): func setup -24.4 ps on 5 endpoints (seventh pass -86.1 ps on 145), output setup -3.5 ps on 1, func hold -13.3 ps on 12, shift hold -58.1 ps on 31, slew 0.473 ns on 9 pins (seventh pass 73), and `macros` passes in every item, so its pending row is removed; `clocks` fails on port skew (54.1 ps on one register in func, 301.1 ps on three in shift) under a new pending row. The whole sign-off, flat timing and the own scripts were not run on it in this session; the table's other top figures are the seventh pass's.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
@@ -97,7 +97,7 @@ Open:
 - Top timing (`signoff/pending`), seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints, from the descriptor unit's read-mux select (`read_bank[0]`, one register bit through a placement buffer tree of 15, 19, 84 and 29 loads) into the banks' write data; func hold -5.5 ps on one endpoint; shift hold -31.0 ps on 32 (the register port's staging values). The ECO's session read +0.2 ps after its setup repair, also after placing its cells again, but a fresh load of the database it wrote reads -78.3 ps on that path (OpenSTA probes, `runs/seventh_pass.rst`): the session's parasitics on the nets its repairs touched read the path about 80 ps light, so the ECO must judge its result on what it writes. The fourth build after its third ECO had read -16.2 and -21.9 ps with hold met; that layout is gone. Flat timing on the new layout fails in func: setup -86.1 ps at the slow corner, hold -1.9 ps at the fast; shift passes.
 - Top electrical: data slew 0.473 ns on 73 pins, on nets that the ECO's `repair_design` made or changed (fourth build: 0.845 ns on 68).
 - Top macros: closed; the eighth pass's top, built on the slice's final views, passes all 20 items of `macros` (`runs/eighth_pass.rst`).
-- Top clocks: every item passes (clock-pin slew 32.1 ps, port skew 31.4 ps); the aim of about 450 ps of insertion delay is not reached (570.5 ps mean arrival at the slow corner).
+- Top clocks: the seventh pass passed every item (clock-pin slew 32.1 ps, port skew 31.4 ps); after the eighth pass's ECO port skew fails on one register in func (54.1 ps) and three in shift (301.1 ps), a new pending row; the aim of about 450 ps of insertion delay is not reached (570.5 ps mean arrival at the slow corner).
 - Five routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`).
 - Hand-off: `make handoff` passed its check on the fourth build's second-ECO layout (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout was not signed off and is gone, and the release run waits for a signed-off top.
 - The routed ECO's incremental route stops with DRT-1231 on untouched pins one at a time, after about 66 minutes each on the top (`runs/eighth_pass.rst`); the route stage needs those pins settled before it starts, or a full route on the guides (`ECO_ROUTE_ALL`).
