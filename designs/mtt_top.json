@@ -79,12 +79,12 @@
     "plusargs": [
       "+test=workload",
       "+test=multi",
-      "+test=miss",
+      "+test=miss,fill_retry",
       "+test=invalidate",
-      "+test=axi",
+      "+test=axi,fill_faults,fill_status",
       "+test=regs",
-      "+test=core_reset",
-      "+test=reg_reset",
+      "+test=core_reset,reset_ports,therm_reset",
+      "+test=sensor_stop,reg_reset",
       "+test=evict",
       "+test=fill_race",
       "+test=random +seed=1",

@@ -33,6 +33,8 @@ module mtt_sensor_if (
   logic hold_rst_n;
   logic converting;
   logic alarm_held;
+  logic [15:0] reset_age;
+  logic alarm_clear_n;
   logic temperature_clk;
 
   // divide by 8
@@ -103,21 +105,41 @@ module mtt_sensor_if (
     sensor_threshold <= threshold;
   end
 
-  // outputs are taken only from edges at which the sensor was out of reset and enabled, because a
+  // outputs are taken only from edges at which the sensor was out of reset and clocked, because a
   // stopped sensor holds its last alarm
   always_ff @(posedge interface_clk) begin
     if (!sensor_rst_n) begin
       converting <= 1'b0;
-      alarm_held <= 1'b0;
     end else begin
-      converting <= sensor_enable;
-      alarm_held <= converting && sensor_alarm;
+      converting <= sensor_enable && !test_mode;
     end
   end
 
-  // the alarm is held low while the sensor domain is in reset, because the divider has no known state until a core reset ends
-  assign therm_alarm = alarm_held && sensor_rst_n;
-  assign alarm = therm_alarm;
+  // The alarm register clears at the first sensor clock edge of a core reset, so the port moves only
+  // on therm_clk. After 16 cycles of reset it is also cleared asynchronously, which changes nothing
+  // then but gives it a known value at power-up, when the divider has no known phase.
+  always_ff @(posedge clk) begin
+    if (core_rst_n) begin
+      reset_age <= '0;
+    end else begin
+      reset_age <= {reset_age[14:0], 1'b1};
+    end
+  end
+
+  assign alarm_clear_n = !reset_age[15] || test_mode;
+
+  always_ff @(posedge interface_clk or negedge alarm_clear_n) begin
+    if (!alarm_clear_n) begin
+      alarm_held <= 1'b0;
+    end else if (!core_rst_n || !sensor_rst_n || !sensor_enable) begin
+      alarm_held <= 1'b0;
+    end else if (converting) begin
+      alarm_held <= sensor_alarm;
+    end
+  end
+
+  assign therm_alarm = alarm_held;
+  assign alarm = alarm_held;
 
   // temperature capture
   mtt_clock_gate u_temperature_gate (

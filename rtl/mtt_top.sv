@@ -212,6 +212,26 @@ module mtt_top
     slice_rst_n <= {4{core_rst_n}};
   end
 
+  // port handshakes
+  // The handshake registers clear only at the edge that samples the reset, so their ports are
+  // also gated by a synchronizer whose assertion is asynchronous, and that edge sees no transfer.
+  logic port_rst_n;
+  logic ingress_req_ready;
+  logic merge_seg_valid;
+  logic walker_arvalid;
+  logic walker_rready;
+
+  mtt_reset_sync u_port_reset_sync (
+    .clk(clk),
+    .async_rst_n(rst_n),
+    .sync_rst_n(port_rst_n)
+  );
+
+  assign req_ready = ingress_req_ready && port_rst_n;
+  assign seg_valid = merge_seg_valid && port_rst_n;
+  assign axi_arvalid = walker_arvalid && port_rst_n;
+  assign axi_rready = walker_rready && port_rst_n;
+
   // request path
   mtt_top_ingress u_ingress (
     .clk(clk),
@@ -219,7 +239,7 @@ module mtt_top
     .scan_en(scan_en),
     .core_ready(core_ready),
     .req_valid(req_valid),
-    .req_ready(req_ready),
+    .req_ready(ingress_req_ready),
     .req_data(req_data),
     .out_valid(ingress_valid),
     .out_ready(ingress_ready),
@@ -243,6 +263,7 @@ module mtt_top
     .read_row(bank_row),
     .miss_idle(miss_idle),
     .miss_index(miss_index),
+    .fill_failed(fill_failed),
     .park_full(park_full),
     .miss_start(miss_start),
     .park_push(park_push),
@@ -337,6 +358,7 @@ module mtt_top
     .walker_extent_count(walker_extent_count),
     .walker_list_address(walker_list_address),
     .walker_write_permit(walker_write_permit),
+    .walker_busy(walker_busy),
     .walker_done(walker_done),
     .walker_error(walker_error),
     .walker_rresp(walker_rresp),
@@ -360,7 +382,7 @@ module mtt_top
     .walker_done(walker_done),
     .walker_error(walker_error),
     .walker_rresp(walker_rresp),
-    .axi_arvalid(axi_arvalid),
+    .axi_arvalid(walker_arvalid),
     .axi_arready(axi_arready),
     .axi_araddr(axi_araddr),
     .axi_arid(axi_arid),
@@ -368,7 +390,7 @@ module mtt_top
     .axi_arsize(axi_arsize),
     .axi_arburst(axi_arburst),
     .axi_rvalid(axi_rvalid),
-    .axi_rready(axi_rready),
+    .axi_rready(walker_rready),
     .axi_rdata(axi_rdata),
     .axi_rid(axi_rid),
     .axi_rresp(axi_rresp),
@@ -415,7 +437,7 @@ module mtt_top
 
   always_comb begin
     park_dispatch = park_head;
-    if (fill_failed)
+    if (fill_failed && park_head.status == STATUS_OK)
       park_dispatch.status = STATUS_FILL;
   end
 
@@ -423,7 +445,7 @@ module mtt_top
   assign lookup_dispatch_ready = park_replay ? 4'd0 : station_in_ready;
 
   for (genvar slice = 0; slice < 4; slice++) begin : g_channel
-    assign station_in_valid[slice] = park_valid ? walker_slice == 2'(slice) : lookup_dispatch_valid && lookup_dispatch_slice == 2'(slice);
+    assign station_in_valid[slice] = park_valid ? walker_slice == 2'(slice) : !park_replay && lookup_dispatch_valid && lookup_dispatch_slice == 2'(slice);
     assign dispatched[slice] = station_in_valid[slice] && station_in_ready[slice];
   end
 
@@ -636,7 +658,7 @@ module mtt_top
     .fault_valid(fault_queue_valid),
     .fault_ready(fault_queue_ready),
     .fault_tag(fault_queue_tag),
-    .seg_valid(seg_valid),
+    .seg_valid(merge_seg_valid),
     .seg_ready(seg_ready),
     .seg_data(seg_data),
     .completed(completed)

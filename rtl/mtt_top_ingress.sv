@@ -42,7 +42,7 @@ module mtt_top_ingress
     end
   end
 
-  // req_ready is a register output so that the port sees no logic
+  // req_ready is a register output, so the port sees only the top's reset gate
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       out_valid <= 1'b0;

@@ -23,6 +23,7 @@ module mtt_top_lookup
   // miss control
   input  logic miss_idle,
   input  logic [9:0] miss_index,
+  input  logic fill_failed,
   input  logic park_full,
   output logic miss_start,
   output logic park_push,
@@ -97,7 +98,8 @@ module mtt_top_lookup
   logic [2:0] check_status;
 
   // stage 2 outcome
-  assign park_allowed = miss_idle || (miss_index == second_request.key[9:0] && !park_full);
+  // a miss on a failed fill waits in the retry buffer and starts a new fill
+  assign park_allowed = miss_idle || (miss_index == second_request.key[9:0] && !park_full && !fill_failed);
 
   always_comb begin
     second_leave = 1'b0;

@@ -44,6 +44,7 @@ module mtt_top_miss_control
   output logic [8:0] walker_extent_count,
   output logic [57:0] walker_list_address,
   output logic walker_write_permit,
+  input  logic walker_busy,
   input  logic walker_done,
   input  logic walker_error,
   input  logic [1:0] walker_rresp,
@@ -94,13 +95,15 @@ module mtt_top_miss_control
 
   logic done_seen;
   logic error_seen;
-  logic [1:0] rresp_seen;
+  logic failed;
 
   assign miss_idle = state == MISS_IDLE;
   assign miss_index = walker_index;
   assign miss_hold = state == MISS_FINISH || state == MISS_RESIDENT || state == MISS_REPLAY;
   assign park_replay = state == MISS_REPLAY;
-  assign fill_failed = error_seen;
+  // A fill fails at its first error beat, so that no later request parks on it.
+  assign failed = error_seen || (walker_busy && walker_error);
+  assign fill_failed = failed;
 
   assign op_request = state == MISS_EVICT || state == MISS_RESIDENT;
   assign op_resident = state == MISS_RESIDENT;
@@ -109,9 +112,9 @@ module mtt_top_miss_control
   assign evict_first_block = walker_first_block;
   assign evict_block_count = fill_block_count;
 
-  assign error_record = state == MISS_FINISH && pipe_empty && error_seen;
+  assign error_record = walker_done && walker_error;
   assign error_index = walker_index;
-  assign error_rresp = rresp_seen;
+  assign error_rresp = walker_rresp;
 
   assign drained = completed_count[walker_slice] == drain_snapshot;
 
@@ -140,7 +143,7 @@ module mtt_top_miss_control
           state_next = MISS_OWNER_READ;
       end
       MISS_DRAIN: begin
-        if (drained)
+        if (drained || failed)
           state_next = MISS_WALK;
       end
       MISS_WALK: begin
@@ -148,7 +151,7 @@ module mtt_top_miss_control
           state_next = MISS_FINISH;
       end
       MISS_FINISH: begin
-        if (pipe_empty) begin
+        if (pipe_empty || error_seen) begin
           if (error_seen)
             state_next = MISS_REPLAY;
           else
@@ -174,7 +177,6 @@ module mtt_top_miss_control
       walker_write_permit <= 1'b0;
       done_seen <= 1'b0;
       error_seen <= 1'b0;
-      rresp_seen <= 2'd0;
     end else begin
       state <= state_next;
       walker_start <= miss_idle && miss_start;
@@ -188,7 +190,6 @@ module mtt_top_miss_control
       end else if (walker_done) begin
         done_seen <= 1'b1;
         error_seen <= walker_error;
-        rresp_seen <= walker_rresp;
       end
     end
   end

@@ -81,8 +81,8 @@ reason = "the register-port reset is asserted asynchronously and released throug
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n"]
-reason = "the core reset is asserted asynchronously and released through the core's reset synchronizer on clk"
+to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n", "u_port_reset_sync.first_stage", "u_port_reset_sync.sync_rst_n"]
+reason = "the core reset is asserted asynchronously and released through two reset synchronizers on clk, the core's and the one that gates the port handshakes"
 
 [[crossing]]
 scheme = "reset"

@@ -168,9 +168,13 @@ module mtt_axi_memory
             fills_failed[fill_list] = 1;
         end
         beat++;
+        if (rlast)
+          last_beat_cycle = cycle;
         if (beat == bursts[0].beats) begin
           bursts.pop_front();
           beat = 0;
+          if (fill_error_seen && bursts.size() == 0)
+            failed_fill_end_cycle = cycle;
           wait_cycles = random.range(0, r_first_delay);
         end
       end

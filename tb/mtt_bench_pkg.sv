@@ -81,6 +81,8 @@ package mtt_bench_pkg;
   int fills_failed [longint unsigned];
   int bursts_seen = 0;
   int beats_seen = 0;
+  longint unsigned last_beat_cycle = 0;
+  longint unsigned failed_fill_end_cycle = 0;
   bit fill_active = 0;
 
   // segment port back-pressure

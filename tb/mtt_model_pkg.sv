@@ -161,6 +161,27 @@ package mtt_model_pkg;
     return segment;
   endfunction
 
+  // faults found without the extent list, in the order they are reported
+  function automatic bit [2:0] request_status(request_t request, descriptor_t descriptor);
+    if (!descriptor.valid || descriptor.key_tag != request.key[31:10])
+      return KEY;
+    if ((request.access & ~descriptor.rights) != 0)
+      return RIGHTS;
+    if (request.offset[47:44] != 0)
+      return RANGE;
+    if (request.length == 0)
+      return LENGTH;
+    return OK;
+  endfunction
+
+  // a request parked on a fill that fails keeps its own fault, if it has one
+  function automatic segment_list_t fill_error_answer(request_t request, descriptor_t descriptor);
+    segment_list_t segments;
+    bit [2:0] status = request_status(request, descriptor);
+    segments.push_back(fault_segment(request.tag, status == OK ? FILL : status));
+    return segments;
+  endfunction
+
   function automatic segment_list_t translate(request_t request, descriptor_t descriptor, extent_list_t list);
     segment_list_t segments;
     segment_t segment;
@@ -173,21 +194,10 @@ package mtt_model_pkg;
     int found = -1;
     int low = 0;
     int high;
+    bit [2:0] status = request_status(request, descriptor);
 
-    if (!descriptor.valid || descriptor.key_tag != request.key[31:10]) begin
-      segments.push_back(fault_segment(request.tag, KEY));
-      return segments;
-    end
-    if ((request.access & ~descriptor.rights) != 0) begin
-      segments.push_back(fault_segment(request.tag, RIGHTS));
-      return segments;
-    end
-    if (request.offset[47:44] != 0) begin
-      segments.push_back(fault_segment(request.tag, RANGE));
-      return segments;
-    end
-    if (request.length == 0) begin
-      segments.push_back(fault_segment(request.tag, LENGTH));
+    if (status != OK) begin
+      segments.push_back(fault_segment(request.tag, status));
       return segments;
     end
     if (count > list.size())

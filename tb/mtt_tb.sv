@@ -7,8 +7,6 @@ module mtt_tb;
   localparam int RESET_CYCLES = 40;
   localparam int CLEAR_CYCLES = 256;
   localparam int READY_EDGE = 260;
-  localparam int RESET_GRACE = 1;
-  localparam int POWER_UP_GRACE = 4;
   localparam int HIT_LATENCY_LIMIT = 18;
   localparam real RATE_LIMIT = 0.99;
   // Segments translated before reg_ack may still sit in the slice output and the stations, so with seg_ready high
@@ -18,10 +16,12 @@ module mtt_tb;
   real period_ns = 1.0;
   string test_name = "workload";
   longint unsigned watchdog_cycles = 60000;
+  longint unsigned test_start_cycle = 0;
 
   // ports
   logic clk = 0;
-  logic rst_n = 0;
+  // rst_n falls at time 0, so that the asynchronous resets see an edge at power-up
+  logic rst_n = 1;
   logic reg_clk = 0;
   logic reg_rst_n = 0;
   logic scan_en = 0;
@@ -191,6 +191,7 @@ module mtt_tb;
   typedef struct {
     request_t request;
     bit fill_fault;
+    bit fill_allowed;
   } queued_request_t;
 
   queued_request_t request_queue [$];
@@ -207,15 +208,13 @@ module mtt_tb;
 
   // request port and reset checks
   always @(posedge clk) begin
-    if (cycle > watchdog_cycles)
+    if (cycle - test_start_cycle > watchdog_cycles)
       fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
 
     if (!rst_n) begin
       edges_in_reset++;
       edges_after_release = 0;
-      // at power-up rst_n has no falling edge, so the synchronizers take an edge of clk to assert
-      if (edges_in_reset > (resets_seen == 0 ? POWER_UP_GRACE : RESET_GRACE)
-          && (req_ready || seg_valid || axi_arvalid || axi_rready))
+      if (req_ready || seg_valid || axi_arvalid || axi_rready)
         fail($sformatf("during reset req_ready %b seg_valid %b axi_arvalid %b axi_rready %b", req_ready, seg_valid,
                        axi_arvalid, axi_rready));
     end else if (quiet) begin
@@ -266,9 +265,9 @@ module mtt_tb;
     pending_request entry = new();
     int index = item.request.key[9:0];
     entry.request = item.request;
-    if (item.fill_fault) begin
-      entry.add("fill error", single(fault_segment(item.request.tag, FILL)));
-    end else begin
+    if (item.fill_fault || item.fill_allowed)
+      entry.add("fill error", fill_error_answer(item.request, model.table_entry[index]));
+    if (!item.fill_fault) begin
       entry.add("old", model.answer(item.request));
       if (window_open[index]) begin
         entry.add("cleared", single(fault_segment(item.request.tag, KEY)));
@@ -300,11 +299,12 @@ module mtt_tb;
     therm_rises++;
   end
 
+  // in every test and through resets, since the power manager samples the alarm on therm_clk
   always @(therm_alarm) begin
     #0.001;
-    if (rst_n && !test_mode && therm_rises > 2 && $realtime - test_exit_time > 24.0 * period_ns
-        && $realtime - therm_rise_time > 4.0 * period_ns + 0.002)
-      fail($sformatf("therm_alarm changed %0.3f ns after the rising edge of therm_clk", $realtime - therm_rise_time));
+    if (!test_mode && therm_rises > 0 && $realtime - therm_rise_time > 4.0 * period_ns + 0.002)
+      fail($sformatf("therm_alarm changed to %b %0.3f ns after the rising edge of therm_clk%s", therm_alarm,
+                     $realtime - therm_rise_time, rst_n ? "" : ", with rst_n low"));
   end
 
   longint unsigned last_ack_cycle = 0;
@@ -331,11 +331,22 @@ module mtt_tb;
       repeat (count) @(posedge clk);
     endtask
 
-    task automatic send(request_t request, bit fill_fault = 0);
+    task automatic send(request_t request, bit fill_fault = 0, bit fill_allowed = 0);
       queued_request_t item;
       item.request = request;
       item.fill_fault = fill_fault;
+      item.fill_allowed = fill_allowed;
       request_queue.push_back(item);
+    endtask
+
+    // Called between two edges, it puts the request on the port two edges later if req_ready stays high. The
+    // request being presented stays at the head of the queue until it is taken.
+    task automatic send_next(request_t request, bit fill_allowed = 0);
+      queued_request_t item;
+      item.request = request;
+      item.fill_fault = 0;
+      item.fill_allowed = fill_allowed;
+      request_queue.insert(presenting ? 1 : 0, item);
     endtask
 
     task automatic wait_sent(int limit = 20000);
@@ -362,6 +373,10 @@ module mtt_tb;
     task automatic power_up();
       rst_n = 0;
       reg_rst_n = 0;
+      #(0.25 * period_ns);
+      if (req_ready !== 1'b0 || seg_valid !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0)
+        fail($sformatf("before the first clk edge with rst_n low, req_ready %b seg_valid %b axi_arvalid %b axi_rready %b",
+                       req_ready, seg_valid, axi_arvalid, axi_rready));
       repeat (3) @(posedge reg_clk);
       #1.0;
       reg_rst_n = 1;
@@ -379,8 +394,8 @@ module mtt_tb;
     endtask
 
     // rst_n is dropped off the clock edge, as an outside reset would be
-    task automatic assert_core_reset();
-      #(0.3 * period_ns);
+    task automatic assert_core_reset(real phase = 0.3, bit keep_request = 0);
+      #(phase * period_ns);
       rst_n = 0;
       reset_edge_time = $realtime;
       quiet = 1;
@@ -390,8 +405,10 @@ module mtt_tb;
       model.clear();
       request_queue.delete();
       presenting = 0;
-      next_req_valid = 0;
-      req_valid = 0;
+      if (!keep_request) begin
+        next_req_valid = 0;
+        req_valid = 0;
+      end
     endtask
 
     task automatic release_core_reset();
@@ -2314,6 +2331,519 @@ module mtt_tb;
         fail($sformatf("request rate %0.4f under a 256-extent fill of the same slice, below 15/16", worst));
     endtask
 
+    // fill_retry: a request taken after a failed fill's last beat starts a new fill
+
+    task automatic retry_setup(int failing);
+      write_descriptor(failing, region[failing]);
+      foreach (slice_regions[0][item])
+        send(span_request(slice_regions[0][item]));
+      wait_idle();
+    endtask
+
+    // The second request is inserted so that it is taken gap edges after the edge that takes the failing beat,
+    // with the data released delay cycles after the burst. Both FILL and a translation are accepted here, and
+    // the caller judges which one came.
+    task automatic retry_round(int failing, int delay, int gap, output bit refused, output int gap_seen);
+      int fills;
+      retry_setup(failing);
+      fills = fills_of(failing);
+      r_valid_percent = 0;
+      arm_error(failing, 0, 0, 2'd2, 0);
+      watch_index = failing;
+      watched.delete();
+      for (int item = 0; item < 300; item++) begin
+        if (item == 20)
+          send(span_request(failing), 1);
+        send(span_request(any_resident(1 + item % 3)));
+      end
+      wait_fill_start(failing, fills + 1);
+      wait_cycles(delay);
+      #(0.1 * period_ns);
+      r_valid_percent = 100;
+      if (gap > 0) begin
+        repeat (gap) @(posedge clk);
+        #(0.1 * period_ns);
+      end
+      send_next(span_request(failing), 1);
+      wait_idle();
+      watch_index = -1;
+      r_valid_percent = 80;
+      retry_outcome(failing, fills, refused, gap_seen);
+    endtask
+
+    task automatic retry_outcome(int failing, int fills, output bit refused, output int gap_seen);
+      if (watched.size() != 2)
+        fail($sformatf("%0d requests to region %0d seen, 2 sent", watched.size(), failing));
+      if (fills_failed[region[failing].list_address] == 0)
+        fail($sformatf("the injected error on region %0d was never delivered", failing));
+      gap_seen = int'(watched[1].accept_cycle) - int'(failed_fill_end_cycle);
+      refused = watched[1].options[0].kind == "fill error";
+      if (refused && fills_of(failing) != fills + 1)
+        fail($sformatf("region %0d: the later request got FILL, yet %0d fills were seen", failing, fills_of(failing) - fills));
+      if (!refused && fills_of(failing) != fills + 2)
+        fail($sformatf("region %0d: the later request was translated after %0d fills, 2 expected", failing,
+                       fills_of(failing) - fills));
+    endtask
+
+    // the segment port slow or held, and the later request some hundreds of cycles after the beat
+    task automatic retry_slow(int failing, int ready_percent, int later, output bit refused, output int gap_seen);
+      int fills;
+      longint unsigned beat_cycle = last_beat_cycle;
+      retry_setup(failing);
+      fills = fills_of(failing);
+      r_valid_percent = 0;
+      arm_error(failing, 0, 0, 2'd2, 0);
+      watch_index = failing;
+      watched.delete();
+      seg_ready_percent = ready_percent;
+      send(span_request(failing), 1);
+      for (int item = 0; item < 300; item++)
+        send(span_request(any_resident(1 + item % 3), random.range(1, 3)));
+      wait_fill_start(failing, fills + 1);
+      wait_cycles(30);
+      r_valid_percent = 100;
+      while (last_beat_cycle == beat_cycle)
+        @(posedge clk);
+      wait_cycles(later);
+      #(0.1 * period_ns);
+      send_next(span_request(failing), 1);
+      wait_cycles(50);
+      seg_ready_percent = 100;
+      wait_idle();
+      watch_index = -1;
+      r_valid_percent = 80;
+      retry_outcome(failing, fills, refused, gap_seen);
+    endtask
+
+    task automatic test_fill_retry();
+      int failing = 98;
+      int delays [3] = '{2, 24, 60};
+      int gaps [11] = '{0, 1, 2, 3, 4, 6, 8, 12, 16, 20, 24};
+      int largest = -1;
+      int refusals = 0;
+      string outcomes = "";
+      bit refused;
+      int gap_seen;
+
+      watchdog_cycles = 120000;
+      memory_at_full_rate();
+      resident_set(4, 0, 33, 64);
+      define_region(failing, 0, 0, 8, 4);
+
+      // a request taken at the edge of the last beat may still be parked on the failed fill
+      foreach (delays[round])
+        foreach (gaps[step]) begin
+          retry_round(failing, delays[round], gaps[step], refused, gap_seen);
+          outcomes = {outcomes, $sformatf(" %0d%s", gap_seen, refused ? "f" : "n")};
+          if (refused && gap_seen > 0) begin
+            refusals++;
+            if (gap_seen > largest)
+              largest = gap_seen;
+          end
+        end
+      note($sformatf("edges from the last beat to the later request, data released 2, 24 and 60 cycles after the burst:%s (f FILL, n new fill)",
+                     outcomes));
+
+      seg_ready_percent = 100;
+      ar_ready_percent = 100;
+      r_first_delay = 0;
+      retry_slow(failing, 0, 300, refused, gap_seen);
+      note($sformatf("segment port held: request taken %0d edges after the last beat, %s", gap_seen,
+                     refused ? "FILL" : "new fill"));
+      if (refused) begin
+        refusals++;
+        largest = gap_seen > largest ? gap_seen : largest;
+      end
+      retry_slow(failing, 25, 200, refused, gap_seen);
+      note($sformatf("segment port ready 25%%: request taken %0d edges after the last beat, %s", gap_seen,
+                     refused ? "FILL" : "new fill"));
+      if (refused) begin
+        refusals++;
+        largest = gap_seen > largest ? gap_seen : largest;
+      end
+
+      if (refusals > 0)
+        fail($sformatf("%0d requests taken after the edge of the failed fill's last beat got FILL instead of a new fill, the latest %0d edges after it",
+                       refusals, largest));
+    endtask
+
+    // fill_status: STATUS and FILL_ERROR once a failed fill has ended, with its slice's queue held
+
+    bit polling = 0;
+    bit poll_done = 0;
+    longint unsigned poll_acks [$];
+    bit [31:0] poll_values [$];
+
+    task automatic poll_status();
+      bit [31:0] data;
+      poll_done = 0;
+      while (polling) begin
+        read_register(STATUS, data);
+        poll_acks.push_back(last_ack_cycle);
+        poll_values.push_back(data);
+      end
+      poll_done = 1;
+    endtask
+
+    task automatic test_fill_status();
+      int failing = 120;
+      int busy = 121;
+      int delays [3] = '{200, 300, 400};
+
+      watchdog_cycles = 40000;
+      memory_at_full_rate();
+      define_region(busy, 2, 0, 2, 60);
+      define_region(failing, 2, 10, 1, 8);
+      send(span_request(busy));
+      wait_idle();
+
+      foreach (delays[round]) begin
+        int fills = fills_of(failing);
+        longint unsigned end_cycle = failed_fill_end_cycle;
+        longint unsigned error_after = 0;
+        longint unsigned idle_after = 0;
+        longint unsigned before_error = 0;
+        longint unsigned before_idle = 0;
+        bit [31:0] data;
+
+        write_register(FILL_ERROR, 32'h0);
+        check_register(FILL_ERROR, 32'h0, 32'hffff_ffff, "before the fill");
+        seg_ready_percent = 0;
+        r_valid_percent = 0;
+        arm_error(failing, 0, 1, 2'd3, 0);
+        send(span_request(failing), 1);
+        for (int item = 0; item < 60; item++)
+          send(span_request(busy, random.range(2, 4)));
+        wait_fill_start(failing, fills + 1);
+        wait_cycles(60);
+        check_register(STATUS, 32'h1, 32'h5, "while the fill waits for its data");
+
+        // reads back to back from before the data is released
+        poll_acks.delete();
+        poll_values.delete();
+        polling = 1;
+        fork
+          poll_status();
+        join_none
+        wait_cycles(100 + 29 * round);
+        r_valid_percent = 100;
+        while (failed_fill_end_cycle == end_cycle)
+          @(posedge clk);
+        end_cycle = failed_fill_end_cycle;
+        while (cycle < end_cycle + delays[round])
+          @(posedge clk);
+        polling = 0;
+        wait (poll_done);
+
+        foreach (poll_values[item]) begin
+          data = poll_values[item];
+          if (data[0] == 0 && data[2] == 0)
+            fail($sformatf("STATUS reads 0x%08h, acknowledged %0d cycles after the failing fill's last beat: no fill under way and no error held",
+                           data, longint'(poll_acks[item]) - longint'(end_cycle)));
+          if (data[2] && error_after == 0) begin
+            error_after = poll_acks[item] - end_cycle;
+            before_error = item > 0 ? poll_acks[item - 1] - end_cycle : 0;
+          end
+          if (!data[0] && idle_after == 0) begin
+            idle_after = poll_acks[item] - end_cycle;
+            before_idle = item > 0 ? poll_acks[item - 1] - end_cycle : 0;
+          end
+        end
+        read_register(STATUS, data);
+        if ((data & 32'h5) != 32'h4)
+          fail($sformatf("STATUS reads 0x%08h %0d cycles after the failing fill's last beat, bit 2 set and bit 0 clear expected",
+                         data, last_ack_cycle - end_cycle));
+        check_register(FILL_ERROR, fill_error_word(failing, 2'd3), 32'hffff_ffff, "after the failed fill");
+        write_register(FILL_ERROR, 32'h0);
+        note($sformatf("round %0d: STATUS bit 2 first set in the read acknowledged %0d cycles after the last beat (the read before at %0d), bit 0 first clear at %0d (before at %0d)",
+                       round, error_after, longint'(before_error), idle_after, longint'(before_idle)));
+
+        seg_ready_percent = 100;
+        wait_idle();
+        check_register(FILL_ERROR, 32'h0, 32'hffff_ffff, "after a clear made once the fill had ended");
+        check_register(STATUS, 32'h0, 32'h5, "after that clear");
+        if (fills_of(failing) != fills + 1)
+          fail($sformatf("region %0d was fetched %0d times in round %0d, once expected", failing, fills_of(failing) - fills,
+                         round));
+      end
+      r_valid_percent = 80;
+    endtask
+
+    // fill_faults: requests with their own faults parked on a fill that fails
+
+    function automatic request_t fault_request(int index, string kind);
+      request_t request = span_request(index);
+      case (kind)
+        "length": request.length = 0;
+        "range": request.offset[46] = 1;
+        "rights": request.access = 4'h9;
+        "rights length": begin
+          request.access = 4'h9;
+          request.length = 0;
+        end
+        "range length": begin
+          request.offset[46] = 1;
+          request.length = 0;
+        end
+        "rights range": begin
+          request.access = 4'ha;
+          request.offset[45] = 1;
+        end
+        default: ;
+      endcase
+      return request;
+    endfunction
+
+    // four requests on consecutive cycles while the data is held, then the error at the given burst and beat
+    task automatic fault_round(int index, string kinds [4], bit [1:0] rresp, int burst, int beat, bit fails = 1);
+      int fills = fills_of(index);
+      int failed = fills_failed.exists(region[index].list_address) ? fills_failed[region[index].list_address] : 0;
+      string order = "";
+
+      r_valid_percent = 0;
+      if (fails)
+        arm_error(index, burst, beat, rresp, burst > 0);
+      watch_index = index;
+      watched.delete();
+      foreach (kinds[item])
+        send(fault_request(index, kinds[item]), fails);
+      wait_fill_start(index, fills + 1);
+      wait_sent();
+      wait_cycles(30);
+      r_valid_percent = 100;
+      wait_idle();
+      watch_index = -1;
+
+      if (watched.size() != 4)
+        fail($sformatf("%0d requests to region %0d seen, 4 sent", watched.size(), index));
+      foreach (watched[item]) begin
+        order = {order, item == 0 ? "" : " ", status_name(watched[item].options[0].segments[0].status)};
+        if (watched[item].accept_cycle != watched[0].accept_cycle + item)
+          note($sformatf("request %0d to region %0d was taken %0d cycles after the first", item, index,
+                         watched[item].accept_cycle - watched[0].accept_cycle));
+      end
+      if (fails && fills_failed[region[index].list_address] != failed + 1)
+        fail($sformatf("the injected error on region %0d was not delivered", index));
+      note($sformatf("region %0d, %s: %s", index, fails ? $sformatf("rresp %0d at burst %0d beat %0d", rresp, burst, beat)
+                                                         : "fill without error", order));
+    endtask
+
+    task automatic test_fill_faults();
+      int parked = 95;
+      int long_list = 96;
+
+      watchdog_cycles = 40000;
+      resident_set(1, 8);
+      ar_ready_percent = 100;
+      r_first_delay = 2;
+      define_region(parked, 0, 0, 2, 40, 3, 0, 4'h5);
+      define_region(long_list, 1, 0, 7, 200, 2, 0, 4'h5);
+
+      fault_round(parked, '{"length", "range", "rights", "good"}, 2'd2, 0, 0);
+      fault_round(parked, '{"good", "rights", "range", "length"}, 2'd3, 0, 0);
+      fault_round(parked, '{"rights length", "range length", "good", "rights range"}, 2'd2, 0, 9);
+      fault_round(parked, '{"range", "good", "good", "length"}, 2'd3, 0, 4);
+      fault_round(long_list, '{"range", "good", "length", "rights"}, 2'd2, 1, 5);
+      fault_round(long_list, '{"rights", "length", "good", "range"}, 2'd2, 2, 15);
+      fault_round(parked, '{"length", "range", "rights", "good"}, 2'd0, 0, 0, 0);
+      r_valid_percent = 80;
+    endtask
+
+    // reset_ports: rst_n falls between two edges in mid-traffic, with a request presented and segments waiting
+
+    task automatic test_reset_ports();
+      int filled = 990;
+      int trials = 24;
+
+      watchdog_cycles = 200000;
+      for (int trial = 0; trial < trials; trial++) begin
+        bit filling = trial % 3 == 1;
+        real phase = 0.1 + 0.05 * real'(random.below(15));
+        int hold = random.range(32, 61);
+
+        foreach (slice_regions[slice])
+          slice_regions[slice].delete();
+        memory_at_full_rate();
+        seg_ready_percent = 100;
+        resident_set(2, 0);
+        seg_ready_percent = trial % 2 == 0 ? 100 : random.range(40, 90);
+        r_first_delay = 4;
+        if (filling) begin
+          define_region(filled, trial % 4, 40, 8, 256);
+          r_valid_percent = 10;
+          send(span_request(filled));
+        end
+        for (int item = 0; item < 600; item++)
+          send(span_request(any_resident(item % 4), random.percent(25) ? 2 : 1));
+        if (filling) begin
+          wait_fill_start(filled, fills_of(filled) + 1);
+          wait_cycles(random.range(5, 60));
+        end else begin
+          wait_cycles(random.range(40, 200));
+        end
+        if (!req_valid)
+          note($sformatf("trial %0d: no request presented as the reset began", trial));
+
+        // the request stays presented up to the next edge, which must not take it
+        assert_core_reset(phase, 1);
+        #((0.95 - phase) * period_ns);
+        if (req_ready !== 1'b0 || seg_valid !== 1'b0 || axi_arvalid !== 1'b0 || axi_rready !== 1'b0)
+          fail($sformatf("trial %0d: just before the first clk edge after rst_n fell, req_ready %b (req_valid %b) seg_valid %b (seg_ready %b) axi_arvalid %b axi_rready %b",
+                         trial, req_ready, req_valid, seg_valid, seg_ready, axi_arvalid, axi_rready));
+        wait_cycles(hold - 1);
+        release_core_reset();
+        wait_quiet_end();
+      end
+      r_valid_percent = 80;
+      seg_ready_percent = 100;
+    endtask
+
+    // therm_reset: the alarm set, then rst_n asserted 0 to 7 cycles after a rising edge of therm_clk
+
+    task automatic test_therm_reset();
+      watchdog_cycles = 60000;
+      for (int trial = 0; trial < 16; trial++) begin
+        int phase = trial % 8;
+        realtime asserted;
+        int waited = 0;
+
+        write_register(THERM_CONTROL, 32'h100);
+        wait_temperature(8'h40, 1);
+        check_alarm_pin(1);
+        @(posedge therm_clk);
+        repeat (phase)
+          @(posedge clk);
+        assert_core_reset();
+        asserted = $realtime;
+
+        // the alarm falls at the first rising edge of therm_clk in reset
+        while (therm_rise_time < asserted) begin
+          @(posedge clk);
+          #0.01;
+          if (++waited > 8)
+            fail($sformatf("trial %0d: therm_clk did not rise within 8 cycles of the reset", trial));
+        end
+        #(4.0 * period_ns);
+        if (therm_alarm !== 1'b0)
+          fail($sformatf("trial %0d: therm_alarm is %b 4 ns after the first rising edge of therm_clk in reset", trial,
+                         therm_alarm));
+        wait_cycles(RESET_CYCLES - waited - 4);
+        if (therm_alarm !== 1'b0)
+          fail($sformatf("trial %0d: therm_alarm is %b at the end of the reset", trial, therm_alarm));
+        release_core_reset();
+        wait_quiet_end();
+      end
+    endtask
+
+    // sensor_stop: the sensor clock stopped in test mode from power-up and after both resets
+
+    task automatic resets_in_test_mode();
+      assert_core_reset();
+      reg_rst_n = 0;
+      foreach (staged[word])
+        staged[word] = 0;
+      wait_cycles(RESET_CYCLES);
+      #(0.3 * period_ns);
+      reg_rst_n = 1;
+      release_core_reset();
+    endtask
+
+    // the alarm is watched from the release, or from the call after power-up
+    task automatic stopped_alarm_check(string what);
+      bit [31:0] first;
+      bit [31:0] last;
+      int rises = therm_rises;
+      fork
+        for (int step = 0; step < 5000; step++) begin
+          if (therm_alarm !== 1'b0)
+            fail($sformatf("%s: therm_alarm is %b %0d cycles after the reset ended, with the sensor stopped", what, therm_alarm,
+                           int'(($realtime - reset_edge_time) / period_ns)));
+          @(posedge clk);
+        end
+        begin
+          wait_quiet_end();
+          check_register(THERM_CONTROL, THERM_CONTROL_RESET, 32'h1ff, what);
+          read_register(THERM_TEMP, first);
+        end
+      join
+      read_register(THERM_TEMP, last);
+      if (first[8] || last[8] || last[7:0] != first[7:0])
+        fail($sformatf("%s: THERM_TEMP reads 0x%03h and 5000 cycles later 0x%03h, alarm 0 and the code kept expected", what,
+                       first[8:0], last[8:0]));
+      if (therm_rises != rises)
+        fail($sformatf("%s: therm_clk rose %0d times in test mode", what, therm_rises - rises));
+    endtask
+
+    task automatic test_sensor_stop();
+      watchdog_cycles = 80000;
+      stopped_alarm_check("after power-up in test mode");
+      if (therm_rises != 0)
+        fail($sformatf("therm_clk rose %0d times after power-up in test mode", therm_rises));
+
+      // converted with the alarm set, then stopped, then both resets
+      switch_test_mode(0);
+      thermal_env::temperature = 8'hd0;
+      wait_temperature(8'hd0, 1);
+      check_alarm_pin(1);
+      switch_test_mode(1);
+      wait_cycles(2000);
+      if (therm_alarm !== 1'b1)
+        fail("therm_alarm fell in test mode with the sensor enabled");
+      check_register(THERM_TEMP, 32'h1d0, 32'h1ff, "in test mode after 2000 cycles");
+      write_register(THERM_CONTROL, 32'h0c8);
+      wait_cycles(20);
+      if (therm_alarm !== 1'b0)
+        fail("therm_alarm stays high in test mode after THERM_CONTROL[8] was cleared");
+      check_register(THERM_TEMP, 32'h0d0, 32'h1ff, "in test mode with the sensor disabled");
+      resets_in_test_mode();
+      stopped_alarm_check("after both resets in test mode, the sensor stopped with its alarm set");
+
+      // The sensor disabled below its threshold before it stops, so the model drives its inverted outputs, an
+      // alarm of 1 among them.
+      switch_test_mode(0);
+      thermal_env::temperature = 8'h40;
+      wait_temperature(8'h40, 0);
+      write_register(THERM_CONTROL, 32'h0c8);
+      repeat (3)
+        @(posedge therm_clk);
+      check_register(THERM_TEMP, 32'h040, 32'h1ff, "with the sensor disabled");
+      switch_test_mode(1);
+      resets_in_test_mode();
+      stopped_alarm_check("after both resets in test mode, the sensor stopped while disabled");
+
+      switch_test_mode(0);
+      wait_temperature(8'h40, 0);
+      check_alarm_pin(0);
+    endtask
+
+    // both resets between the tests of one run, with the bench's settings back at their defaults
+    task automatic restart(bit next_test_mode);
+      wait_idle();
+      wait_cycles(20);
+      if (test_mode != next_test_mode)
+        switch_test_mode(next_test_mode);
+      assert_core_reset();
+      reg_rst_n = 0;
+      foreach (staged[word])
+        staged[word] = 0;
+      foreach (window_open[index])
+        window_open[index] = 0;
+      watch_index = -1;
+      board.consecutive = 0;
+      seg_ready_percent = 100;
+      ar_ready_percent = 70;
+      r_valid_percent = 80;
+      r_first_delay = 4;
+      request_gap_percent = 0;
+      inject_armed = 0;
+      thermal_env::temperature = 8'h40;
+      wait_cycles(RESET_CYCLES);
+      #(0.3 * period_ns);
+      reg_rst_n = 1;
+      release_core_reset();
+      wait_quiet_end();
+    endtask
+
     // random mix
 
     task automatic test_random();
@@ -2378,10 +2908,22 @@ module mtt_tb;
   endclass
 
   bench_steps steps;
+  string test_names [$];
+
+  // +test=a,b runs the tests in turn, with both resets between them
+  function automatic void split_tests(string list);
+    int start = 0;
+    for (int index = 0; index <= list.len(); index++)
+      if (index == list.len() || list[index] == ",") begin
+        test_names.push_back(list.substr(start, index - 1));
+        start = index + 1;
+      end
+  endfunction
 
   initial begin
     int unsigned seed_value = 1;
     void'($value$plusargs("test=%s", test_name));
+    split_tests(test_name);
     if ($value$plusargs("seed=%d", seed_value))
       seed = seed_value;
     random = new(seed);
@@ -2390,26 +2932,46 @@ module mtt_tb;
     foreach (staged[word])
       staged[word] = 0;
     thermal_env::temperature = 8'h40;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (test_names[0] == "sensor_stop") begin
+      test_mode = 1;
+      reg_drive_ns = 0.3 * period_ns;
+    end
     steps = new();
     steps.power_up();
-    case (test_name)
-      "workload": steps.test_workload();
-      "multi": steps.test_multi();
-      "miss": steps.test_miss();
-      "invalidate": steps.test_invalidate();
-      "axi": steps.test_axi();
-      "regs": steps.test_regs();
-      "core_reset": steps.test_core_reset();
-      "reg_reset": steps.test_reg_reset();
-      "evict": steps.test_evict();
-      "fill_race": steps.test_fill_race();
-      "random": steps.test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    steps.wait_idle();
-    steps.wait_cycles(20);
-    if (board.outstanding() != 0)
-      fail("requests left unanswered");
+    foreach (test_names[item]) begin
+      test_name = test_names[item];
+      test_start_cycle = cycle;
+      watchdog_cycles = 60000;
+      if (item > 0) begin
+        steps.restart(test_name == "sensor_stop");
+        steps = new();
+      end
+      case (test_name)
+        "workload": steps.test_workload();
+        "multi": steps.test_multi();
+        "miss": steps.test_miss();
+        "invalidate": steps.test_invalidate();
+        "axi": steps.test_axi();
+        "regs": steps.test_regs();
+        "core_reset": steps.test_core_reset();
+        "reg_reset": steps.test_reg_reset();
+        "evict": steps.test_evict();
+        "fill_race": steps.test_fill_race();
+        "random": steps.test_random();
+        "fill_retry": steps.test_fill_retry();
+        "fill_status": steps.test_fill_status();
+        "fill_faults": steps.test_fill_faults();
+        "reset_ports": steps.test_reset_ports();
+        "therm_reset": steps.test_therm_reset();
+        "sensor_stop": steps.test_sensor_stop();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      steps.wait_idle();
+      steps.wait_cycles(20);
+      if (board.outstanding() != 0)
+        fail($sformatf("requests left unanswered by test %s", test_name));
+    end
     $display("requests %0d, segments %0d, OK %0d, KEY %0d, RIGHTS %0d, RANGE %0d, LENGTH %0d, FILL %0d, bursts %0d",
              board.accepted, board.segments, board.status_counts[OK], board.status_counts[KEY], board.status_counts[RIGHTS],
              board.status_counts[RANGE], board.status_counts[LENGTH], board.status_counts[FILL], bursts_seen);
