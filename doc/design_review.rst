@@ -2,6 +2,7 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work, and a second reading of the plan added cases S1 to S4.
+Cases F1 to F5 are faults that were found in the RTL and fixed there.
 Each row gives the failing case, its severity, the fix in the specification or the reason for none, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` argument in the top-level testbench.
 
@@ -27,7 +28,7 @@ Bench runs are named by their ``+test`` argument in the top-level testbench.
    * - R3
      - A synchronously reset divider stops the sensor clock during reset, so the sensor domain never sees the reset and ``therm_alarm`` comes up unknown.
      - Serious
-     - The divider runs on through a core reset and is cleared as the reset is released. The sensor domain takes a copy of the core reset that is held 16 cycles longer, through a reset synchronizer on the sensor clock that asserts at once, and ``therm_alarm`` is held low while that reset is asserted. The four-state simulation showed ``therm_alarm`` unknown for 13 cycles after the reset, because a divider that is cleared only at the release has no known state before it.
+     - The divider runs on through a core reset and is cleared as the reset is released. The sensor domain takes a copy of the core reset that is held 16 cycles longer, through a reset synchronizer on the sensor clock that asserts at once. The alarm register is cleared at the first sensor clock rise of a core reset, and after 16 cycles of reset also asynchronously, because a divider that is cleared only at the release has no known phase at power-up (F4).
      - ``core_reset``, four-state simulation
    * - R4
      - A register-port reset alone lets the late acknowledge of an earlier command complete the next access.
@@ -134,3 +135,28 @@ Bench runs are named by their ``+test`` argument in the top-level testbench.
      - Serious
      - A descriptor write is refused when the extent count is 0 or more than 32 times the block count.
      - ``regs``
+   * - F1
+     - A request to a region whose fill has already taken an error beat is parked on that fill and answered with ``FILL``, and nothing bounds how late such a request can arrive, because the fill was marked failed only when the walker finished and the slice drain was still awaited.
+     - Serious
+     - The fill is marked failed from its first error beat and skips the slice drain. A miss on a failed fill is not parked. It holds the request port until the parked requests have been dispatched and then starts a new fill. ``FILL_ERROR`` is written as the failed fill ends, with the ``rresp`` of the first error beat.
+     - ``fill_retry``, ``fill_status``
+   * - F2
+     - A parked request with a ``RIGHTS``, ``RANGE`` or ``LENGTH`` fault is answered with ``FILL`` when its fill fails, instead of with its own fault.
+     - Minor
+     - The replay of a failed fill sets ``FILL`` only on parked requests whose status is ``OK``.
+     - ``fill_faults``
+   * - F3
+     - The handshake registers of the core ports clear at the first ``clk`` edge of a core reset, so a transfer can still be made at that edge, and at power-up the ports are unknown until it.
+     - Serious
+     - ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` are gated by a reset synchronizer of their own, whose asynchronous clear drops them as soon as ``rst_n`` is asserted.
+     - ``reset_ports``, ``core_reset``
+   * - F4
+     - ``therm_alarm`` gated by the sensor-domain reset falls as soon as a core reset is asserted, outside the 4 ns after a ``therm_clk`` rise in which it may change.
+     - Serious
+     - The alarm register is cleared synchronously at the first sensor clock rise of a core reset, within 8 cycles. An asynchronous clear after 16 cycles of reset only gives it a known value at power-up.
+     - ``therm_reset``
+   * - F5
+     - With ``test_mode`` at 1 the interface registers run on ``clk`` while the sensor's clock pin is stopped, and they go on taking its outputs as conversions.
+     - Minor
+     - The interface takes no sensor output while ``test_mode`` is 1, so ``THERM_TEMP`` and the alarm hold, and clearing ``THERM_CONTROL[8]`` drops the alarm.
+     - ``sensor_stop``

@@ -166,7 +166,9 @@ The chip's registers that face the block's ports must therefore be clocked about
 
 ``sensor_clk`` is made inside the block.
 A free-running 3-bit counter on ``clk`` enables the clock gate when it reads 7, so the gate passes the next high phase of ``clk`` and ``sensor_clk`` rises with every eighth rising edge of ``clk``.
-The counter runs on through a core reset and is cleared at the ``clk`` edge that ends the first cycle after the synchronized core reset is released, so the first rising edge of ``sensor_clk`` after a reset is the eighth ``clk`` edge after that one.
+The counter runs on through a core reset.
+``sensor_clk`` can still rise at ``clk`` edges 1 to 3 after ``rst_n`` is released (counted as in the Twite-MTT interface, section Resets).
+The counter is cleared at edge 3, so the next rise is at edge 11 and every eighth edge after it, and no period is shorter than 8 cycles.
 ``therm_clk`` is the gate output through buffers only, and ``therm_alarm`` is launched by a register on ``sensor_clk``, so the chip samples ``therm_alarm`` with ``therm_clk``.
 ``sensor_clk`` and ``clk`` are related and are timed together.
 With ``test_mode`` at 1 the gate is held off, and ``therm_clk`` stays low.
@@ -230,7 +232,7 @@ The minimum of 0 on every port means that the block meets hold with data that ch
      - ``rst_n``, ``reg_rst_n``
      -
      -
-     - At most 1,000 ps from the pin to the registers that it reaches, no hold or removal check
+     - At most 1,000 ps from the pin to the registers that it reaches, no hold or removal check. ``rst_n`` also reaches ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` through the asynchronous clear of the reset synchronizer ``u_port_reset_sync`` and one gate. That assertion path is not timed, and the release is timed as a ``clk`` path to those ports against their output budgets
    * - Test controls
      - ``scan_en``, ``test_mode``
      -
@@ -256,15 +258,21 @@ Resets
      - Register port
      - 2 ``reg_clk`` cycles
 
-Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in each domain that they reach, and each domain uses its reset synchronously, because the ASAP7 scan flops have no asynchronous reset.
+Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in each domain that they reach.
+Each domain uses its reset synchronously, because the ASAP7 scan flops have no asynchronous reset.
+Only the flops of the reset synchronizers and the alarm register have an asynchronous clear, and they are left out of the scan chains.
 No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone holds ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` low while it lasts and for 256 cycles after it, while the descriptors are cleared.
+The four are gated by a reset synchronizer of their own, ``u_port_reset_sync``, so they fall as soon as ``rst_n`` is asserted, before the next ``clk`` edge, and no transfer is made at the first edge of a reset.
+At power-up they are low while ``rst_n`` is low.
 Counting ``clk`` edges from the first one after ``rst_n`` is released, the first request can be transferred at edge 260, and it gets a ``KEY`` fault segment.
 Requests in flight and a fill under way are lost without an answer, so the AXI interconnect must be reset together with the core.
 A register access that was waiting when the reset began is carried out after the clear and then acknowledged, and the staging words on ``reg_clk`` keep their values.
 The payload stations have no reset, so the payload bus passes through unchanged.
-The sensor clock keeps running, the sensor domain is reset through a reset synchronizer on ``sensor_clk``, and ``therm_alarm`` is 0 until the sensor's first conversion after the reset.
+The sensor clock keeps running and the sensor domain is reset through a reset synchronizer on ``sensor_clk``.
+``therm_alarm`` is cleared at the first ``therm_clk`` rise after ``rst_n`` is asserted, so it changes only within 4 ns after a ``therm_clk`` rise, and it is 0 until the sensor's first conversion after the reset.
+The alarm register is also cleared asynchronously after 16 cycles of reset, which matters only at power-up, when the divider has no known phase.
 
 A register-port reset alone clears the staging words and drops ``reg_ack``.
 A command that the core had begun is finished, and the port takes no new access until the core has finished it, so an access that starts in the first ``reg_clk`` cycle after the reset is held until then and is then carried out normally.
@@ -460,6 +468,9 @@ The slice routes on M1 to M6 and presents its supply as M6 straps.
      - ``fill_valid``, ``fill_kind[1:0]``, ``fill_index[9:0]``, ``fill_last``, ``fill_data[255:0]``
      - ``fill_ready``, ``fill_done``
      - 272
+
+The slice's ``rst_n`` is synchronous to ``clk`` and the slice takes it through one register, so its ports can still show ready or valid at the first two ``clk`` edges after it falls.
+The top's stations are in reset then and take nothing.
 
 Slice budgets
 -------------

@@ -211,6 +211,7 @@ Each slice caches up to 64 regions in 64 blocks of 32 extents.
 A region owns ``block_count`` consecutive blocks from ``first_block`` in its slice and holds at most 256 extents.
 Regions may share blocks.
 Filling a region evicts every resident region of the same slice whose blocks overlap it, so their next requests miss and fetch their lists again.
+The eviction is made when the fill starts, whether the fill then succeeds or fails.
 
 Translation
 -----------
@@ -271,7 +272,7 @@ Every access waits for its acknowledge while the core is in reset or clearing th
    * - 0x004
      - ``STATUS``
      - R
-     - [0] a fill is under way, [1] the last descriptor write was refused, [2] ``FILL_ERROR`` holds an error
+     - [0] a fill is fetching its extent list or writing its slice, [1] the last descriptor write was refused, [2] ``FILL_ERROR`` holds an error
    * - 0x010 to 0x01C
      - ``DESC_WORD0`` to ``DESC_WORD3``
      - RW
@@ -298,6 +299,7 @@ Every access waits for its acknowledge while the core is in reset or clearing th
      - [7:0] alarm threshold, reset to 0xC8, [8] sensor enable, reset to 1
 
 Command registers (``DESC_WRITE``, ``INVALIDATE``) read as 0.
+Unused bits of the staging words read back as written and are ignored by ``DESC_WRITE``, and unused bits of the other registers read 0.
 
 .. list-table:: Descriptor staging words
    :header-rows: 1
@@ -354,6 +356,7 @@ Invalidation
 
 A write to ``INVALIDATE`` waits until no fill of that region is under way and every request parked for it has been dispatched.
 It then holds the request port, lets the lookup drain and clears the descriptor.
+The drain waits for the slices to take the lookup's requests, so while ``seg_ready`` is held low and requests back up, every ``DESC_WRITE`` and ``INVALIDATE`` waits, whatever its region.
 If a request that was in the lookup has missed on the region and parked during that drain, the clear is not made and the invalidation waits for that fill as well.
 ``reg_ack`` is given once every request that read the descriptor before the clear has been translated to its last segment, although that segment may still wait at the segment port.
 After ``reg_ack`` no request is translated through the region's old descriptor, so software may reuse its blocks and extent list.
@@ -375,8 +378,16 @@ At most two bursts are outstanding.
 Extents past ``extent_count`` in the last beat are ignored.
 
 When every beat has arrived with ``rresp`` 0 (OKAY), the region's extents and fences are written into its slice, the region is marked resident, and the parked requests are dispatched in order ahead of any later request to the region.
-If any beat has ``rresp`` other than 0, no further burst is issued, the fill ends once every outstanding burst has delivered its ``rlast`` beat, the region stays not resident, ``FILL_ERROR`` records the region and ``rresp`` unless it already holds an error, and every parked request gets one ``FILL`` fault segment, in order.
-A later request to the region starts a new fill.
+If any beat has ``rresp`` other than 0, the fill fails and no further burst is issued.
+A burst whose ``axi_arvalid`` rises at the edge that takes the first error beat is still issued, and its beats are taken before the fill ends.
+The fill ends at the third edge after the one that takes the last ``rlast`` beat.
+At that edge ``STATUS[0]`` falls, ``STATUS[2]`` is set, and ``FILL_ERROR`` records the region and the ``rresp`` of the fill's first error beat unless it already holds an error.
+The region stays not resident.
+Every parked request without a ``RIGHTS``, ``RANGE`` or ``LENGTH`` fault gets one ``FILL`` fault segment, and one with such a fault gets that fault segment, in order.
+
+A request to the region transferred after the edge that takes the last ``rlast`` beat is not parked on the failed fill.
+It holds the request port until the parked requests have been dispatched and then starts a new fill.
+Whether an earlier request to the region is parked on the failed fill is free.
 
 Resident regions of the same slice whose blocks overlap the filled region's blocks are marked not resident before the fill writes its slice, and every request to them that is already past the descriptor lookup is answered before the first write.
 
@@ -385,9 +396,13 @@ Thermal sensor
 
 The sensor converts on ``sensor_clk``, ``clk`` divided by 8, while ``THERM_CONTROL[8]`` is 1.
 ``THERM_TEMP`` gives the last temperature code.
-The alarm is 1 while the sensor is enabled and its temperature code is at or above ``THERM_CONTROL[7:0]``.
+The alarm is 1 while the sensor is enabled and the code of its last conversion since the reset is at or above ``THERM_CONTROL[7:0]``.
+The sensor compares the code with the threshold that it holds at that conversion, so a new threshold shows in the alarm only after a conversion.
 ``therm_alarm`` is registered on ``sensor_clk`` and changes within 4 ns (50% of the sensor clock period) after the rising edge of ``therm_clk``, which the power manager uses to sample it.
-``therm_alarm`` is 0 from reset until the first conversion.
+
+A core reset clears ``therm_alarm`` at the first rise of ``therm_clk`` after ``rst_n`` is asserted, within 8 ``clk`` cycles, and it stays 0 until the sensor's first conversion after the reset.
+After 16 cycles of a core reset the alarm register is also cleared asynchronously.
+This changes nothing in operation, but it gives ``therm_alarm`` a known value at power-up, when the sensor clock has no known phase.
 
 Payload bus
 -----------
@@ -403,11 +418,12 @@ Resets
 Each is asserted asynchronously and released synchronously in its own domain.
 
 While the core is in reset, and for 256 cycles after, while the descriptors are cleared, ``req_ready`` is low, ``seg_valid`` is low, ``axi_arvalid`` and ``axi_rready`` are low, and no register access is acknowledged.
+These four outputs fall as soon as ``rst_n`` is asserted, before the next ``clk`` edge, so no transfer is made at the first edge of a reset, and at power-up they are low while ``rst_n`` is low.
 A core reset loses every request in flight and any fill under way without answering them.
 The AXI interconnect must be reset together with the core, since bursts in flight are abandoned.
 Counting the rising edges of ``clk`` from the first one after ``rst_n`` is released, ``req_ready`` rises after edge 259, so the first request can be transferred at edge 260.
 After the clear every descriptor is invalid, so the first request, even in the first cycle that ``req_ready`` is high, gets a ``KEY`` fault segment.
-``THERM_CONTROL``, ``FILL_ERROR`` and ``STATUS`` return to their reset values, and ``therm_alarm`` is 0 until the sensor's first conversion after the reset.
+``THERM_CONTROL``, ``FILL_ERROR`` and ``STATUS`` return to their reset values, and ``therm_alarm`` is cleared as section Thermal sensor states.
 A register access that was waiting for its acknowledge when the core reset began is carried out after the clear and then acknowledged.
 The staging words, which are on ``reg_clk``, keep their values through a core reset.
 
@@ -432,6 +448,8 @@ Collisions
      - As with an invalidation. After ``reg_ack`` requests see the new descriptor, which is not resident
    * - A request and a fill of its region
      - The request is parked and answered after the fill, in order with the earlier parked requests
+   * - A request and a failed fill of its region
+     - Requests parked on the fill get their fault segments in order. Requests that are not parked start a new fill after them. Which requests are parked is bounded in section Misses and fills
    * - An invalidation and a fill of the same region
      - The invalidation waits for the fill and its parked requests, then clears the descriptor
    * - A fill and hits to its slice
@@ -455,4 +473,4 @@ With ``test_mode`` at 1, every register, those of the register-port domain and t
 With ``scan_en`` at 1 the 16 chains shift from ``scan_in`` to ``scan_out`` at up to 200 MHz.
 
 With ``test_mode`` at 1 and ``scan_en`` at 0, the register port and the sensor interface work as in functional operation, with ``clk`` in place of ``reg_clk`` and of ``sensor_clk``.
-``therm_clk`` stays low and the sensor makes no conversion, so ``THERM_TEMP[7:0]`` keeps its last code, and clearing ``THERM_CONTROL[8]`` drops the alarm.
+``therm_clk`` stays low and the sensor makes no conversion, so the interface takes no sensor output, ``THERM_TEMP[7:0]`` and the alarm keep their values, and clearing ``THERM_CONTROL[8]`` drops the alarm.
