@@ -11,7 +11,7 @@ The normal runs keep every rule on and must end with no error, while a second se
 Running
 -------
 
-``make -C model check`` runs the three normal configurations, and ``make -C model counterexamples`` runs the negative ones.
+``make -C model check`` runs the five normal configurations, and ``make -C model counterexamples`` runs the negative ones.
 The generated C is compiled with ``cc -std=c11 -O2 -mcx16 -lpthread`` and every verifier runs on two threads with a limit of 300 s.
 Output, traces and the generated verifiers are written to ``build/model/``.
 A run passes only when the verifier reports no error and ends within the limit.
@@ -25,7 +25,9 @@ Both descriptors start valid and not resident.
 The agents are the request source, the lookup (a bank read and a check step with one register between them), the retry buffer, the park queue, the miss control with its block-owner table and drain counters, the walker, the AXI read channel, the slice with its request queue and fill channel, and the register and core sides of the register port with their synchronizers.
 
 A fill reads one AXI burst per block and writes one block per fill message.
+An error beat marks the fill as failed at once, and the walker reports the failed fetch done only after every outstanding burst has delivered its last beat.
 The slice applies fill writes and searches in any order, and its answer is taken as the moment of translation.
+In the runs with an own fault, request 1 carries a rights fault, which stands for the ``RIGHTS``, ``RANGE`` and ``LENGTH`` faults because all three take the same path.
 A descriptor write stages one of three descriptors: region moved to block 2 alone, a list of two blocks in a descriptor of one block (``extent_count`` above 32 times ``block_count``), and a descriptor that is not valid.
 Each synchronizer copies its source after an arbitrary delay.
 The register-port reset is asserted asynchronously, so the core side sees it in the same step.
@@ -45,14 +47,21 @@ The register-port reset is asserted asynchronously, so the core side sees it in 
      - No request is answered twice, and from every state a state is reachable in which every request is answered
    * - Register port
      - An acknowledge completes only the access whose command the core has executed, exactly once, and a command uses the staging words of its own access
+   * - Failed fill
+     - No request is parked on a fill after its first error beat. Every request parked on a failed fill is answered ``FILL`` unless it carries its own fault, which it keeps. ``FILL`` is given to no other request and only after ``FILL_ERROR`` has been set
    * - Walker
      - An AXI beat arrives only while the walker is fetching the fill that issued it
    * - Deadlock
      - Every state other than the finished one has an enabled rule
 
-The model is run in two configurations.
+Neither model has a separate check that a later request to the region of a failed fill starts a new fill.
+Such a request cannot be parked on the failed fill and must still be answered, which leaves a new fill of the region, or a ``KEY`` answer after an invalidation.
+
+The model is run in three configurations.
 The first has three requests, a park queue of two entries, one register access and one AXI error.
-The second adds one register-port reset during an access and the access after it, with two requests and no AXI error.
+The second is the first with the own fault on request 1.
+It is a separate run because a request with its own fault is never translated, and the first run keeps the data checks on every request.
+The third adds one register-port reset during an access and the access after it, with two requests and no AXI error.
 Three requests with the reset did not finish within the limit, so the reset is checked with two.
 
 Pipeline model
@@ -61,15 +70,21 @@ Pipeline model
 One slice holds both regions of the message model.
 The state is the two-entry ingress skid, the edge 1 and edge 2 registers, the two-entry retry buffer, a two-entry fault queue for ``KEY`` answers, the park queue of four entries, the write port, the miss control with eviction and drain counters, the walker, the two-entry dispatch station, a slice of three in-order stages, and the segment port register.
 A single rule fires once per edge.
-Its parameters are the inputs of that cycle: a request offer and its region, ``seg_ready``, the end of the AXI fetch and its response, a fill write that takes the search slot, and an invalidation with its region.
+Its parameters are the inputs of that cycle: a request offer and its region, ``seg_ready``, the first error beat of the fetch, the end of the fetch, a fill write that takes the search slot, and an invalidation with its region.
+The fetch ends at least one cycle after its error beat, as it waits for the outstanding bursts.
+The model is run without and with the own fault on request 1, as the message model is.
 
 The stages are updated from the segment port back to the ingress, so a stage can take a word in the cycle its successor frees one.
 Every write-port operation holds the ingress, waits until edges 1 and 2 are empty and then writes the row in the next cycle.
 The dispatch station takes one request per cycle, and the park queue has priority over edge 2.
 A fill write takes the search slot when it is empty or when the environment steals it.
+From the edge after its error beat a fill takes no more parked requests.
+A failed fill skips the drain, and when the walker reports the fetch done it replays its parked requests at once, without waiting for edges 1 and 2 to empty.
+The ingress is held during the replay, as it is after a successful fill.
 
-The pipeline model checks per-region order, answers given once, that a request dispatched to the slice carries the descriptor epoch current at dispatch (so nothing dispatched after a clear uses the old descriptor), the data and ownership checks of the message model at the search stage, and the reachability of a state in which all five requests are answered and the invalidation has drained.
+The pipeline model checks per-region order, answers given once, that a request dispatched to the slice carries the descriptor epoch current at dispatch (so nothing dispatched after a clear uses the old descriptor), the data and ownership checks of the message model at the search stage, the failed-fill checks of the message model, and the reachability of a state in which all five requests are answered and the invalidation has drained.
 Deadlock detection is off because the clock rule is always enabled, so progress rests on the liveness check alone.
+That check starts from every reachable state, those reached with ``seg_ready`` held low included, so a held segment port can delay answers but cannot block them.
 
 Results
 -------
@@ -84,22 +99,34 @@ Results
      - Time
    * - ``messages``
      - 3 requests, park queue 2, 1 command, 1 AXI error
-     - 1,252,932
-     - 4,671,111
-     - 26 s
+     - 1,313,853
+     - 4,878,107
+     - 30 s
+   * - ``messages_fault``
+     - as ``messages``, request 1 with a rights fault
+     - 1,313,853
+     - 4,878,107
+     - 33 s
    * - ``messages_reset``
      - 2 requests, 2 accesses with a register-port reset
      - 2,580,464
      - 8,816,585
-     - 51 s
+     - 63 s
    * - ``pipeline``
      - 5 requests, park queue 4, 1 invalidation, 1 AXI error
-     - 500,682
-     - 2,362,422
-     - 78 s
+     - 587,648
+     - 2,827,166
+     - 96 s
+   * - ``pipeline_fault``
+     - as ``pipeline``, request 1 with a rights fault
+     - 587,648
+     - 2,827,166
+     - 93 s
 
-All three end with no error and every liveness constraint proved.
-Each of the eleven negative runs finds its error in under 10 s.
+All five end with no error and every liveness constraint proved.
+The own fault adds no states, because the status of request 1 follows from its number.
+Most of each run's time is the final liveness proof, which runs on one thread.
+Each of the fifteen negative runs finds its error in under 10 s.
 
 Counterexamples
 ---------------
@@ -115,6 +142,7 @@ The request then misses, parks and starts a fill.
 The row is cleared while the fill runs, the drain snapshot does not count the parked request, and ``reg_ack`` is given.
 After the fill the parked request is dispatched and translated with the old descriptor.
 Both models find it.
+With a descriptor write in place of the invalidation, the message model can instead end with the moved region marked resident over blocks it does not own, and either error passes its negative run.
 Rule: the invalidation tests for a fill or parked request of its region in the cycle it clears the row, after edges 1 and 2 have drained under its hold.
 If one is found, it releases the write port and waits again.
 Test: sweep the delay between the request and the ``INVALIDATE`` write over 0 to 20 cycles.
@@ -183,6 +211,26 @@ Rule: on an error the walker ends the fill only after every outstanding burst ha
 Test: an error response on the first beat with two bursts outstanding, then a miss on another region.
 The parked requests get ``FILL`` segments and the second region translates correctly.
 
+**Request parked after the error beat.**
+Region K misses and its fill starts.
+The first beat returns an error while a second burst is outstanding.
+A second request to K reaches edge 2 after the error has been registered but before the walker reports the fetch done.
+With the fill counted as failed only from the walker's done, the request is parked and answered ``FILL`` although it arrived after the error.
+Both models find it.
+Rule: the fill counts as failed from its first error beat (``walker_busy`` and ``walker_error``) until the miss control is idle, and no request is parked on it in that time.
+Test: an error response on the first beat of K's list with a second burst outstanding and its beats delayed by 20 cycles, while requests to K arrive one per cycle.
+The refetch returns OKAY.
+Every request to K transferred after the edge that takes the last ``rlast`` beat must be answered from the new fill, and answers must follow accept order.
+
+**Own fault replaced by FILL.**
+Region K misses, and a request to K without the needed rights parks behind the first.
+The fill fails, and its replay turns every parked entry into ``FILL``.
+Both models find it.
+Rule: the replay of a failed fill turns only entries whose status is ``OK`` into ``FILL``.
+Test: a miss on K, then a request to K that lacks its rights and an ordinary request to K, all parked, and an error response on the fill.
+The three answers are ``FILL``, ``RIGHTS`` and ``FILL`` in that order.
+Repeat with a ``RANGE`` and a ``LENGTH`` fault in the second place.
+
 **Later hit dispatched ahead of the parked requests.**
 Region K misses and two more requests to K park behind the first.
 The resident flag is set and the ingress is released at once.
@@ -199,7 +247,10 @@ Decisions
 The models needed these rules beyond what the plan states, and they belong in the specification and the testbench.
 
 - An invalidation re-tests for a fill or parked request of its region in the cycle of its clear, after the drain, and backs off if it finds one.
-- A fill counts as under way from the first miss until its last parked request has been dispatched, after an AXI error too. A miss on the region in that time goes to the retry buffer.
+- For invalidations and descriptor writes a fill is under way from its first miss until its last parked request has been dispatched, whether it succeeds or fails.
+- A fill takes parked requests only until its first error beat. After that a miss on its region goes to the retry buffer with the request behind it, the request port is held until the miss control is idle, and the request is then looked up again and starts a new fill.
+- A failed fill still completes the evictions of the block walk that started it, but waits neither for the slice to drain nor for edges 1 and 2 to empty. Its parked requests are replayed as soon as the walker reports the fetch done.
+- The replay of a failed fill turns a parked request into ``FILL`` only when its status is ``OK``. A request with a ``RIGHTS``, ``RANGE`` or ``LENGTH`` fault keeps that fault.
 - A descriptor write rewrites the whole row, with ``resident`` at 0, because a resident update may have been written to a cleared row.
 - The core side latches a register command when it takes it.
 - The register-port reset reaches the core side at once. An access that the reset ends may or may not be carried out, and the next access is carried out and acknowledged on its own.
@@ -214,7 +265,9 @@ Left out
 --------
 
 - A core reset and the descriptor clear after it.
-- Rights and length faults, multi-segment answers and the merge's grant held across a request's segments. The ``FILL`` tokens take the same path through the slice as rights faults.
+- Multi-segment answers and the merge's grant held across a request's segments. The ``FILL`` tokens take the same path through the slice as the own faults.
+- Own faults on more than one request. The faulty request is always request 1, which is enough to place it both at the head of a failed fill's park queue and behind another request.
+- The register stage between an error beat and the walker's error. The error beat in the models is the edge at which that error is set, and the specification's bound for requests that may still be parked allows for the difference.
 - More than one slice, and a second register command in the pipeline model.
 - The fill-write schedule of at least one slot in 16. A fill write may wait indefinitely in the models, which only delays it.
 - Burst splitting at 4 KB boundaries, list alignment and the other descriptor checks.

@@ -9,6 +9,8 @@ const
   DRAIN_BEFORE_PERMIT: true;
   DONE_AFTER_FILL_DONE: true;
   DRAIN_BURSTS_ON_ERROR: true;
+  FAIL_AT_FIRST_ERROR: true;
+  KEEP_OWN_FAULT: true;
   RESET_REACHES_CORE: true;
   LATCH_COMMAND: true;
   WAIT_CORE_IDLE: true;
@@ -21,6 +23,7 @@ const
   BLOCKS: 3;
   PARK_DEPTH: 2;
   AXI_ERRORS: 1;
+  RIGHTS_FAULT: false;
   REG_RESETS: 1;
 
 type
@@ -43,7 +46,7 @@ type
     epoch: epoch_t;
   end;
 
-  status_t: enum { OK, KEY, FILL };
+  status_t: enum { OK, KEY, FILL, RIGHTS };
 
   flight_t: record
     id: request_id;
@@ -102,6 +105,7 @@ var
   miss_region: region_id;
   miss_row: descriptor_t;
   miss_error: boolean;
+  fill_error: boolean;
   evict_step: 0..2;
   drain_mark: request_count;
   owner: array [block_id] of record valid: boolean; region: region_id; end;
@@ -120,6 +124,7 @@ var
   write_step: 0..2;
   axi: array [0..1] of burst_t;
   axi_errors: 0..AXI_ERRORS;
+  error_recorded: boolean;
 
   -- slice
   content: array [block_id] of block_content_t;
@@ -174,6 +179,24 @@ begin
   return miss != MISS_IDLE & miss_region = region;
 end;
 
+-- request 1 may carry its own rights fault, which stands for RIGHTS, RANGE and LENGTH alike
+function request_fault(id: request_id): boolean;
+begin
+  return RIGHTS_FAULT & id = 1;
+end;
+
+-- the walker's error counts from the first error beat, before the miss control takes its done
+function fill_failed(): boolean;
+begin
+  if miss = MISS_IDLE then
+    return false;
+  endif;
+  if miss_error | walker_done = DONE_ERROR then
+    return true;
+  endif;
+  return FAIL_AT_FIRST_ERROR & walker = WALK_FETCH & walker_error;
+end;
+
 function core_idle(): boolean;
 begin
   return core = CORE_IDLE & !core_ack;
@@ -191,6 +214,12 @@ end;
 procedure answer(id: request_id; status: status_t);
 begin
   assert !answered[id] "request answered twice";
+  if request_fault(id) & status != KEY then
+    assert status = RIGHTS "own fault replaced by FILL";
+  endif;
+  if status = FILL then
+    assert error_recorded "FILL answered before FILL_ERROR was set";
+  endif;
   if status != KEY then
     for j: request_id do
       if j < id & request_region[j] = request_region[id] then
@@ -238,6 +267,7 @@ begin
   undefine miss_region;
   undefine miss_row;
   undefine miss_error;
+  undefine fill_error;
   undefine evict_step;
   undefine drain_mark;
   undefine owner;
@@ -261,6 +291,7 @@ begin
     axi[i].full := false;
   end;
   axi_errors := 0;
+  error_recorded := false;
 
   undefine content;
   for b: block_id do
@@ -351,7 +382,11 @@ begin
   entry.id := edge.id;
   entry.region := request_region[edge.id];
   entry.row := edge.row;
-  entry.status := OK;
+  if request_fault(edge.id) then
+    entry.status := RIGHTS;
+  else
+    entry.status := OK;
+  endif;
 
   if !edge.row.valid then
     answer(edge.id, KEY);
@@ -364,11 +399,13 @@ begin
     miss_region := entry.region;
     miss_row := entry.row;
     miss_error := false;
+    fill_error := false;
     evict_step := 0;
     assert walker = WALK_IDLE & !walker_start "walker start while busy";
     walker_start := true;
-  elsif fill_under_way(entry.region) & parked < PARK_DEPTH
+  elsif fill_under_way(entry.region) & parked < PARK_DEPTH & !fill_failed()
         & (miss = MISS_EVICT | miss = MISS_DRAIN | miss = MISS_WAIT) then
+    assert !fill_error "parked on a failed fill";
     park[parked] := entry;
     parked := parked + 1;
   else
@@ -438,12 +475,13 @@ begin
   endif;
 end;
 
+-- a failed fill writes nothing, so it leaves without the drain
 rule "evict drained"
-  miss = MISS_DRAIN & (completed >= drain_mark | !DRAIN_BEFORE_PERMIT)
+  miss = MISS_DRAIN & (completed >= drain_mark | !DRAIN_BEFORE_PERMIT | fill_failed())
 ==>
 begin
+  permit := completed >= drain_mark | !DRAIN_BEFORE_PERMIT;
   undefine drain_mark;
-  permit := true;
   miss := MISS_WAIT;
 end;
 
@@ -486,8 +524,14 @@ var
   entry: flight_t;
 begin
   entry := park[0];
-  if miss_error then
+  if miss_error & (entry.status = OK | !KEEP_OWN_FAULT) then
     entry.status := FILL;
+  endif;
+  if fill_error & !request_fault(entry.id) then
+    assert entry.status = FILL "parked request of a failed fill not answered FILL";
+  endif;
+  if !fill_error then
+    assert entry.status != FILL "FILL answered without an AXI error";
   endif;
   dispatch(entry);
   for i: 0..PARK_DEPTH - 2 do
@@ -508,6 +552,7 @@ begin
   undefine miss_region;
   undefine miss_row;
   undefine miss_error;
+  undefine fill_error;
 end;
 
 -- walker
@@ -549,6 +594,7 @@ ruleset failed: boolean do
     if failed then
       axi_errors := axi_errors + 1;
       walker_error := true;
+      fill_error := true;
     else
       beats_ok := beats_ok + 1;
     endif;
@@ -563,6 +609,7 @@ rule "walker error done"
 ==>
 begin
   walker_done := DONE_ERROR;
+  error_recorded := true;
   walker := WALK_IDLE;
   undefine walker_region;
   undefine walker_row;

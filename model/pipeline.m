@@ -6,6 +6,8 @@ const
   RECHECK_AT_CLEAR: true;
   HOLD_FOR_PARKED: true;
   PARKED_FIRST: true;
+  FAIL_AT_FIRST_ERROR: true;
+  KEEP_OWN_FAULT: true;
 
 -- sizes
 const
@@ -17,6 +19,7 @@ const
   FAULT_DEPTH: 2;
   STATION_DEPTH: 2;
   AXI_ERRORS: 1;
+  RIGHTS_FAULT: false;
   COMMANDS: 1;
 
 type
@@ -25,7 +28,7 @@ type
   region_id: 0..REGIONS - 1;
   block_id: 0..BLOCKS - 1;
   epoch_t: 0..COMMANDS;
-  status_t: enum { OK, KEY, FILL };
+  status_t: enum { OK, KEY, FILL, RIGHTS };
 
   row_t: record
     valid: boolean;
@@ -88,6 +91,7 @@ var
   fill_done: boolean;
   walker_done: boolean;
   walker_error: boolean;
+  error_recorded: boolean;
 
   -- dispatch station, slice and merge
   station: array [0..STATION_DEPTH - 1] of slot_t;
@@ -139,6 +143,29 @@ begin
   return miss != MISS_IDLE & miss_region = r;
 end;
 
+-- a fill counts as failed from its first error beat, before the miss control takes the walker's done
+function fill_failed(): boolean;
+begin
+  if miss = MISS_IDLE then
+    return false;
+  endif;
+  return miss_error | (FAIL_AT_FIRST_ERROR & walker_error);
+end;
+
+-- request 1 may carry its own rights fault, which stands for RIGHTS, RANGE and LENGTH alike
+function request_fault(id: request_id): boolean;
+begin
+  return RIGHTS_FAULT & id = 1;
+end;
+
+function own_status(id: request_id): status_t;
+begin
+  if request_fault(id) then
+    return RIGHTS;
+  endif;
+  return OK;
+end;
+
 procedure empty(var slot: slot_t);
 begin
   undefine slot;
@@ -148,6 +175,12 @@ end;
 procedure answer(id: request_id; status: status_t);
 begin
   assert !answered[id] "request answered twice";
+  if request_fault(id) & status != KEY then
+    assert status = RIGHTS "own fault replaced by FILL";
+  endif;
+  if status = FILL then
+    assert error_recorded "FILL answered before FILL_ERROR was set";
+  endif;
   if status != KEY then
     for j: request_id do
       if j < id & request_region[j] = request_region[id] & !key_fault[j] then
@@ -210,6 +243,7 @@ begin
   fill_done := false;
   walker_done := false;
   undefine walker_error;
+  error_recorded := false;
 
   for i: 0..STATION_DEPTH - 1 do empty(station[i]); end;
   station_count := 0;
@@ -236,15 +270,14 @@ begin
 end;
 
 -- one clk edge; the stages are updated from the segment port back to the ingress
-ruleset offer: boolean; region: region_id; seg_ready: boolean; fetch_end: boolean;
-        fetch_error: boolean; fill_steal: boolean; invalidate: boolean; target: region_id do
+ruleset offer: boolean; region: region_id; seg_ready: boolean; error_beat: boolean;
+        fetch_end: boolean; fill_steal: boolean; invalidate: boolean; target: region_id do
 rule "clock"
   (offer | region = 0)
-  & (fetch_end | !fetch_error)
   & (invalidate -> (commands < COMMANDS & command = CMD_IDLE))
   & (invalidate | target = 0)
   & (offer -> offered < REQUESTS)
-  & (fetch_error -> axi_errors < AXI_ERRORS)
+  & (error_beat -> (walker = WALK_FETCH & !walker_error & !fetch_end & axi_errors < AXI_ERRORS))
   & (fetch_end -> walker = WALK_FETCH)
   & (fill_steal -> (fill_pending & search.full))
 ==>
@@ -325,8 +358,14 @@ begin
      & (PARKED_FIRST | !hit_waiting) then
     pushed := true;
     entry := park[0];
-    if miss_error then
+    if miss_error & (entry.status = OK | !KEEP_OWN_FAULT) then
       entry.status := FILL;
+    endif;
+    if walker_error & !request_fault(entry.id) then
+      assert entry.status = FILL "parked request of a failed fill not answered FILL";
+    endif;
+    if !walker_error then
+      assert entry.status != FILL "FILL answered without an AXI error";
     endif;
     station_push(entry);
     for i: 0..PARK_DEPTH - 2 do park[i] := park[i + 1]; end;
@@ -358,9 +397,10 @@ begin
       miss_error := false;
       evict_block := 0;
       walker := WALK_FETCH;
+      walker_error := false;
       moved := true;
-    elsif fill_under_way(request_region[edge2.id]) & parked < PARK_DEPTH
-          & miss != MISS_DISPATCH then
+    elsif fill_under_way(request_region[edge2.id]) & parked < PARK_DEPTH & !fill_failed() then
+      assert !walker_error "parked on a failed fill";
       park[parked] := edge2;
       parked := parked + 1;
       moved := true;
@@ -375,7 +415,7 @@ begin
         retry_count := retry_count + 1;
         empty(edge1);
       endif;
-          moved := true;
+      moved := true;
     endif;
     if moved then
       empty(edge2);
@@ -389,13 +429,13 @@ begin
   endif;
 
   -- edge 1: bank read, from the retry buffer first
-  hold := port_op != OP_NONE;
+  hold := port_op != OP_NONE | (miss = MISS_DISPATCH & miss_error);
   if !edge1.full & !hold then
     if retry_count > 0 & miss = MISS_IDLE & parked = 0 then
       edge1.full := true;
       edge1.id := retry[0];
       edge1.row := row[request_region[retry[0]]];
-      edge1.status := OK;
+      edge1.status := own_status(retry[0]);
       for i: 0..RETRY_DEPTH - 2 do
         if i + 1 < retry_count then
           retry[i] := retry[i + 1];
@@ -409,7 +449,7 @@ begin
       edge1.full := true;
       edge1.id := ingress[0];
       edge1.row := row[request_region[ingress[0]]];
-      edge1.status := OK;
+      edge1.status := own_status(ingress[0]);
       if ingress_count = 2 then
         ingress[0] := ingress[1];
       else
@@ -495,7 +535,7 @@ begin
       drain_mark := dispatched;
       miss := MISS_DRAIN;
     endif;
-  elsif miss = MISS_DRAIN & completed >= drain_mark then
+  elsif miss = MISS_DRAIN & (completed >= drain_mark | fill_failed()) then
     undefine drain_mark;
     miss := MISS_WAIT;
   elsif miss = MISS_WAIT & walker_done then
@@ -506,7 +546,6 @@ begin
     else
       miss := MISS_RESIDENT;
     endif;
-    undefine walker_error;
   elsif miss = MISS_RESIDENT & port_op = OP_NONE then
     port_op := OP_RESIDENT;
     port_phase := PHASE_HOLD;
@@ -515,13 +554,16 @@ begin
     miss := MISS_IDLE;
     undefine miss_region;
     undefine miss_error;
+    undefine walker_error;
   endif;
 
   -- walker: the fetch ends when the environment says, writes wait for the permit
-  if walker = WALK_FETCH & fetch_end then
-    if fetch_error then
-      axi_errors := axi_errors + 1;
-      walker_error := true;
+  if error_beat then
+    axi_errors := axi_errors + 1;
+    walker_error := true;
+  elsif walker = WALK_FETCH & fetch_end then
+    if walker_error then
+      error_recorded := true;
       walker_done := true;
       walker := WALK_IDLE;
     else
@@ -537,7 +579,6 @@ begin
     endif;
   elsif walker = WALK_LAST & fill_done then
     fill_done := false;
-    walker_error := false;
     walker_done := true;
     walker := WALK_IDLE;
     undefine write_block;
