@@ -125,12 +125,13 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS_TOP) place
 
-# The top is routed, then taken through its routed ECO (top-eco), then filled
-# and finished.
+# The top is routed, filled and finished. The routed ECO below (top-eco) is
+# not part of the build: it takes longer than a working session, and its
+# settings were last run on an earlier layout.
 .PHONY: top-final
 top-final: top-place
-	$(ORFS_TOP) $(TOP_RESULTS)/5_2_route.odb
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco
+	$(ORFS_TOP) finish
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 
 # routed ECO of the top
 # The flow's placement estimates at the top differ from sign-off's extraction

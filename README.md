@@ -14,14 +14,11 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
-The machine that held the earlier builds was replaced before the seventh pass, and every database, GDS and sign-off folder of earlier passes went with it; their figures stay on record in `runs/`, but the layouts they describe are no longer on disk (`runs/seventh_pass.rst`).
+The top's RTL was repaired at 952397a (failed fills, faults parked on a failed fill, the port handshakes and `therm_alarm` at a core reset, and the sensor interface in test mode), with a bench test for each repair that fails on the RTL before it (`runs/ninth_pass.rst`).
+The ninth pass builds both levels again from an empty `build/` on that RTL: the machine that held the eighth pass's databases was replaced.
 
-The slice is signed off: built again from an empty `build/` in the seventh pass (`make -f flow/Makefile slice-final slice-eco slice-eco-repair`, 8 threads, flow of commit 1535f82), `signoff run signoff/mtt_slice.toml` reads SIGNOFF PASS, 29 checks passed (`build/signoff/mtt_slice`, `runs/seventh_pass.rst`). Its setup margin is +2.2 ps at the slow corner and hold +8.6 ps at the fast corner; clock-pin slew 32.9 ps, data slew 0.299 ns.
-The top is not signed off.
-The best top layout on record was the fourth build after three routed ECOs (flows of 5b41c4a, 213e734 and 23091e6; `runs/fifth_pass.rst`, `runs/sixth_pass.rst`): SIGNOFF OPEN, 26 checks passed, `slack`, `clocks` and `electrical` open, func setup -16.2 ps on one endpoint, output setup -21.9 ps, hold met, slew 0.845 ns on 68 pins, clock-pin slew 66.9 ps on one pin. That layout was lost with the machine.
-`make -f flow/Makefile top-final` now builds the sixth build (a scan order whose chains start and end on top registers near the scan pins, and the `rresp` change) and takes it through one routed ECO (`top-eco`).
-In the seventh pass the sixth build was built again from synthesis on the views of the slice's first ECO (`runs/seventh_pass.rst`): at global route no overflow (1,564,859 um) and func setup -24.2 ps on 12 endpoints on placement parasitics; routed at 14 threads to 0 violations, then taken through its routed ECO (edit, incremental route to 0 violations, fill and GDS). Its whole sign-off (`build/signoff/mtt_top`) reads SIGNOFF FAIL, 25 checks passed, among them `routing`, `drc`, `lvs`, `equiv`, `rtl`, `ir` and `levels`: `slack` (func setup -86.1 ps on 145 endpoints, func hold -5.5 ps, shift hold -31.0 ps) and `electrical` (slew 0.473 ns on 73 pins) are open under their pending rows, `macros` under a new row (the top was built on the LEF of the slice's first ECO), `clocks` now passes in every item and fails only on its pending row, which is removed, and `record` failed on the fourth build's recorded figures, which a second run with `--record` has since replaced with this layout's (`runs/signoff.csv`).
-In the eighth pass (`runs/eighth_pass.rst`) the top was built again from synthesis on the slice's final views, after two changes: the descriptor unit's read-mux select is held in eight register copies (f02b428, the RTL change for the seventh pass's worst path), and the routed ECO judges its repairs on merged parasitics, sign-off's on each net whose connections stand and placement estimates on the rest, and repairs again while they miss (9a5de19, 19dd2d8). Routed at 13 threads to 0 violations, its sign-off `slack` before the ECO read func setup -73.5 ps on 25 endpoints (the seventh pass -139.7 ps on 332), output setup -23.7 ps, func hold -8.3 ps and shift hold -178.7 ps on 147 (`build/signoff/mtt_top.pre_eco`); the ECO's edit ended with setup +2.8 ps, hold +10.7 ps slow and -2.8 ps fast and no slew miss on a fresh load of its database. Its incremental route stopped twice, each time after about 66 minutes, with DRT-1231 on a pin of a net that the ECO had not touched; a full route on its guides (`TOP_ECO_ROUTE_ALL=1`, 2 h at 14 threads) ended with 0 violations. Sign-off's `slack`, `electrical` and `macros` on that layout (`build/signoff/mtt_top.eco`): func setup -24.4 ps on 5 endpoints (seventh pass -86.1 ps on 145), output setup -3.5 ps on 1, func hold -13.3 ps on 12, shift hold -58.1 ps on 31, slew 0.473 ns on 9 pins (seventh pass 73), and `macros` passes in every item, so its pending row is removed; `clocks` fails on port skew (54.1 ps on one register in func, 301.1 ps on three in shift) under a new pending row. The whole sign-off, flat timing and the own scripts were not run on it in this session; the table's other top figures are the seventh pass's.
+The slice is signed off. Built again this pass with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads (unchanged RTL and flow), `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`, 952397a), with the seventh pass's figures to the last digit: setup +2.2 ps at the slow corner, hold +8.6 ps at the fast corner, clock-pin slew 32.9 ps, port skew 26.4 ps, data slew 0.299 ns, cell area 3,659.0 um2.
+The top is not signed off. Its ninth-pass layout is being built (`make -f flow/Makefile top-final`, which no longer runs the routed ECO; the ECO targets last ran at 6761a2a on the eighth pass's layout, `runs/eighth_pass.rst`). Until its sign-off is recorded, the table's top figures are those of the seventh and eighth passes, on the RTL before 952397a, and the rows of `signoff/pending` keep the eighth pass's figures.
 Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
