@@ -66,6 +66,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 
 Done:
 
+- Ninth pass (`runs/ninth_pass.rst`): five repairs of the top's RTL (952397a), each with a bench test that fails on the RTL before it (`fill_retry`, `fill_status`, `fill_faults`, `reset_ports`, `therm_reset`, `sensor_stop`); the protocol models follow the new miss control (c469b46); the interface and integration notes state the behaviour that now holds and close ten open points of the specification (eb13cea); the slice built again from an empty `build/` signs off with the seventh pass's figures.
 - RTL of slice and top, frozen at 5b77a8b, with its specification, plan, review table, sensor views and protocol models.
 - Testbench: twelve runs pass at both levels, among them a core reset while a fill writes into a slice; mutants and coverage in CI (slice 100% of lines, 99.1% of branches).
 - Slice: every macro address is selected from registered state; the slice is routed to GDS five times and run through the full sign-off, with every miss listed in `signoff/pending`.
@@ -104,7 +105,7 @@ Open:
 Known weaknesses:
 
 - The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 and 5. The bars are met. Port logs of every bench run matched the unmutated design for each of them, and by reasoning (no formal proof was run) 24 and top 3 change nothing at the ports, 94 and top 5 change only which extent banks the split reads ahead, 97 changes only how long a fill waits behind faulted requests (449 against 509 cycles for a 256-extent fill), 98 shows only after a slice reset of one cycle, which the 32-cycle reset rule forbids, and 106 shows only in a bench of the slice alone, which the project does not have.
-- The seventh pass's top was routed at 14 threads (its route and its ECO) and the eighth pass's at 13 (its ECO at 14), where `make`'s default is 8, so `make` from an empty `build/` at the defaults would not repeat them exactly; the slice's stages ran at the default 8.
+- The ninth pass's top was placed and its clock tree and global route built at 12 threads and routed at 14, where `make`'s default is 8, so `make` from an empty `build/` at the defaults would not repeat it exactly; the slice's stages ran at the default 8 and repeated the seventh pass's slice exactly.
 - The routed ECO's estimates of the nets it makes are placement estimates: probes on the seventh pass's ECO read no slew miss where sign-off read 73 pins after the route (repeaters at the sensor keep-out's edge, `runs/eighth_pass.rst`).
 - The flow's stage dependencies go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it.
 - `make signoff` from an empty `build/` takes longer than one working session (the top alone: about 45 minutes to global route, 2 h 15 min of detailed route, then three routed ECOs of 2 to 3.5 hours each), so the release run has to span sessions.
@@ -122,7 +123,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 30 min in a clean clone with an empty HOME on 9a5de19, at the lowest priority beside the top's 13-thread detailed route (22 min on b87c41b beside a whole sign-off run and the scan-shift bench, 18 min on 57ebe02 beside the slice's build, 16 min on 6411101 with the machine to itself).
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 23.6 min in a clean clone with an empty HOME on c469b46, at the lowest priority beside the slice's 8-thread build (30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
 
     make signoff
 
