@@ -148,7 +148,7 @@ Bench runs are named by their ``+test`` argument in the top-level testbench.
    * - F3
      - The handshake registers of the core ports clear at the first ``clk`` edge of a core reset, so a transfer can still be made at that edge, and at power-up the ports are unknown until it.
      - Serious
-     - ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` are gated by a reset synchronizer of their own, whose asynchronous clear drops them as soon as ``rst_n`` is asserted.
+     - ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` are gated by the synchronized core reset, whose asynchronous clear drops them as soon as ``rst_n`` is asserted.
      - ``reset_ports``, ``core_reset``
    * - F4
      - ``therm_alarm`` gated by the sensor-domain reset falls as soon as a core reset is asserted, outside the 4 ns after a ``therm_clk`` rise in which it may change.

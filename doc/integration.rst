@@ -232,7 +232,7 @@ The minimum of 0 on every port means that the block meets hold with data that ch
      - ``rst_n``, ``reg_rst_n``
      -
      -
-     - At most 1,000 ps from the pin to the registers that it reaches, no hold or removal check. ``rst_n`` also reaches ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` through the asynchronous clear of the reset synchronizer ``u_port_reset_sync`` and one gate. That assertion path is not timed, and the release is timed as a ``clk`` path to those ports against their output budgets
+     - At most 1,000 ps from the pin to the registers that it reaches, no hold or removal check. ``rst_n`` also reaches ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` through the asynchronous clear of the core's reset synchronizer (``u_port_reset_sync`` in the netlist) and one gate. That assertion path is not timed, and the release is timed as a ``clk`` path to those ports against their output budgets
    * - Test controls
      - ``scan_en``, ``test_mode``
      -
@@ -264,7 +264,8 @@ Only the flops of the reset synchronizers and the alarm register have an asynchr
 No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone holds ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` low while it lasts and for 256 cycles after it, while the descriptors are cleared.
-The four are gated by a reset synchronizer of their own, ``u_port_reset_sync``, so they fall as soon as ``rst_n`` is asserted, before the next ``clk`` edge, and no transfer is made at the first edge of a reset.
+The four are gated by the synchronized core reset, whose assertion is asynchronous, so they fall as soon as ``rst_n`` is asserted, before the next ``clk`` edge, and no transfer is made at the first edge of a reset.
+The RTL gives the gates a reset synchronizer of their own (``u_port_reset_sync``), but synthesis merges it with the core's, which has the same registers, under that name.
 At power-up they are low while ``rst_n`` is low.
 Counting ``clk`` edges from the first one after ``rst_n`` is released, the first request can be transferred at edge 260, and it gets a ``KEY`` fault segment.
 Requests in flight and a fill under way are lost without an answer, so the AXI interconnect must be reset together with the core.
@@ -510,7 +511,7 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
 
 .. boundary table start
 
-.. list-table:: Worst flat-timing slack at each slice boundary (ps), seventh pass, the top after its routed ECO (make boundary on that pass's sign-off runs)
+.. list-table:: Worst flat-timing slack at each slice boundary (ps), make boundary on the sign-off runs in build/signoff
    :header-rows: 1
 
    * - Group, check
@@ -523,95 +524,95 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
      - ``u_slice3`` R180, slow
      - ``u_slice3`` R180, fast
    * - Dispatch, setup
-     - 355.1
-     - 645.5
-     - 299.7
-     - 614.4
-     - 373.0
-     - 657.3
-     - 323.9
-     - 634.0
+     - 344.4
+     - 644.1
+     - 247.6
+     - 583.6
+     - 357.0
+     - 660.0
+     - 306.2
+     - 623.0
    * - Dispatch, hold
-     - 125.2
-     - 36.7
-     - 153.2
-     - 56.0
-     - 158.2
-     - 55.7
-     - 135.9
-     - 46.6
+     - 129.7
+     - 38.8
+     - 169.9
+     - 66.6
+     - 166.4
+     - 55.3
+     - 168.2
+     - 63.4
    * - Segment, setup
-     - 391.2
-     - 654.9
-     - 381.1
-     - 653.2
-     - 425.4
-     - 685.9
-     - 396.2
-     - 667.5
+     - 357.7
+     - 648.7
+     - 310.1
+     - 620.8
+     - 376.1
+     - 661.1
+     - 384.3
+     - 653.3
    * - Segment, hold
-     - 32.4
-     - 4.2
-     - 42.5
-     - 8.3
-     - 24.7
-     - -0.0
-     - 33.4
-     - -0.3
+     - 22.0
+     - -1.3
+     - 31.5
+     - -0.4
+     - 25.4
+     - 5.0
+     - 26.1
+     - -5.6
    * - Fill, setup
-     - 131.7
-     - 460.8
-     - 166.3
-     - 489.0
-     - 253.7
-     - 554.9
-     - 248.1
-     - 567.8
+     - 134.0
+     - 458.5
+     - 173.0
+     - 493.7
+     - 195.5
+     - 561.3
+     - 210.5
+     - 574.9
    * - Fill, hold
-     - 174.3
-     - 62.9
-     - 169.7
-     - 64.0
-     - 183.7
-     - 80.9
-     - 172.7
-     - 64.2
+     - 188.4
+     - 76.8
+     - 210.2
+     - 86.5
+     - 171.4
+     - 66.4
+     - 151.7
+     - 53.2
    * - Reset and test in ``func``, setup
-     - 120.1
-     - 282.0
-     - 167.1
-     - 312.2
-     - 126.2
-     - 283.6
-     - 171.1
-     - 317.4
+     - 149.4
+     - 299.8
+     - 164.2
+     - 310.6
+     - 154.0
+     - 300.3
+     - 175.0
+     - 322.6
    * - Reset and test in ``func``, hold
-     - 161.2
-     - 69.3
-     - 119.4
-     - 37.2
-     - 152.8
-     - 66.3
-     - 111.9
-     - 32.7
+     - 132.6
+     - 51.1
+     - 122.0
+     - 38.5
+     - 126.2
+     - 49.2
+     - 107.5
+     - 26.0
    * - Reset and test in ``shift``, setup
-     - 4458.4
-     - 4721.6
-     - 4397.9
-     - 4670.5
-     - 4492.2
-     - 4743.4
-     - 4387.4
-     - 4665.0
+     - 4434.8
+     - 4705.0
+     - 4397.4
+     - 4672.2
+     - 4443.7
+     - 4718.0
+     - 4403.4
+     - 4683.1
    * - Reset and test in ``shift``, hold
-     - 270.0
-     - 100.9
-     - 324.2
-     - 145.8
-     - 240.3
-     - 80.0
-     - 334.7
-     - 150.8
+     - 282.3
+     - 112.4
+     - 317.2
+     - 143.9
+     - 274.5
+     - 99.5
+     - 312.1
+     - 134.3
 
 .. boundary table end
 

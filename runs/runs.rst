@@ -374,3 +374,36 @@ Area is the standard-cell area without SRAMs.
      -
      -
      - ``sixth_pass.rst``
+   * - mtt_slice, ninth pass from an empty build/ (two routed ECOs)
+     - d73d6e2
+     - GDS and sign-off (PASS)
+     - +2.2
+     - 0
+     - +8.6
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     -
+     - 3,659.0
+     - ``ninth_pass.rst``
+   * - mtt_top, ninth pass (RTL 952397a), global route
+     - d73d6e2
+     - Global route
+     - -15.7 (placement parasitics)
+     -
+     - met in func
+     - 0
+     -
+     - 46,297 placed
+     -
+     - ``ninth_pass.rst``
+   * - mtt_top, ninth pass, routed without an ECO
+     - d73d6e2
+     - GDS and sign-off (FAIL: crossings entries; slack, clocks, electrical open)
+     - -96.8 (output -17.7)
+     - -2,222
+     - -15.4 in func (shift -151.7)
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     - 33,507 logic cells
+     - 9,001.5
+     - ``ninth_pass.rst``

@@ -81,12 +81,12 @@ reason = "the register-port reset is asserted asynchronously and released throug
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.first_stage", "u_core_reset_sync.sync_rst_n", "u_port_reset_sync.first_stage", "u_port_reset_sync.sync_rst_n"]
-reason = "the core reset is asserted asynchronously and released through two reset synchronizers on clk, the core's and the one that gates the port handshakes"
+to = ["u_port_reset_sync.first_stage", "u_port_reset_sync.sync_rst_n"]
+reason = "the core reset is asserted asynchronously and released through a reset synchronizer on clk; synthesis merges the core's synchronizer with the port handshakes' one, which has the same registers, and keeps the latter's name"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.sync_rst_n"]
+from = ["u_port_reset_sync.sync_rst_n"]
 to = ["u_reg_port.u_host_core_reset_sync.first_stage", "u_reg_port.u_host_core_reset_sync.sync_rst_n"]
 reason = "the register port's host side learns of a core reset through a reset synchronizer on reg_clk"
 

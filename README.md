@@ -14,17 +14,23 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
-The top's RTL was repaired at 952397a (failed fills, faults parked on a failed fill, the port handshakes and `therm_alarm` at a core reset, and the sensor interface in test mode), with a bench test for each repair that fails on the RTL before it (`runs/ninth_pass.rst`).
-The ninth pass builds both levels again from an empty `build/` on that RTL: the machine that held the eighth pass's databases was replaced.
+The top's RTL was repaired at 952397a (failed fills, faults parked on a failed fill, the port handshakes and `therm_alarm` at a core reset, and the sensor interface in test mode), with a bench test for each repair that fails on the RTL before it.
+The ninth pass (`runs/ninth_pass.rst`) built both levels again from an empty `build/` on that RTL, after the machine that held the eighth pass's databases was replaced.
+Every figure below that names `runs/ninth_pass.rst` comes from that build: RTL 952397a, flow and configuration of d73d6e2.
 
-The slice is signed off. Built again this pass with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads (unchanged RTL and flow), `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`, 952397a), with the seventh pass's figures to the last digit: setup +2.2 ps at the slow corner, hold +8.6 ps at the fast corner, clock-pin slew 32.9 ps, port skew 26.4 ps, data slew 0.299 ns, cell area 3,659.0 um2.
-The top is not signed off. Its ninth-pass layout is being built (`make -f flow/Makefile top-final`, which no longer runs the routed ECO; the ECO targets last ran at 6761a2a on the eighth pass's layout, `runs/eighth_pass.rst`). Until its sign-off is recorded, the table's top figures are those of the seventh and eighth passes, on the RTL before 952397a, and the rows of `signoff/pending` keep the eighth pass's figures.
-Figures in the table that name `runs/full_pass.rst`, `runs/second_pass.rst`, `runs/third_pass.rst` or `runs/fourth_pass.rst` describe layouts that later passes replace.
+The slice is signed off. Built again with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads (unchanged RTL and flow), `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`), with the seventh pass's figures to the last digit.
+
+The top is not signed off.
+`make -f flow/Makefile top-final` now routes, fills and finishes the top without the routed ECO, which takes longer than a working session; the ECO targets (`top-eco` and its stages) stay in `flow/Makefile` outside the build, and last ran at 6761a2a on the eighth pass's layout (`runs/eighth_pass.rst`).
+The ninth pass's top, routed to 0 violations, reads SIGNOFF FAIL with 25 checks passed (`build/signoff/mtt_top`): `routing`, `drc`, `lvs`, `equiv`, `rtl`, `macros`, `ir`, `gatesim` and the rest pass, `slack` (func setup -96.8 ps, shift hold -151.7 ps), `electrical` (slew 0.991 ns on 1,784 pins) and `clocks` (port skew 82.5 ps, clock-pin slew 160.1 ps on 3 pins) are open under their rows in `signoff/pending`, and `crossings` failed because synthesis merged the port handshakes' reset synchronizer with the core's; its entries now name the merged registers and `crossings` passes alone with them.
+Flat timing fails in all four runs; the scan-shift and four-state simulations and the slice's target checks pass.
+The eighth pass's top after its routed ECO read func setup -24.4 ps and slew on 9 pins, on the RTL before 952397a; that layout is gone.
+Figures in the table that name earlier passes describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
 
 RTL freeze is declared at commit 5b77a8b.
-The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.1% of its core after routing (`slice-targets` on the seventh pass's slice).
-The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.5% of its core after routing (sign-off's figure on the seventh pass's top after its ECO, `runs/seventh_pass.rst`; the fourth build 68.2%).
+The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.1% of its core after routing (`slice-targets` on the ninth pass's slice).
+The top die is 686.34 x 343.98 um (236,087 um2, 1.995:1), and its cells and macros fill 68.3% of its core after routing (sign-off's figure on the ninth pass's top, `runs/ninth_pass.rst`).
 Later RTL changes need a reason from a report, a review finding or a failing test, named in the commit.
 
 | Target | Limit | Measured | Run |
@@ -32,35 +38,35 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Hit latency | at most 18 cycles | 16 cycles | bench run workload |
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
-| Slice cells | 24,000 estimated | 20,836 synthesized, 3,659 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/seventh_pass.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,378 synthesized, 33,551 logic cells after routing (sign-off count, limit 48,000), 9,351.2 um2 of cells after the routed ECO; 111,571 cells over both levels | sign-off, `runs/seventh_pass.rst` |
+| Slice cells | 24,000 estimated | 20,836 synthesized, 3,659 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,332 synthesized, 33,507 logic cells after routing (sign-off count, limit 48,000), 9,001.5 um2 of cells; 111,527 cells over both levels | sign-off, `runs/ninth_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.5% routed | `scripts/check_floorplan.tcl`, `runs/seventh_pass.rst` |
-| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/seventh_pass.rst` |
-| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/seventh_pass.rst` |
-| Slice setup, slow corner | met | +2.2 ps (`u_search.candidate_offset[15]` into `u_search.result_multi`), after the two routed ECOs of `make` (the flow's own reading -83.6 ps before the first ECO's 408 Vt swaps) | sign-off, `runs/seventh_pass.rst` |
-| Slice hold, fast corner | met | +8.6 ps | sign-off, `runs/seventh_pass.rst` |
-| Slice clock-pin slew, typical corner | at most 60 ps | 32.9 ps (81.4 ps on 7 pins before the second ECO's leaf move) | sign-off, `runs/seventh_pass.rst` |
-| Slice port skew | at most 50 ps | 26.4 ps at the slow corner | sign-off, `runs/seventh_pass.rst` |
-| Slice data slew | at most 0.32 ns | 0.299 ns at the fast corner, 0.280 ns at the slow (0.360 ns on 18 pins before the second ECO's slew repair) | sign-off, `runs/seventh_pass.rst` |
-| Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.27% (estimate: SRAM power from the limits) | sign-off, `runs/seventh_pass.rst` |
-| Slice power, typical corner, bench workload | | 58.3 mW (estimate) | sign-off, `runs/seventh_pass.rst` |
-| Top power, typical corner, bench workload | | 307.2 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/seventh_pass.rst` |
-| SLVT share | at most 25% | slice 13.6% (3,511 of 25,803 logic cells), top 8.4% (4,861 of 57,929), both routed | `scripts/check_targets.tcl`, `runs/seventh_pass.rst` |
+| Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/ninth_pass.rst` |
+| Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/ninth_pass.rst` |
+| Slice setup, slow corner | met | +2.2 ps (`u_search.candidate_offset[15]` into `u_search.result_multi`), after the two routed ECOs of `make` (the flow's own reading -83.6 ps before the first ECO's 408 Vt swaps) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
+| Slice hold, fast corner | met | +8.6 ps | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
+| Slice clock-pin slew, typical corner | at most 60 ps | 32.9 ps (81.4 ps on 7 pins before the second ECO's leaf move) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
+| Slice port skew | at most 50 ps | 26.4 ps at the slow corner | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
+| Slice data slew | at most 0.32 ns | 0.299 ns at the fast corner, 0.280 ns at the slow (0.360 ns on 18 pins before the second ECO's slew repair) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
+| Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.27% (estimate: SRAM power from the limits) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
+| Slice power, typical corner, bench workload | | 58.3 mW (estimate) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
+| Top power, typical corner, bench workload | | 306.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/ninth_pass.rst` |
+| SLVT share | at most 25% | slice 13.6% (3,511 of 25,803 logic cells), top 8.4% (4,747 of 56,209), both routed | `scripts/check_targets.tcl`, `runs/ninth_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
-| Top clock tree | insertion delay and skew within the slice port budgets | sign-off's `clocks` items all pass after the seventh pass's ECO: port skew 31.4 ps on `clk` at the slow corner (limit 50), clock-pin slew 32.1 ps at typical (limit 60); mean clock arrival 570.5 ps at the slow corner | sign-off, `runs/seventh_pass.rst` |
-| Top global route | no overflow | seventh pass: no overflow, 1,564,859 um | `runs/seventh_pass.rst` |
-| Top detailed route | no violations | 0 router violations after the seventh pass's first route (1 h 19 min) and its ECO's incremental route (1 h 29 min), both at 14 threads; sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/seventh_pass.rst` |
-| Top static IR drop | at most 1.5% | VDD 0.82%, VSS 1.31% (estimate) | sign-off, `runs/seventh_pass.rst` |
-| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.34% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/seventh_pass.rst` |
-| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/seventh_pass.rst` |
-| Sensor keep-out (cells and M1 to M5 wiring) | none inside | none over 60,420 routed nets (third pass: 47 wire shapes) | `scripts/check_targets.tcl` on the routed top, `runs/seventh_pass.rst` |
+| Top clock tree | insertion delay and skew within the slice port budgets | ninth pass: port skew 82.5 ps on `clk` at the slow corner on one register (limit 50), 278.6 ps in shift (limit 250), clock-pin slew 160.1 ps on 3 lockup latches at typical (limit 60); mean register clock arrival 598.1 ps at the slow corner; the seventh pass after its ECO passed every item | sign-off, `runs/ninth_pass.rst` |
+| Top global route | no overflow | ninth pass: no overflow, 1,573,038 um | `runs/ninth_pass.rst` |
+| Top detailed route | no violations | ninth pass: 0 router violations (1 h 37 min at 14 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/ninth_pass.rst` |
+| Top static IR drop | at most 1.5% | VDD 0.86%, VSS 1.31% (estimate) | sign-off, `runs/ninth_pass.rst` |
+| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/ninth_pass.rst` |
+| Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/ninth_pass.rst` |
+| Sensor keep-out (cells and M1 to M5 wiring) | none inside | none over 58,742 routed nets | `scripts/check_targets.tcl` on the routed top, `runs/ninth_pass.rst` |
 | Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at global route, fourth build (1a34c5d) | met | func setup -15.3 ps on 16 endpoints, func hold met, shift setup met, shift hold -35.0 and -16.0 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/fourth_pass.rst` |
-| Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/seventh_pass.rst` |
-| Top setup and hold, sign-off | met | seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints (the descriptor read mux's select into the banks' write data), output setup met (+32.3 ps), func hold -5.5 ps on 1 endpoint, shift hold -31.0 ps on 32; before the ECO -139.7 ps, -42.0 ps, -9.6 ps and -133.0 ps; the fourth build after its third ECO read -16.2 ps and -21.9 ps with hold met (`runs/sixth_pass.rst`, layout lost); eighth pass before its ECO: -73.5 ps on 25, -23.7 ps, -8.3 ps and -178.7 ps, after it -24.4 ps on 5, -3.5 ps, -13.3 ps and -58.1 ps (`slack` alone) | sign-off, `runs/seventh_pass.rst`, `runs/eighth_pass.rst` |
-| Flat timing, both levels | met | seventh pass after its ECO: shift passes at both corners (hold +38.6 ps slow, +0.6 ps fast); func slow fails on setup (-86.1 ps, TNS -4.46 ns), func fast on hold (-1.9 ps) | `scripts/flat_timing.tcl`, `runs/seventh_pass.rst` |
-| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | 0.473 ns on 9 pins at the slow corner after the eighth pass's ECO (`runs/eighth_pass.rst`); 0.473 ns on 73 pins after the seventh pass's, on nets that its `repair_design` made or changed; capacitance met (fourth build after its third ECO: 0.845 ns on 68 pins) | sign-off, `runs/seventh_pass.rst` |
+| Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/ninth_pass.rst` |
+| Top setup and hold, sign-off | met | ninth pass, no routed ECO: func setup -96.8 ps on 50 endpoints (`u_miss_control.block[1]` into `owner_index[3]`), output setup -17.7 ps, func hold -15.4 ps on 168, shift hold -151.7 ps on 163 (the register port's inputs); the eighth pass read -73.5, -23.7, -8.3 and -178.7 ps before its ECO and -24.4, -3.5, -13.3 and -58.1 ps after it | sign-off, `runs/ninth_pass.rst`, `runs/eighth_pass.rst` |
+| Flat timing, both levels | met | ninth pass: all four runs fail; func slow setup -96.8 ps (TNS -2.24 ns), func fast hold -13.4 ps, shift hold -53.6 ps slow and -41.6 ps fast | `scripts/flat_timing.tcl`, `runs/ninth_pass.rst` |
+| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | ninth pass, no routed ECO: 0.991 ns on 1,784 pins at the slow corner (the worst on `test_mode`'s unbuffered net), 23.44 fF on one pin; the eighth pass after its ECO read 0.473 ns on 9 pins | sign-off, `runs/ninth_pass.rst` |
 
 ## Done and open
 
@@ -92,23 +98,20 @@ Done:
 
 Open:
 
-- Top timing (`signoff/pending`), seventh pass after its routed ECO: func setup -86.1 ps on 145 endpoints, from the descriptor unit's read-mux select (`read_bank[0]`, one register bit through a placement buffer tree of 15, 19, 84 and 29 loads) into the banks' write data; func hold -5.5 ps on one endpoint; shift hold -31.0 ps on 32 (the register port's staging values). The ECO's session read +0.2 ps after its setup repair, also after placing its cells again, but a fresh load of the database it wrote reads -78.3 ps on that path (OpenSTA probes, `runs/seventh_pass.rst`): the session's parasitics on the nets its repairs touched read the path about 80 ps light, so the ECO must judge its result on what it writes. The fourth build after its third ECO had read -16.2 and -21.9 ps with hold met; that layout is gone. Flat timing on the new layout fails in func: setup -86.1 ps at the slow corner, hold -1.9 ps at the fast; shift passes.
-- Top electrical: data slew 0.473 ns on 73 pins, on nets that the ECO's `repair_design` made or changed (fourth build: 0.845 ns on 68).
-- Top macros: closed; the eighth pass's top, built on the slice's final views, passes all 20 items of `macros` (`runs/eighth_pass.rst`).
-- Top clocks: the seventh pass passed every item (clock-pin slew 32.1 ps, port skew 31.4 ps); after the eighth pass's ECO port skew fails on one register in func (54.1 ps) and three in shift (301.1 ps), a new pending row; the aim of about 450 ps of insertion delay is not reached (570.5 ps mean arrival at the slow corner).
-- Five routed ECOs are on record for the top's slack and electrical rows (`runs/third_pass.rst`, `runs/fifth_pass.rst`, `runs/sixth_pass.rst`, `runs/seventh_pass.rst`).
-- Hand-off: `make handoff` passed its check on the fourth build's second-ECO layout (HANDOFF PASS against the manifest of 2982b19, `runs/fifth_pass.rst`); that layout was not signed off and is gone, and the release run waits for a signed-off top.
-- The routed ECO's incremental route stops with DRT-1231 on untouched pins one at a time, after about 66 minutes each on the top (`runs/eighth_pass.rst`); the route stage needs those pins settled before it starts, or a full route on the guides (`ECO_ROUTE_ALL`).
-- Top slack and electrical after the eighth pass's ECO: func setup -24.4 ps, output setup -3.5 ps, func hold -13.3 ps, shift hold -58.1 ps (the register port's `reg_wdata` inputs), slew 0.473 ns on 9 pins.
-- Next: the whole sign-off, flat timing and own scripts on the eighth pass's layout, then a routed ECO on its sign-off parasitics for the misses above, then the whole sign-off and the project's own scripts on that layout (`runs/eighth_pass.rst`); then the release run, which needs both levels built in one session or a build folder that outlives the session.
+- Top timing (`signoff/pending`), ninth pass without a routed ECO: func setup -96.8 ps on 50 endpoints, the miss control's block walk (`u_miss_control.block[1]` into `owner_index`, -73.5 ps in the eighth pass before its ECO); output setup -17.7 ps; func hold -15.4 ps on 168 (AXI read data into the reader's beat registers); shift hold -151.7 ps on 163 (the register port's inputs). Flat timing fails in all four runs with the same paths.
+- Top electrical: slew 0.991 ns on 1,784 pins, the worst on `test_mode`'s net, which the flow leaves unbuffered under case analysis and which now also reaches the sensor interface; the rest on placement buffers' loads, which the routed ECO's slew step repaired in earlier passes.
+- Top clocks: port skew 82.5 ps on one register in func (`u_walker.u_fill_station.select[2]`) and 278.6 ps on 5 in shift; clock-pin slew 160.1 ps on three scan lockup latches.
+- Top crossings: the whole run failed it because synthesis merged the port handshakes' reset synchronizer with the core's; the entries name the merged registers now, and `crossings` passes alone on the same layout (`build/signoff/mtt_top.crossings`). The RTL keeps two synchronizers, so the ports' gates hang on the core's reset net.
+- The routed ECO (`top-eco`) is outside the build: on the eighth pass it took func setup from -73.5 to -24.4 ps and slew from an unmeasured count to 9 pins, but its edit and route take about 2.5 hours after the route, and its incremental route stops with DRT-1231 on untouched pins (`runs/eighth_pass.rst`). A routed ECO on the ninth pass's sign-off parasitics is the next step for the rows above.
+- Hand-off and the release run wait for a signed-off top.
 
 Known weaknesses:
 
-- The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 and 5. The bars are met. Port logs of every bench run matched the unmutated design for each of them, and by reasoning (no formal proof was run) 24 and top 3 change nothing at the ports, 94 and top 5 change only which extent banks the split reads ahead, 97 changes only how long a fill waits behind faulted requests (449 against 509 cycles for a 256-extent fill), 98 shows only after a slice reset of one cycle, which the 32-cycle reset rule forbids, and 106 shows only in a bench of the slice alone, which the project does not have.
+- The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 (5 as well before the ninth pass's bench tests). The bars are met. Port logs of every bench run matched the unmutated design for each of them, and by reasoning (no formal proof was run) 24 and top 3 change nothing at the ports, 94 and top 5 change only which extent banks the split reads ahead, 97 changes only how long a fill waits behind faulted requests (449 against 509 cycles for a 256-extent fill), 98 shows only after a slice reset of one cycle, which the 32-cycle reset rule forbids, and 106 shows only in a bench of the slice alone, which the project does not have.
 - The ninth pass's top was placed and its clock tree and global route built at 12 threads and routed at 14, where `make`'s default is 8, so `make` from an empty `build/` at the defaults would not repeat it exactly; the slice's stages ran at the default 8 and repeated the seventh pass's slice exactly.
 - The routed ECO's estimates of the nets it makes are placement estimates: probes on the seventh pass's ECO read no slew miss where sign-off read 73 pins after the route (repeaters at the sensor keep-out's edge, `runs/eighth_pass.rst`).
 - The flow's stage dependencies go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it.
-- `make signoff` from an empty `build/` takes longer than one working session (the top alone: about 45 minutes to global route, 2 h 15 min of detailed route, then three routed ECOs of 2 to 3.5 hours each), so the release run has to span sessions.
+- `make signoff` from an empty `build/` takes most of a working session: in the ninth pass the slice took 2 h 14 min at 8 threads, the top 2 h 40 min from synthesis to GDS at 12 and 14 threads, and the top's whole sign-off 32 minutes; a routed ECO of the top adds about 2.5 hours, so it is outside the build.
 - About 8,200 of the top's cells are inverters after QN-only flops, which the kit's scan flop forces.
 - The top has more cells than the 16,000 estimate, mostly the block-owner table (2,560 flops), the payload stations (3,267 flops) and the channel stations.
 
