@@ -67,6 +67,7 @@ Sign-off
 
 Synthesis merged the core's reset synchronizer with the port handshakes' new one (equal registers, same clock and reset) and kept the name ``u_port_reset_sync``, so the netlist has one synchronizer where the RTL has two, and the four port gates hang on the core's reset net.
 The ``[[crossing]]`` entries now name the merged registers, and ``signoff run --only crossings`` passes with them (8 of 8 items, ``build/signoff/mtt_top.crossings``).
+A second whole run with them (``signoff run signoff/mtt_top.toml -j 10``, ``build/signoff/mtt_top.rerun``, 99dc4e4, 40 minutes beside CI) reads SIGNOFF OPEN, 27 checks passed, with ``slack``, ``electrical`` and ``clocks`` open under their pending rows at the same figures, and ``record`` passing against ``runs/signoff.csv``.
 The gates' release path met the port budgets on that net (no output miss on the four ports).
 
 .. list-table::
@@ -120,7 +121,7 @@ On the ninth pass's final netlists and sign-off runs:
 - ``make -f flow/Makefile slice-final-check slice-targets``: pass (utilization 54.1%, SLVT 13.6%).
 - ``make -f flow/Makefile top-final-check top-targets``: pass (outline 686.34 x 343.98 um, plain channels 10.03 um, payload 3 stages on 1,089 bits, no shape in the sensor keep-out over 58,742 routed nets, SLVT 8.4%, sensor supply drop VDD 0.35% and VSS 0.33%).
 - ``make boundary``: the slice-boundary table of the integration notes is written again from these runs.
-- ``make own-cases`` (each own script on its bad input) was not run in this pass.
+- ``make own-cases``: every own script fails on its bad input (scan shift on a cut chain at both levels, four-state on a floating ``axi_arvalid``, flat timing without the slice's parasitics, the hand-off check, the boundary table writer).
 
 Where this pass stands
 ----------------------
@@ -130,3 +131,5 @@ Where this pass stands
 - Next: a routed ECO on this layout's sign-off parasitics, with ``test_mode``'s net buffered; in the RTL, ``(* keep *)`` on the port handshakes' synchronizer if the ports are to keep a reset net of their own.
 
 The layout picture ``runs/mtt_top_route.png`` is this pass's top (``make -f flow/Makefile top-route-image``).
+
+CI (``.ci/run`` in a clean clone with an empty HOME) passed on c469b46 in 23.6 minutes and on 99dc4e4 in 29.7 minutes, both at the lowest priority beside other runs.

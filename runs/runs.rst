@@ -398,7 +398,7 @@ Area is the standard-cell area without SRAMs.
      - ``ninth_pass.rst``
    * - mtt_top, ninth pass, routed without an ECO
      - d73d6e2
-     - GDS and sign-off (FAIL: crossings entries; slack, clocks, electrical open)
+     - GDS and sign-off (OPEN; the first run FAIL on stale crossings entries)
      - -96.8 (output -17.7)
      - -2,222
      - -15.4 in func (shift -151.7)

@@ -16,14 +16,14 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 The top's RTL was repaired at 952397a (failed fills, faults parked on a failed fill, the port handshakes and `therm_alarm` at a core reset, and the sensor interface in test mode), with a bench test for each repair that fails on the RTL before it.
 The ninth pass (`runs/ninth_pass.rst`) built both levels again from an empty `build/` on that RTL, after the machine that held the eighth pass's databases was replaced.
-Every figure below that names `runs/ninth_pass.rst` comes from that build: RTL 952397a, flow and configuration of d73d6e2.
+Every figure below that names `runs/ninth_pass.rst` comes from that build: RTL 952397a, flow of d73d6e2, sign-off configuration of 99dc4e4.
 
 The slice is signed off. Built again with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads (unchanged RTL and flow), `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`), with the seventh pass's figures to the last digit.
 
 The top is not signed off.
 `make -f flow/Makefile top-final` now routes, fills and finishes the top without the routed ECO, which takes longer than a working session; the ECO targets (`top-eco` and its stages) stay in `flow/Makefile` outside the build, and last ran at 6761a2a on the eighth pass's layout (`runs/eighth_pass.rst`).
-The ninth pass's top, routed to 0 violations, reads SIGNOFF FAIL with 25 checks passed (`build/signoff/mtt_top`): `routing`, `drc`, `lvs`, `equiv`, `rtl`, `macros`, `ir`, `gatesim` and the rest pass, `slack` (func setup -96.8 ps, shift hold -151.7 ps), `electrical` (slew 0.991 ns on 1,784 pins) and `clocks` (port skew 82.5 ps, clock-pin slew 160.1 ps on 3 pins) are open under their rows in `signoff/pending`, and `crossings` failed because synthesis merged the port handshakes' reset synchronizer with the core's; its entries now name the merged registers and `crossings` passes alone with them.
-Flat timing fails in all four runs; the scan-shift and four-state simulations and the slice's target checks pass.
+The ninth pass's top, routed to 0 violations, reads SIGNOFF OPEN with 27 checks passed (`build/signoff/mtt_top.rerun`, 99dc4e4): `routing`, `drc`, `lvs`, `equiv`, `rtl`, `macros`, `crossings`, `ir`, `gatesim`, `record` and the rest pass, and `slack` (func setup -96.8 ps, shift hold -151.7 ps), `electrical` (slew 0.991 ns on 1,784 pins) and `clocks` (port skew 82.5 ps, clock-pin slew 160.1 ps on 3 pins) are open under their rows in `signoff/pending`. The first whole run on the layout (`build/signoff/mtt_top`, with `--record`) read SIGNOFF FAIL only because its `crossings` entries still named the core's reset synchronizer, which synthesis had merged with the port handshakes' one.
+Flat timing fails in all four runs; the scan-shift and four-state simulations, the floorplan and target checks of both levels and `make own-cases` pass.
 The eighth pass's top after its routed ECO read func setup -24.4 ps and slew on 9 pins, on the RTL before 952397a; that layout is gone.
 Figures in the table that name earlier passes describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
@@ -101,7 +101,7 @@ Open:
 - Top timing (`signoff/pending`), ninth pass without a routed ECO: func setup -96.8 ps on 50 endpoints, the miss control's block walk (`u_miss_control.block[1]` into `owner_index`, -73.5 ps in the eighth pass before its ECO); output setup -17.7 ps; func hold -15.4 ps on 168 (AXI read data into the reader's beat registers); shift hold -151.7 ps on 163 (the register port's inputs). Flat timing fails in all four runs with the same paths.
 - Top electrical: slew 0.991 ns on 1,784 pins, the worst on `test_mode`'s net, which the flow leaves unbuffered under case analysis and which now also reaches the sensor interface; the rest on placement buffers' loads, which the routed ECO's slew step repaired in earlier passes.
 - Top clocks: port skew 82.5 ps on one register in func (`u_walker.u_fill_station.select[2]`) and 278.6 ps on 5 in shift; clock-pin slew 160.1 ps on three scan lockup latches.
-- Top crossings: the whole run failed it because synthesis merged the port handshakes' reset synchronizer with the core's; the entries name the merged registers now, and `crossings` passes alone on the same layout (`build/signoff/mtt_top.crossings`). The RTL keeps two synchronizers, so the ports' gates hang on the core's reset net.
+- Top port gates: synthesis merges the port handshakes' reset synchronizer with the core's, so the four gates hang on the core's reset net; the `[[crossing]]` entries name the merged registers, and `crossings` passes.
 - The routed ECO (`top-eco`) is outside the build: on the eighth pass it took func setup from -73.5 to -24.4 ps and slew from an unmeasured count to 9 pins, but its edit and route take about 2.5 hours after the route, and its incremental route stops with DRT-1231 on untouched pins (`runs/eighth_pass.rst`). A routed ECO on the ninth pass's sign-off parasitics is the next step for the rows above.
 - Hand-off and the release run wait for a signed-off top.
 
@@ -126,7 +126,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 23.6 min in a clean clone with an empty HOME on c469b46, at the lowest priority beside the slice's 8-thread build (30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 29.7 min in a clean clone with an empty HOME on 99dc4e4, at the lowest priority beside a whole sign-off run of the top and `make own-cases` (23.6 min on c469b46 beside the slice's 8-thread build 30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
 
     make signoff
 
