@@ -71,11 +71,13 @@ own-cases:
 	@mkdir -p $(OWN_DIR); status=0; \
 	tests/cases/scan_cut.sh mtt_slice $(OWN_DIR)/case_scan_cut_slice $(SLICE_FINAL) > $(OWN_DIR)/case_scan_cut_slice.log 2>&1 || status=1; \
 	tests/cases/scan_cut.sh mtt_top $(OWN_DIR)/case_scan_cut_top $(TOP_FINAL) $(SLICE_FINAL) > $(OWN_DIR)/case_scan_cut_top.log 2>&1 || status=1; \
+	tests/cases/scan_unscanned.sh mtt_top $(OWN_DIR)/case_scan_unscanned $(TOP_FINAL) $(SLICE_FINAL) > $(OWN_DIR)/case_scan_unscanned.log 2>&1 || status=1; \
+	tests/cases/scan_bypass.sh mtt_slice $(OWN_DIR)/case_scan_bypass $(SLICE_FINAL) > $(OWN_DIR)/case_scan_bypass.log 2>&1 || status=1; \
 	tests/cases/four_state_undriven.sh $(TOP_FINAL) $(SLICE_FINAL) $(OWN_DIR)/case_four_state > $(OWN_DIR)/case_four_state.log 2>&1 || status=1; \
 	tests/cases/flat_timing_missing.sh $(SIGNOFF_DIR)/mtt_slice $(SIGNOFF_DIR)/mtt_top $(OWN_DIR)/case_flat_timing > $(OWN_DIR)/case_flat_timing.log 2>&1 || status=1; \
 	tests/cases/handoff_bad_views.sh > $(OWN_DIR)/case_handoff.log 2>&1 || status=1; \
 	tests/cases/boundary_table_partial.sh $(OWN_DIR)/case_boundary_table > $(OWN_DIR)/case_boundary_table.log 2>&1 || status=1; \
-	grep -h "CASE PASS\|CASE FAIL\|CUT PASS\|CUT FAIL" $(OWN_DIR)/case_*.log; \
+	grep -h "CASE PASS\|CASE FAIL\|CUT PASS\|CUT FAIL\|UNSCANNED PASS\|UNSCANNED FAIL\|BYPASS PASS\|BYPASS FAIL" $(OWN_DIR)/case_*.log; \
 	exit $$status
 
 include flow/handoff.mk

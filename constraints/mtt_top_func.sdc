@@ -94,6 +94,16 @@ set_output_delay {*}$reg_outside -min 0 $reg_outputs
 # sensor alarm, 50% of the sensor period after the therm_clk edge that launched it
 set_output_delay {*}[at_mean_arrival therm_clk] -max 4000 [get_ports therm_alarm]
 set_output_delay {*}[at_mean_arrival therm_clk] -min 0 [get_ports therm_alarm]
+# The port is the alarm register gated by alarm_shown, a clk register that
+# changes only while the alarm register is 0 (after 16 cycles of a core reset,
+# and once the sensor-domain reset has ended; Twite-MTT interface, section
+# Thermal sensor), so its changes never reach the port. The bench checks in
+# every test and through every reset that therm_alarm changes only within
+# 4 ns after a therm_clk rise. alarm_shown is the only register on clk
+# whose paths reach the port (the alarm register runs on sensor_clk), and the
+# exception names the clock, because the flow replaces the register by its
+# scan flop after the constraints are read.
+set_false_path -from [get_clocks clk] -to [get_ports therm_alarm]
 
 # resets
 # Both resets assert asynchronously and are released through a synchronizer

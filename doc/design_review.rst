@@ -28,7 +28,7 @@ Bench runs are named by their ``+test`` argument in the top-level testbench.
    * - R3
      - A synchronously reset divider stops the sensor clock during reset, so the sensor domain never sees the reset and ``therm_alarm`` comes up unknown.
      - Serious
-     - The divider runs on through a core reset and is cleared as the reset is released. The sensor domain takes a copy of the core reset that is held 16 cycles longer, through a reset synchronizer on the sensor clock that asserts at once. The alarm register is cleared at the first sensor clock rise of a core reset, and after 16 cycles of reset also asynchronously, because a divider that is cleared only at the release has no known phase at power-up (F4).
+     - The divider runs on through a core reset and is cleared as the reset is released. The sensor domain takes a copy of the core reset that is held 16 cycles longer, through a reset synchronizer on the sensor clock that asserts at once. The alarm register is cleared at the first sensor clock rise of a core reset (F4). Because a divider that is cleared only at the release has no known phase at power-up, the port is also gated by a ``clk`` register that falls after 16 cycles of reset and rises once the sensor-domain reset has ended, both times while the alarm register is 0. Every register of the interface outside its reset synchronizer is a scan flop.
      - ``core_reset``, four-state simulation
    * - R4
      - A register-port reset alone lets the late acknowledge of an earlier command complete the next access.
@@ -153,7 +153,7 @@ Bench runs are named by their ``+test`` argument in the top-level testbench.
    * - F4
      - ``therm_alarm`` gated by the sensor-domain reset falls as soon as a core reset is asserted, outside the 4 ns after a ``therm_clk`` rise in which it may change.
      - Serious
-     - The alarm register is cleared synchronously at the first sensor clock rise of a core reset, within 8 cycles. An asynchronous clear after 16 cycles of reset only gives it a known value at power-up.
+     - The alarm register is cleared synchronously at the first sensor clock rise of a core reset, within 8 cycles. A ``clk`` register that falls after 16 cycles of reset and rises once the sensor-domain reset has ended gates the port, and gives it a known value at power-up; it changes only while the alarm register is 0.
      - ``therm_reset``
    * - F5
      - With ``test_mode`` at 1 the interface registers run on ``clk`` while the sensor's clock pin is stopped, and they go on taking its outputs as conversions.

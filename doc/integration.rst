@@ -170,6 +170,7 @@ The counter runs on through a core reset.
 ``sensor_clk`` can still rise at ``clk`` edges 1 to 3 after ``rst_n`` is released (counted as in the Twite-MTT interface, section Resets).
 The counter is cleared at edge 3, so the next rise is at edge 11 and every eighth edge after it, and no period is shorter than 8 cycles.
 ``therm_clk`` is the gate output through buffers only, and ``therm_alarm`` is launched by a register on ``sensor_clk``, so the chip samples ``therm_alarm`` with ``therm_clk``.
+The ``clk`` register that also gates ``therm_alarm`` changes only while the alarm register is 0 (section Resets), so its path to the port is a false path in the constraints; the bench checks in every test and through every reset that ``therm_alarm`` changes only within 4 ns after a ``therm_clk`` rise.
 ``sensor_clk`` and ``clk`` are related and are timed together.
 With ``test_mode`` at 1 the gate is held off, and ``therm_clk`` stays low.
 
@@ -260,7 +261,7 @@ Resets
 
 Both resets are active low, asserted asynchronously and released through a two-flop synchronizer in each domain that they reach.
 Each domain uses its reset synchronously, because the ASAP7 scan flops have no asynchronous reset.
-Only the flops of the reset synchronizers and the alarm register have an asynchronous clear, and they are left out of the scan chains.
+Only the flops of the reset synchronizers have an asynchronous clear, and they are left out of the scan chains; every other register is a scan flop in a chain.
 No port accepts a transfer while the logic behind it is in reset.
 
 A core reset alone holds ``req_ready``, ``seg_valid``, ``axi_arvalid`` and ``axi_rready`` low while it lasts and for 256 cycles after it, while the descriptors are cleared.
@@ -273,7 +274,7 @@ A register access that was waiting when the reset began is carried out after the
 The payload stations have no reset, so the payload bus passes through unchanged.
 The sensor clock keeps running and the sensor domain is reset through a reset synchronizer on ``sensor_clk``.
 ``therm_alarm`` is cleared at the first ``therm_clk`` rise after ``rst_n`` is asserted, so it changes only within 4 ns after a ``therm_clk`` rise, and it is 0 until the sensor's first conversion after the reset.
-The alarm register is also cleared asynchronously after 16 cycles of reset, which matters only at power-up, when the divider has no known phase.
+The port is the alarm register gated by a ``clk`` register that falls after 16 cycles of reset and rises once the sensor-domain reset has ended, both times while the alarm register is 0, so the port is 0 from the 17th cycle of a reset at power-up, when the divider has no known phase. The alarm register itself is a scan flop with a synchronous clear.
 
 A register-port reset alone clears the staging words and drops ``reg_ack``.
 A command that the core had begun is finished, and the port takes no new access until the core has finished it, so an access that starts in the first ``reg_clk`` cycle after the reset is held until then and is then carried out normally.

@@ -401,8 +401,8 @@ The sensor compares the code with the threshold that it holds at that conversion
 ``therm_alarm`` is registered on ``sensor_clk`` and changes within 4 ns (50% of the sensor clock period) after the rising edge of ``therm_clk``, which the power manager uses to sample it.
 
 A core reset clears ``therm_alarm`` at the first rise of ``therm_clk`` after ``rst_n`` is asserted, within 8 ``clk`` cycles, and it stays 0 until the sensor's first conversion after the reset.
-After 16 cycles of a core reset the alarm register is also cleared asynchronously.
-This changes nothing in operation, but it gives ``therm_alarm`` a known value at power-up, when the sensor clock has no known phase.
+From the 17th cycle of a core reset until the sensor-domain reset has ended, ``therm_alarm`` is also held at 0 by a ``clk`` register, which changes only while the alarm register is 0.
+This changes nothing in operation, but it gives ``therm_alarm`` the value 0 at power-up, when the sensor clock has no known phase, before a reset of the required 32 cycles ends.
 
 Payload bus
 -----------

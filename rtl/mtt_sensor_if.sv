@@ -34,7 +34,7 @@ module mtt_sensor_if (
   logic converting;
   logic alarm_held;
   logic [15:0] reset_age;
-  logic alarm_clear_n;
+  logic alarm_shown;
   logic temperature_clk;
 
   // divide by 8
@@ -116,8 +116,21 @@ module mtt_sensor_if (
   end
 
   // The alarm register clears at the first sensor clock edge of a core reset, so the port moves only
-  // on therm_clk. After 16 cycles of reset it is also cleared asynchronously, which changes nothing
-  // then but gives it a known value at power-up, when the divider has no known phase.
+  // on therm_clk.
+  always_ff @(posedge interface_clk) begin
+    if (!core_rst_n || !sensor_rst_n || !sensor_enable) begin
+      alarm_held <= 1'b0;
+    end else if (converting) begin
+      alarm_held <= sensor_alarm;
+    end
+  end
+
+  // At power-up the divider has no known phase, so the alarm register has no value until the first
+  // sensor clock edge after the reset. The port shows the register only while alarm_shown is 1, which
+  // falls after 16 cycles of a core reset and rises once the sensor-domain reset has ended. The
+  // register is 0 at both times (cleared at the first sensor clock edge of the reset, and held at 0
+  // for two sensor clock edges after the sensor-domain reset), so the port still changes only after a
+  // therm_clk rise, and it is 0 from the 17th cycle of a reset at power-up.
   always_ff @(posedge clk) begin
     if (core_rst_n) begin
       reset_age <= '0;
@@ -126,19 +139,15 @@ module mtt_sensor_if (
     end
   end
 
-  assign alarm_clear_n = !reset_age[15] || test_mode;
-
-  always_ff @(posedge interface_clk or negedge alarm_clear_n) begin
-    if (!alarm_clear_n) begin
-      alarm_held <= 1'b0;
-    end else if (!core_rst_n || !sensor_rst_n || !sensor_enable) begin
-      alarm_held <= 1'b0;
-    end else if (converting) begin
-      alarm_held <= sensor_alarm;
+  always_ff @(posedge clk) begin
+    if (reset_age[15]) begin
+      alarm_shown <= 1'b0;
+    end else if (sensor_rst_n) begin
+      alarm_shown <= 1'b1;
     end
   end
 
-  assign therm_alarm = alarm_held;
+  assign therm_alarm = alarm_held && alarm_shown;
   assign alarm = alarm_held;
 
   // temperature capture

@@ -16,6 +16,17 @@ for file in "$@"; do
   fi
 done
 
+# Register census: every register of the netlists is a scan flop, except the
+# flops of the reset synchronizers, and the chains' lengths must add up to the
+# scan flops counted here.
+census=$(python3 "$project/scripts/scan_census.py" "$level" "$@") || {
+  echo "$census"
+  echo "SCAN-SHIFT FAIL: a register is left out of the scan chains"
+  exit 1
+}
+echo "$census"
+scan_flops=$(echo "$census" | sed -n 's/^SCAN-CENSUS scan flops //p')
+
 # the kit models name only RVT cells, so the LVT and SLVT twins are made at run time
 mkdir -p "$work/cells"
 for model in "$cells"/asap7sc7p5t_*_RVT_*.v; do
@@ -62,3 +73,9 @@ grep -q "^SCAN-SHIFT PASS" "$work/scan_shift.log" || {
   echo "SCAN-SHIFT FAIL: see $work/scan_shift.log"
   exit 1
 }
+stitched=$(sed -n 's/^SCAN-SHIFT chain [0-9]*: length \([0-9]*\)$/\1/p' "$work/scan_shift.log" | awk '{ total += $1 } END { print total + 0 }')
+if [ "$stitched" -ne "$scan_flops" ]; then
+  echo "SCAN-SHIFT FAIL: the chains hold $stitched flops, the netlists $scan_flops scan flops"
+  exit 1
+fi
+echo "SCAN-SHIFT: the chains hold all $stitched scan flops"

@@ -20,6 +20,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 # the reg_clk registers as well, and the register port is then timed against
 # clk.
 export MTT_SCAN_ENABLE_FREE = 1
+# The resizer reads test_mode's net as a constant under that case analysis and
+# leaves it unbuffered, while sign-off limits its slew like any other net's
+# (0.991 ns at the sensor interface on the ninth pass's layout). The detailed
+# placement step lifts the case analysis for one repair of slew and load
+# (flow/scripts/place_repair.tcl).
+export MTT_REPAIR_HELD_INPUTS = test_mode
 
 # hardened slices and the sensor black box
 MTT_SLICE_VIEWS ?= $(PROJECT_DIR)/build/flow/mtt_slice/views
@@ -54,6 +60,18 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export TAPCELL_TCL = $(MTT_TOP_DIR)/tapcell.tcl
 export PDN_TCL = $(MTT_TOP_DIR)/pdn.tcl
+
+# wire estimates and repair limits for every stage after synthesis
+export LAYER_PARASITICS_FILE = $(MTT_TOP_DIR)/estimates.tcl
+# On the ninth pass's layout, the pins over sign-off's slew limit read a
+# median of 1.65 times their placement estimate (0.32 ns against 0.19), on
+# single-load nets as long as the payload stations' 190 um as well, so the
+# repairs aim 40% below the limits (the platform setting of both levels is
+# 20%). Setup is repaired with 20 ps to spare, against the rest of the gap
+# between the estimate and sign-off's extraction (-96.8 ps at sign-off on
+# a path that the estimate gave +30.9 ps).
+export SLEW_MARGIN = 40
+export SETUP_SLACK_MARGIN = 20
 
 # placement
 export PRE_IO_PLACEMENT_TCL = $(MTT_TOP_DIR)/io.tcl

@@ -182,8 +182,19 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # The kit's delay cells (HB*xp67), which the platform's *xp* pattern bars,
 # are freed for the top's hold repair: with buffers alone, 9,293 hold buffers
 # left the input ports 40 to 60 ps short.
-if {$top_level} {
+# Setup is repaired with scan_en held low, as sign-off's func mode times it.
+# Left free (MTT_SCAN_ENABLE_FREE, for the hold repair of shift paths), the
+# scan inputs of the slices led the ninth pass's repair at -98.7 ps and the
+# functional paths behind them got no repair.
+proc mtt_setup_repair {} {
+  set held [info exists ::env(MTT_SCAN_ENABLE_FREE)]
+  if {$held} { set_case_analysis 0 [get_ports scan_en] }
   repair_timing_helper -setup
+  if {$held} { unset_case_analysis [get_ports scan_en] }
+}
+
+if {$top_level} {
+  mtt_setup_repair
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
     utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
@@ -204,6 +215,9 @@ if {$top_level} {
   set_dont_use $hold_cells
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   unset_dont_use $hold_cells
+  detailed_placement
+  estimate_parasitics -placement
+  mtt_setup_repair
   detailed_placement
   estimate_parasitics -placement
   if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {

@@ -5,13 +5,7 @@
 # usage: scan_cut.sh mtt_slice|mtt_top WORK_DIR NETLIST...
 set -euo pipefail
 
-level=$1
-work=$2
-shift 2
-first=$1
-shift
-project=$(cd "$(dirname "$0")/../.." && pwd)
-mkdir -p "$work"
+source "$(dirname "$0")/scan_case_args.sh" "$@"
 
 count=$(grep -c '\.SI(' "$first" || true)
 if [ "$count" -eq 0 ]; then
@@ -26,7 +20,7 @@ if [ "$(grep -c "\.SI(1'b0)" "$work/cut.v")" -ne 1 ]; then
 fi
 echo "SCAN-CUT: scan input $cut of $count tied low in $(basename "$first")"
 
-if "$project/scripts/scan_shift.sh" "$level" "$work/sim" "$work/cut.v" "$@"; then
+if "$project/scripts/scan_shift.sh" "$level" "$work/sim" "$work/cut.v" "${rest[@]}"; then
   echo "SCAN-CUT FAIL: the scan-shift simulation passed a cut chain"
   exit 1
 fi

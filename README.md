@@ -14,6 +14,9 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
+A tenth pass is under way. Its RTL makes the sensor interface's alarm register a scan flop with a synchronous clear again; a `clk` register that falls after 16 cycles of a core reset and rises once the sensor-domain reset has ended gates `therm_alarm`, so the port stays known at power-up (four-state simulation passes on the synthesized top; bench 16 of 16). `scripts/scan_shift.sh` now fails when a register other than a reset synchronizer flop is not a scan flop, or when the chains hold fewer flops than the netlists' scan flops: it fails on the ninth pass's top netlist, on the alarm register. The top's flow now buffers `test_mode`'s net, keeps nets to 32 loads, aims slew repair 40% below the limits, and repairs setup with `scan_en` held low, from measurements of the ninth pass's layout on sign-off's parasitics (`flow/mtt_top/estimates.tcl`, `flow/mtt_top/config.mk`).
+Until the tenth pass's top is laid out and signed off, the top's figures below are the ninth pass's, on the RTL before this change.
+
 The top's RTL was repaired at 952397a (failed fills, faults parked on a failed fill, the port handshakes and `therm_alarm` at a core reset, and the sensor interface in test mode), with a bench test for each repair that fails on the RTL before it.
 The ninth pass (`runs/ninth_pass.rst`) built both levels again from an empty `build/` on that RTL, after the machine that held the eighth pass's databases was replaced.
 Every figure below that names `runs/ninth_pass.rst` comes from that build: RTL 952397a, flow of d73d6e2, sign-off configuration of 99dc4e4.
