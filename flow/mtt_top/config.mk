@@ -102,6 +102,7 @@ export PRE_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_pre.tcl
 # clock gates moved to their registers before the tree is built (cts_pre.tcl)
 export MTT_GATES_TO_REGISTERS = 1
 export POST_CTS_TCL = $(MTT_TOP_DIR)/../scripts/cts_post.tcl
+include $(MTT_TOP_DIR)/cts.mk
 export SKIP_CTS_REPAIR_TIMING = 1
 export MTT_SDC = $(SDC_FILE)
 export MTT_FLOW_SCRIPTS = $(MTT_TOP_DIR)/../scripts
@@ -148,7 +149,7 @@ $(MTT_TOP_RESULTS)/3_3_place_gp.odb: $(PRE_GLOBAL_PLACE_TCL) $(POST_GLOBAL_PLACE
 $(MTT_TOP_RESULTS)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(MTT_PLACE_REPORT)
 $(MTT_TOP_RESULTS)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(MTT_TOP_DIR)/../scripts/clock_leaves.tcl \
 	$(MTT_TOP_DIR)/../scripts/clock_probe.tcl $(MTT_TOP_DIR)/sram_clock.tcl $(MTT_TOP_DIR)/sensor_clock.tcl \
-	$(MTT_TOP_DIR)/clock_tree.tcl $(MTT_TOP_DIR)/hold_at_registers.tcl
+	$(MTT_TOP_DIR)/clock_tree.tcl $(MTT_TOP_DIR)/hold_at_registers.tcl $(MTT_TOP_DIR)/cts.mk
 
 # The kit's RC setup gives M8 and M9 no resistance, and the top's grid runs
 # on them, so the IR analysis in the flow's final report stops (PSM-0021).

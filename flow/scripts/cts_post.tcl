@@ -158,6 +158,31 @@ if {[info exists ::mtt_sensor_gate] && $::mtt_sensor_gate ne ""} {
   source $::env(MTT_TOP_FLOW)/sensor_clock.tcl
 }
 
+# A scan lockup latch that the tree builder hangs on a branch net sees that
+# net's slow edge: on the ninth pass's top a latch on a net of three loads
+# across 72 um read 160.1 ps of clock-pin slew at sign-off (limit 60), and the
+# tenth pass's tree put one on a net of five across 94 um. Each lockup latch
+# whose clock net spans more than 20 um gets a clock buffer of its own beside it.
+if {$top_level} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set lockups_buffered 0
+  # insert_buffer stops with EST-0104 on parasitics older than the moves above
+  estimate_parasitics -placement
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup* [$inst getName]]} { continue }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set box [$clock_net getTermBBox]
+    if {max([$box dx], [$box dy]) <= 20 * $dbu} { continue }
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins [list "[$inst getName]/CLK"] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name lockup_clock_buffer -net_name lockup_clock_net
+    incr lockups_buffered
+  }
+  utl::info FLW 990 "clock tree: $lockups_buffered scan lockup latches on clock nets over 20 um given a buffer of their own"
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup
@@ -195,6 +220,17 @@ proc mtt_setup_repair {} {
 
 if {$top_level} {
   mtt_setup_repair
+  # In shift mode the tester drives the register port's inputs on clk, and the
+  # test clock muxes clock their registers later than the mean of the clk
+  # registers, which the flow's func constraints do not see: the ninth pass
+  # read shift hold -151.7 ps on 163 of them at the slow corner. The flow's
+  # hold repair gives those inputs that much more delay
+  # (MTT_SHIFT_HOLD_EXTRA ps against reg_clk); in func their setup budget is
+  # 6 ns of the 10 ns reg_clk period.
+  if {[info exists ::env(MTT_SHIFT_HOLD_INPUTS)]} {
+    set_input_delay {*}[at_mean_arrival reg_clk] -min -$::env(MTT_SHIFT_HOLD_EXTRA) \
+      [get_ports $::env(MTT_SHIFT_HOLD_INPUTS)]
+  }
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
     utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
@@ -222,6 +258,26 @@ if {$top_level} {
   estimate_parasitics -placement
   if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
     utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
+  }
+  # In shift mode the register port's synchronizers are clocked by clk like
+  # the core side that feeds them, while the func constraints time that
+  # crossing with no hold check; the tenth pass's global route read shift
+  # hold -43.0 ps into them at the fast corner. Each listed pin
+  # (MTT_SHIFT_HOLD_PINS) gets MTT_SHIFT_HOLD_CELLS delay cells ahead of it;
+  # the crossing's bound in func is 1 ns.
+  if {[info exists ::env(MTT_SHIFT_HOLD_PINS)]} {
+    estimate_parasitics -placement
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach pin [get_pins $::env(MTT_SHIFT_HOLD_PINS)] {
+      set pin_name [get_full_name $pin]
+      lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+      for {set k 0} {$k < $::env(MTT_SHIFT_HOLD_CELLS)} {incr k} {
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin_name] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name shift_hold -net_name shift_hold_net
+      }
+      utl::info FLW 991 "clock tree: $::env(MTT_SHIFT_HOLD_CELLS) delay cells ahead of $pin_name"
+    }
   }
 } else {
   repair_timing_helper
