@@ -42,5 +42,11 @@ Placement (``make -f flow/Makefile top-place``, 12 threads) took about 41 minute
 The clock tree step (12 threads, about 9 minutes) repaired setup with ``scan_en`` held low from -62.2 ps (``axi_arvalid``) to -2.4 ps, and to +21.5 ps in its second pass after the slew repair; its hold repair put in 5,277 buffers, then 45 (the ninth pass 6,101 and 6).
 On that first tree, global route (12 threads, 4 minutes) had no overflow (1,576,506 um), and ``scripts/timing_survey.tcl`` on placement parasitics read no func setup or hold miss at either corner (the ninth pass -15.7 ps on one endpoint), and in shift only two hold misses, the register port's ``ready`` and ``ack`` synchronizers fed from the core side (-43.0 and -24.4 ps at the fast corner); the register port's inputs, which missed by up to 151.7 ps at sign-off before, no longer showed.
 That tree had a scan lockup latch on a branch net of five loads across 94 um, as on the ninth pass's latch that read 160.1 ps of clock-pin slew.
-The clock tree step was therefore run again with two more changes in ``flow/scripts/cts_post.tcl``: a clock buffer of its own beside each lockup latch whose clock net spans more than 20 um, and two delay cells ahead of each of the two synchronizer inputs (``MTT_SHIFT_HOLD_PINS`` in ``flow/mtt_top/cts.mk``).
+The clock tree step was therefore run again with two more changes in ``flow/scripts/cts_post.tcl``: a clock buffer of its own beside each lockup latch whose clock net spans more than 20 um (10 latches), and two delay cells ahead of each of the two synchronizer inputs (``MTT_SHIFT_HOLD_PINS`` in ``flow/mtt_top/cts.mk``).
 A first attempt stopped with EST-0104 at the first buffer insertion; the parasitics are now estimated again ahead of it.
+On that second tree a shift survey with ``scan_en`` and ``test_mode`` free (as the routed ECO's survey reads them, so that the clock gates pass clk) also read -58.5 ps on 23 of the register port's read data registers, fed from the core side; OpenSTA passes no edge through a clock gate whose test enable is held at 1, so the first survey had left them untimed, while sign-off times them.
+The detailed route was stopped 5 minutes in, the read data inputs joined the list, and the tree step ran a third time (a mistake in the name lookup cost one more start).
+On the third tree, global route had no overflow (1,587,081 um), and the free shift survey at the fast corner read hold misses only on paths from ``scan_en`` and ``test_mode``, which sign-off holds constant, and from ``clk`` to ``therm_clk``, which it stops at the sensor clock gate in shift.
+The detailed route started at 14 threads.
+
+``flow/mtt_top/config.mk`` now includes ``flow/mtt_top/cts.mk`` and lists it among the tree step's inputs; that edit was made after synthesis, and the file's date was set back to that of the content synthesis had read, so that the flow's date-based stages did not start again from synthesis for a change that only the tree step reads.

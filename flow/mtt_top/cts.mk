@@ -7,7 +7,9 @@
 export MTT_SHIFT_HOLD_INPUTS = reg_req reg_write reg_addr[*] reg_wdata[*]
 export MTT_SHIFT_HOLD_EXTRA = 170
 
-# the register port's synchronizer inputs from the core side, which shift mode
-# times within clk: delay cells ahead of each (flow/scripts/cts_post.tcl)
-export MTT_SHIFT_HOLD_PINS = u_reg_port.u_ready_sync.first_stage*/D u_reg_port.u_ack_sync.first_stage*/D
+# the register port's inputs from the core side (the ready and acknowledge
+# synchronizers and the read data), which shift mode times within clk: delay
+# cells ahead of each (flow/scripts/cts_post.tcl)
+export MTT_SHIFT_HOLD_PINS = u_reg_port.u_ready_sync.first_stage*/D u_reg_port.u_ack_sync.first_stage*/D \
+	u_reg_port.u_host_side.reg_rdata*/D
 export MTT_SHIFT_HOLD_CELLS = 2

@@ -259,10 +259,11 @@ if {$top_level} {
   if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
     utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
   }
-  # In shift mode the register port's synchronizers are clocked by clk like
-  # the core side that feeds them, while the func constraints time that
-  # crossing with no hold check; the tenth pass's global route read shift
-  # hold -43.0 ps into them at the fast corner. Each listed pin
+  # In shift mode the register port's synchronizers and read data registers
+  # are clocked by clk like the core side that feeds them, while the func
+  # constraints time that crossing with no hold check; the tenth pass's
+  # global route read shift hold -43.0 ps into the synchronizers and -58.5 ps
+  # into the read data at the fast corner. Each listed pin
   # (MTT_SHIFT_HOLD_PINS) gets MTT_SHIFT_HOLD_CELLS delay cells ahead of it;
   # the crossing's bound in func is 1 ns.
   if {[info exists ::env(MTT_SHIFT_HOLD_PINS)]} {
@@ -270,9 +271,9 @@ if {$top_level} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach pin [get_pins $::env(MTT_SHIFT_HOLD_PINS)] {
       set pin_name [get_full_name $pin]
-      lassign [[[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
       for {set k 0} {$k < $::env(MTT_SHIFT_HOLD_CELLS)} {incr k} {
-        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin_name] \
+        insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins [list $pin] \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
           -buffer_name shift_hold -net_name shift_hold_net
       }
