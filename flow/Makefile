@@ -125,12 +125,36 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS_TOP) place
 
-# The top is routed, filled and finished. The routed ECO below (top-eco) is
-# not part of the build: it takes longer than a working session, and its
-# settings were last run on an earlier layout.
+# The top is routed, filled and finished, and then the Vt ECO below
+# (top-vt-eco) swaps cells on the routed database and finishes it again. The
+# routed ECO further below (top-eco) is not part of the build: it takes longer
+# than a working session, and its settings were last run at 6761a2a on the
+# eighth pass's layout.
 .PHONY: top-final
 top-final: top-place
 	$(ORFS_TOP) finish
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-vt-eco
+
+# Vt ECO of the routed top on sign-off's own parasitics: sign-off's slack run
+# on the routed database (which may fail there; only its parasitics are
+# read, and their absence stops the ECO), then flow/scripts/vt_eco.tcl swaps
+# the logic cells of the func setup paths under 10 ps at the slow corner to
+# SLVT (same footprints, no wire changes) and takes back any swap that makes
+# a hold path miss; fill, final report and GDS follow. On the tenth pass's
+# route, sign-off read func setup -55.4 ps on the descriptor banks' write data
+# before it, through R-flavour OR3x1 and AOI21x1 cells.
+TOP_VT_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_vt
+.PHONY: top-vt-eco
+top-vt-eco:
+	[ -f $(TOP_RESULTS)/5_2_route_pre_vt.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_vt.odb
+	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
+	  -D odb=$(TOP_RESULTS)/5_2_route_pre_vt.odb --out $(TOP_VT_RUN)
+	for code in SS FF; do test -s $(TOP_VT_RUN)/parasitics/$$code.spef || exit 1; done
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco \
+	  VT_ECO_SOURCE=5_2_route_pre_vt.odb VT_ECO_TARGET=5_2_route.odb VT_ECO_SPEF_DIR=$(TOP_VT_RUN)/parasitics \
+	  VT_ECO_CASE="scan_en 0" VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=0
+	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 
 # routed ECO of the top

@@ -407,3 +407,25 @@ Area is the standard-cell area without SRAMs.
      - 33,507 logic cells
      - 9,001.5
      - ``ninth_pass.rst``
+   * - mtt_top, tenth pass (RTL 0716dd2), global route
+     - e09cc80
+     - Global route
+     - met (placement parasitics)
+     -
+     - met in func
+     - 0
+     -
+     - 50,396 placed
+     - 8,084.3 placed
+     - ``tenth_pass.rst``
+   * - mtt_top, tenth pass, routed, before the Vt ECO
+     - e09cc80
+     - GDS and sign-off (FAIL only on ``levels``: the slice's report predates the RTL change)
+     - -55.4 (output met)
+     - -165.3
+     - -8.6 in func (shift -6.1)
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     - see ``tenth_pass.rst``
+     - 9,463.1
+     - ``tenth_pass.rst``

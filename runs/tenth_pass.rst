@@ -50,3 +50,68 @@ On the third tree, global route had no overflow (1,587,081 um), and the free shi
 The detailed route started at 14 threads.
 
 ``flow/mtt_top/config.mk`` now includes ``flow/mtt_top/cts.mk`` and lists it among the tree step's inputs; that edit was made after synthesis, and the file's date was set back to that of the content synthesis had read, so that the flow's date-based stages did not start again from synthesis for a change that only the tree step reads.
+
+The route and its sign-off
+--------------------------
+
+The detailed route (14 threads) took 2 h 8 min, 27.4 GB at its peak: violations 23,259, 3,693, 2,890, 62, then 5 and 0; fill, the final report and the GDS followed in 4 minutes (the ninth pass 1 h 37 min).
+
+``signoff run signoff/mtt_top.toml -j 11 --record`` on it (e09cc80, 40 minutes; the folder is ``build/signoff/mtt_top.route``) reads SIGNOFF FAIL, 25 checks passed, among them ``routing``, ``drc``, ``lvs``, ``equiv``, ``rtl``, ``crossings``, ``exceptions``, ``macros``, ``ir`` (VDD 0.80%, VSS 1.31%), ``gatesim``, ``bench`` and ``mutants``.
+``levels`` fails: the slice's sign-off report says PASS but predates the change of ``rtl/mtt_sensor_if.sv``, a top file, so the slice's sign-off was run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Listed before the RTL repairs (eighth pass after its ECO)
+     - Ninth pass (no ECO)
+     - Tenth pass, routed, before its Vt ECO
+   * - func setup (slow)
+     - -24.4 ps, 5 endpoints
+     - -96.8 ps, 50
+     - -55.4 ps, 4 (``u_desc_unit.select_miss`` into the descriptor banks' write data), TNS -165.3 ps
+   * - output setup (slow)
+     - -3.5 ps, 1
+     - -17.7 ps, 2
+     - met
+   * - func hold (fast)
+     - -13.3 ps, 12
+     - -15.4 ps, 168
+     - -8.6 ps, 91 (``axi_rdata`` into the AXI reader's beat data)
+   * - shift hold
+     - -58.1 ps, 31 (slow)
+     - -151.7 ps, 163 (slow)
+     - met at the slow corner, -6.1 ps on 53 at the fast (``axi_rdata`` again)
+   * - data slew (limit 0.32 ns)
+     - 0.473 ns, 9 pins
+     - 0.991 ns, 1,784 pins, and 23.44 fF on one pin
+     - 0.394 ns, 78 pins (slow), 0.335 ns on one (typical); no capacitance miss
+   * - port skew, func (limit 50 ps)
+     - 54.1 ps
+     - 82.5 ps
+     - 82.4 ps on 2 of 3,165 (``u_walker.u_fill_station.fill_index[1]``)
+   * - clock-pin slew (limit 60 ps)
+     - met
+     - 160.1 ps, 3 lockup latches
+     - 95.7 ps, 2 pins (``u_reg_port.u_host_side.command_addr[7]`` and ``[9]``)
+   * - flat timing
+     - func setup -86.1 ps, hold -1.9 ps, shift passes
+     - all four fail
+     - func setup -55.4 ps, func hold -6.3 ps, shift passes at both corners
+
+The worst setup path runs from ``select_miss`` through an INVx1 (148 ps of slew into a BUFx5) and three placement buffers of 23 to 28 loads each, to an R-flavour OR3x1 that drives 19.1 fF at 306 ps of slew and an AOI21x1, into the SRAM's ``wd_in``; the flow's estimate had it met.
+The slew pins lie mostly on the AXI reader's beat data registers' outputs and their inverters, long single-load nets of the walker.
+The late port register ``fill_index[1]`` and the two command registers with slow clock pins hang on branch nets of the tree, the kind that the lockup latches' buffers now cover; the clock tree step does not yet give registers such a buffer.
+
+Own scripts on this route:
+
+- ``scripts/scan_shift.sh``: passes, 16 chains, holding all 28,466 scan flops of the netlists (28,476 registers, 10 of them the reset synchronizers' flops).
+- ``scripts/four_state.sh``: passes, control outputs known for 399 cycles after reset.
+- ``make -f flow/Makefile top-final-check``: floorplan and scan checks pass.
+
+The Vt ECO
+----------
+
+``top-vt-eco`` (``flow/Makefile``, ``flow/scripts/vt_eco.tcl``) runs sign-off's ``slack`` on the routed database for its parasitics (``build/signoff/mtt_top.pre_vt``), then swaps to SLVT the logic cells on each func setup path under 10 ps at the slow corner, with ``scan_en`` held low for the judgement, and takes back any swap that makes a fast-corner hold path miss (judged with ``scan_en`` free); flops and clock cells keep their masters, so the scan paths do not change, and SLVT twins have the same footprints, so no wire changes.
+On this route it read setup -55.4 ps before, exactly sign-off's figure, swapped 13 cells in one round and read +3.7 ps after, with hold at -8.0 ps as before and no swap taken back (``5_2_vt_eco.log``, ``5_2_vt_swaps.txt``).
+Fill, the final report and the GDS followed; ``top-final`` now ends with this stage.

@@ -13,6 +13,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 # ECO_SOURCE names another routed database in the results (the slice's
 # second ECO starts from the first one's result).
 load_design [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_2_route_pre_eco.odb"}] 5_1_grt.sdc
+source $eco_script_dir/eco_procs.tcl
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -97,20 +98,6 @@ if {[info exists ::env(ECO_SPEF_DIR)]} {
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 10.0}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 6.0}]
 
-proc slvt_twin {master} {
-  set name [$master getName]
-  if {![regsub {_ASAP7_75t_[RL]$} $name {_ASAP7_75t_SL} twin]} {
-    return NULL
-  }
-  return [[ord::get_db] findMaster $twin]
-}
-
-proc pin_instance {pin} {
-  set name [get_full_name $pin]
-  set slash [string last / $name]
-  return [expr {$slash < 0 ? "" : [string range $name 0 [expr {$slash - 1}]]}]
-}
-
 # With ECO_SETUP_CASE (port and value pairs), setup is judged and repaired
 # with those ports held, as sign-off's func mode holds them: the flow's
 # constraints leave scan_en free so that shift paths get hold repair, which
@@ -144,23 +131,6 @@ proc setup_miss_count {} {
     -endpoint_path_count 1 -slack_max 0]]
   setup_case 0
   return $count
-}
-
-proc worst {kind corner} {
-  set path_ends [find_timing_paths -path_delay $kind -corner $corner -sort_by_slack -group_path_count 1]
-  if {[llength $path_ends] == 0} {
-    return 1e9
-  }
-  return [expr {[[lindex $path_ends 0] slack] * 1e12}]
-}
-
-proc hold_misses {margin} {
-  set names {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
-    lappend names [get_full_name [$path_end pin]]
-  }
-  return [lsort -unique $names]
 }
 
 # With ECO_JUDGE_ONLY, the database (ECO_SOURCE) is only read, the way

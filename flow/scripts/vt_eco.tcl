@@ -1,0 +1,94 @@
+# Vt ECO of the top's routed database on sign-off's own parasitics
+# (VT_ECO_SPEF_DIR/SS.spef and FF.spef): the logic cells on each func setup
+# path under VT_ECO_SETUP_MARGIN ps at the slow corner go to their SLVT twins,
+# which have the same footprint and pins, so no wire changes. Flops and clock
+# cells keep their masters, so the scan paths do not change. A swap on a path
+# that then misses hold at the fast corner (VT_ECO_HOLD_MARGIN ps, judged with
+# scan_en free, as the flow's constraints leave it) goes back. Setup is judged
+# with the ports of VT_ECO_CASE (port and value pairs) held, as sign-off's func
+# mode holds them. Reads VT_ECO_SOURCE and writes VT_ECO_TARGET in the results,
+# with the swaps listed in 5_2_vt_swaps.txt.
+set eco_script_dir [file dirname [file normalize [info script]]]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(VT_ECO_SOURCE) 5_1_grt.sdc
+source $eco_script_dir/eco_procs.tcl
+set_propagated_clock [all_clocks]
+foreach {corner code} {slow SS fast FF} {
+  read_spef -corner $corner $::env(VT_ECO_SPEF_DIR)/$code.spef
+}
+set db [ord::get_db]
+set block [ord::get_db_block]
+set setup_margin $::env(VT_ECO_SETUP_MARGIN)
+set hold_margin $::env(VT_ECO_HOLD_MARGIN)
+
+proc hold_case {on} {
+  foreach {port value} $::env(VT_ECO_CASE) {
+    if {$on} { set_case_analysis $value [get_ports $port] } else { unset_case_analysis [get_ports $port] }
+  }
+}
+
+proc swappable {master} {
+  set name [$master getName]
+  return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|DLL|DHL|ICG|BUFx12|ASYNC)} $name]}]
+}
+
+set hold_before [hold_misses $hold_margin]
+hold_case 1
+utl::info FLW 992 [format "Vt ECO: before, setup %.1f ps slow; hold %.1f ps fast, %d endpoints under %s ps" \
+  [worst max slow] [worst min fast] [llength $hold_before] $hold_margin]
+set original {}
+set taken_back 0
+for {set round 0} {$round < 20} {incr round} {
+  set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
+    -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e-12}]]
+  if {[llength $path_ends] == 0} { break }
+  set round_swaps {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set name [pin_instance $pin]
+      if {$name eq "" || [dict exists $round_swaps $name]} { continue }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { continue }
+      set master [$inst getMaster]
+      if {![swappable $master]} { continue }
+      set twin [slvt_twin $master]
+      if {$twin eq "NULL"} { continue }
+      dict set round_swaps $name [$master getName]
+      $inst swapMaster $twin
+    }
+  }
+  if {[dict size $round_swaps] == 0} { break }
+  hold_case 0
+  foreach endpoint [hold_misses $hold_margin] {
+    if {[lsearch -exact -sorted $hold_before $endpoint] >= 0} { continue }
+    set to [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -to $to -group_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set name [pin_instance $pin]
+        if {[dict exists $round_swaps $name]} {
+          [$block findInst $name] swapMaster [$db findMaster [dict get $round_swaps $name]]
+          dict unset round_swaps $name
+          incr taken_back
+        }
+      }
+    }
+  }
+  hold_case 1
+  dict for {name master} $round_swaps {
+    if {![dict exists $original $name]} { dict set original $name $master }
+  }
+  utl::info FLW 993 [format "Vt ECO: round %d, %d cells to SLVT, %d taken back so far, setup %.1f ps" \
+    $round [dict size $round_swaps] $taken_back [worst max slow]]
+  if {[dict size $round_swaps] == 0} { break }
+}
+set setup_after [worst max slow]
+hold_case 0
+utl::info FLW 994 [format "Vt ECO: %d cells to SLVT, %d taken back; setup %.1f ps slow (func), hold %.1f ps fast" \
+  [dict size $original] $taken_back $setup_after [worst min fast]]
+
+set channel [open $::env(RESULTS_DIR)/5_2_vt_swaps.txt w]
+dict for {name master} $original {
+  puts $channel "$name $master [[[$block findInst $name] getMaster] getName]"
+}
+close $channel
+orfs_write_db $::env(RESULTS_DIR)/$::env(VT_ECO_TARGET)

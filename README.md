@@ -14,8 +14,10 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
-A tenth pass is under way. Its RTL makes the sensor interface's alarm register a scan flop with a synchronous clear again; a `clk` register that falls after 16 cycles of a core reset and rises once the sensor-domain reset has ended gates `therm_alarm`, so the port stays known at power-up (four-state simulation passes on the synthesized top; bench 16 of 16). `scripts/scan_shift.sh` now fails when a register other than a reset synchronizer flop is not a scan flop, or when the chains hold fewer flops than the netlists' scan flops: it fails on the ninth pass's top netlist, on the alarm register. The top's flow now buffers `test_mode`'s net, keeps nets to 32 loads, aims slew repair 40% below the limits, and repairs setup with `scan_en` held low, from measurements of the ninth pass's layout on sign-off's parasitics (`flow/mtt_top/estimates.tcl`, `flow/mtt_top/config.mk`).
-Until the tenth pass's top is laid out and signed off, the top's figures below are the ninth pass's, on the RTL before this change.
+The tenth pass (`runs/tenth_pass.rst`) changed the sensor interface's RTL (0716dd2): the alarm register is a scan flop again, and a `clk` register that falls after 16 cycles of a core reset and rises once the sensor-domain reset has ended gates `therm_alarm`, so the port is known at power-up (bench 16 of 16, four-state simulation passes). `scripts/scan_shift.sh` now fails when a register other than a reset synchronizer flop is not a scan flop (it fails on the ninth pass's netlist, on the alarm register), or when the chains hold fewer flops than the netlists' scan flops.
+The top was laid out again from synthesis with a flow whose repairs follow measurements of the ninth pass's layout on sign-off's parasitics: nets kept to 32 loads, slew repair 40% below the limits, `test_mode`'s net buffered, setup repaired with `scan_en` low, shift hold delay for the register port's inputs and core-side crossings, and a clock buffer beside each lockup latch on a long clock net (0716dd2, bc96fcb, e09cc80). It routed to 0 violations in 2 h 8 min at 14 threads.
+Sign-off on that route (`build/signoff/mtt_top.route`, e09cc80) reads SIGNOFF FAIL, 25 checks passed: `levels` fails only because the slice's sign-off report predates the RTL change (the slice's RTL and layout are unchanged), and `slack` (func setup -55.4 ps on 4 endpoints into the descriptor banks' write data; func hold -8.6 ps on 91, shift hold -6.1 ps on 53, both on `axi_rdata` into the AXI reader), `clocks` (port skew 82.4 ps on `u_walker.u_fill_station.fill_index[1]`; clock-pin slew 95.7 ps at typical on 2 of the register port's command registers) and `electrical` (slew 0.394 ns on 78 pins, no capacitance miss) are open. Flat timing passes in shift at both corners and fails in func (setup -55.4 ps slow, hold -6.3 ps fast).
+`make -f flow/Makefile top-final` now ends with a Vt ECO on sign-off's parasitics of the route (`top-vt-eco`, `flow/scripts/vt_eco.tcl`): 13 logic cells to SLVT, no wire changed, func setup +3.7 ps in its own reading of sign-off's parasitics. Sign-off of that final layout, and of the slice again for `levels`, are the next figures.
 
 The top's RTL was repaired at 952397a (failed fills, faults parked on a failed fill, the port handshakes and `therm_alarm` at a core reset, and the sensor interface in test mode), with a bench test for each repair that fails on the RTL before it.
 The ninth pass (`runs/ninth_pass.rst`) built both levels again from an empty `build/` on that RTL, after the machine that held the eighth pass's databases was replaced.
@@ -76,6 +78,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 Done:
 
 - Ninth pass (`runs/ninth_pass.rst`): five repairs of the top's RTL (952397a), each with a bench test that fails on the RTL before it (`fill_retry`, `fill_status`, `fill_faults`, `reset_ports`, `therm_reset`, `sensor_stop`); the protocol models follow the new miss control (c469b46); the interface and integration notes state the behaviour that now holds and close ten open points of the specification (eb13cea); the slice built again from an empty `build/` signs off with the seventh pass's figures.
+- Tenth pass (`runs/tenth_pass.rst`): the alarm register a scan flop again, with `therm_alarm` gated by a `clk` register for power-up (bench, four-state); `scripts/scan_shift.sh` fails on any register outside the reset synchronizers that is not a scan flop, and on chains that hold fewer flops than the netlists (two new own cases); the top's flow repairs on estimates measured against sign-off's extraction of the ninth pass (fanout 32, slew margin 40%, `test_mode` buffered, setup repaired with `scan_en` low, shift hold delay for the register port, a clock buffer for each lockup latch on a long clock net).
 - RTL of slice and top, frozen at 5b77a8b, with its specification, plan, review table, sensor views and protocol models.
 - Testbench: twelve runs pass at both levels, among them a core reset while a fill writes into a slice; mutants and coverage in CI (slice 100% of lines, 99.1% of branches).
 - Slice: every macro address is selected from registered state; the slice is routed to GDS five times and run through the full sign-off, with every miss listed in `signoff/pending`.
@@ -111,6 +114,8 @@ Open:
 Known weaknesses:
 
 - The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 (5 as well before the ninth pass's bench tests). The bars are met. Port logs of every bench run matched the unmutated design for each of them, and by reasoning (no formal proof was run) 24 and top 3 change nothing at the ports, 94 and top 5 change only which extent banks the split reads ahead, 97 changes only how long a fill waits behind faulted requests (449 against 509 cycles for a 256-extent fill), 98 shows only after a slice reset of one cycle, which the 32-cycle reset rule forbids, and 106 shows only in a bench of the slice alone, which the project does not have.
+- The tenth pass's `flow/mtt_top/config.mk` had its date set back after an edit that only the clock tree step reads (the include of `flow/mtt_top/cts.mk`), so that the date-based stages did not start again from synthesis; `make` from an empty `build/` runs every stage from the committed files.
+- The top's shift hold delays (`MTT_SHIFT_HOLD_PINS`, `MTT_SHIFT_HOLD_EXTRA`) are fixed lists and amounts taken from the ninth and tenth passes' surveys, not a repair in shift mode: the flow repairs hold in func only.
 - The ninth pass's top was placed and its clock tree and global route built at 12 threads and routed at 14, where `make`'s default is 8, so `make` from an empty `build/` at the defaults would not repeat it exactly; the slice's stages ran at the default 8 and repeated the seventh pass's slice exactly.
 - The routed ECO's estimates of the nets it makes are placement estimates: probes on the seventh pass's ECO read no slew miss where sign-off read 73 pins after the route (repeaters at the sensor keep-out's edge, `runs/eighth_pass.rst`).
 - The flow's stage dependencies go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it.
