@@ -34,3 +34,54 @@ proc hold_misses {margin} {
   }
   return [lsort -unique $names]
 }
+
+# Swaps to SLVT every cell on the given paths that KEEP accepts (a procedure
+# of one master), and returns the swaps as a dict of instance name to its
+# master before.
+proc swap_paths_to_slvt {path_ends keep} {
+  set block [ord::get_db_block]
+  set swaps {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set name [pin_instance $pin]
+      if {$name eq "" || [dict exists $swaps $name]} { continue }
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} { continue }
+      set master [$inst getMaster]
+      if {[$master isBlock] || ![$keep $master]} { continue }
+      set twin [slvt_twin $master]
+      if {$twin eq "NULL"} { continue }
+      dict set swaps $name [$master getName]
+      $inst swapMaster $twin
+    }
+  }
+  return $swaps
+}
+
+# every cell that is not a hardened block
+proc any_cell {master} {
+  return 1
+}
+
+# Takes back each swap of SWAPS (instance name to master before) on a fast
+# hold path to an endpoint that misses under MARGIN ps and was not in BEFORE
+# (a sorted list). Returns the swaps left and the count taken back.
+proc take_back_hold {swaps margin before} {
+  set block [ord::get_db_block]
+  set taken 0
+  foreach endpoint [hold_misses $margin] {
+    if {[lsearch -exact -sorted $before $endpoint] >= 0} { continue }
+    set to [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
+    foreach path_end [find_timing_paths -path_delay min -corner fast -to $to -group_path_count 1] {
+      foreach pin [[$path_end path] pins] {
+        set name [pin_instance $pin]
+        if {[dict exists $swaps $name]} {
+          [$block findInst $name] swapMaster [[ord::get_db] findMaster [dict get $swaps $name]]
+          dict unset swaps $name
+          incr taken
+        }
+      }
+    }
+  }
+  return [list $swaps $taken]
+}

@@ -853,41 +853,12 @@ for {set round 0} {$round < 20} {incr round} {
   if {[llength $path_ends] == 0} { break }
 
   # every cell on each failing path, the launching flop included
-  set round_swaps {}
-  foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      set name [pin_instance $pin]
-      if {$name eq "" || [dict exists $round_swaps $name]} { continue }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { continue }
-      set master [$inst getMaster]
-      if {[$master isBlock]} { continue }
-      set twin [slvt_twin $master]
-      if {$twin eq "NULL"} { continue }
-      dict set round_swaps [$inst getName] [$master getName]
-      $inst swapMaster $twin
-    }
-  }
+  set round_swaps [swap_paths_to_slvt $path_ends any_cell]
   if {[dict size $round_swaps] == 0} { break }
 
   # swaps on paths that now miss hold go back
-  set new_misses {}
-  foreach name [hold_misses $hold_margin] {
-    if {[lsearch -exact -sorted $hold_before $name] < 0} { lappend new_misses $name }
-  }
-  foreach endpoint $new_misses {
-    set to [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
-    foreach path_end [find_timing_paths -path_delay min -corner fast -to $to -group_path_count 1] {
-      foreach pin [[$path_end path] pins] {
-        set name [pin_instance $pin]
-        if {[dict exists $round_swaps $name]} {
-          [$block findInst $name] swapMaster [$db findMaster [dict get $round_swaps $name]]
-          dict unset round_swaps $name
-          incr taken_back
-        }
-      }
-    }
-  }
+  lassign [take_back_hold $round_swaps $hold_margin $hold_before] round_swaps taken
+  incr taken_back $taken
   incr swapped [dict size $round_swaps]
   utl::info FLW 991 [format "Vt ECO: round %d, %d cells to SLVT, %d taken back, setup %.1f ps" \
     $round [dict size $round_swaps] $taken_back [worst max slow]]

@@ -27,9 +27,9 @@ proc hold_case {on} {
   }
 }
 
+# logic cells only: flops, latches, clock gates and clock buffers keep their masters
 proc swappable {master} {
-  set name [$master getName]
-  return [expr {![$master isBlock] && ![regexp {^(SDF|DFF|DLL|DHL|ICG|BUFx12|ASYNC)} $name]}]
+  return [expr {![regexp {^(SDF|DFF|DLL|DHL|ICG|BUFx12|ASYNC)} [$master getName]]}]
 }
 
 set hold_before [hold_misses $hold_margin]
@@ -42,37 +42,11 @@ for {set round 0} {$round < 20} {incr round} {
   set path_ends [find_timing_paths -path_delay max -corner slow -group_path_count 2000 \
     -endpoint_path_count 1 -slack_max [expr {$setup_margin * 1e-12}]]
   if {[llength $path_ends] == 0} { break }
-  set round_swaps {}
-  foreach path_end $path_ends {
-    foreach pin [[$path_end path] pins] {
-      set name [pin_instance $pin]
-      if {$name eq "" || [dict exists $round_swaps $name]} { continue }
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { continue }
-      set master [$inst getMaster]
-      if {![swappable $master]} { continue }
-      set twin [slvt_twin $master]
-      if {$twin eq "NULL"} { continue }
-      dict set round_swaps $name [$master getName]
-      $inst swapMaster $twin
-    }
-  }
+  set round_swaps [swap_paths_to_slvt $path_ends swappable]
   if {[dict size $round_swaps] == 0} { break }
   hold_case 0
-  foreach endpoint [hold_misses $hold_margin] {
-    if {[lsearch -exact -sorted $hold_before $endpoint] >= 0} { continue }
-    set to [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
-    foreach path_end [find_timing_paths -path_delay min -corner fast -to $to -group_path_count 1] {
-      foreach pin [[$path_end path] pins] {
-        set name [pin_instance $pin]
-        if {[dict exists $round_swaps $name]} {
-          [$block findInst $name] swapMaster [$db findMaster [dict get $round_swaps $name]]
-          dict unset round_swaps $name
-          incr taken_back
-        }
-      }
-    }
-  }
+  lassign [take_back_hold $round_swaps $hold_margin $hold_before] round_swaps taken
+  incr taken_back $taken
   hold_case 1
   dict for {name master} $round_swaps {
     if {![dict exists $original $name]} { dict set original $name $master }
