@@ -181,6 +181,50 @@ if {$top_level} {
     incr lockups_buffered
   }
   utl::info FLW 990 "clock tree: $lockups_buffered scan lockup latches on clock nets over 20 um given a buffer of their own"
+
+  # Registers on branch nets see those nets' slow edges too: the tenth pass's
+  # route read 95.7 ps of clock-pin slew at the typical corner on two of the
+  # register port's command registers on a branch net of the tree. The
+  # registers of each clock net that also drives clock buffers or gates and
+  # spans more than 20 um get a leaf buffer of their own at their centre
+  # (clock_leaves.tcl), one for each register where they spread over more
+  # than 25 um.
+  proc drives_tree {net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { continue }
+      set inst [$iterm getInst]
+      if {[string match clkload* [$inst getName]]} { continue }
+      set master [$inst getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} { return 1 }
+    }
+    return 0
+  }
+  set branch_leaves 0
+  set branch_registers 0
+  foreach clock_net [$block getNets] {
+    if {[$clock_net getSigType] ne "CLOCK" || ![drives_tree $clock_net]} { continue }
+    set box [$clock_net getTermBBox]
+    if {max([$box dx], [$box dy]) <= 20 * $dbu} { continue }
+    set sinks {}
+    foreach iterm [$clock_net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]
+          || [string match scan_lockup* [$inst getName]] || [[$iterm getMTerm] getName] ne "CLK"} { continue }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+    if {[llength $sinks] == 0} { continue }
+    lassign [span_of $sinks] width height
+    set groups [expr {max($width, $height) <= 25 * $dbu ? [list $sinks] : [lmap sink $sinks { list $sink }]}]
+    foreach group $groups {
+      leaf_buffer $block $clock_buffer $clock_net $group "branch_clock_leaf_$branch_leaves"
+      incr branch_leaves
+    }
+    incr branch_registers [llength $sinks]
+    utl::info FLW 993 "clock tree: [llength $sinks] registers on branch net [$clock_net getName] given [llength $groups] leaf buffers"
+  }
+  utl::info FLW 994 "clock tree: $branch_registers registers on branch nets over 20 um given $branch_leaves leaf buffers"
 }
 
 detailed_placement
@@ -231,6 +275,12 @@ if {$top_level} {
     set_input_delay {*}[at_mean_arrival reg_clk] -min -$::env(MTT_SHIFT_HOLD_EXTRA) \
       [get_ports $::env(MTT_SHIFT_HOLD_INPUTS)]
   }
+  # inputs whose hold reads worse at sign-off than in the flow's estimate
+  # (MTT_HOLD_EXTRA_INPUTS, MTT_HOLD_EXTRA ps more against clk)
+  if {[info exists ::env(MTT_HOLD_EXTRA_INPUTS)]} {
+    set_input_delay {*}[at_mean_arrival clk] -min -$::env(MTT_HOLD_EXTRA) \
+      [get_ports $::env(MTT_HOLD_EXTRA_INPUTS)]
+  }
   unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
   if {[catch {repair_timing_helper -hold -max_buffer_percent 15} message]} {
     utl::warn FLW 971 "clock tree: hold repair stopped at the buffer limit ($message)"
@@ -249,7 +299,9 @@ if {$top_level} {
   set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 20}]
   set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 20}]
   set_dont_use $hold_cells
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  # nets longer than MTT_MAX_WIRE_LENGTH um get repeaters as well
+  set length_limit [expr {[info exists ::env(MTT_MAX_WIRE_LENGTH)] ? [list -max_wire_length $::env(MTT_MAX_WIRE_LENGTH)] : {}}]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin {*}$length_limit
   unset_dont_use $hold_cells
   detailed_placement
   estimate_parasitics -placement
