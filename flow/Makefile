@@ -141,9 +141,11 @@ top-final: top-place
 # read, and their absence stops the ECO), then flow/scripts/vt_eco.tcl swaps
 # the logic cells of the func setup paths under 10 ps at the slow corner to
 # SLVT (same footprints, no wire changes) and takes back any swap that makes
-# a hold path miss; fill, final report and GDS follow. On the tenth pass's
-# route, sign-off read func setup -55.4 ps on the descriptor banks' write data
-# before it, through R-flavour OR3x1 and AOI21x1 cells.
+# a hold path miss, then the logic cells of the hold paths under 3 ps at the
+# fast corner to RVT, taking back any swap on a setup path under 10 ps; fill,
+# final report and GDS follow. On the tenth pass's route, sign-off read func
+# setup -55.4 ps on the descriptor banks' write data before it, through
+# R-flavour OR3x1 and AOI21x1 cells, and hold -8.6 ps on axi_rdata.
 TOP_VT_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_vt
 .PHONY: top-vt-eco
 top-vt-eco:
@@ -153,7 +155,7 @@ top-vt-eco:
 	for code in SS FF; do test -s $(TOP_VT_RUN)/parasitics/$$code.spef || exit 1; done
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco \
 	  VT_ECO_SOURCE=5_2_route_pre_vt.odb VT_ECO_TARGET=5_2_route.odb VT_ECO_SPEF_DIR=$(TOP_VT_RUN)/parasitics \
-	  VT_ECO_CASE="scan_en 0" VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=0
+	  VT_ECO_CASE="scan_en 0" VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=0 VT_ECO_HOLD_TARGET=3
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 

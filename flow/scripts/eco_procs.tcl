@@ -10,6 +10,15 @@ proc slvt_twin {master} {
   return [[ord::get_db] findMaster $twin]
 }
 
+# the RVT cell of the same footprint, or NULL
+proc rvt_twin {master} {
+  set name [$master getName]
+  if {![regsub {_ASAP7_75t_(L|SL)$} $name {_ASAP7_75t_R} twin]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $twin]
+}
+
 proc pin_instance {pin} {
   set name [get_full_name $pin]
   set slash [string last / $name]
@@ -25,20 +34,31 @@ proc worst {kind corner} {
   return [expr {[[lindex $path_ends 0] slack] * 1e12}]
 }
 
-# endpoints under the margin (ps) for hold at the fast corner
-proc hold_misses {margin} {
+# endpoints under the margin (ps) of one kind (max or min) at one corner
+proc misses {kind corner margin} {
   set names {}
-  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 10000 \
+  foreach path_end [find_timing_paths -path_delay $kind -corner $corner -group_path_count 10000 \
     -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
     lappend names [get_full_name [$path_end pin]]
   }
   return [lsort -unique $names]
 }
 
-# Swaps to SLVT every cell on the given paths that KEEP accepts (a procedure
-# of one master), and returns the swaps as a dict of instance name to its
-# master before.
-proc swap_paths_to_slvt {path_ends keep} {
+# endpoints under the margin (ps) for hold at the fast corner
+proc hold_misses {margin} {
+  return [misses min fast $margin]
+}
+
+# endpoints under the margin (ps) for setup at the slow corner
+proc setup_misses {margin} {
+  return [misses max slow $margin]
+}
+
+# Swaps every cell on the given paths that KEEP accepts (a procedure of one
+# master) to the master that TWIN (a procedure of one master) gives, and
+# returns the swaps as a dict of instance name to its master before. With
+# DATA_ONLY, cells that drive a clock net are left as they are.
+proc swap_paths {path_ends keep {twin slvt_twin} {data_only 0}} {
   set block [ord::get_db_block]
   set swaps {}
   foreach path_end $path_ends {
@@ -49,13 +69,27 @@ proc swap_paths_to_slvt {path_ends keep} {
       if {$inst eq "NULL"} { continue }
       set master [$inst getMaster]
       if {[$master isBlock] || ![$keep $master]} { continue }
-      set twin [slvt_twin $master]
-      if {$twin eq "NULL"} { continue }
+      if {$data_only && [drives_clock $inst]} { continue }
+      set other [$twin $master]
+      if {$other eq "NULL"} { continue }
       dict set swaps $name [$master getName]
-      $inst swapMaster $twin
+      $inst swapMaster $other
     }
   }
   return $swaps
+}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc swap_paths_to_slvt {path_ends keep} {
+  return [swap_paths $path_ends $keep slvt_twin]
 }
 
 # every cell that is not a hardened block
@@ -63,16 +97,15 @@ proc any_cell {master} {
   return 1
 }
 
-# Takes back each swap of SWAPS (instance name to master before) on a fast
-# hold path to an endpoint that misses under MARGIN ps and was not in BEFORE
-# (a sorted list). Returns the swaps left and the count taken back.
-proc take_back_hold {swaps margin before} {
+# Takes back each swap of SWAPS (instance name to master before) on the
+# worst path of one kind (max or min) at one corner to each of ENDPOINTS.
+# Returns the swaps left and the count taken back.
+proc take_back_on {swaps endpoints kind corner} {
   set block [ord::get_db_block]
   set taken 0
-  foreach endpoint [hold_misses $margin] {
-    if {[lsearch -exact -sorted $before $endpoint] >= 0} { continue }
+  foreach endpoint $endpoints {
     set to [expr {[string first / $endpoint] < 0 ? [get_ports $endpoint] : [get_pins $endpoint]}]
-    foreach path_end [find_timing_paths -path_delay min -corner fast -to $to -group_path_count 1] {
+    foreach path_end [find_timing_paths -path_delay $kind -corner $corner -to $to -group_path_count 1] {
       foreach pin [[$path_end path] pins] {
         set name [pin_instance $pin]
         if {[dict exists $swaps $name]} {
@@ -84,4 +117,20 @@ proc take_back_hold {swaps margin before} {
     }
   }
   return [list $swaps $taken]
+}
+
+# Takes back each swap of SWAPS on a fast hold path to an endpoint that misses
+# under MARGIN ps and was not in BEFORE (a sorted list).
+proc take_back_hold {swaps margin before} {
+  set endpoints {}
+  foreach endpoint [hold_misses $margin] {
+    if {[lsearch -exact -sorted $before $endpoint] < 0} { lappend endpoints $endpoint }
+  }
+  return [take_back_on $swaps $endpoints min fast]
+}
+
+# Takes back each swap of SWAPS on a slow setup path to an endpoint under
+# MARGIN ps.
+proc take_back_setup {swaps margin} {
+  return [take_back_on $swaps [setup_misses $margin] max slow]
 }

@@ -6,8 +6,9 @@
 # that then misses hold at the fast corner (VT_ECO_HOLD_MARGIN ps, judged with
 # scan_en free, as the flow's constraints leave it) goes back. Setup is judged
 # with the ports of VT_ECO_CASE (port and value pairs) held, as sign-off's func
-# mode holds them. Reads VT_ECO_SOURCE and writes VT_ECO_TARGET in the results,
-# with the swaps listed in 5_2_vt_swaps.txt.
+# mode holds them. With VT_ECO_HOLD_TARGET, the hold paths under it then get
+# RVT cells (below). Reads VT_ECO_SOURCE and writes VT_ECO_TARGET in the
+# results, with the swaps listed in 5_2_vt_swaps.txt.
 set eco_script_dir [file dirname [file normalize [info script]]]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(VT_ECO_SOURCE) 5_1_grt.sdc
@@ -60,8 +61,59 @@ hold_case 0
 utl::info FLW 994 [format "Vt ECO: %d cells to SLVT, %d taken back; setup %.1f ps slow (func), hold %.1f ps fast" \
   [dict size $original] $taken_back $setup_after [worst min fast]]
 
+# hold
+# With VT_ECO_HOLD_TARGET (ps), the logic cells on each fast-corner hold path
+# under it (scan_en free, so that shift paths count too), other than those
+# that drive a clock net, go to their RVT twins, the slowest flavour, again
+# with no wire change. A swap on a slow-corner setup path under
+# VT_ECO_SETUP_MARGIN ps (scan_en held as above) goes back. A cell that the
+# setup rounds swapped keeps its first master in the list.
+set hold_swaps {}
+if {[info exists ::env(VT_ECO_HOLD_TARGET)]} {
+  set hold_target $::env(VT_ECO_HOLD_TARGET)
+  set refused {}
+  for {set round 0} {$round < 10} {incr round} {
+    set path_ends [find_timing_paths -path_delay min -corner fast -group_path_count 5000 \
+      -endpoint_path_count 1 -slack_max [expr {$hold_target * 1e-12}]]
+    if {[llength $path_ends] == 0} { break }
+    set round_swaps [swap_paths $path_ends swappable rvt_twin 1]
+    # a cell taken back once stays as it is
+    dict for {name master} $round_swaps {
+      if {[dict exists $refused $name]} {
+        [$block findInst $name] swapMaster [$db findMaster $master]
+        dict unset round_swaps $name
+      }
+    }
+    if {[dict size $round_swaps] == 0} { break }
+    hold_case 1
+    set tried $round_swaps
+    lassign [take_back_setup $round_swaps $setup_margin] round_swaps taken
+    hold_case 0
+    dict for {name master} $tried {
+      if {![dict exists $round_swaps $name]} { dict set refused $name 1 }
+    }
+    dict for {name master} $round_swaps {
+      if {![dict exists $hold_swaps $name]} { dict set hold_swaps $name $master }
+    }
+    utl::info FLW 995 [format "Vt ECO: hold round %d, %d cells to RVT, %d taken back, hold %.1f ps fast" \
+      $round [dict size $round_swaps] $taken [worst min fast]]
+    if {[dict size $round_swaps] == 0} { break }
+  }
+  dict for {name master} $hold_swaps {
+    if {[dict exists $original $name]} {
+      dict set hold_swaps $name [dict get $original $name]
+      dict unset original $name
+    }
+  }
+  hold_case 1
+  set setup_after [worst max slow]
+  hold_case 0
+  utl::info FLW 996 [format "Vt ECO: %d cells to RVT for hold; setup %.1f ps slow (func), hold %.1f ps fast" \
+    [dict size $hold_swaps] $setup_after [worst min fast]]
+}
+
 set channel [open $::env(RESULTS_DIR)/5_2_vt_swaps.txt w]
-dict for {name master} $original {
+dict for {name master} [dict merge $original $hold_swaps] {
   puts $channel "$name $master [[[$block findInst $name] getMaster] getName]"
 }
 close $channel
