@@ -93,8 +93,17 @@ $(SLICE_LEF): $(SLICE_VIEWS)/mtt_slice_slow.lib
 
 SLICE_VIEW_FILES = $(SLICE_LEF) $(foreach corner,slow typical fast,$(SLICE_VIEWS)/mtt_slice_$(corner).lib)
 
-.PHONY: slice-views
-slice-views: $(SLICE_VIEW_FILES)
+# The views' source is the slice's latest database, which the stages before
+# them may write in the same make run, while make reads a rule's
+# prerequisites when it starts: run as one command from an empty build/,
+# 'slice-final slice-eco slice-eco-repair slice-views' wrote the views from
+# the placed slice (3_place.odb, ideal clock, no routing). So the views are
+# made by a make of their own, which reads the databases as they then are.
+.PHONY: slice-views slice-view-files
+slice-views:
+	$(MAKE) -f $(FLOW_DIR)/Makefile slice-view-files
+
+slice-view-files: $(SLICE_VIEW_FILES)
 
 .PHONY: slice-place-image
 slice-place-image: slice-place
@@ -116,7 +125,7 @@ ORFS_TOP = $(MAKE) -C $(FLOW_HOME) \
 TOP_RESULTS = $(FLOW_BUILD)/mtt_top/results/asap7/mtt_top/base
 
 .PHONY: top-synth top-floorplan top-place top-place-image
-top-synth: $(SLICE_VIEW_FILES)
+top-synth: slice-views
 	$(ORFS_TOP) synth
 
 top-floorplan: top-synth
