@@ -17,7 +17,6 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 The tenth pass (`runs/tenth_pass.rst`) changed the sensor interface's RTL (0716dd2): the alarm register is a scan flop again, and a `clk` register that falls after 16 cycles of a core reset and rises once the sensor-domain reset has ended gates `therm_alarm`, so the port is known at power-up (bench 16 of 16, four-state simulation passes). `scripts/scan_shift.sh` now fails when a register other than a reset synchronizer flop is not a scan flop (it fails on the ninth pass's netlist, on the alarm register), or when the chains hold fewer flops than the netlists' scan flops.
 The top was laid out again from synthesis with a flow whose repairs follow measurements of the ninth pass's layout on sign-off's parasitics: nets kept to 32 loads, slew repair 40% below the limits, `test_mode`'s net buffered, setup repaired with `scan_en` low, shift hold delay for the register port's inputs and core-side crossings, and a clock buffer beside each lockup latch on a long clock net (0716dd2, bc96fcb, e09cc80). It routed to 0 violations in 2 h 8 min at 14 threads.
 Sign-off on that route (`build/signoff/mtt_top.route`, e09cc80) reads SIGNOFF FAIL, 25 checks passed: `levels` fails only because the slice's sign-off report predates the RTL change (the slice's RTL and layout are unchanged), and `slack` (func setup -55.4 ps on 4 endpoints into the descriptor banks' write data; func hold -8.6 ps on 91, shift hold -6.1 ps on 53, both on `axi_rdata` into the AXI reader), `clocks` (port skew 82.4 ps on `u_walker.u_fill_station.fill_index[1]`; clock-pin slew 95.7 ps at typical on 2 of the register port's command registers) and `electrical` (slew 0.394 ns on 78 pins, no capacitance miss) are open. Flat timing passes in shift at both corners and fails in func (setup -55.4 ps slow, hold -6.3 ps fast).
-The ninth and tenth passes' top layouts most likely rest on slice views written from the placed slice, not the routed one: run as one command from an empty `build/`, as the ninth pass's record gives it, `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` writes the views from `3_place.odb` (seen in this checkout's rebuild, whose make log names that source; 15260af mends it). Those views have an ideal clock and 250 ps from `clk` to `disp_ready` where the routed slice has 532 ps, and sign-off of the top reads the same views, so the tenth pass's figures below are not figures of the top against its routed slices.
 At 78f3c8d the top's clock tree step also gives `axi_rdata` 15 ps more hold delay, buffers nets over 130 um in its slew repair, and gives registers on branch nets of the tree a leaf buffer; no layout of that flow has been signed off yet, so every top figure here is still the tenth pass's.
 `make -f flow/Makefile top-final` now ends with a Vt ECO on sign-off's parasitics of the route (`top-vt-eco`, `flow/scripts/vt_eco.tcl`): 13 logic cells to SLVT, no wire changed, func setup +3.7 ps in its own reading of sign-off's parasitics. Sign-off of that final layout, and of the slice again for `levels`, are the next figures.
 
