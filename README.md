@@ -14,6 +14,10 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
+The eleventh pass (`runs/eleventh_pass.rst`) builds both levels again from an empty `build/` on a replaced machine.
+The slice signs off again with the same figures (SIGNOFF PASS, 28 checks, `build/signoff/mtt_slice`).
+The top was placed again on the slice's routed views (the tenth pass's placement to the last cell), its tree and global route built with the changes of 78f3c8d, and at the time of this commit it was in detailed routing; every top figure below is still the tenth pass's.
+
 The tenth pass (`runs/tenth_pass.rst`) changed the sensor interface's RTL (0716dd2): the alarm register is a scan flop again, and a `clk` register that falls after 16 cycles of a core reset and rises once the sensor-domain reset has ended gates `therm_alarm`, so the port is known at power-up (bench 16 of 16, four-state simulation passes). `scripts/scan_shift.sh` now fails when a register other than a reset synchronizer flop is not a scan flop (it fails on the ninth pass's netlist, on the alarm register), or when the chains hold fewer flops than the netlists' scan flops.
 The top was laid out again from synthesis with a flow whose repairs follow measurements of the ninth pass's layout on sign-off's parasitics: nets kept to 32 loads, slew repair 40% below the limits, `test_mode`'s net buffered, setup repaired with `scan_en` low, shift hold delay for the register port's inputs and core-side crossings, and a clock buffer beside each lockup latch on a long clock net (0716dd2, bc96fcb, e09cc80). It routed to 0 violations in 2 h 8 min at 14 threads.
 Sign-off on that route (`build/signoff/mtt_top.route`, e09cc80) reads SIGNOFF FAIL, 25 checks passed: `levels` fails only because the slice's sign-off report predates the RTL change (the slice's RTL and layout are unchanged), and `slack` (func setup -55.4 ps on 4 endpoints into the descriptor banks' write data; func hold -8.6 ps on 91, shift hold -6.1 ps on 53, both on `axi_rdata` into the AXI reader), `clocks` (port skew 82.4 ps on `u_walker.u_fill_station.fill_index[1]`; clock-pin slew 95.7 ps at typical on 2 of the register port's command registers) and `electrical` (slew 0.394 ns on 78 pins, no capacitance miss) are open. Flat timing passes in shift at both corners and fails in func (setup -55.4 ps slow, hold -6.3 ps fast).
