@@ -40,6 +40,20 @@ Global route (12 threads, 4 minutes) had no overflow: 1,584,808 um (the tenth pa
 
 The route had started by then. The third cause is mended for the next pass (298bb7f: a clock buffer that drives only registers and stands over 25 um from them is moved to them); the tree step run again at one thread on a copy of this pass's placement moved five such buffers and left no register clock pin over 50 ps in the estimate, with the same repairs and the same two port registers. The first two have no mend yet.
 
+The route and the Vt ECO
+------------------------
+
+The detailed route (the flow's ``5_2_route.odb`` at 14 threads) took 2 h 12 min, 27.1 GB at its peak: violations 23,139, 3,916, 2,801, 120, 11, 6, 6 and 0; 1,476,019 um of wire.
+The flow's ``finish`` was then started, but 298bb7f had changed ``flow/scripts/cts_post.tcl`` in the meantime, and the flow's date-based stages began the tree step again; that run was stopped before it wrote anything, and fill, final report and GDS were made by the flow's ``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds`` (the stages that ``top-vt-eco`` runs too), then ``flow/scripts/gds_cells.py``.
+So this layout's tree step is that of 7340cb4; ``make`` at a later commit builds the tree step of 298bb7f.
+
+``make -f flow/Makefile top-vt-eco TOP_THREADS=8`` read sign-off's ``slack`` on the routed database first (``build/signoff/mtt_top.pre_vt``, which fails there):
+
+- func setup -20.9 ps on 3 endpoints (``u_desc_unit.read_bank[2]`` into ``u_desc_unit.u_desc_bank0.u_macro/wd_in[30]``), output setup -7.9 ps on ``axi_rready`` (from ``u_port_reset_sync.sync_rst_n``);
+- func hold -10.7 ps on 57 endpoints at the fast corner and -0.4 ps on one at typical, shift hold -10.7 ps on 54 at the fast corner, all led by ``u_slice0/seg_data[100]`` into ``u_return_station0.skid_data[100]``; ``axi_rdata`` no longer among them.
+
+The ECO then swapped 12 cells to SLVT in one round (setup +0.4 ps slow in its reading), and its hold round 229 cells to RVT (its fast-corner hold with ``scan_en`` free went from -15.1 ps, 283 endpoints under 0 ps, to -12.9 ps); no swap was taken back (``5_2_vt_eco.log``, ``5_2_vt_swaps.txt``, 241 lines). Fill, the final report and the GDS followed.
+
 Probes on an early top
 ----------------------
 
@@ -54,3 +68,21 @@ On the slice's final netlist and database (beside the top's route at 14 threads,
 - ``make -f flow/Makefile slice-final-check slice-targets``: pass (utilization 53.3% placed, 54.5% routed; SLVT 13.6%).
 - ``scripts/scan_shift.sh mtt_slice``: passes, 4 chains holding all 4,087 scan flops.
 - ``tests/cases/scan_cut.sh mtt_slice``, ``scan_bypass.sh``, ``handoff_bad_views.sh`` and ``boundary_table_partial.sh``: each fails on its bad input as it must.
+
+The final layout's sign-off
+---------------------------
+
+``signoff run signoff/mtt_top.toml -j 13 --record`` on the final layout (748f55a, 35 minutes; ``build/signoff/mtt_top``) reads SIGNOFF OPEN, 26 checks passed, among them ``drc``, ``lvs``, ``routing``, ``equiv``, ``rtl``, ``crossings``, ``macros``, ``gatesim``, ``bench``, ``mutants``, ``levels`` and ``ir`` (VDD 0.80%, VSS 1.31%); cell area 9,644.6 um2, 33,527 logic cells, 68.6% of the core, 308.7 mW (estimate).
+Open:
+
+- ``slack``: func setup +3.7 ps and output setup met; func hold -10.7 ps at the fast corner on 54 endpoints and -0.4 ps at typical on 1, shift hold the same, all slice outputs into the return stations' skid registers (``u_slice0/seg_data[100]`` into ``u_return_station0.skid_data[100]``: 241 ps from the slice's clock pin in its fast view, then a wire; the capturing register is clocked 243 ps after the slice's pin).
+- ``clocks``: port skew in func 82.9 ps at the slow corner (``rlast`` at 496.1 ps against a mean of 579.0 ps), 72.8 ps typical and 67.9 ps fast (``fill_index[1]``); port skew in shift 260.4 ps at the slow corner on 3 of 3,352 (``u_reg_port.u_host_side.command_addr[10]``, limit 250); clock-pin slew 102.0 ps at typical on ``command_addr[7]`` and ``[9]``.
+- ``electrical``: slew up to 0.418 ns on 119 pins at the slow corner (``place25037/A``; the AXI reader's beat-data scan nets from QN to SI); none at typical or fast; no capacitance miss.
+
+Flat timing (``scripts/flat_timing.tcl``, the four runs side by side on ``build/signoff/mtt_slice`` and ``build/signoff/mtt_top``): func slow passes (setup +2.2 ps, hold +3.4 ps), func fast fails on hold (-18.2 ps; setup +144.1 ps), shift passes at both corners (hold +52.9 ps slow, +14.1 ps fast).
+
+Own scripts on the final layout: ``scripts/scan_shift.sh mtt_top`` passes (16 chains), ``scripts/four_state.sh`` passes, ``make -f flow/Makefile top-final-check`` and ``top-targets`` pass (SLVT 9.4%, outline 1.995:1, channels 10.03 um, 3 payload stages, no keep-out intrusion, sensor supply drop 0.35% and 0.33%).
+Not run on this layout before this record was written: ``make boundary`` (the integration notes' slice-boundary table is still that of an earlier pass) and the top's own cases of ``make own-cases`` (``scan_cut.sh``, ``scan_unscanned.sh``, ``four_state_undriven.sh``, ``flat_timing_missing.sh``), which were still running.
+
+Against the figures listed before the RTL repairs, setup, output setup, shift hold, the worst func hold and the worst slew are better; func hold and slew have more failing endpoints (54 against 12, 119 pins against 9), and port skew (82.9 against 54.1 ps), clock-pin slew (102.0 ps against met) and flat func hold (-18.2 against -1.9 ps) are worse.
+The next mends that these readings point to: hold delay for the slice outputs into the return stations in the tree step, as for ``axi_rdata``; a clock buffer for a register left alone on a copy of a clock gate; a repeater or an earlier tap for a leaf at the far end of a long branch; and 298bb7f laid out.

@@ -429,3 +429,25 @@ Area is the standard-cell area without SRAMs.
      - see ``tenth_pass.rst``
      - 9,463.1
      - ``tenth_pass.rst``
+   * - mtt_slice, eleventh pass (rebuilt, unchanged)
+     - 748f55a
+     - GDS and sign-off (PASS, 28 checks)
+     - +2.2
+     - 0
+     - +8.6
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     - 20,836 synthesized
+     - 3,659.0
+     - ``eleventh_pass.rst``
+   * - mtt_top, eleventh pass, final layout after its Vt ECO
+     - 748f55a (flow of 7340cb4)
+     - GDS and sign-off (OPEN: slack, clocks, electrical)
+     - +3.7 (output met)
+     - 0
+     - -10.7 in func (shift -10.7)
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     - 33,527 logic cells
+     - 9,644.6
+     - ``eleventh_pass.rst``

@@ -14,29 +14,39 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
-The eleventh pass (`runs/eleventh_pass.rst`) builds both levels again from an empty `build/` on a replaced machine.
-The slice signs off again with the same figures (SIGNOFF PASS, 28 checks, `build/signoff/mtt_slice`).
-The top was placed again on the slice's routed views (the tenth pass's placement to the last cell), its tree and global route built with the changes of 78f3c8d, and at the time of this commit it was in detailed routing; every top figure below is still the tenth pass's.
-
-The tenth pass (`runs/tenth_pass.rst`) changed the sensor interface's RTL (0716dd2): the alarm register is a scan flop again, and a `clk` register that falls after 16 cycles of a core reset and rises once the sensor-domain reset has ended gates `therm_alarm`, so the port is known at power-up (bench 16 of 16, four-state simulation passes). `scripts/scan_shift.sh` now fails when a register other than a reset synchronizer flop is not a scan flop (it fails on the ninth pass's netlist, on the alarm register), or when the chains hold fewer flops than the netlists' scan flops.
-The top was laid out again from synthesis with a flow whose repairs follow measurements of the ninth pass's layout on sign-off's parasitics: nets kept to 32 loads, slew repair 40% below the limits, `test_mode`'s net buffered, setup repaired with `scan_en` low, shift hold delay for the register port's inputs and core-side crossings, and a clock buffer beside each lockup latch on a long clock net (0716dd2, bc96fcb, e09cc80). It routed to 0 violations in 2 h 8 min at 14 threads.
-Sign-off on that route (`build/signoff/mtt_top.route`, e09cc80) reads SIGNOFF FAIL, 25 checks passed: `levels` fails only because the slice's sign-off report predates the RTL change (the slice's RTL and layout are unchanged), and `slack` (func setup -55.4 ps on 4 endpoints into the descriptor banks' write data; func hold -8.6 ps on 91, shift hold -6.1 ps on 53, both on `axi_rdata` into the AXI reader), `clocks` (port skew 82.4 ps on `u_walker.u_fill_station.fill_index[1]`; clock-pin slew 95.7 ps at typical on 2 of the register port's command registers) and `electrical` (slew 0.394 ns on 78 pins, no capacitance miss) are open. Flat timing passes in shift at both corners and fails in func (setup -55.4 ps slow, hold -6.3 ps fast).
-At 78f3c8d the top's clock tree step also gives `axi_rdata` 15 ps more hold delay, buffers nets over 130 um in its slew repair, and gives registers on branch nets of the tree a leaf buffer; no layout of that flow has been signed off yet, so every top figure here is still the tenth pass's.
-`make -f flow/Makefile top-final` now ends with a Vt ECO on sign-off's parasitics of the route (`top-vt-eco`, `flow/scripts/vt_eco.tcl`): 13 logic cells to SLVT, no wire changed, func setup +3.7 ps in its own reading of sign-off's parasitics. Sign-off of that final layout, and of the slice again for `levels`, are the next figures.
-
-The top's RTL was repaired at 952397a (failed fills, faults parked on a failed fill, the port handshakes and `therm_alarm` at a core reset, and the sensor interface in test mode), with a bench test for each repair that fails on the RTL before it.
-The ninth pass (`runs/ninth_pass.rst`) built both levels again from an empty `build/` on that RTL, after the machine that held the eighth pass's databases was replaced.
-Every figure below that names `runs/ninth_pass.rst` comes from that build: RTL 952397a, flow of d73d6e2, sign-off configuration of 99dc4e4.
-
-The slice is signed off. Built again with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads (unchanged RTL and flow), `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`), with the seventh pass's figures to the last digit.
+The eleventh pass (`runs/eleventh_pass.rst`) built both levels again from an empty `build/` on a replaced machine, on the RTL of 0716dd2.
+The slice is signed off: built with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads, `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`), with the seventh pass's figures to the last digit.
+Run as one command from an empty `build/`, that chain wrote the slice's views from the placed slice (make reads the latest database when it starts); the pass's first top was stopped at its tree step, the views were written again from the routed slice, and `slice-views` now runs a make of its own (15260af).
 
 The top is not signed off.
-`make -f flow/Makefile top-final` now routes, fills and finishes the top without the routed ECO, which takes longer than a working session; the ECO targets (`top-eco` and its stages) stay in `flow/Makefile` outside the build, and last ran at 6761a2a on the eighth pass's layout (`runs/eighth_pass.rst`).
-The ninth pass's top, routed to 0 violations, reads SIGNOFF OPEN with 27 checks passed (`build/signoff/mtt_top.rerun`, 99dc4e4): `routing`, `drc`, `lvs`, `equiv`, `rtl`, `macros`, `crossings`, `ir`, `gatesim`, `record` and the rest pass, and `slack` (func setup -96.8 ps, shift hold -151.7 ps), `electrical` (slew 0.991 ns on 1,784 pins) and `clocks` (port skew 82.5 ps, clock-pin slew 160.1 ps on 3 pins) are open under their rows in `signoff/pending`. The first whole run on the layout (`build/signoff/mtt_top`, with `--record`) read SIGNOFF FAIL only because its `crossings` entries still named the core's reset synchronizer, which synthesis had merged with the port handshakes' one.
-Flat timing fails in all four runs; the scan-shift and four-state simulations, the floorplan and target checks of both levels and `make own-cases` pass.
-The eighth pass's top after its routed ECO read func setup -24.4 ps and slew on 9 pins, on the RTL before 952397a; that layout is gone.
+Its layout comes from the flow of 7340cb4: placed at 12 threads (the tenth pass's placement to the last cell), tree step and global route at 12, detailed route at 14 (2 h 12 min, 0 violations), then fill, final report, GDS and the Vt ECO of `top-vt-eco` at 8 (12 cells to SLVT for setup, 229 to RVT for hold, no wire changed).
+Its whole sign-off (`signoff run signoff/mtt_top.toml -j 13 --record` at 748f55a, `build/signoff/mtt_top`) reads SIGNOFF OPEN, 26 checks passed, among them `drc`, `lvs`, `routing`, `equiv`, `rtl`, `crossings`, `macros`, `gatesim`, `bench`, `mutants` and `ir` (VDD 0.80%, VSS 1.31%); `slack`, `clocks` and `electrical` are open under their rows in `signoff/pending`.
+Cell area 9,644.6 um2, 33,527 logic cells, 68.6% of the core, 1,476,019 um of wire, 308.7 mW (estimate).
+Flat timing passes in func at the slow corner and in shift at both corners, and fails in func at the fast corner on hold (-18.2 ps).
+`scripts/scan_shift.sh` (16 chains), `scripts/four_state.sh`, `top-final-check`, and the slice's checks and own cases pass.
+The tree step of 298bb7f, built after this layout, moves a clock buffer that drives only registers and stands over 25 um from them to them; on a copy of this pass's placement it took the two command registers' clock pins from 92.8 ps to under 50 ps in the estimate (not yet laid out).
+
+Against the figures listed before the RTL repairs (the eighth pass after its routed ECO), this layout at sign-off:
+
+| Item | Listed before the repairs | Eleventh pass, final layout |
+|---|---|---|
+| func setup, slow | -24.4 ps on 5 endpoints | met, +3.7 ps |
+| output setup | -3.5 ps on 1 | met |
+| func hold, fast | -13.3 ps on 12 | -10.7 ps on 54 (slice outputs into the return stations' skid registers), -0.4 ps on 1 at typical |
+| shift hold | -58.1 ps on 31 (slow) | met at the slow corner, -10.7 ps on 54 at the fast (the same paths) |
+| data slew (limit 0.32 ns) | 0.473 ns on 9 pins | 0.418 ns on 119 pins at the slow corner |
+| port skew, func (limit 50 ps) | 54.1 ps | 82.9 ps on 2 of 3,165 (`rlast` early, `fill_index[1]` late) |
+| port skew, shift (limit 250 ps) | not listed | 260.4 ps on 3 of 3,352 (`command_addr[10]`) |
+| clock-pin slew (limit 60 ps) | met | 102.0 ps on 2 pins (`command_addr[7]`, `[9]`) |
+| flat timing | func setup -86.1 ps, func hold -1.9 ps, shift passes | func setup met, func hold -18.2 ps, shift passes |
+
+Setup, output setup, shift hold, the worst func hold and the worst slew are better than listed; func hold and slew have more failing endpoints, and port skew, clock-pin slew and flat func hold are worse.
+The earlier passes' tops, their routed ECOs and the ECO targets (`top-eco` and its stages, last run at 6761a2a on the eighth pass's layout, `runs/eighth_pass.rst`) stay in `flow/Makefile` outside the build.
 Figures in the table that name earlier passes describe layouts that later passes replace.
 Figures that rest on the slice's timing views, on the SRAMs' typical-only views or on estimated currents are estimates.
+
+The top's RTL was repaired at 952397a (failed fills, faults parked on a failed fill, the port handshakes and `therm_alarm` at a core reset, and the sensor interface in test mode), with a bench test for each repair that fails on the RTL before it; the tenth pass (0716dd2) made the alarm register a scan flop again, with `therm_alarm` gated by a `clk` register for power-up, and `scripts/scan_shift.sh` fails on any register outside the reset synchronizers that is not a scan flop.
+Every figure below that names `runs/ninth_pass.rst` comes from the ninth pass's build: RTL 952397a, flow of d73d6e2, sign-off configuration of 99dc4e4.
 
 RTL freeze is declared at commit 5b77a8b.
 The slice die is 333.83 x 102.60 um (34,250.8 um2), and its cells and macros fill 54.1% of its core after routing (`slice-targets` on the ninth pass's slice).
@@ -82,6 +92,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 
 Done:
 
+- Eleventh pass (`runs/eleventh_pass.rst`): both levels from an empty `build/` on a replaced machine; the slice signs off again; the slice views made by a make of their own; the top's tree step gives `axi_rdata` hold delay (its hold misses gone), buffers nets over 130 um and gives registers on branch nets a leaf buffer; the Vt ECO ends with hold rounds to RVT; the top's func setup and output setup met at sign-off.
 - Ninth pass (`runs/ninth_pass.rst`): five repairs of the top's RTL (952397a), each with a bench test that fails on the RTL before it (`fill_retry`, `fill_status`, `fill_faults`, `reset_ports`, `therm_reset`, `sensor_stop`); the protocol models follow the new miss control (c469b46); the interface and integration notes state the behaviour that now holds and close ten open points of the specification (eb13cea); the slice built again from an empty `build/` signs off with the seventh pass's figures.
 - Tenth pass (`runs/tenth_pass.rst`): the alarm register a scan flop again, with `therm_alarm` gated by a `clk` register for power-up (bench, four-state); `scripts/scan_shift.sh` fails on any register outside the reset synchronizers that is not a scan flop, and on chains that hold fewer flops than the netlists (two new own cases); the top's flow repairs on estimates measured against sign-off's extraction of the ninth pass (fanout 32, slew margin 40%, `test_mode` buffered, setup repaired with `scan_en` low, shift hold delay for the register port, a clock buffer for each lockup latch on a long clock net).
 - RTL of slice and top, frozen at 5b77a8b, with its specification, plan, review table, sensor views and protocol models.
@@ -109,9 +120,9 @@ Done:
 
 Open:
 
-- Top timing (`signoff/pending`), ninth pass without a routed ECO: func setup -96.8 ps on 50 endpoints, the miss control's block walk (`u_miss_control.block[1]` into `owner_index`, -73.5 ps in the eighth pass before its ECO); output setup -17.7 ps; func hold -15.4 ps on 168 (AXI read data into the reader's beat registers); shift hold -151.7 ps on 163 (the register port's inputs). Flat timing fails in all four runs with the same paths.
-- Top electrical: slew 0.991 ns on 1,784 pins, the worst on `test_mode`'s net, which the flow leaves unbuffered under case analysis and which now also reaches the sensor interface; the rest on placement buffers' loads, which the routed ECO's slew step repaired in earlier passes.
-- Top clocks: port skew 82.5 ps on one register in func (`u_walker.u_fill_station.select[2]`) and 278.6 ps on 5 in shift; clock-pin slew 160.1 ps on three scan lockup latches.
+- Top timing (`signoff/pending`), eleventh pass: func and shift hold -10.7 ps at the fast corner on 54 endpoints, slice outputs into the return stations' skid registers over a wire with no logic cell, which the flow's estimate read as met and the Vt ECO cannot slow; flat timing fails in func at the fast corner on hold (-18.2 ps).
+- Top electrical: slew 0.418 ns on 119 pins at the slow corner, on placement buffers' inputs and the AXI reader's beat-data scan nets from QN to SI.
+- Top clocks: port skew 82.9 ps in func (`u_walker.u_axi_reader.rlast`, alone on a copy of the read-data clock gate, and `u_walker.u_fill_station.fill_index[1]`, at the far end of a 118 um branch), 260.4 ps in shift on 3 of the register port's command registers, and clock-pin slew 102.0 ps on two of them, whose mend (298bb7f) is not yet laid out.
 - Top port gates: synthesis merges the port handshakes' reset synchronizer with the core's, so the four gates hang on the core's reset net; the `[[crossing]]` entries name the merged registers, and `crossings` passes.
 - The routed ECO (`top-eco`) is outside the build: on the eighth pass it took func setup from -73.5 to -24.4 ps and slew from an unmeasured count to 9 pins, but its edit and route take about 2.5 hours after the route, and its incremental route stops with DRT-1231 on untouched pins (`runs/eighth_pass.rst`). A routed ECO on the ninth pass's sign-off parasitics is the next step for the rows above.
 - Hand-off and the release run wait for a signed-off top.
