@@ -525,95 +525,95 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
      - ``u_slice3`` R180, slow
      - ``u_slice3`` R180, fast
    * - Dispatch, setup
-     - 344.4
-     - 644.1
-     - 247.6
-     - 583.6
-     - 357.0
-     - 660.0
-     - 306.2
-     - 623.0
+     - 382.6
+     - 671.3
+     - 285.6
+     - 613.9
+     - 313.6
+     - 639.1
+     - 328.1
+     - 640.9
    * - Dispatch, hold
-     - 129.7
-     - 38.8
-     - 169.9
-     - 66.6
-     - 166.4
-     - 55.3
-     - 168.2
-     - 63.4
+     - 143.3
+     - 53.9
+     - 159.2
+     - 61.8
+     - 159.1
+     - 58.3
+     - 165.4
+     - 64.0
    * - Segment, setup
-     - 357.7
-     - 648.7
-     - 310.1
-     - 620.8
-     - 376.1
-     - 661.1
-     - 384.3
-     - 653.3
+     - 409.7
+     - 676.6
+     - 400.5
+     - 667.8
+     - 301.4
+     - 615.5
+     - 356.8
+     - 638.1
    * - Segment, hold
-     - 22.0
-     - -1.3
-     - 31.5
-     - -0.4
-     - 25.4
-     - 5.0
-     - 26.1
-     - -5.6
+     - 3.4
+     - -18.2
+     - 26.6
+     - -3.5
+     - 55.7
+     - 18.2
+     - 31.7
+     - -2.9
    * - Fill, setup
-     - 134.0
-     - 458.5
-     - 173.0
-     - 493.7
-     - 195.5
-     - 561.3
-     - 210.5
-     - 574.9
+     - 222.5
+     - 518.6
+     - 224.0
+     - 540.0
+     - 315.2
+     - 598.0
+     - 312.0
+     - 619.7
    * - Fill, hold
-     - 188.4
-     - 76.8
-     - 210.2
-     - 86.5
-     - 171.4
-     - 66.4
-     - 151.7
-     - 53.2
+     - 178.5
+     - 68.1
+     - 167.9
+     - 56.3
+     - 165.4
+     - 64.1
+     - 154.1
+     - 52.0
    * - Reset and test in ``func``, setup
-     - 149.4
-     - 299.8
-     - 164.2
-     - 310.6
-     - 154.0
-     - 300.3
-     - 175.0
-     - 322.6
+     - 149.2
+     - 305.3
+     - 207.3
+     - 340.1
+     - 147.9
+     - 302.9
+     - 211.1
+     - 347.2
    * - Reset and test in ``func``, hold
      - 132.6
-     - 51.1
-     - 122.0
-     - 38.5
-     - 126.2
-     - 49.2
-     - 107.5
-     - 26.0
+     - 47.3
+     - 89.8
+     - 13.0
+     - 132.9
+     - 48.9
+     - 77.4
+     - 4.5
    * - Reset and test in ``shift``, setup
-     - 4434.8
-     - 4705.0
-     - 4397.4
-     - 4672.2
-     - 4443.7
-     - 4718.0
-     - 4403.4
-     - 4683.1
+     - 4417.0
+     - 4687.7
+     - 4351.4
+     - 4634.9
+     - 4423.7
+     - 4698.8
+     - 4381.9
+     - 4654.7
    * - Reset and test in ``shift``, hold
-     - 282.3
-     - 112.4
-     - 317.2
-     - 143.9
-     - 274.5
-     - 99.5
-     - 312.1
-     - 134.3
+     - 303.5
+     - 131.4
+     - 370.1
+     - 181.0
+     - 297.6
+     - 120.5
+     - 343.5
+     - 163.3
 
 .. boundary table end
 

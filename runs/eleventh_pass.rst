@@ -82,7 +82,7 @@ Open:
 Flat timing (``scripts/flat_timing.tcl``, the four runs side by side on ``build/signoff/mtt_slice`` and ``build/signoff/mtt_top``): func slow passes (setup +2.2 ps, hold +3.4 ps), func fast fails on hold (-18.2 ps; setup +144.1 ps), shift passes at both corners (hold +52.9 ps slow, +14.1 ps fast).
 
 Own scripts on the final layout: ``scripts/scan_shift.sh mtt_top`` passes (16 chains), ``scripts/four_state.sh`` passes, ``make -f flow/Makefile top-final-check`` and ``top-targets`` pass (SLVT 9.4%, outline 1.995:1, channels 10.03 um, 3 payload stages, no keep-out intrusion, sensor supply drop 0.35% and 0.33%).
-Not run on this layout before this record was written: ``make boundary`` (the integration notes' slice-boundary table is still that of an earlier pass) and the top's own cases of ``make own-cases`` (``scan_cut.sh``, ``scan_unscanned.sh``, ``four_state_undriven.sh``, ``flat_timing_missing.sh``), which were still running.
+After that: ``make boundary`` wrote the integration notes' slice-boundary table from these sign-off runs, and the top's own cases of ``make own-cases`` (``scan_cut.sh``, ``scan_unscanned.sh``, ``four_state_undriven.sh``, ``flat_timing_missing.sh``) each fail on their bad input as they must; with the slice's cases above, every case of ``make own-cases`` was run on this layout, one by one.
 
 Against the figures listed before the RTL repairs, setup, output setup, shift hold, the worst func hold and the worst slew are better; func hold and slew have more failing endpoints (54 against 12, 119 pins against 9), and port skew (82.9 against 54.1 ps), clock-pin slew (102.0 ps against met) and flat func hold (-18.2 against -1.9 ps) are worse.
 The next mends that these readings point to: hold delay for the slice outputs into the return stations in the tree step, as for ``axi_rdata``; a clock buffer for a register left alone on a copy of a clock gate; a repeater or an earlier tap for a leaf at the far end of a long branch; and 298bb7f laid out.

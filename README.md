@@ -23,7 +23,7 @@ Its layout comes from the flow of 7340cb4: placed at 12 threads (the tenth pass'
 Its whole sign-off (`signoff run signoff/mtt_top.toml -j 13 --record` at 748f55a, `build/signoff/mtt_top`) reads SIGNOFF OPEN, 26 checks passed, among them `drc`, `lvs`, `routing`, `equiv`, `rtl`, `crossings`, `macros`, `gatesim`, `bench`, `mutants` and `ir` (VDD 0.80%, VSS 1.31%); `slack`, `clocks` and `electrical` are open under their rows in `signoff/pending`.
 Cell area 9,644.6 um2, 33,527 logic cells, 68.6% of the core, 1,476,019 um of wire, 308.7 mW (estimate).
 Flat timing passes in func at the slow corner and in shift at both corners, and fails in func at the fast corner on hold (-18.2 ps).
-`scripts/scan_shift.sh` (16 chains), `scripts/four_state.sh`, `top-final-check`, and the slice's checks and own cases pass.
+`scripts/scan_shift.sh` (16 chains), `scripts/four_state.sh`, the floorplan and target checks of both levels pass, every case of `make own-cases` fails on its bad input as it must (run one by one), and `make boundary` wrote the integration notes' slice-boundary table from these runs.
 The tree step of 298bb7f, built after this layout, moves a clock buffer that drives only registers and stands over 25 um from them to them; on a copy of this pass's placement it took the two command registers' clock pins from 92.8 ps to under 50 ps in the estimate (not yet laid out).
 
 Against the figures listed before the RTL repairs (the eighth pass after its routed ECO), this layout at sign-off:
