@@ -59,7 +59,7 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Request and segment rate | at least 0.99 per cycle | 1.000 and 1.000 | bench run workload |
 | Rate during a 256-extent fill | | 0.982 requests per cycle | bench run miss |
 | Slice cells | 24,000 estimated | 20,836 synthesized, 3,659 um2 of cells routed (QUEUE_DEPTH 16) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
-| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,332 synthesized, 33,507 logic cells after routing (sign-off count, limit 48,000), 9,001.5 um2 of cells; 111,527 cells over both levels | sign-off, `runs/ninth_pass.rst` |
+| Top cells | 16,000 estimated, 32,000 planned in the limits | 35,367 synthesized, 33,527 logic cells after routing (sign-off count, limit 48,000), 9,644.6 um2 of cells; 111,547 cells over both levels | sign-off, `runs/eleventh_pass.rst` |
 | Slice utilization (cells and macros over the core) | 53% | 53.3% placed, judged there by the floorplan check; 54.5% routed | `scripts/check_floorplan.tcl`, `runs/seventh_pass.rst` |
 | Top outline | 2:1 | 686.34 x 343.98 um, 1.995:1 | `scripts/check_targets.tcl` on the routed top, `runs/ninth_pass.rst` |
 | Plain channels between slices | at most 12 um | 10.03 um (mirrored slices 12 nm west) | `scripts/check_targets.tcl` on the routed top, `runs/ninth_pass.rst` |
@@ -70,23 +70,23 @@ Later RTL changes need a reason from a report, a review finding or a failing tes
 | Slice data slew | at most 0.32 ns | 0.299 ns at the fast corner, 0.280 ns at the slow (0.360 ns on 18 pins before the second ECO's slew repair) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
 | Slice static IR drop | 0.5% (the slice's share of 2%) | VDD 0.37%, VSS 0.27% (estimate: SRAM power from the limits) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
 | Slice power, typical corner, bench workload | | 58.3 mW (estimate) | sign-off, `runs/seventh_pass.rst`, the same in `runs/ninth_pass.rst` |
-| Top power, typical corner, bench workload | | 306.1 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/ninth_pass.rst` |
-| SLVT share | at most 25% | slice 13.6% (3,511 of 25,803 logic cells), top 8.4% (4,747 of 56,209), both routed | `scripts/check_targets.tcl`, `runs/ninth_pass.rst` |
+| Top power, typical corner, bench workload | | 308.7 mW (estimate: typical-only SRAM views and the slices' Liberty) | sign-off, `runs/eleventh_pass.rst` |
+| SLVT share | at most 25% | slice 13.6% (3,511 of 25,803 logic cells), top 9.4% (5,672 of 60,556), both routed | `scripts/check_targets.tcl`, `runs/eleventh_pass.rst` |
 | Top clock tree, second pass | about 450 ps from the clock port to every register (closure target) | flow estimate, slow corner: top registers 563.3 ps, slice registers 567.5 ps (pins 277.5 to 285.3 ps), 6,049 hold buffers; not yet reached | `runs/second_pass.rst` |
-| Top clock tree | insertion delay and skew within the slice port budgets | ninth pass: port skew 82.5 ps on `clk` at the slow corner on one register (limit 50), 278.6 ps in shift (limit 250), clock-pin slew 160.1 ps on 3 lockup latches at typical (limit 60); mean register clock arrival 598.1 ps at the slow corner; the seventh pass after its ECO passed every item | sign-off, `runs/ninth_pass.rst` |
-| Top global route | no overflow | ninth pass: no overflow, 1,573,038 um | `runs/ninth_pass.rst` |
-| Top detailed route | no violations | ninth pass: 0 router violations (1 h 37 min at 14 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/ninth_pass.rst` |
-| Top static IR drop | at most 1.5% | VDD 0.86%, VSS 1.31% (estimate) | sign-off, `runs/ninth_pass.rst` |
-| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/ninth_pass.rst` |
+| Top clock tree | insertion delay and skew within the slice port budgets | eleventh pass: port skew 82.9 ps on `clk` at the slow corner on 2 registers (limit 50), 260.4 ps in shift on 3 (limit 250), clock-pin slew 102.0 ps on 2 pins (limit 60) | sign-off, `runs/eleventh_pass.rst` |
+| Top global route | no overflow | eleventh pass: no overflow, 1,584,808 um | `runs/eleventh_pass.rst` |
+| Top detailed route | no violations | eleventh pass: 0 router violations (2 h 12 min at 14 threads); sign-off's `routing`, `drc` and `lvs` pass | sign-off, `runs/eleventh_pass.rst` |
+| Top static IR drop | at most 1.5% | VDD 0.80%, VSS 1.31% (estimate) | sign-off, `runs/eleventh_pass.rst` |
+| Sensor supply drop | at most 1% | VDD 0.35%, VSS 0.33% of 0.700 V | `scripts/check_targets.tcl` on sign-off's IR results, `runs/eleventh_pass.rst` |
 | Payload register stages | exactly 3 | 3 on all 1,089 bits | `scripts/check_targets.tcl` on the routed top, `runs/ninth_pass.rst` |
 | Sensor keep-out (cells and M1 to M5 wiring) | none inside | none over 58,742 routed nets | `scripts/check_targets.tcl` on the routed top, `runs/ninth_pass.rst` |
 | Top setup and hold at the clock tree, second pass | met | func setup -157.2 ps on `scan_in[8]` into a register-port SI pin and 4 endpoints within -19.3 ps, hold met; shift setup met, shift hold -30.7 ps (2 synchronizers), placement parasitics | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at the clock tree, third build (b96c467) | met | func setup -19.0 ps on a scan input and 3 endpoints within -8.2 ps, func hold met, shift setup met, shift hold -17.3 and -4.2 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/second_pass.rst` |
 | Top setup and hold at global route, fourth build (1a34c5d) | met | func setup -15.3 ps on 16 endpoints, func hold met, shift setup met, shift hold -35.0 and -16.0 ps (2 synchronizers), placement parasitics; global route without overflow | `scripts/timing_survey.tcl`, `runs/fourth_pass.rst` |
 | Top netlist against RTL and equivalence | pass | `rtl` and `equiv` pass on the routed top | sign-off, `runs/ninth_pass.rst` |
-| Top setup and hold, sign-off | met | ninth pass, no routed ECO: func setup -96.8 ps on 50 endpoints (`u_miss_control.block[1]` into `owner_index[3]`), output setup -17.7 ps, func hold -15.4 ps on 168, shift hold -151.7 ps on 163 (the register port's inputs); the eighth pass read -73.5, -23.7, -8.3 and -178.7 ps before its ECO and -24.4, -3.5, -13.3 and -58.1 ps after it | sign-off, `runs/ninth_pass.rst`, `runs/eighth_pass.rst` |
-| Flat timing, both levels | met | ninth pass: all four runs fail; func slow setup -96.8 ps (TNS -2.24 ns), func fast hold -13.4 ps, shift hold -53.6 ps slow and -41.6 ps fast | `scripts/flat_timing.tcl`, `runs/ninth_pass.rst` |
-| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | ninth pass, no routed ECO: 0.991 ns on 1,784 pins at the slow corner (the worst on `test_mode`'s unbuffered net), 23.44 fF on one pin; the eighth pass after its ECO read 0.473 ns on 9 pins | sign-off, `runs/ninth_pass.rst` |
+| Top setup and hold, sign-off | met | eleventh pass after its Vt ECO: func setup +3.7 ps and output setup met; func and shift hold -10.7 ps at the fast corner on 54 endpoints (slice outputs into the return stations) | sign-off, `runs/eleventh_pass.rst` |
+| Flat timing, both levels | met | eleventh pass: func slow passes (setup +2.2 ps, hold +3.4 ps), func fast fails on hold (-18.2 ps), shift passes at both corners | `scripts/flat_timing.tcl`, `runs/eleventh_pass.rst` |
+| Top data slew and capacitance | at most 0.32 ns, 23.04 fF (46.08 fF on some cells) | eleventh pass: 0.418 ns on 119 pins at the slow corner, none at typical or fast; no capacitance miss | sign-off, `runs/eleventh_pass.rst` |
 
 ## Done and open
 
