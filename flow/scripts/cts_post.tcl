@@ -225,27 +225,6 @@ if {$top_level} {
     utl::info FLW 993 "clock tree: [llength $sinks] registers on branch net [$clock_net getName] given [llength $groups] leaf buffers"
   }
   utl::info FLW 994 "clock tree: $branch_registers registers on branch nets over 20 um given $branch_leaves leaf buffers"
-
-  # The tree builder's repair of long clock wires puts its buffer near the
-  # wire's driver: the eleventh pass's tree hung two of the register port's
-  # command registers on a BUFx6f 76 um away from them (92.8 ps of clock-pin
-  # slew in the estimate at global route, against 60). A buffer that drives
-  # only registers and stands more than 25 um from their centre is moved to
-  # that centre.
-  set leaves_moved 0
-  foreach clock_net [$block getNets] {
-    if {[$clock_net getSigType] ne "CLOCK" || [drives_tree $clock_net]} { continue }
-    lassign [leaf_sinks $clock_net] driver sinks buffers
-    if {$driver eq "" || [llength $sinks] == 0 || ![string match BUF* [[$driver getMaster] getName]]} { continue }
-    lassign [centre_of $sinks] x y
-    lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
-    if {abs($driver_x - $x) + abs($driver_y - $y) <= 25 * $dbu} { continue }
-    utl::info FLW 995 [format "clock tree: %s moved %.1f um to its %d registers" [$driver getName] \
-      [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}] [llength $sinks]]
-    place_at $driver $x $y
-    incr leaves_moved
-  }
-  utl::info FLW 996 "clock tree: $leaves_moved clock buffers moved to their registers"
 }
 
 detailed_placement
