@@ -134,16 +134,18 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS_TOP) place
 
-# The top is routed, filled and finished, and then the Vt ECO below
-# (top-vt-eco) swaps cells on the routed database and finishes it again. The
-# routed ECO further below (top-eco) is not part of the build: it takes longer
-# than a working session, and its settings were last run at 6761a2a on the
-# eighth pass's layout.
+# The top is routed, filled and finished, then the Vt ECO below
+# (top-vt-eco) swaps cells on the routed database and finishes it again, and
+# the closing ECO (top-close-eco) takes up the last misses on the routed
+# database and finishes it once more. The routed ECO further below (top-eco)
+# is not part of the build: it takes longer than a working session, and its
+# settings were last run at 6761a2a on the eighth pass's layout.
 .PHONY: top-final
 top-final: top-place
 	$(ORFS_TOP) finish
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-vt-eco
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-close-eco
 
 # Vt ECO of the routed top on sign-off's own parasitics: sign-off's slack run
 # on the routed database (which may fail there; only its parasitics are
@@ -167,6 +169,33 @@ top-vt-eco:
 	  VT_ECO_CASE="scan_en 0" VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=0 VT_ECO_HOLD_TARGET=3
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
+
+# Closing ECO of the routed top on sign-off's own parasitics: sign-off's
+# slack run on the Vt ECO's result (which may fail there; only its
+# parasitics are read, and their absence stops the ECO), then
+# flow/scripts/close_eco.tcl moves far clock buffers to their registers,
+# delays early port registers' clocks, feeds late ones' leaf buffers from
+# higher up, repeats and repairs nets over the slew limit and puts hold
+# buffers at the endpoints under their margin, and a second session reads the
+# written database afresh (5_2_close_eco_judge.log); only the nets that it touches
+# and those of their row neighbours are routed again (top-eco-route), and
+# fill, final report and GDS follow (top-eco-finish). The Vt ECO's list of
+# swaps is kept as 5_2_vt_eco_swaps.txt, since the route stage writes an
+# empty 5_2_vt_swaps.txt.
+TOP_CLOSE_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_close
+.PHONY: top-close-eco
+top-close-eco:
+	[ -f $(TOP_RESULTS)/5_2_route_pre_close.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_close.odb
+	[ -f $(TOP_RESULTS)/5_2_vt_eco_swaps.txt ] || cp $(TOP_RESULTS)/5_2_vt_swaps.txt $(TOP_RESULTS)/5_2_vt_eco_swaps.txt
+	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
+	  -D odb=$(TOP_RESULTS)/5_2_route_pre_close.odb --out $(TOP_CLOSE_RUN)
+	for code in SS FF; do test -s $(TOP_CLOSE_RUN)/parasitics/$$code.spef || exit 1; done
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/close_eco.tcl RUN_LOG_NAME_STEM=5_2_close_eco \
+	  CLOSE_ECO_SOURCE=5_2_route_pre_close.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics CLOSE_ECO_SHIFT_DIR=$(TOP_CLOSE_RUN)/timing/shift
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/close_eco.tcl RUN_LOG_NAME_STEM=5_2_close_eco_judge CLOSE_ECO_JUDGE=1 \
+	  CLOSE_ECO_SOURCE=5_2_eco_placed.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-finish
 
 # routed ECO of the top
 # The flow's placement estimates at the top differ from sign-off's extraction

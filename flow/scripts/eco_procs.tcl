@@ -1,5 +1,5 @@
 # Procedures that the routed ECOs share (flow/scripts/routed_eco.tcl,
-# flow/scripts/vt_eco.tcl).
+# flow/scripts/vt_eco.tcl, flow/scripts/close_eco.tcl).
 
 # the SLVT cell of the same footprint, or NULL
 proc slvt_twin {master} {
@@ -133,4 +133,65 @@ proc take_back_hold {swaps margin before} {
 # MARGIN ps.
 proc take_back_setup {swaps margin} {
   return [take_back_on $swaps [setup_misses $margin] max slow]
+}
+
+# sign-off's parasitics on each net whose connections the database still
+# has, placement estimates on every other net: one file a corner, written by
+# flow/scripts/spef_merge.py from the extraction and a placement estimate of
+# the database as it stands. Returns the files by corner.
+proc merged_parasitics {spef_files} {
+  estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_2_eco_estimate.spef
+  set pins_file $::env(RESULTS_DIR)/5_2_eco_net_pins.txt
+  set channel [open $pins_file w]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} { continue }
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]" }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    # a net in ::eco_estimate_nets (a moved cell's) takes its estimate: a
+    # connection that no extraction lists keeps it from matching
+    if {[info exists ::eco_estimate_nets] && [dict exists $::eco_estimate_nets [$net getName]]} { lappend pins moved:cell }
+    puts $channel "[$net getName] [join $pins { }]"
+  }
+  close $channel
+  set merged_files {}
+  dict for {corner file} $spef_files {
+    set estimate $::env(RESULTS_DIR)/5_2_eco_estimate_$corner.spef
+    if {![file exists $estimate]} { utl::error FLW 958 "routed ECO: no estimate $estimate" }
+    set merged $::env(RESULTS_DIR)/5_2_eco_merged_$corner.spef
+    utl::info FLW 960 [exec python3 [file join $::eco_script_dir spef_merge.py] $file $estimate $pins_file $merged]
+    dict set merged_files $corner $merged
+  }
+  return $merged_files
+}
+
+# Legalizes the placed cells named in KEEP (a dict by instance name) alone:
+# every other placed cell is held LOCKED around detailed_placement.
+proc legalize_only {block keep} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $keep [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# registers on port paths, by instance name
+proc port_registers {} {
+  set registers {}
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {[string first / [get_full_name $pin]] > 0} { dict set registers [get_full_name [get_cells -of_objects $pin]] 1 }
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end startpoint]
+    if {[string first / [get_full_name $pin]] > 0} { dict set registers [get_full_name [get_cells -of_objects $pin]] 1 }
+  }
+  return $registers
 }

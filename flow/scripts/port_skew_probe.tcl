@@ -23,15 +23,8 @@ if {[info exists ::env(EXTRACT)]} {
 } else { estimate_parasitics -placement }
 source /opt/signoff/sdc.tcl
 set lat [::clock_arrival::latencies [::clock_arrival::macros]]
-set regs {}
-foreach pe [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set p [get_property $pe endpoint]
-  if {[string first / [get_full_name $p]] > 0} { dict set regs [get_full_name [get_cells -of_objects $p]] 1 }
-}
-foreach pe [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-  set p [get_property $pe startpoint]
-  if {[string first / [get_full_name $p]] > 0} { dict set regs [get_full_name [get_cells -of_objects $p]] 1 }
-}
+source [file dirname [file normalize [info script]]]/eco_procs.tcl
+set regs [port_registers]
 set all {}
 set port {}
 dict for {pin corners} [dict get $lat clk] {

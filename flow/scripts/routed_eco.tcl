@@ -27,33 +27,6 @@ proc extract {name} {
   }
 }
 
-# sign-off's parasitics on each net whose connections the database still
-# has, placement estimates on every other net: one file a corner, written by
-# flow/scripts/spef_merge.py from the extraction and a placement estimate of
-# the database as it stands. Returns the files by corner.
-proc merged_parasitics {spef_files} {
-  estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/5_2_eco_estimate.spef
-  set pins_file $::env(RESULTS_DIR)/5_2_eco_net_pins.txt
-  set channel [open $pins_file w]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} { continue }
-    set pins {}
-    foreach iterm [$net getITerms] { lappend pins "[[$iterm getInst] getName]:[[$iterm getMTerm] getName]" }
-    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
-    puts $channel "[$net getName] [join $pins { }]"
-  }
-  close $channel
-  set merged_files {}
-  dict for {corner file} $spef_files {
-    set estimate $::env(RESULTS_DIR)/5_2_eco_estimate_$corner.spef
-    if {![file exists $estimate]} { utl::error FLW 958 "routed ECO: no estimate $estimate" }
-    set merged $::env(RESULTS_DIR)/5_2_eco_merged_$corner.spef
-    utl::info FLW 960 [exec python3 [file join $::eco_script_dir spef_merge.py] $file $estimate $pins_file $merged]
-    dict set merged_files $corner $merged
-  }
-  return $merged_files
-}
-
 # Extraction comes after the detailed route: run before it, it left the
 # router with broken connectivity on 2,858 nets.
 # With ECO_SPEF_DIR, sign-off's own extraction of this database (SS.spef for
@@ -349,15 +322,7 @@ if {[info exists ::env(ECO_GATED_LATE)]} {
   set clone_sinks [expr {[info exists ::env(ECO_CLONE_SINKS)] ? $::env(ECO_CLONE_SINKS) : 8}]
   set clone_drive [expr {[info exists ::env(ECO_CLONE_DRIVE)] ? $::env(ECO_CLONE_DRIVE) : "x3"}]
   # registers on port paths
-  set port_registers {}
-  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end endpoint]
-    if {[string first / [get_full_name $pin]] > 0} { dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1 }
-  }
-  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path_end startpoint]
-    if {[string first / [get_full_name $pin]] > 0} { dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1 }
-  }
+  set port_registers [port_registers]
   # late gates
   set late_gates {}
   dict for {pin corners} $register_pins {
@@ -743,18 +708,7 @@ foreach name $hold_buffers {
 
 if {[llength $moved_nets] + [llength $moved_net_names] > 0} {
   # only the moved buffers are legalized
-  set held {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $leaves [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement
+  legalize_only $block $leaves
   foreach net [lsort -unique $moved_nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
