@@ -177,9 +177,13 @@ top-vt-eco:
 # delays early port registers' clocks, feeds late ones' leaf buffers from
 # higher up, repeats and repairs nets over the slew limit and puts hold
 # buffers at the endpoints under their margin, and a second session reads the
-# written database afresh (5_2_close_eco_judge.log); only the nets that it touches
-# and those of their row neighbours are routed again (top-eco-route), and
-# fill, final report and GDS follow (top-eco-finish). The Vt ECO's list of
+# written database afresh (5_2_close_eco_judge.log); then every signal net is
+# routed again on the global route's guides, the clock nets keeping their
+# wires (top-eco-route with TOP_ECO_ROUTE_ALL=1), and fill, final report and
+# GDS follow (top-eco-finish). On the eleventh pass's layout the incremental
+# route of the ECO's nets and their row neighbours' stopped twice with
+# DRT-1231 on pins of nets that the ECO had not touched, after 12 and 80
+# minutes. The Vt ECO's list of
 # swaps is kept as 5_2_vt_eco_swaps.txt, since the route stage writes an
 # empty 5_2_vt_swaps.txt.
 TOP_CLOSE_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_close
@@ -194,7 +198,7 @@ top-close-eco:
 	  CLOSE_ECO_SOURCE=5_2_route_pre_close.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics CLOSE_ECO_SHIFT_DIR=$(TOP_CLOSE_RUN)/timing/shift
 	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/close_eco.tcl RUN_LOG_NAME_STEM=5_2_close_eco_judge CLOSE_ECO_JUDGE=1 \
 	  CLOSE_ECO_SOURCE=5_2_eco_placed.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route TOP_ECO_ROUTE_ALL=1
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-finish
 
 # routed ECO of the top

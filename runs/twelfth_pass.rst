@@ -1,0 +1,50 @@
+Twelfth pass: the closing ECO on the eleventh pass's routed top
+===============================================================
+
+The eleventh pass's databases survived on this machine (``build/`` at ``/var/cache``), so this pass did not build the slice or the top again.
+It adds one stage after the top's Vt ECO, the closing ECO (``make -f flow/Makefile top-close-eco``, ``flow/scripts/close_eco.tcl``; dadd2f9), which works on the routed database and sign-off's own parasitics, and took it through the eleventh pass's final layout.
+The tree step of 298bb7f, which had been committed after that layout's tree step had run and was never laid out, was taken out again (273ef84): ``make`` at this commit builds the tree step that built the layout, and the closing ECO takes up the two command registers that 298bb7f answered.
+
+Causes read on the eleventh pass's final layout
+------------------------------------------------
+
+Probes on the routed database with sign-off's parasitics (slow and fast corners, func constraints, the port registers found as the paths from the inputs and to the outputs, 3,366 of them, against sign-off's 3,165) gave sign-off's figures to the digit: the registers' mean 579.0 ps at the slow corner, ``rlast`` -82.9 ps and -39.0 ps fast, ``fill_index[1]`` +80.1 ps and +67.9 ps fast.
+
+- ``rlast`` is the only register on ``clone_1_u_walker.u_axi_reader.u_rdata_gate``, which stands beside it with no buffer below it; its clock pin is reached at 527.4 ps where the gate's other registers are reached through the tree's buffers.
+- ``fill_index[1]`` takes its clock through four levels of buffers below the fill station's data gate, the last a leaf buffer at the far end of a 94 ps-slew wire; its SI input captures ``scan_in[13]`` through two HB4xp67 hold cells with 65.8 ps of setup to spare in func.
+- ``command_addr[7]`` and ``[9]`` hang on ``wire35375``, a BUFx6f of the tree builder's long-wire repair 101.7 um (Manhattan) from them: 107.9 ps of slew at their clock pins at the slow corner.
+- In shift the test clock mux puts the register port's host clock behind the tree of ``clk`` (``_50471_``, an AO21), so the host side's registers reach their pins 200 to 260 ps after the mean: ``command_addr[8]``, ``[10]`` and ``[11]`` at 843.8 ps against a mean of 583.5 ps, behind a leaf buffer of the tree step's branch repair (``branch_clock_leaf_5``).
+- ``place25037/A`` (0.418 ns) is the input of a BUFx2 64 um from the INVx1 that drives it; the other slew misses are long single-load nets of the same kind and the AXI reader's beat-data scan nets.
+- Flat timing of both levels (``scripts/flat_timing.tcl``, func, fast corner) read the worst hold path, ``u_slice0/seg_data[100]`` into ``u_return_station0.skid_data[100]``, at -18.2 ps, where the top's sign-off on the slice's views reads -10.7 ps.
+
+The closing ECO's edit
+----------------------
+
+``flow/scripts/close_eco.tcl`` (8 threads, about 20 minutes) read the Vt ECO's result (``5_2_route.odb``, copied to ``5_2_route_pre_close.odb``) with the parasitics of the eleventh pass's final sign-off run (``build/signoff/mtt_top/parasitics``, the same nets, since fill adds none) and sign-off's shift arrivals from that run; ``top-close-eco`` makes a slack run of its own for both.
+Its first reading: setup +6.6 ps at the slow corner (``axi_arready`` into ``axi_arvalid``), hold -10.7 ps at the fast corner in func and +10.6 ps in shift, 119 pins over the slew limit, clock-pin slew up to 107.9 ps at the slow corner, port skew up to -82.9 ps (``rlast``).
+Its edits:
+
+- ``wire35375`` to be moved 101.7 um to ``command_addr[7]`` and ``[9]`` (moved last, before legalization);
+- ``rlast``: 3 of the tree's BUFx12 at its clock pin, -82.9 to -20.6 ps at the slow corner; three leaf nets of ``araddr_line`` registers at -47.5 to -49.9 ps: 2 each, to -10.7 to -11.8 ps, with 58.9 ps and more left on the paths that they launch;
+- ``fill_index[1]``: its leaf buffer fed one level up (31.6 ps of buffers, where 55.1 were asked), since its SI path from ``scan_in[13]`` had 65.8 ps of setup: +45.8 ps at the slow corner in the edit's reading;
+- in shift, the leaf buffers of ``command_addr[8]``, ``[10]``, ``[11]`` (41.1 ps), ``[3]`` (28.2 ps) and ``[7]`` and ``[9]`` (29.3 ps) fed one level up;
+- repeaters on 48 single-load nets over the slew limit, then repair_design: 16 cells resized, 18 buffers on 50 nets;
+- hold: 224 endpoints under their margin (4 ps, 14 ps for paths from a slice or an SRAM) took 363 BUFx2 buffers at their inputs in one round.
+
+Its last reading on merged parasitics: setup +6.6 ps, hold +4.1 ps at the fast corner in func (``fence_row[111]`` into ``fill_data[111]``) and +8.4 ps in shift, no slew miss, port skew up to +45.8 ps (``fill_index[1]``).
+461 cells were legalized (610.3 um of displacement in all, 20.0 um at most); the wires of 333 nets and of 2,122 nets of the new cells' row neighbours within 3 um were taken up.
+
+Ten earlier starts of the edit did not serve: six stopped with a signal 11 of the timer, each after ``find_timing_paths -from`` on the clock pins of the early port registers (the setup of the paths that they launch is now read from their output pins' slack); one stopped on a bracket error; two were stopped by hand on readings that showed faults of the script (the clock-pin slews keyed by the timer's names, which matched no database name, so no buffer was moved; port registers of every clock judged against their own clock's mean, which sign-off does not do); and one ran through with hold margins passed in seconds to ``find_timing_paths -slack_max``, which takes ps, so that only the 80 endpoints below 0 ps took buffers (185), and with ``fill_index[1]``'s leaf fed two levels up, which left its SI path from ``scan_in[13]`` at -13.3 ps of setup; the lift now stops where the captured paths would fall under 20 ps.
+The same fault stands in ``misses`` of ``flow/scripts/eco_procs.tcl``, which the Vt ECO uses: its setup margin of 10 ps and hold target of 3 ps have acted as 0 ps, on the eleventh pass's layout too.
+
+The judge session (``CLOSE_ECO_JUDGE=1``, a fresh load of ``5_2_eco_placed.odb``, 2,669 signal nets without wires estimated, the rest on sign-off's parasitics) read setup +6.6 ps, hold -8.0 ps at the fast corner in func on ``command_addr[3]`` into ``command_addr[7]/SI``, +8.5 ps in shift, no slew miss, clock-pin slew up to 108.9 ps and port skew up to +45.8 ps.
+Its clock nets keep their old parasitics where their connections stand, the moved buffer's output net among them, so its clock-pin slew and the hold into ``command_addr[7]`` rest on the wire from the buffer's old place.
+Its first two starts stopped in the merge, on port nets and an H-tree clock net without wires and without a placement estimate; the judge now estimates signal nets without wires alone.
+
+The route
+---------
+
+``make -f flow/Makefile top-eco-route TOP_THREADS=12`` routed the ECO's nets and their row neighbours' incrementally from ``5_2_eco_placed.odb``.
+The first start stopped after 12 minutes, at 30% of the router's first pass, with DRT-1231 (no access point) on ``u_miss_control.u_owner_table.g_entry[90].stored[2]$_DFF_P_/D``, a pin of a net that the ECO had not touched; the stage listed it, took up that cell's nets and its row neighbours' and started again.
+The second start went through the first pass (6,392 violations) and the second (about 3,400 at 80%), and stopped after 80 minutes in the third with DRT-1231 on ``g_entry[185].stored[1]$_DFF_P_/D``, another untouched pin; neither cell has any of the ECO's new cells within 5 um across or 2 um up or down.
+The third start was stopped after 15 minutes, and the route was started again at 15:42 as a route of every signal net on the global route's guides with the clock nets' wires kept (``TOP_ECO_ROUTE_ALL=1``, 14 threads: 57,275 nets' wires taken up), the fallback that routed the eighth pass's ECO; ``top-close-eco`` now routes so.

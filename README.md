@@ -24,7 +24,11 @@ Its whole sign-off (`signoff run signoff/mtt_top.toml -j 13 --record` at 748f55a
 Cell area 9,644.6 um2, 33,527 logic cells, 68.6% of the core, 1,476,019 um of wire, 308.7 mW (estimate).
 Flat timing passes in func at the slow corner and in shift at both corners, and fails in func at the fast corner on hold (-18.2 ps).
 `scripts/scan_shift.sh` (16 chains), `scripts/four_state.sh`, the floorplan and target checks of both levels pass, every case of `make own-cases` fails on its bad input as it must (run one by one), and `make boundary` wrote the integration notes' slice-boundary table from these runs.
-The tree step of 298bb7f, built after this layout, moves a clock buffer that drives only registers and stands over 25 um from them to them; on a copy of this pass's placement it took the two command registers' clock pins from 92.8 ps to under 50 ps in the estimate (not yet laid out).
+The tree step of 298bb7f, committed after this layout's tree step had run, was taken out again (273ef84), so `make` builds the tree step that built this layout.
+
+The twelfth pass (`runs/twelfth_pass.rst`) adds the closing ECO (`top-close-eco`, `flow/scripts/close_eco.tcl`, dadd2f9), which `top-final` runs after the Vt ECO, and ran its edit on this layout with the parasitics of its sign-off run: a far clock buffer moved to the command registers, clock buffers for `rlast` and three early groups of `araddr_line`, the fill station's late leaf and five of the register port's leaves in shift fed from higher up, repeaters and repair on the slew misses, and 363 hold buffers on 224 endpoints (a margin of 14 ps on the paths from the slices, which flat timing reads 7.5 ps worse than the top alone).
+Its last reading on merged parasitics was setup +6.6 ps, hold +4.1 ps in func and +8.4 ps in shift at the fast corner, no slew miss and port skew up to +45.8 ps; a fresh load read hold -8.0 ps into `command_addr[7]/SI` with the moved clock buffer's nets on their old parasitics.
+Its incremental route stopped twice with DRT-1231 on pins of nets that it had not touched, so every signal net is being routed again on the guides; until that route is signed off, every figure of the top in this README is the eleventh pass's final layout's.
 
 Against the figures listed before the RTL repairs (the eighth pass after its routed ECO), this layout at sign-off:
 
@@ -122,7 +126,8 @@ Open:
 
 - Top timing (`signoff/pending`), eleventh pass: func and shift hold -10.7 ps at the fast corner on 54 endpoints, slice outputs into the return stations' skid registers over a wire with no logic cell, which the flow's estimate read as met and the Vt ECO cannot slow; flat timing fails in func at the fast corner on hold (-18.2 ps).
 - Top electrical: slew 0.418 ns on 119 pins at the slow corner, on placement buffers' inputs and the AXI reader's beat-data scan nets from QN to SI.
-- Top clocks: port skew 82.9 ps in func (`u_walker.u_axi_reader.rlast`, alone on a copy of the read-data clock gate, and `u_walker.u_fill_station.fill_index[1]`, at the far end of a 118 um branch), 260.4 ps in shift on 3 of the register port's command registers, and clock-pin slew 102.0 ps on two of them, whose mend (298bb7f) is not yet laid out.
+- Top clocks: port skew 82.9 ps in func (`u_walker.u_axi_reader.rlast`, alone on a copy of the read-data clock gate, and `u_walker.u_fill_station.fill_index[1]`, at the far end of a 118 um branch), 260.4 ps in shift on 3 of the register port's command registers, and clock-pin slew 102.0 ps on two of them.
+- The closing ECO of the twelfth pass (`runs/twelfth_pass.rst`) answers each of the top's rows above on the eleventh pass's layout; its edit is written, its route of every signal net on the guides runs, and its layout is not yet signed off. `fill_index[1]` gets only 31.6 ps of its 55 ps there, since its SI path from `scan_in[13]` has 65.8 ps of setup, so its port skew stays near the limit (+45.8 ps in the edit's reading).
 - Top port gates: synthesis merges the port handshakes' reset synchronizer with the core's, so the four gates hang on the core's reset net; the `[[crossing]]` entries name the merged registers, and `crossings` passes.
 - The routed ECO (`top-eco`) is outside the build: on the eighth pass it took func setup from -73.5 to -24.4 ps and slew from an unmeasured count to 9 pins, but its edit and route take about 2.5 hours after the route, and its incremental route stops with DRT-1231 on untouched pins (`runs/eighth_pass.rst`). A routed ECO on the ninth pass's sign-off parasitics is the next step for the rows above.
 - Hand-off and the release run wait for a signed-off top.
@@ -133,6 +138,9 @@ Known weaknesses:
 - The tenth pass's `flow/mtt_top/config.mk` had its date set back after an edit that only the clock tree step reads (the include of `flow/mtt_top/cts.mk`), so that the date-based stages did not start again from synthesis; `make` from an empty `build/` runs every stage from the committed files.
 - The top's shift hold delays (`MTT_SHIFT_HOLD_PINS`, `MTT_SHIFT_HOLD_EXTRA`) are fixed lists and amounts taken from the ninth and tenth passes' surveys, not a repair in shift mode: the flow repairs hold in func only.
 - The ninth pass's top was placed and its clock tree and global route built at 12 threads and routed at 14, where `make`'s default is 8, so `make` from an empty `build/` at the defaults would not repeat it exactly; the slice's stages ran at the default 8 and repeated the seventh pass's slice exactly.
+- `misses` in `flow/scripts/eco_procs.tcl` passes its margin to `find_timing_paths -slack_max` in seconds, which takes ps, so the Vt ECO's setup margin (10 ps) and hold target (3 ps) act as 0 ps, on the eleventh pass's layout too; the closing ECO passes ps. It is left so until the top is next built, since `make` must repeat the layout.
+- The closing ECO's fresh load keeps the parasitics of every clock net whose connections stand, a moved buffer's output net among them, so its clock-pin slew and the hold into the moved buffer's registers rest on the old wire.
+- The incremental route of an ECO's nets at the top stops with DRT-1231 on pins of nets that the ECO did not touch (12 and 80 minutes into the twelfth pass's closing ECO); `top-close-eco` therefore routes every signal net again on the guides, about as long as the first route.
 - The routed ECO's estimates of the nets it makes are placement estimates: probes on the seventh pass's ECO read no slew miss where sign-off read 73 pins after the route (repeaters at the sensor keep-out's edge, `runs/eighth_pass.rst`).
 - The flow's stage dependencies go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it.
 - `make signoff` from an empty `build/` takes most of a working session: in the ninth pass the slice took 2 h 14 min at 8 threads, the top 2 h 40 min from synthesis to GDS at 12 and 14 threads, and the top's whole sign-off 32 minutes; a routed ECO of the top adds about 2.5 hours, so it is outside the build.
@@ -150,7 +158,7 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 22.1 min in a clean clone with an empty HOME on ea566e1, at the lowest priority beside the top's own cases, and earlier in 23.2 min on 0cc8d6a beside the slice's 8-thread build and in 29.7 min in a clean clone with an empty HOME on 99dc4e4, at the lowest priority beside a whole sign-off run of the top and `make own-cases` (23.6 min on c469b46 beside the slice's 8-thread build, 30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 30.0 min in a clean clone with an empty HOME on dadd2f9, at the lowest priority beside the closing ECO's 12-thread route, in 22.1 min on ea566e1 beside the top's own cases, and earlier in 23.2 min on 0cc8d6a beside the slice's 8-thread build and in 29.7 min in a clean clone with an empty HOME on 99dc4e4, at the lowest priority beside a whole sign-off run of the top and `make own-cases` (23.6 min on c469b46 beside the slice's 8-thread build, 30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
 
     make signoff
 
