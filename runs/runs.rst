@@ -451,3 +451,14 @@ Area is the standard-cell area without SRAMs.
      - 33,527 logic cells
      - 9,644.6
      - ``eleventh_pass.rst``
+   * - mtt_top, twelfth pass, after the closing ECO
+     - 0df5fa6 (closing ECO of dadd2f9, route of 0df5fa6)
+     - GDS and sign-off (OPEN: slack, clocks, electrical)
+     - +6.8 (output met)
+     - 0
+     - -5.3 in func (shift -5.3)
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     - 33,527 logic cells
+     - 9,688.6
+     - ``twelfth_pass.rst``

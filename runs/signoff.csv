@@ -27,16 +27,16 @@ mtt_top,bench_request_rate,1
 mtt_top,bench_segment_rate,1
 mtt_top,bench_window_end_ns,8287.5
 mtt_top,bench_window_start_ns,6287.5
-mtt_top,cell_area_um2,9644.57
+mtt_top,cell_area_um2,9688.56
 mtt_top,core_area_um2,227260
 mtt_top,die_area_um2,236087
 mtt_top,excepted_endpoints,1121
 mtt_top,exceptions,14
-mtt_top,hold_slack_ns,-0.010707
+mtt_top,hold_slack_ns,-0.005302
 mtt_top,max_delays_ns,1
 mtt_top,period_ns,1
-mtt_top,power_mw,308.708
-mtt_top,setup_slack_ns,0.003736
+mtt_top,power_mw,308.768
+mtt_top,setup_slack_ns,0.006785
 mtt_top,synth_cells,35367
 mtt_top,timed_endpoints,57068
-mtt_top,wire_length_um,1.47602e+06
+mtt_top,wire_length_um,1.47269e+06

@@ -48,3 +48,56 @@ The route
 The first start stopped after 12 minutes, at 30% of the router's first pass, with DRT-1231 (no access point) on ``u_miss_control.u_owner_table.g_entry[90].stored[2]$_DFF_P_/D``, a pin of a net that the ECO had not touched; the stage listed it, took up that cell's nets and its row neighbours' and started again.
 The second start went through the first pass (6,392 violations) and the second (about 3,400 at 80%), and stopped after 80 minutes in the third with DRT-1231 on ``g_entry[185].stored[1]$_DFF_P_/D``, another untouched pin; neither cell has any of the ECO's new cells within 5 um across or 2 um up or down.
 The third start was stopped after 15 minutes, and the route was started again at 15:42 as a route of every signal net on the global route's guides with the clock nets' wires kept (``TOP_ECO_ROUTE_ALL=1``, 14 threads: 57,275 nets' wires taken up), the fallback that routed the eighth pass's ECO; ``top-close-eco`` now routes so.
+That route ended at 17:53 with 0 violations (25,752, 4,222, 3,389, 115 and 0 after its five passes; 2 h 5 min at 14 threads, 25.9 GB at its peak), 1,472,686 um of wire (the eleventh pass's route 1,476,019 um).
+``make -f flow/Makefile top-eco-finish TOP_THREADS=14`` then wrote fill, the final database and the GDS (``eco_apply.tcl`` swapped no cell; ``flow/scripts/gds_cells.py`` drew 217 cells as in the slice's GDS).
+
+The closing ECO's sign-off
+--------------------------
+
+``signoff run signoff/mtt_top.toml -j 13 --record`` on this layout (0df5fa6, 27 minutes; ``build/signoff/mtt_top``; the eleventh pass's run kept as ``build/signoff/mtt_top.eleventh``) reads SIGNOFF OPEN, 26 checks passed, among them ``drc``, ``lvs``, ``routing``, ``equiv``, ``rtl``, ``crossings``, ``macros``, ``gatesim``, ``bench``, ``mutants``, ``levels`` and ``ir`` (VDD 0.80%, VSS 1.31%); cell area 9,688.6 um2, 60,997 placed cells, 33,527 logic cells, 68.6% of the core, 308.8 mW (estimate).
+Against the eleventh pass's final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Eleventh pass, final layout
+     - Twelfth pass, after the closing ECO
+   * - func setup, slow
+     - +3.7 ps
+     - +6.8 ps
+   * - output setup
+     - met
+     - met
+   * - func hold, fast
+     - -10.7 ps on 54 (slice outputs into the return stations), -0.4 ps on 1 at typical
+     - -5.3 ps on 2 (``command_addr[7]`` into ``scan_lockup_8_1/D``, and ``command_addr[8]/SI`` at -2.8 ps); typical met (+8.4 ps)
+   * - shift hold, fast
+     - -10.7 ps on 54
+     - -5.3 ps on 2 (the same paths); slow met (+26.4 ps)
+   * - data slew (limit 0.32 ns)
+     - 0.418 ns on 119 pins, slow
+     - 0.334 ns on 4 pins, slow (``u_desc_unit.read_bank[11]/SI``, ``u_lookup.start_list_address[26]/D``)
+   * - port skew, func (limit 50 ps)
+     - 82.9 ps on 2 (``rlast`` early, ``fill_index[1]`` late)
+     - 57.0 ps slow, 55.7 typical, 53.6 fast, on 1 (``fill_index[1]``); ``rlast`` within the limit
+   * - port skew, shift (limit 250 ps)
+     - 260.4 ps on 3 (``command_addr[10]``)
+     - met, 249.3 ps (``command_addr[10]``)
+   * - clock-pin slew (limit 60 ps)
+     - 102.0 ps on 2 (``command_addr[7]``, ``[9]``)
+     - met, 38.4 ps
+   * - flat timing
+     - func fast hold -18.2 ps
+     - func fast hold -5.3 ps; func slow and shift pass
+
+
+Flat timing (``scripts/flat_timing.tcl``, the four runs side by side on ``build/signoff/mtt_slice`` and this run): func slow passes (setup +2.2 ps, hold +21.6 ps), func fast fails on hold (-5.3 ps on ``scan_lockup_8_1/D`` and -2.8 ps on ``command_addr[8]/SI``, the top's own two misses; the slice outputs into the return stations, -18.2 ps on the eleventh pass, now pass; setup +154.3 ps), shift passes at both corners (hold +41.9 ps slow, +7.5 ps fast).
+
+Own scripts on this layout: ``scripts/scan_shift.sh mtt_top`` passes (16 chains holding all 28,466 scan flops), ``scripts/four_state.sh`` passes (control outputs known for 399 cycles after reset), ``make -f flow/Makefile top-final-check`` passes (floorplan and scan checks), and ``make -f flow/Makefile top-targets`` fails on the sensor keep-out: 3 wire shapes of ``net31110`` (from ``wire31111``, a BUFx12f, to ``_29441_``, a net that the closing ECO did not touch) on M1 to M5 inside it, the first at (268.03, 160.84) um, where the eleventh pass's route had none; the route of every signal net took it there; SLVT 9.4% (5,740 of 60,997), outline, channels, payload stages and sensor supply drop (0.35% and 0.33%) pass.
+The layout picture ``runs/mtt_top_route.png`` is this layout (``make -f flow/Makefile top-route-image``).
+``make boundary`` and the top's own cases of ``make own-cases`` were not run on this layout.
+
+The two hold misses come from the order of the edit: ``wire35375`` was moved after the edit's last reading, and the move, with the lift of the command registers' leaves, made ``command_addr[7]`` launch earlier than the hold buffer that the edit had counted for ``scan_lockup_8_1/D``; the judge session's reading had pointed at the same registers (-8.0 ps into ``command_addr[7]/SI``), with the moved buffer's nets on their old parasitics.
+The move was put last because of the signal 11 that later proved to come from ``find_timing_paths -from``; with that call gone, the move can stand before the readings, so that the hold rounds see it, and that is the next change to the closing ECO, to be laid out with its next run.
+``fill_index[1]`` kept 57.0 ps of port skew, since its lift was held to one level by the setup of its SI path from ``scan_in[13]``.
