@@ -525,95 +525,95 @@ The table is generated: ``make boundary`` runs ``scripts/boundary_slack.tcl`` fo
      - ``u_slice3`` R180, slow
      - ``u_slice3`` R180, fast
    * - Dispatch, setup
-     - 382.6
-     - 671.3
-     - 285.6
-     - 613.9
-     - 313.6
-     - 639.1
-     - 328.1
-     - 640.9
+     - 377.4
+     - 662.3
+     - 276.9
+     - 604.5
+     - 328.4
+     - 651.5
+     - 340.7
+     - 641.1
    * - Dispatch, hold
-     - 143.3
-     - 53.9
-     - 159.2
-     - 61.8
-     - 159.1
-     - 58.3
-     - 165.4
-     - 64.0
+     - 131.5
+     - 43.5
+     - 143.1
+     - 49.1
+     - 146.6
+     - 47.4
+     - 151.2
+     - 53.1
    * - Segment, setup
-     - 409.7
-     - 676.6
-     - 400.5
-     - 667.8
-     - 301.4
-     - 615.5
-     - 356.8
-     - 638.1
+     - 423.6
+     - 688.1
+     - 402.8
+     - 664.8
+     - 317.7
+     - 629.0
+     - 366.2
+     - 647.4
    * - Segment, hold
-     - 3.4
-     - -18.2
-     - 26.6
-     - -3.5
-     - 55.7
-     - 18.2
-     - 31.7
-     - -2.9
+     - 60.5
+     - 17.3
+     - 58.0
+     - 17.4
+     - 67.6
+     - 28.4
+     - 63.8
+     - 17.2
    * - Fill, setup
-     - 222.5
-     - 518.6
-     - 224.0
-     - 540.0
-     - 315.2
-     - 598.0
-     - 312.0
-     - 619.7
+     - 240.3
+     - 536.6
+     - 238.0
+     - 551.1
+     - 327.0
+     - 617.2
+     - 329.0
+     - 629.9
    * - Fill, hold
-     - 178.5
-     - 68.1
-     - 167.9
-     - 56.3
-     - 165.4
-     - 64.1
-     - 154.1
-     - 52.0
+     - 191.2
+     - 79.5
+     - 180.9
+     - 67.9
+     - 179.1
+     - 75.8
+     - 167.3
+     - 63.5
    * - Reset and test in ``func``, setup
-     - 149.2
-     - 305.3
-     - 207.3
-     - 340.1
-     - 147.9
-     - 302.9
-     - 211.1
-     - 347.2
+     - 136.4
+     - 293.9
+     - 193.1
+     - 327.1
+     - 134.1
+     - 290.3
+     - 198.1
+     - 335.2
    * - Reset and test in ``func``, hold
-     - 132.6
-     - 47.3
-     - 89.8
-     - 13.0
-     - 132.9
-     - 48.9
-     - 77.4
-     - 4.5
+     - 144.8
+     - 57.4
+     - 103.6
+     - 25.1
+     - 145.9
+     - 60.3
+     - 109.3
+     - 23.9
    * - Reset and test in ``shift``, setup
-     - 4417.0
-     - 4687.7
-     - 4351.4
-     - 4634.9
-     - 4423.7
-     - 4698.8
-     - 4381.9
-     - 4654.7
+     - 4431.2
+     - 4699.8
+     - 4367.0
+     - 4648.6
+     - 4437.9
+     - 4710.9
+     - 4397.7
+     - 4668.3
    * - Reset and test in ``shift``, hold
-     - 303.5
-     - 131.4
-     - 370.1
-     - 181.0
-     - 297.6
-     - 120.5
-     - 343.5
-     - 163.3
+     - 290.3
+     - 120.1
+     - 355.7
+     - 168.4
+     - 284.5
+     - 109.1
+     - 329.1
+     - 150.9
 
 .. boundary table end
 

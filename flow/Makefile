@@ -146,6 +146,7 @@ top-final: top-place
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-vt-eco
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-close-eco
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-close-vt
 
 # Vt ECO of the routed top on sign-off's own parasitics: sign-off's slack run
 # on the routed database (which may fail there; only its parasitics are
@@ -200,6 +201,26 @@ top-close-eco:
 	  CLOSE_ECO_SOURCE=5_2_eco_placed.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route TOP_ECO_ROUTE_ALL=1
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-finish
+
+# Vt swaps after the closing ECO: sign-off's slack run on its result, then
+# flow/scripts/vt_eco.tcl as in top-vt-eco, with VT_ECO_LAUNCH_CLOCK as well
+# (a hold endpoint under 0 ps with no logic cell left to slow has the buffer
+# that clocks its launching register go to RVT); fill, final report and GDS
+# follow. On the twelfth pass the closing ECO left two such endpoints, both
+# launched by registers on the clock buffer that it had moved.
+TOP_CLOSE_VT_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_close_vt
+.PHONY: top-close-vt
+top-close-vt:
+	[ -f $(TOP_RESULTS)/5_2_route_pre_close_vt.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_close_vt.odb
+	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
+	  -D odb=$(TOP_RESULTS)/5_2_route_pre_close_vt.odb --out $(TOP_CLOSE_VT_RUN)
+	for code in SS FF; do test -s $(TOP_CLOSE_VT_RUN)/parasitics/$$code.spef || exit 1; done
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_close_vt \
+	  VT_ECO_SOURCE=5_2_route_pre_close_vt.odb VT_ECO_TARGET=5_2_route.odb VT_ECO_SPEF_DIR=$(TOP_CLOSE_VT_RUN)/parasitics \
+	  VT_ECO_CASE="scan_en 0" VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=0 VT_ECO_HOLD_TARGET=3 VT_ECO_LAUNCH_CLOCK=1 \
+	  VT_ECO_HOLD_REPORT=$(TOP_CLOSE_VT_RUN)/timing/func/FF/hold.rpt
+	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 
 # routed ECO of the top
 # The flow's placement estimates at the top differ from sign-off's extraction

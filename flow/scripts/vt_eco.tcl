@@ -112,8 +112,84 @@ if {[info exists ::env(VT_ECO_HOLD_TARGET)]} {
     [dict size $hold_swaps] $setup_after [worst min fast]]
 }
 
+# launching clock buffers
+# With VT_ECO_LAUNCH_CLOCK, each fast-corner hold endpoint still under 0 ps
+# has the buffer that clocks its launching register go to its RVT twin, if
+# that buffer drives only registers: the register then launches later, with
+# no wire change. The twelfth pass's closing ECO left two such endpoints with
+# no logic cell to slow, command_addr[7] into scan_lockup_8_1/D and
+# command_addr[9] into command_addr[8]/SI, both launched by registers on the
+# clock buffer that it had moved. The swap goes back if a hold path into that
+# buffer's registers then reads under 0 ps, or a setup path from them under
+# VT_ECO_SETUP_MARGIN ps (the pins' worst slack over the corners, in ps, with
+# scan_en held as for setup).
+set clock_swaps {}
+if {[info exists ::env(VT_ECO_LAUNCH_CLOCK)] && $::env(VT_ECO_LAUNCH_CLOCK)} {
+  proc register_slacks {net property direction} {
+    set worst 1e9
+    foreach load [$net getITerms] {
+      if {[$load isOutputSignal]} { continue }
+      foreach iterm [[$load getInst] getITerms] {
+        if {$iterm eq $load || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} { continue }
+        if {($direction eq "input") != [$iterm isInputSignal]} { continue }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq ""} { continue }
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack]} { set worst [expr {min($worst, $slack)}] }
+      }
+    }
+    return $worst
+  }
+  # The misses are read from sign-off's own hold report of the fast corner
+  # in func (VT_ECO_HOLD_REPORT): this session keeps the flow's constraints
+  # of the tree step, whose port budgets and scan_en differ from sign-off's.
+  set starts {}
+  set channel [open $::env(VT_ECO_HOLD_REPORT)]
+  set start ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^Startpoint: (\S+)} $line -> name]} { set start $name }
+    if {[regexp {^\s*(-[0-9.]+)\s+slack \(VIOLATED\)} $line] && $start ne ""} { dict set starts $start 1 }
+  }
+  close $channel
+  utl::info FLW 935 "Vt ECO: [dict size $starts] launching registers of hold misses in [file tail $::env(VT_ECO_HOLD_REPORT)]"
+  foreach start_name [dict keys $starts] {
+    set start [get_pins -quiet $start_name/CLK]
+    if {$start eq ""} { continue }
+    set iterm [sta::sta_to_db_pin $start]
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
+    set net [$iterm getNet]
+    set driver ""
+    set only_registers 1
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst]; continue }
+      set master [[$other getInst] getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]]} { set only_registers 0 }
+    }
+    if {$driver eq "" || !$only_registers || ![string match BUF* [[$driver getMaster] getName]]} { continue }
+    if {[dict exists $clock_swaps [$driver getName]]} { continue }
+    set twin [rvt_twin [$driver getMaster]]
+    if {$twin eq "NULL"} { continue }
+    set was [[$driver getMaster] getName]
+    $driver swapMaster $twin
+    hold_case 1
+    set captured [register_slacks $net slack_min input]
+    set launched [register_slacks $net slack_max output]
+    hold_case 0
+    if {$captured < 0 || $launched < $setup_margin} {
+      $driver swapMaster [$db findMaster $was]
+      utl::info FLW 930 [format "Vt ECO: clock buffer %s kept as %s (hold into its registers %.1f ps, setup from them %.1f ps with the RVT twin)" \
+        [$driver getName] $was $captured $launched]
+      continue
+    }
+    dict set clock_swaps [$driver getName] $was
+    utl::info FLW 933 [format "Vt ECO: clock buffer %s of %s to %s; hold into its registers %.1f ps, setup from them %.1f ps" \
+      [$driver getName] $start_name [$twin getName] $captured $launched]
+  }
+  utl::info FLW 934 [format "Vt ECO: %d clock buffers to RVT for hold; hold %.1f ps fast" [dict size $clock_swaps] [worst min fast]]
+}
+
 set channel [open $::env(RESULTS_DIR)/5_2_vt_swaps.txt w]
-dict for {name master} [dict merge $original $hold_swaps] {
+dict for {name master} [dict merge $original $hold_swaps $clock_swaps] {
   puts $channel "$name $master [[[$block findInst $name] getMaster] getName]"
 }
 close $channel
