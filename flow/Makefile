@@ -159,48 +159,23 @@ top-final: top-place
 # setup -55.4 ps on the descriptor banks' write data before it, through
 # R-flavour OR3x1 and AOI21x1 cells, and hold -8.6 ps on axi_rdata.
 TOP_VT_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_vt
-.PHONY: top-vt-eco
-top-vt-eco:
-	[ -f $(TOP_RESULTS)/5_2_route_pre_vt.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_vt.odb
+# a Vt ECO of the routed database 5_2_route.odb, kept first as $(1): sign-off's
+# slack run on it into $(2), vt_eco.tcl (log $(3), extra settings $(4)), then
+# fill, final report and GDS
+define top_vt_stage
+	[ -f $(TOP_RESULTS)/$(1) ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/$(1)
 	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
-	  -D odb=$(TOP_RESULTS)/5_2_route_pre_vt.odb --out $(TOP_VT_RUN)
-	for code in SS FF; do test -s $(TOP_VT_RUN)/parasitics/$$code.spef || exit 1; done
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_vt_eco \
-	  VT_ECO_SOURCE=5_2_route_pre_vt.odb VT_ECO_TARGET=5_2_route.odb VT_ECO_SPEF_DIR=$(TOP_VT_RUN)/parasitics \
-	  VT_ECO_CASE="scan_en 0" VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=0 VT_ECO_HOLD_TARGET=3
+	  -D odb=$(TOP_RESULTS)/$(1) --out $(2)
+	for code in SS FF; do test -s $(2)/parasitics/$$code.spef || exit 1; done
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=$(3) \
+	  VT_ECO_SOURCE=$(1) VT_ECO_TARGET=5_2_route.odb VT_ECO_SPEF_DIR=$(2)/parasitics \
+	  VT_ECO_CASE="scan_en 0" VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=0 VT_ECO_HOLD_TARGET=3 $(4)
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
-
-# Closing ECO of the routed top on sign-off's own parasitics: sign-off's
-# slack run on the Vt ECO's result (which may fail there; only its
-# parasitics are read, and their absence stops the ECO), then
-# flow/scripts/close_eco.tcl moves far clock buffers to their registers,
-# delays early port registers' clocks, feeds late ones' leaf buffers from
-# higher up, repeats and repairs nets over the slew limit and puts hold
-# buffers at the endpoints under their margin, and a second session reads the
-# written database afresh (5_2_close_eco_judge.log); then every signal net is
-# routed again on the global route's guides, the clock nets keeping their
-# wires (top-eco-route with TOP_ECO_ROUTE_ALL=1), and fill, final report and
-# GDS follow (top-eco-finish). On the eleventh pass's layout the incremental
-# route of the ECO's nets and their row neighbours' stopped twice with
-# DRT-1231 on pins of nets that the ECO had not touched, after 12 and 80
-# minutes. The Vt ECO's list of
-# swaps is kept as 5_2_vt_eco_swaps.txt, since the route stage writes an
-# empty 5_2_vt_swaps.txt.
-TOP_CLOSE_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_close
-.PHONY: top-close-eco
-top-close-eco:
-	[ -f $(TOP_RESULTS)/5_2_route_pre_close.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_close.odb
-	[ -f $(TOP_RESULTS)/5_2_vt_eco_swaps.txt ] || cp $(TOP_RESULTS)/5_2_vt_swaps.txt $(TOP_RESULTS)/5_2_vt_eco_swaps.txt
-	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
-	  -D odb=$(TOP_RESULTS)/5_2_route_pre_close.odb --out $(TOP_CLOSE_RUN)
-	for code in SS FF; do test -s $(TOP_CLOSE_RUN)/parasitics/$$code.spef || exit 1; done
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/close_eco.tcl RUN_LOG_NAME_STEM=5_2_close_eco \
-	  CLOSE_ECO_SOURCE=5_2_route_pre_close.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics CLOSE_ECO_SHIFT_DIR=$(TOP_CLOSE_RUN)/timing/shift
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/close_eco.tcl RUN_LOG_NAME_STEM=5_2_close_eco_judge CLOSE_ECO_JUDGE=1 \
-	  CLOSE_ECO_SOURCE=5_2_eco_placed.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route TOP_ECO_ROUTE_ALL=1
-	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-finish
+endef
+.PHONY: top-vt-eco
+top-vt-eco:
+	$(call top_vt_stage,5_2_route_pre_vt.odb,$(TOP_VT_RUN),5_2_vt_eco,)
 
 # Vt swaps after the closing ECO: sign-off's slack run on its result, then
 # flow/scripts/vt_eco.tcl as in top-vt-eco, with VT_ECO_LAUNCH_CLOCK as well
@@ -211,16 +186,7 @@ top-close-eco:
 TOP_CLOSE_VT_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_close_vt
 .PHONY: top-close-vt
 top-close-vt:
-	[ -f $(TOP_RESULTS)/5_2_route_pre_close_vt.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_close_vt.odb
-	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
-	  -D odb=$(TOP_RESULTS)/5_2_route_pre_close_vt.odb --out $(TOP_CLOSE_VT_RUN)
-	for code in SS FF; do test -s $(TOP_CLOSE_VT_RUN)/parasitics/$$code.spef || exit 1; done
-	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/vt_eco.tcl RUN_LOG_NAME_STEM=5_2_close_vt \
-	  VT_ECO_SOURCE=5_2_route_pre_close_vt.odb VT_ECO_TARGET=5_2_route.odb VT_ECO_SPEF_DIR=$(TOP_CLOSE_VT_RUN)/parasitics \
-	  VT_ECO_CASE="scan_en 0" VT_ECO_SETUP_MARGIN=10 VT_ECO_HOLD_MARGIN=0 VT_ECO_HOLD_TARGET=3 VT_ECO_LAUNCH_CLOCK=1 \
-	  VT_ECO_HOLD_REPORT=$(TOP_CLOSE_VT_RUN)/timing/func/FF/hold.rpt
-	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
+	$(call top_vt_stage,5_2_route_pre_close_vt.odb,$(TOP_CLOSE_VT_RUN),5_2_close_vt,VT_ECO_LAUNCH_CLOCK=1 VT_ECO_HOLD_REPORT=$(TOP_CLOSE_VT_RUN)/timing/func/FF/hold.rpt)
 
 # routed ECO of the top
 # The flow's placement estimates at the top differ from sign-off's extraction
