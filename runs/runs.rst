@@ -462,3 +462,14 @@ Area is the standard-cell area without SRAMs.
      - 33,527 logic cells
      - 9,688.6
      - ``twelfth_pass.rst``
+   * - mtt_top, twelfth pass, after the closing ECO's Vt swaps
+     - c3520fb (top-close-vt of 812ad75)
+     - GDS and sign-off (OPEN: clocks, electrical; slack passes in a run of its own)
+     - +6.8 (output met)
+     - 0
+     - +2.6 in func (shift +3.6)
+     - 0
+     - 0 in the router and in sign-off's routing and drc checks
+     - 33,527 logic cells
+     - 9,688.6
+     - ``twelfth_pass.rst``

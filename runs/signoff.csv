@@ -32,7 +32,7 @@ mtt_top,core_area_um2,227260
 mtt_top,die_area_um2,236087
 mtt_top,excepted_endpoints,1121
 mtt_top,exceptions,14
-mtt_top,hold_slack_ns,-0.005302
+mtt_top,hold_slack_ns,0.002597
 mtt_top,max_delays_ns,1
 mtt_top,period_ns,1
 mtt_top,power_mw,308.768
