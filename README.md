@@ -23,7 +23,7 @@ Its layout is the eleventh pass's (flow of 7340cb4: placed at 12 threads, tree s
 The tree step of 298bb7f, committed after that layout's tree step had run, was taken out again (273ef84), so `make` builds the tree step that built this layout.
 The closing ECO worked on sign-off's parasitics of the eleventh pass's final layout: a far clock buffer moved to two command registers, clock buffers for `rlast` and three early groups of `araddr_line`, the fill station's late leaf and five of the register port's leaves in shift fed from higher up, repeaters and repair on the slew misses, and 363 hold buffers on 224 endpoints (a margin of 14 ps on the paths from the slices, which flat timing read 7.5 ps worse than the top alone); its incremental route stopped twice with DRT-1231 on pins of nets that it had not touched, so every signal net was routed again on the guides (2 h 5 min at 14 threads, 0 violations).
 Its sign-off left two hold misses of the register port (-5.3 and -2.8 ps), launched by registers on the clock buffer that it had moved; `top-close-vt` took that buffer to its RVT twin (and 6 input buffers to RVT in the Vt ECO's hold round), with no wire change.
-Its whole sign-off (`signoff run signoff/mtt_top.toml -j 13 --record` at 812ad75, `build/signoff/mtt_top`) reads SIGNOFF FAIL, 26 checks passed, among them `drc`, `lvs`, `routing`, `equiv`, `rtl`, `crossings`, `macros`, `gatesim`, `bench`, `mutants`, `levels` and `ir` (VDD 0.80%, VSS 1.31%); `slack` failed there only on its row in `signoff/pending`, under which no miss stood any more, and a slack run of its own after the row was taken out (`signoff run signoff/mtt_top.toml --only slack`, `build/signoff/mtt_top.slack`) passes: func setup +6.8 ps (`axi_arready` into `axi_arvalid`), output setup met, hold +2.6 ps in func and +3.6 ps in shift at the fast corner; `clocks` and `electrical` are open under their rows in `signoff/pending`.
+Its whole sign-off (`signoff run signoff/mtt_top.toml -j 13 --record`, started on c2c720c with the changes of 812ad75 to the flow not yet committed and `signoff/pending` as at c2c720c, `build/signoff/mtt_top`) reads SIGNOFF FAIL, 26 checks passed, among them `drc`, `lvs`, `routing`, `equiv`, `rtl`, `crossings`, `macros`, `gatesim`, `bench`, `mutants`, `levels` and `ir` (VDD 0.80%, VSS 1.31%); `slack` failed there only on its row in `signoff/pending`, under which no miss stood any more, and a slack run of its own after the row was taken out (`signoff run signoff/mtt_top.toml --only slack`, `build/signoff/mtt_top.slack`) passes: func setup +6.8 ps (`axi_arready` into `axi_arvalid`), output setup met, hold +2.6 ps in func and +3.6 ps in shift at the fast corner; `clocks` and `electrical` are open under their rows in `signoff/pending`.
 Cell area 9,688.6 um2, 33,527 logic cells, 68.6% of the core, 1,472,686 um of wire, 308.8 mW (estimate).
 Flat timing passes in all four runs: func slow setup +2.2 ps and hold +21.6 ps, func fast hold +3.4 ps, shift hold +41.9 ps slow and +7.5 ps fast.
 On the layout before the Vt swaps, which change no connection, `scripts/scan_shift.sh` (16 chains), `scripts/four_state.sh` and the floorplan check pass; `top-targets` fails on the sensor keep-out: 3 wire shapes of `net31110` on M1 to M5 inside it, the first at (268.03, 160.84) um, a net that the closing ECO did not touch and that its route of every signal net took through the keep-out, where the eleventh pass's route had none; the other top targets pass (SLVT 9.4%, sensor supply drop 0.35% and 0.33%).
