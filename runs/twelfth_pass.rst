@@ -114,3 +114,6 @@ The final layout's sign-off
 
 ``signoff run signoff/mtt_top.toml -j 13 --record`` on the final layout (started on c2c720c, with the flow changes of 812ad75 not yet committed and ``signoff/pending`` as at c2c720c; 38 minutes beside the own scripts; ``build/signoff/mtt_top``) reads SIGNOFF FAIL, 26 checks passed (``drc``, ``lvs`` and ``ir`` among them, VDD 0.80%, VSS 1.31%; cell area 9,688.6 um2, 308.8 mW, estimate), ``clocks`` open on ``fill_index[1]`` (57.0 ps) and ``electrical`` on 4 slew pins (0.334 ns), as before the swaps; it failed ``slack`` only on its row in ``signoff/pending``, under which no miss stood any more; with the row taken out, ``signoff run signoff/mtt_top.toml --only slack`` (``build/signoff/mtt_top.slack``) passes, 48 of 48 items: func setup +6.8 ps at the slow corner (``axi_arready`` into ``axi_arvalid``), output setup +18.7 ps, hold +2.6 ps in func at the fast corner (``axi_rdata[420]`` into ``beat_data[420]``), +3.6 ps in shift, +15.0 ps at typical; ``electrical`` reads the same 4 slew pins (0.334 ns).
 Flat timing on that run passes in all four runs: func slow setup +2.2 ps and hold +21.6 ps, func fast setup +154.3 ps and hold +3.4 ps, shift hold +41.9 ps slow and +7.5 ps fast; its ``flat_timing`` row in ``signoff/pending`` is taken out.
+
+Own scripts on the final layout: ``scripts/scan_shift.sh mtt_top`` passes (16 chains holding all 28,466 scan flops), ``scripts/four_state.sh`` passes, ``make -f flow/Makefile top-final-check`` passes, and ``make boundary`` wrote the integration notes' slice-boundary table from ``build/signoff/mtt_slice`` and this run. ``top-targets`` was not run again on the final layout: the swaps change no wire, and the keep-out miss above stands.
+The layout picture ``runs/mtt_top_route.png`` is the closing ECO's layout (``make -f flow/Makefile top-route-image``), which the swaps do not change.

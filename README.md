@@ -26,7 +26,7 @@ Its sign-off left two hold misses of the register port (-5.3 and -2.8 ps), launc
 Its whole sign-off (`signoff run signoff/mtt_top.toml -j 13 --record`, started on c2c720c with the changes of 812ad75 to the flow not yet committed and `signoff/pending` as at c2c720c, `build/signoff/mtt_top`) reads SIGNOFF FAIL, 26 checks passed, among them `drc`, `lvs`, `routing`, `equiv`, `rtl`, `crossings`, `macros`, `gatesim`, `bench`, `mutants`, `levels` and `ir` (VDD 0.80%, VSS 1.31%); `slack` failed there only on its row in `signoff/pending`, under which no miss stood any more, and a slack run of its own after the row was taken out (`signoff run signoff/mtt_top.toml --only slack`, `build/signoff/mtt_top.slack`) passes: func setup +6.8 ps (`axi_arready` into `axi_arvalid`), output setup met, hold +2.6 ps in func and +3.6 ps in shift at the fast corner; `clocks` and `electrical` are open under their rows in `signoff/pending`.
 Cell area 9,688.6 um2, 33,527 logic cells, 68.6% of the core, 1,472,686 um of wire, 308.8 mW (estimate).
 Flat timing passes in all four runs: func slow setup +2.2 ps and hold +21.6 ps, func fast hold +3.4 ps, shift hold +41.9 ps slow and +7.5 ps fast.
-On the layout before the Vt swaps, which change no connection, `scripts/scan_shift.sh` (16 chains), `scripts/four_state.sh` and the floorplan check pass; `top-targets` fails on the sensor keep-out: 3 wire shapes of `net31110` on M1 to M5 inside it, the first at (268.03, 160.84) um, a net that the closing ECO did not touch and that its route of every signal net took through the keep-out, where the eleventh pass's route had none; the other top targets pass (SLVT 9.4%, sensor supply drop 0.35% and 0.33%).
+On the final layout `scripts/scan_shift.sh` (16 chains, 28,466 scan flops), `scripts/four_state.sh` and the floorplan check pass, and `make boundary` wrote the integration notes' slice-boundary table from its sign-off runs; on the layout before the Vt swaps, which change no connection, `top-targets` fails on the sensor keep-out: 3 wire shapes of `net31110` on M1 to M5 inside it, the first at (268.03, 160.84) um, a net that the closing ECO did not touch and that its route of every signal net took through the keep-out, where the eleventh pass's route had none; the other top targets pass (SLVT 9.4%, sensor supply drop 0.35% and 0.33%).
 
 Against the figures listed before the RTL repairs (the eighth pass after its routed ECO), at sign-off:
 
