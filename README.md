@@ -128,7 +128,7 @@ Open:
 - Sensor keep-out: the closing ECO's route of every signal net put 3 wire shapes of `net31110` inside it (`top-targets` fails there).
 - The closing ECO's next change: the clock-buffer moves before its readings, so that its hold rounds see them (they were put last while a signal 11 of the timer, which came from `find_timing_paths -from`, was blamed on them); on this layout `top-close-vt` took up the two hold misses that the late move left.
 - Top port gates: synthesis merges the port handshakes' reset synchronizer with the core's, so the four gates hang on the core's reset net; the `[[crossing]]` entries name the merged registers, and `crossings` passes.
-- The routed ECO (`top-eco`) is outside the build: on the eighth pass it took func setup from -73.5 to -24.4 ps and slew from an unmeasured count to 9 pins, but its edit and route take about 2.5 hours after the route, and its incremental route stops with DRT-1231 on untouched pins (`runs/eighth_pass.rst`). A routed ECO on the ninth pass's sign-off parasitics is the next step for the rows above.
+- The routed ECO (`top-eco`) is outside the build: on the eighth pass it took func setup from -73.5 to -24.4 ps and slew from an unmeasured count to 9 pins, but its edit and route take about 2.5 hours after the route, and its incremental route stops with DRT-1231 on untouched pins (`runs/eighth_pass.rst`). The closing ECO (`top-close-eco`, part of the build) now takes up the last misses on the routed database.
 - Hand-off and the release run wait for a signed-off top.
 
 Known weaknesses:
