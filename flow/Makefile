@@ -7,9 +7,14 @@ FLOW_BUILD ?= $(abspath $(FLOW_DIR)/../build)/flow
 # resizer can size them after the swap, and synthesis maps none of them.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
-# Each level runs at a fixed thread count, so that a run repeats exactly.
+# Each stage runs at a fixed thread count, so that a run repeats exactly.
+# The top's stages run at the counts that built its layout: synthesis to
+# global route at 12, the detailed routes and the stages after them at 14,
+# the ECO edits, the Vt swaps and their slack runs at 8.
 SLICE_THREADS ?= 8
 TOP_THREADS ?= 8
+TOP_PLACE_THREADS ?= 12
+TOP_ROUTE_THREADS ?= 14
 
 ORFS_SLICE = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/mtt_slice/config.mk \
@@ -116,23 +121,26 @@ slice-route-image:
 	klayout -zz -rd design=$(SLICE_RESULTS)/6_final.def -rd lefs="$(IMAGE_LEFS)" \
 		-rd image=$(FLOW_BUILD)/mtt_slice_route.png -r $(FLOW_DIR)/scripts/layout_image.py
 
-# top
-ORFS_TOP = $(MAKE) -C $(FLOW_HOME) \
+# top; $(call ORFS_TOP_AT,N) runs the flow at N threads
+ORFS_TOP_AT = $(MAKE) -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(FLOW_DIR)/mtt_top/config.mk \
 	WORK_HOME=$(FLOW_BUILD)/mtt_top \
-	NUM_CORES=$(TOP_THREADS) \
+	NUM_CORES=$(1) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_TOP = $(call ORFS_TOP_AT,$(TOP_THREADS))
+ORFS_TOP_PLACE = $(call ORFS_TOP_AT,$(TOP_PLACE_THREADS))
+ORFS_TOP_ROUTE = $(call ORFS_TOP_AT,$(TOP_ROUTE_THREADS))
 TOP_RESULTS = $(FLOW_BUILD)/mtt_top/results/asap7/mtt_top/base
 
 .PHONY: top-synth top-floorplan top-place top-place-image
 top-synth: slice-views
-	$(ORFS_TOP) synth
+	$(ORFS_TOP_PLACE) synth
 
 top-floorplan: top-synth
-	$(ORFS_TOP) floorplan
+	$(ORFS_TOP_PLACE) floorplan
 
 top-place: top-floorplan
-	$(ORFS_TOP) place
+	$(ORFS_TOP_PLACE) place
 
 # The top is routed, filled and finished, then the Vt ECO below
 # (top-vt-eco) swaps cells on the routed database and finishes it again, and
@@ -142,7 +150,9 @@ top-place: top-floorplan
 # settings were last run at 6761a2a on the eighth pass's layout.
 .PHONY: top-final
 top-final: top-place
-	$(ORFS_TOP) finish
+	$(ORFS_TOP_PLACE) cts
+	$(ORFS_TOP_PLACE) grt
+	$(ORFS_TOP_ROUTE) finish
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-vt-eco
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-close-eco
@@ -176,6 +186,37 @@ endef
 .PHONY: top-vt-eco
 top-vt-eco:
 	$(call top_vt_stage,5_2_route_pre_vt.odb,$(TOP_VT_RUN),5_2_vt_eco,)
+
+# Closing ECO of the routed top on sign-off's own parasitics: sign-off's
+# slack run on the Vt ECO's result (which may fail there; only its
+# parasitics are read, and their absence stops the ECO), then
+# flow/scripts/close_eco.tcl moves far clock buffers to their registers,
+# delays early port registers' clocks, feeds late ones' leaf buffers from
+# higher up, repeats and repairs nets over the slew limit and puts hold
+# buffers at the endpoints under their margin, and a second session reads the
+# written database afresh (5_2_close_eco_judge.log); then every signal net is
+# routed again on the global route's guides, the clock nets keeping their
+# wires (top-eco-route with TOP_ECO_ROUTE_ALL=1), and fill, final report and
+# GDS follow (top-eco-finish). On the eleventh pass's layout the incremental
+# route of the ECO's nets and their row neighbours' stopped twice with
+# DRT-1231 on pins of nets that the ECO had not touched, after 12 and 80
+# minutes. The route and finish run at TOP_ROUTE_THREADS. The Vt ECO's list of
+# swaps is kept as 5_2_vt_eco_swaps.txt, since the route stage writes an
+# empty 5_2_vt_swaps.txt.
+TOP_CLOSE_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_close
+.PHONY: top-close-eco
+top-close-eco:
+	[ -f $(TOP_RESULTS)/5_2_route_pre_close.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_close.odb
+	[ -f $(TOP_RESULTS)/5_2_vt_eco_swaps.txt ] || cp $(TOP_RESULTS)/5_2_vt_swaps.txt $(TOP_RESULTS)/5_2_vt_eco_swaps.txt
+	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
+	  -D odb=$(TOP_RESULTS)/5_2_route_pre_close.odb --out $(TOP_CLOSE_RUN)
+	for code in SS FF; do test -s $(TOP_CLOSE_RUN)/parasitics/$$code.spef || exit 1; done
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/close_eco.tcl RUN_LOG_NAME_STEM=5_2_close_eco \
+	  CLOSE_ECO_SOURCE=5_2_route_pre_close.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics CLOSE_ECO_SHIFT_DIR=$(TOP_CLOSE_RUN)/timing/shift
+	$(ORFS_TOP) run RUN_SCRIPT=$(FLOW_DIR)/scripts/close_eco.tcl RUN_LOG_NAME_STEM=5_2_close_eco_judge CLOSE_ECO_JUDGE=1 \
+	  CLOSE_ECO_SOURCE=5_2_eco_placed.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route TOP_ECO_ROUTE_ALL=1 TOP_THREADS=$(TOP_ROUTE_THREADS)
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-finish TOP_THREADS=$(TOP_ROUTE_THREADS)
 
 # Vt swaps after the closing ECO: sign-off's slack run on its result, then
 # flow/scripts/vt_eco.tcl as in top-vt-eco, with VT_ECO_LAUNCH_CLOCK as well
