@@ -3,10 +3,13 @@ LEVELS := mtt_slice mtt_top
 
 .PHONY: ci check model handoff
 
-# the landing test: lock, design, bench, coverage and mutant checks of both levels, then the
-# slice through global placement with its flow checks, early sign-off of both
+# the landing test: the full build's rules (build-rules and its bad case), lock,
+# design, bench, coverage and mutant checks of both levels, then the slice
+# through global placement with its flow checks, early sign-off of both
 # levels, the floorplan and scan checks, and the protocol models
 ci check:
+	$(MAKE) build-rules
+	tests/cases/build_rules_missing.sh
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$$level || exit 1; \
 	done
@@ -50,6 +53,26 @@ signoff: build-all
 	$(MAKE) -f flow/Makefile slice-final-check top-final-check slice-targets top-targets || status=1; \
 	$(MAKE) own-cases || status=1; \
 	exit $$status
+
+# The rules that 'make signoff' reaches, dry and with every target taken as
+# out of date (-n -B): build-all with every make that it calls (the flow's own
+# stages are printed, not run), and the targets that the signoff recipe calls
+# after it. A target without a rule ('No rule to make target') or with no
+# recipe behind its .PHONY entry ('Nothing to be done for') fails here, in
+# seconds, where the full build would stop, or skip a stage, after hours.
+# The output is kept in BUILD_RULES_LOG.
+BUILD_RULES_LOG ?= $(SIGNOFF_OUT)/build_rules.log
+.PHONY: build-rules
+build-rules:
+	@mkdir -p $(dir $(BUILD_RULES_LOG))
+	@if { $(MAKE) -n -B build-all boundary own-cases && \
+	      $(MAKE) -n -B -f flow/Makefile slice-final-check top-final-check slice-targets top-targets; } \
+	      > $(BUILD_RULES_LOG) 2>&1 && ! grep -q "Nothing to be done for" $(BUILD_RULES_LOG); then \
+	  echo "BUILD-RULES PASS: every rule that make signoff reaches exists ($(BUILD_RULES_LOG))"; \
+	else \
+	  grep "\*\*\*\|Nothing to be done for" $(BUILD_RULES_LOG); \
+	  echo "BUILD-RULES FAIL: see $(BUILD_RULES_LOG)"; exit 1; \
+	fi
 
 # worst flat-timing slack at each slice boundary, written into the
 # integration notes' table by scripts/boundary_table.py
