@@ -1,0 +1,21 @@
+Thirteenth pass: ``make signoff`` from an empty ``build/`` with the closing ECO's rule back
+========================================================================================
+
+Run from a clean checkout of b5b9555, ``make signoff`` stopped in ``top-final`` with ``No rule to make target 'top-close-eco'``, before any sign-off: c3520fb, which folded ``top-vt-eco`` and ``top-close-vt`` into one recipe, had deleted that rule with them.
+ac31179 puts the rule back as it stood at 812ad75, the recipe that made the twelfth pass's closing ECO, and pins the top's stages at the thread counts that built the landed layout (``TOP_PLACE_THREADS`` 12 from synthesis to global route, ``TOP_ROUTE_THREADS`` 14 for the detailed routes and the stages after them, ``TOP_THREADS`` 8 for the ECO edits, the Vt swaps and their slack runs); before, every top stage ran at 8.
+3cbc1a9 adds ``make build-rules`` to ``make ci``: a dry run (``make -n -B``) of every make that ``make signoff`` reaches, which fails on a target without a rule or with a ``.PHONY`` entry and no recipe.
+On b5b9555's ``flow/Makefile`` it fails in under a second with the message of the full build; ``tests/cases/build_rules_missing.sh`` sees it pass the committed makefiles and fail five copies, each with one rule taken away.
+
+CI (``.ci/run`` in a clean clone with an empty HOME, at the lowest priority beside the slice's build) passed on 3cbc1a9 in 24.6 minutes.
+
+The rebuild
+-----------
+
+The machine had been replaced and ``build/`` was empty.
+``make signoff`` was started at 10:18 in a clean clone of ac31179 (``build/`` under ``/var/cache``), at the thread counts that ``flow/Makefile`` pins.
+
+- The slice (``slice-final``, ``slice-eco``, ``slice-eco-repair``, ``slice-views`` at 8 threads) took 2 h 34 min, the detailed route 59 minutes of it beside CI; the views were written at 12:52 from the slice's final database.
+- The top's synthesis and floorplan took 2 minutes and its placement (12 threads) 48: 50,396 cells placed, 8,084.3 um2, SLVT 4.4%, 67.9% of the core, the eleventh pass's placement to the last figure.
+- The tree step (12 threads, 14 minutes) put the top's registers at 580.8 ps after one delay buffer and gave 10 scan lockup latches a clock buffer of their own, as in the eleventh pass.
+- Global route (12 threads, 6 minutes): 1,584,808 um, the eleventh pass's figure to the micron.
+- The detailed route (14 threads) started at 14:02.

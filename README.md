@@ -14,6 +14,9 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
+`make signoff` from an empty `build/` is being run again (thirteenth pass, `runs/thirteenth_pass.rst`): on b5b9555 it stopped after the top's Vt ECO for want of the `top-close-eco` rule, which ac31179 puts back, with the top's stages pinned at the thread counts that built the landed layout; `make ci` now fails on any rule that `make signoff` reaches and that is missing (`make build-rules`).
+On ac31179 the rebuild had built the slice and placed, clock-tree built and globally routed the top, the placement and global route equal to the eleventh pass's to the last figure, when this was written; the figures below are those of the landed layout.
+
 The eleventh pass (`runs/eleventh_pass.rst`) built both levels again from an empty `build/` on a replaced machine, on the RTL of 0716dd2.
 The slice is signed off: built with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads, `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`), with the seventh pass's figures to the last digit.
 Run as one command from an empty `build/`, that chain wrote the slice's views from the placed slice (make reads the latest database when it starts); the pass's first top was stopped at its tree step, the views were written again from the routed slice, and `slice-views` now runs a make of its own (15260af).
@@ -123,6 +126,7 @@ Done:
 
 Open:
 
+- `make signoff` has not yet run to its end from an empty `build/` on ac31179 or later: it takes about 10 hours, longer than a working session (`runs/thirteenth_pass.rst` says how far the rebuild got).
 - Top electrical: slew 0.334 ns on 4 pins at the slow corner (`u_desc_unit.read_bank[11]/SI`, `u_lookup.start_list_address[26]/D`).
 - Top clocks: port skew 57.0 ps in func at the slow corner on `u_walker.u_fill_station.fill_index[1]` (listed before the repairs at 54.1 ps), whose leaf could be fed only one level higher within the setup of its SI path from `scan_in[13]`.
 - Sensor keep-out: the closing ECO's route of every signal net put 3 wire shapes of `net31110` inside it (`top-targets` fails there).
@@ -136,13 +140,13 @@ Known weaknesses:
 - The slice's mutant draw leaves survivors 24, 94, 97, 98 and 106, and the top's draw 3 (5 as well before the ninth pass's bench tests). The bars are met. Port logs of every bench run matched the unmutated design for each of them, and by reasoning (no formal proof was run) 24 and top 3 change nothing at the ports, 94 and top 5 change only which extent banks the split reads ahead, 97 changes only how long a fill waits behind faulted requests (449 against 509 cycles for a 256-extent fill), 98 shows only after a slice reset of one cycle, which the 32-cycle reset rule forbids, and 106 shows only in a bench of the slice alone, which the project does not have.
 - The tenth pass's `flow/mtt_top/config.mk` had its date set back after an edit that only the clock tree step reads (the include of `flow/mtt_top/cts.mk`), so that the date-based stages did not start again from synthesis; `make` from an empty `build/` runs every stage from the committed files.
 - The top's shift hold delays (`MTT_SHIFT_HOLD_PINS`, `MTT_SHIFT_HOLD_EXTRA`) are fixed lists and amounts taken from the ninth and tenth passes' surveys, not a repair in shift mode: the flow repairs hold in func only.
-- The ninth pass's top was placed and its clock tree and global route built at 12 threads and routed at 14, where `make`'s default is 8, so `make` from an empty `build/` at the defaults would not repeat it exactly; the slice's stages ran at the default 8 and repeated the seventh pass's slice exactly.
+- The top's stages run at the thread counts that built its layout (`flow/Makefile`: synthesis to global route at `TOP_PLACE_THREADS` 12, the detailed routes and the stages after them at `TOP_ROUTE_THREADS` 14, the ECO edits, Vt swaps and their slack runs at `TOP_THREADS` 8; ac31179, where before every top stage ran at 8); the slice's stages run at 8 and repeated the seventh pass's slice exactly.
 - `misses` in `flow/scripts/eco_procs.tcl` passes its margin to `find_timing_paths -slack_max` in seconds, which takes ps, so the Vt ECO's setup margin (10 ps) and hold target (3 ps) act as 0 ps, on the eleventh pass's layout too; the closing ECO passes ps. It is left so until the top is next built, since `make` must repeat the layout.
 - The closing ECO's fresh load keeps the parasitics of every clock net whose connections stand, a moved buffer's output net among them, so its clock-pin slew and the hold into the moved buffer's registers rest on the old wire.
 - The incremental route of an ECO's nets at the top stops with DRT-1231 on pins of nets that the ECO did not touch (12 and 80 minutes into the twelfth pass's closing ECO); `top-close-eco` therefore routes every signal net again on the guides, about as long as the first route.
 - The routed ECO's estimates of the nets it makes are placement estimates: probes on the seventh pass's ECO read no slew miss where sign-off read 73 pins after the route (repeaters at the sensor keep-out's edge, `runs/eighth_pass.rst`).
 - The flow's stage dependencies go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it.
-- `make signoff` from an empty `build/` takes most of a working session: in the ninth pass the slice took 2 h 14 min at 8 threads, the top 2 h 40 min from synthesis to GDS at 12 and 14 threads, and the top's whole sign-off 32 minutes; a routed ECO of the top adds about 2.5 hours, so it is outside the build.
+- `make signoff` from an empty `build/` takes longer than a working session: the stage times of the eleventh and twelfth passes add up to about 10 hours (the slice 2 h 7 min, the top to GDS about 3 h 10 min, its Vt ECO about 15 minutes, the closing ECO about 3 hours with its route of every signal net, the Vt swaps after it about 15 minutes, then both levels' sign-off and the own scripts about 1.5 hours). The routed ECO (`top-eco`) stays outside the build.
 - About 8,200 of the top's cells are inverters after QN-only flops, which the kit's scan flop forces.
 - The top has more cells than the 16,000 estimate, mostly the block-owner table (2,560 flops), the payload stations (3,267 flops) and the channel stations.
 
@@ -157,12 +161,12 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
     make ci
 
 runs `make build-rules` (a dry run, `make -n -B`, of every make that `make signoff` reaches, which fails on a target without a rule or without a recipe) and its bad case `tests/cases/build_rules_missing.sh`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 30.0 min in a clean clone with an empty HOME on dadd2f9, at the lowest priority beside the closing ECO's 12-thread route, in 22.1 min on ea566e1 beside the top's own cases, and earlier in 23.2 min on 0cc8d6a beside the slice's 8-thread build and in 29.7 min in a clean clone with an empty HOME on 99dc4e4, at the lowest priority beside a whole sign-off run of the top and `make own-cases` (23.6 min on c469b46 beside the slice's 8-thread build, 30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 24.6 min in a clean clone with an empty HOME on 3cbc1a9, at the lowest priority beside the slice's 8-thread build, in 30.0 min in a clean clone with an empty HOME on dadd2f9, at the lowest priority beside the closing ECO's 12-thread route, in 22.1 min on ea566e1 beside the top's own cases, and earlier in 23.2 min on 0cc8d6a beside the slice's 8-thread build and in 29.7 min in a clean clone with an empty HOME on 99dc4e4, at the lowest priority beside a whole sign-off run of the top and `make own-cases` (23.6 min on c469b46 beside the slice's 8-thread build, 30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
 
     make signoff
 
 rebuilds both levels from the checkout to GDS, runs `signoff run` on both, and then the project's own scripts: `scripts/scan_shift.sh` (a pattern through every scan chain of the final netlists), `scripts/four_state.sh` (no control output unknown after reset), `scripts/flat_timing.tcl` (both levels flat with sign-off's parasitics, slow and fast corners, both modes, with insertion delay and skew across the levels), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (utilization, outline, channels, SLVT share, payload stages, routed sensor keep-out, sensor supply drop) on the routed databases.
-It takes several hours, so it runs outside CI.
+It takes about 10 hours, so it runs outside CI.
 `make -f flow/Makefile targets-cases` shows each target check failing on its bad case in `tests/cases/`, and `make own-cases` does the same for the scan-shift, four-state and flat-timing scripts.
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
