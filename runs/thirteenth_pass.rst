@@ -18,4 +18,9 @@ The machine had been replaced and ``build/`` was empty.
 - The top's synthesis and floorplan took 2 minutes and its placement (12 threads) 48: 50,396 cells placed, 8,084.3 um2, SLVT 4.4%, 67.9% of the core, the eleventh pass's placement to the last figure.
 - The tree step (12 threads, 14 minutes) put the top's registers at 580.8 ps after one delay buffer and gave 10 scan lockup latches a clock buffer of their own, as in the eleventh pass.
 - Global route (12 threads, 6 minutes): 1,584,808 um, the eleventh pass's figure to the micron.
-- The detailed route (14 threads) started at 14:02.
+- The detailed route (14 threads) started at 14:02; its first two passes left 23,139 and 3,916 violations, the eleventh pass's counts, and it was in its third pass at 16:00, when this was written.
+
+The slice's sign-off
+--------------------
+
+``make signoff`` signs off only after both levels are built, so the rebuilt slice was judged beside the top's placement and route by a run of its own (``signoff run signoff/mtt_slice.toml -j 2``, at the lowest priority, ``build/signoff/mtt_slice.rebuild``, 14:20 to 15:49): SIGNOFF PASS, 28 checks passed, ``record`` among them against ``runs/signoff.csv``; setup +2.2 ps at the slow corner, hold +8.6 ps at the fast corner, port skew 26.4 ps, cell area 3,659.0 um2, 388,788 um of wire, the seventh, ninth and eleventh passes' figures to the last digit.
