@@ -18,7 +18,9 @@ The machine had been replaced and ``build/`` was empty.
 - The top's synthesis and floorplan took 2 minutes and its placement (12 threads) 48: 50,396 cells placed, 8,084.3 um2, SLVT 4.4%, 67.9% of the core, the eleventh pass's placement to the last figure.
 - The tree step (12 threads, 14 minutes) put the top's registers at 580.8 ps after one delay buffer and gave 10 scan lockup latches a clock buffer of their own, as in the eleventh pass.
 - Global route (12 threads, 6 minutes): 1,584,808 um, the eleventh pass's figure to the micron.
-- The detailed route (14 threads) started at 14:02; its first two passes left 23,139 and 3,916 violations, the eleventh pass's counts, and it was in its third pass at 16:00, when this was written.
+- The detailed route (14 threads, 14:02 to 16:43, 2 h 41 min beside the slice's sign-off run) left 23,139, 3,916, 2,801, 120, 11, 6, 6 and 0 violations and 1,476,019 um of wire: the eleventh pass's route to the last figure. Fill and the final report followed; the top's Vt ECO, the closing ECO with its route of every signal net, the Vt swaps after it, both levels' sign-off and the own scripts were still to run at 16:47, when this was written, and a session's end stops them.
+
+Where the run stops before its end, ``make signoff`` started again runs every stage again (its targets are phony, and the slice's and the top's ECO stages start from their kept databases); from a ``build/`` that holds the routed top, ``make -f flow/Makefile top-vt-eco top-close-eco top-close-vt`` followed by the ``signoff`` recipe's steps finishes it.
 
 The slice's sign-off
 --------------------

@@ -15,7 +15,7 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 ## Status
 
 `make signoff` from an empty `build/` is being run again (thirteenth pass, `runs/thirteenth_pass.rst`): on b5b9555 it stopped after the top's Vt ECO for want of the `top-close-eco` rule, which ac31179 puts back, with the top's stages pinned at the thread counts that built the landed layout; `make ci` now fails on any rule that `make signoff` reaches and that is missing (`make build-rules`).
-On ac31179 the rebuild's slice signs off again (SIGNOFF PASS, 28 checks, `record` passing against `runs/signoff.csv`, in a sign-off run of its own beside the top's route), and the top's placement, global route and first two detailed-route passes equal the eleventh pass's to the last figure; the top's route was still running when this was written, and the figures below are those of the landed layout.
+On ac31179 the rebuild's slice signs off again (SIGNOFF PASS, 28 checks, `record` passing against `runs/signoff.csv`, in a sign-off run of its own beside the top's route), and the top's placement, global route and detailed route (0 violations, 1,476,019 um) equal the eleventh pass's to the last figure; the top's ECO stages and the sign-off runs had not run when this was written, and the figures below are those of the landed layout.
 
 The eleventh pass (`runs/eleventh_pass.rst`) built both levels again from an empty `build/` on a replaced machine, on the RTL of 0716dd2.
 The slice is signed off: built with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads, `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`), with the seventh pass's figures to the last digit.
