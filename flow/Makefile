@@ -142,7 +142,8 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(ORFS_TOP_PLACE) place
 
-# The top is routed, filled and finished, then the Vt ECO below
+# The top is routed, filled and finished, other nets are taken out of the
+# sensor keep-out (top-keepout), then the Vt ECO below
 # (top-vt-eco) swaps cells on the routed database and finishes it again, and
 # the closing ECO (top-close-eco) takes up the last misses on the routed
 # database and finishes it once more. The routed ECO further below (top-eco)
@@ -154,9 +155,23 @@ top-final: top-place
 	$(ORFS_TOP_PLACE) grt
 	$(ORFS_TOP_ROUTE) finish
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
+	$(MAKE) -f $(FLOW_DIR)/Makefile top-keepout
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-vt-eco
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-close-eco
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-close-vt
+
+# sensor keep-out after the first route: flow/scripts/keepout_route.tcl
+# routes again any other net that the route took over the sensor or its halo,
+# with the columns over the sensor's pins sealed around its own nets; fill,
+# final report and GDS follow only then. The routes of the ECOs seal the
+# columns themselves (flow/scripts/eco_route.tcl).
+.PHONY: top-keepout
+top-keepout:
+	$(ORFS_TOP_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/keepout_route.tcl RUN_LOG_NAME_STEM=5_2_keepout
+	if [ -f $(TOP_RESULTS)/5_2_keepout_rerouted ]; then \
+	  $(ORFS_TOP_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
+	  $(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds; \
+	fi
 
 # Vt ECO of the routed top on sign-off's own parasitics: sign-off's slack run
 # on the routed database (which may fail there; only its parasitics are

@@ -9,7 +9,9 @@
 # - a register on a port path whose clock arrives over CLOSE_PORT_SKEW ps
 #   before the registers' mean at either corner gets a chain of the tree's
 #   buffers at its clock pin; one that arrives over CLOSE_PORT_SKEW ps after
-#   it has its leaf buffer fed from a higher level of the same branch (port
+#   it has its leaf buffer fed from a higher level of the same branch, the
+#   last level through a buffer of its own where the whole level would take
+#   more setup than the paths that its registers capture can give (port
 #   skew);
 # - single-load nets over the slew limit get repeaters on the line from
 #   their driver (flow/scripts/eco_slew.tcl), then repair_design takes the
@@ -365,12 +367,27 @@ proc lift_leaf {pin need} {
   set source $old_net
   set saved 0.0
   set levels 0
+  set relay NULL
   while {$saved < $need} {
     set above [driver_iterm $source]
     if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} { break }
     set above_name [[$above getInst] getName]
     set stage [expr {[get_property [get_pins $above_name/Y] arrival_max_rise] - [get_property [get_pins $above_name/A] arrival_max_rise]}]
-    if {$captured - $saved - $stage < $::setup_keep} { break }
+    if {$captured - $saved - $stage < $::setup_keep} {
+      # The whole level is more than the captured paths can give. The leaf
+      # is then fed from that level's input through a buffer of the tree's
+      # own at that level's place, which drives the leaf's wire alone,
+      # counted at CLOSE_CLOCK_STEP ps: on the twelfth pass the leaf of
+      # fill_index[1], fed one level up, hung 107 um of wire on a net of
+      # ten loads, and gained 23.1 ps at sign-off of the 31.6 counted.
+      if {$captured - $saved - $stage + $::clock_step >= $::setup_keep} {
+        set relay $above
+        set saved [expr {$saved + $stage - $::clock_step}]
+        set source [[[$above getInst] findITerm A] getNet]
+        incr levels
+      }
+      break
+    }
     set saved [expr {$saved + $stage}]
     set source [[[$above getInst] findITerm A] getNet]
     incr levels
@@ -384,10 +401,24 @@ proc lift_leaf {pin need} {
   lappend ::moved_net_names [$old_net getName] [$source getName]
   touch_inst [$leaf getInst]
   dict set ::lifted_leaves [[$leaf getInst] getName] 1
-  utl::info FLW 947 [format "closing ECO: the leaf buffer %s of %s fed %d levels up from %s (%.1f ps of buffers, %.1f asked, setup slack of its registers %.1f ps)" \
-    [[$leaf getInst] getName] $pin $levels [$source getName] $saved $need $captured]
+  set through ""
+  if {$relay ne "NULL"} {
+    lassign [$relay getAvgXY] found x y
+    set name close_clock_relay_$::relay_index
+    set buffer [insert_buffer -buffer_cell $::clock_buffer -load_pins [get_pins [[$leaf getInst] getName]/A] \
+      -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name $name -net_name ${name}_net]
+    set inst [$::block findInst [get_full_name $buffer]]
+    [[$inst findITerm Y] getNet] setSigType CLOCK
+    touch_inst $inst
+    incr ::relay_index
+    set through ", the last through $name at [[$relay getInst] getName]"
+  }
+  utl::info FLW 947 [format "closing ECO: the leaf buffer %s of %s fed %d levels up from %s%s (%.1f ps of buffers, %.1f asked, setup slack of its registers %.1f ps)" \
+    [[$leaf getInst] getName] $pin $levels [$source getName] $through $saved $need $captured]
   return $levels
 }
+set relay_index 0
 dict for {pin corners} $offsets {
   set late [expr {max([dict get $corners slow], [dict get $corners fast])}]
   if {$late > $port_skew && [lift_leaf $pin [expr {$late - $port_target}]] > 0} { incr lifted }

@@ -5,10 +5,14 @@
 # the ECO did not touch, flow/Makefile adds the pin to 5_2_eco_access.txt and
 # runs this stage again: the wires of that cell's nets, and of the cells in
 # its row within ECO_NEIGHBOUR_REACH um, are then taken up before the route.
+# The columns over the sensor's pins are sealed around its own nets for the
+# route (flow/scripts/keepout_seal.tcl), and the stage fails if any other
+# net's shape stands on M1 to M5 over the sensor or its halo after it.
 # Writes 5_2_route_leaves.odb and an empty 5_2_vt_swaps.txt (the top takes
 # no Vt swaps on the flow's own extraction; see routed_eco.tcl).
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] eco_neighbours.tcl]
+source [file join [file dirname [file normalize [info script]]] keepout_seal.tcl]
 load_design 5_2_eco_placed.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -59,21 +63,32 @@ if {[llength $pins] > 0} {
 # keep them: the third build's full route after its ECO gave the fill
 # writer's gated branch 53 ps more latency, and its hold from the fill
 # buffers doubled.
+# The sensor's own nets keep their wires as well, so that the columns over
+# its pins can be sealed around them (flow/scripts/keepout_seal.tcl).
+set sensor_nets [keepout_own_nets $block]
 if {[info exists ::env(ECO_ROUTE_ALL)] && $::env(ECO_ROUTE_ALL)} {
   set keep_clock [expr {[info exists ::env(ECO_ROUTE_KEEP_CLOCK)] && $::env(ECO_ROUTE_KEEP_CLOCK)}]
   set taken 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
     if {$keep_clock && [$net getSigType] eq "CLOCK"} { continue }
+    if {[dict exists $sensor_nets [$net getName]]} { continue }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr taken
     }
   }
-  utl::info FLW 968 "ECO route: wires of $taken routed nets taken up[expr {$keep_clock ? ", clock nets kept" : ""}]; the block is routed again on its guides"
+  utl::info FLW 968 "ECO route: wires of $taken routed nets taken up[expr {$keep_clock ? ", clock nets kept" : ""}], the sensor's nets kept; the block is routed again on its guides"
 }
 
+set seals [keepout_seal $block]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+keepout_unseal $seals
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_leaves.odb
 close [open $::env(RESULTS_DIR)/5_2_vt_swaps.txt w]
 utl::info FLW 969 "ECO route: routed; no Vt swaps on the flow's extraction"
+lassign [keepout_intruders $block] count nets first
+if {$count > 0} {
+  utl::error FLW 981 "ECO route: $count shapes of [llength $nets] other nets on M1-M5 over the sensor or its halo, first $first"
+}
+utl::info FLW 982 "ECO route: no other net's shape on M1-M5 over the sensor or its halo"
