@@ -26,6 +26,7 @@ model:
 SIGNOFF_DIR = build/signoff
 SLICE_FINAL = build/flow/mtt_slice/results/asap7/mtt_slice/base/6_final.v
 TOP_FINAL = build/flow/mtt_top/results/asap7/mtt_top/base/6_final.v
+TOP_FINAL_ODB = build/flow/mtt_top/results/asap7/mtt_top/base/6_final.odb
 OWN_DIR = build/own
 
 .PHONY: signoff build-all
@@ -100,6 +101,7 @@ own-cases:
 	tests/cases/flat_timing_missing.sh $(SIGNOFF_DIR)/mtt_slice $(SIGNOFF_DIR)/mtt_top $(OWN_DIR)/case_flat_timing > $(OWN_DIR)/case_flat_timing.log 2>&1 || status=1; \
 	tests/cases/handoff_bad_views.sh > $(OWN_DIR)/case_handoff.log 2>&1 || status=1; \
 	tests/cases/boundary_table_partial.sh $(OWN_DIR)/case_boundary_table > $(OWN_DIR)/case_boundary_table.log 2>&1 || status=1; \
+	tests/cases/keepout_seal.sh $(TOP_FINAL_ODB) $(OWN_DIR)/case_keepout_seal > $(OWN_DIR)/case_keepout_seal.log 2>&1 || status=1; \
 	grep -h "CASE PASS\|CASE FAIL\|CUT PASS\|CUT FAIL\|UNSCANNED PASS\|UNSCANNED FAIL\|BYPASS PASS\|BYPASS FAIL" $(OWN_DIR)/case_*.log; \
 	exit $$status
 

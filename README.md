@@ -41,7 +41,7 @@ Against the figures listed before the RTL repairs (the eighth pass after its rou
 | shift hold | -58.1 ps on 31 (slow) | met slow, -10.7 ps on 54 fast | met, +3.6 ps fast |
 | data slew (limit 0.32 ns) | 0.473 ns on 9 pins | 0.418 ns on 119 pins | 0.334 ns on 4 pins |
 | port skew, func (limit 50 ps) | 54.1 ps | 82.9 ps on 2 | 57.0 ps on 1 (`fill_index[1]`) |
-| port skew, shift (limit 250 ps) | not listed | 260.4 ps on 3 | met, 249.3 ps |
+| port skew, shift (limit 250 ps) | 301.1 ps on 3 (`command_addr[3]`) | 260.4 ps on 3 | met, 249.3 ps |
 | clock-pin slew (limit 60 ps) | met | 102.0 ps on 2 pins | met, 38.4 ps |
 | flat timing | func setup -86.1 ps, func hold -1.9 ps, shift passes | func hold -18.2 ps, rest passes | passes in all four runs |
 
