@@ -3,13 +3,15 @@ LEVELS := mtt_slice mtt_top
 
 .PHONY: ci check model handoff
 
-# the landing test: the full build's rules (build-rules and its bad case), lock,
+# the landing test: the full build's rules (build-rules and its bad case), the
+# stages' content records (stage_stamp.sh and its bad case), lock,
 # design, bench, coverage and mutant checks of both levels, then the slice
 # through global placement with its flow checks, early sign-off of both
 # levels, the floorplan and scan checks, and the protocol models
 ci check:
 	$(MAKE) build-rules
 	tests/cases/build_rules_missing.sh
+	tests/cases/stage_stamp.sh
 	@for level in $(LEVELS); do \
 	  signoff run signoff/$$level.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$$level || exit 1; \
 	done
@@ -66,7 +68,7 @@ BUILD_RULES_LOG ?= $(SIGNOFF_OUT)/build_rules.log
 .PHONY: build-rules
 build-rules:
 	@mkdir -p $(dir $(BUILD_RULES_LOG))
-	@if { $(MAKE) -n -B build-all boundary own-cases && \
+	@if { $(MAKE) -n -B build-all boundary own-cases STAGE_RERUN=1 && \
 	      $(MAKE) -n -B -f flow/Makefile slice-final-check top-final-check slice-targets top-targets; } \
 	      > $(BUILD_RULES_LOG) 2>&1 && ! grep -q "Nothing to be done for" $(BUILD_RULES_LOG); then \
 	  echo "BUILD-RULES PASS: every rule that make signoff reaches exists ($(BUILD_RULES_LOG))"; \

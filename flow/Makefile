@@ -32,20 +32,55 @@ slice-floorplan:
 slice-place:
 	$(ORFS_SLICE) place
 
+# Stages after the flow's own (the ECOs on the routed databases, the sensor
+# keep-out) go by content, not by date: each one that finishes records a key
+# of its inputs (flow/scripts/stage_stamp.sh: the database that it starts
+# from, kept by the stage itself, and the committed flow, scripts,
+# constraints, views and sign-off settings) in $(STAMPS), and is not run
+# again while that key stands, so that 'make signoff' started again after a
+# stop goes on from the stage that did not finish. A stage that runs first
+# removes the records and kept databases of the stages after it, and a new
+# detailed route (its log's content) removes those of every stage after it.
+# STAGE_RERUN=1 runs every stage again.
+STAMPS = $(FLOW_BUILD)/stamps
+STAGE = $(FLOW_DIR)/scripts/stage_stamp.sh
+STAGE_COMMON = $(FLOW_DIR) $(PROJECT_DIR)/scripts $(PROJECT_DIR)/constraints $(PROJECT_DIR)/views \
+	$(addprefix $(PROJECT_DIR)/signoff/,mtt_slice.toml mtt_slice.limits.toml mtt_top.toml mtt_top.limits.toml mtt_top.power.toml)
+STAGE_RERUN ?= 0
+# $(call staged,STAGE,INPUTS): STAGE-run, unless its record holds INPUTS' key
+define staged
+if [ "$(STAGE_RERUN)" != 1 ] && $(STAGE) check $(STAMPS) $(1) $(2) $(STAGE_COMMON); then :; \
+else $(MAKE) -f $(FLOW_DIR)/Makefile $(1)-run; fi
+endef
+# $(call stage_start,LATER STAGES,THEIR KEPT FILES) and $(call stage_done,STAGE,INPUTS)
+stage_start = $(STAGE) clear $(STAMPS) $(1) && rm -f $(2)
+stage_done = $(STAGE) done $(STAMPS) $(1) $(2) $(STAGE_COMMON)
+# $(call first_route,NAME,ROUTE LOG,LATER STAGES,THEIR KEPT FILES): after the
+# flow's own stages; a route log of new content clears the later stages
+first_route = $(STAGE) check $(STAMPS) $(1) $(2) || { $(call stage_start,$(3),$(4)) && $(STAGE) done $(STAMPS) $(1) $(2); }
+
 # clock tree, routing, fill and GDS
+SLICE_LOGS = $(FLOW_BUILD)/mtt_slice/logs/asap7/mtt_slice/base
+SLICE_KEPT = $(SLICE_RESULTS)/5_2_route_pre_eco.odb $(SLICE_RESULTS)/5_2_route_eco1.odb
 .PHONY: slice-final
 slice-final:
 	$(ORFS_SLICE) finish
+	$(call first_route,slice-route,$(SLICE_LOGS)/5_2_route.log,slice-eco slice-eco-repair,$(SLICE_KEPT))
 
 # routed ECO (clock leaf moves, then Vt swaps), then fill, final report and GDS
 # again. The routed database before the ECO is kept, so that the ECO can be
 # rerun.
-.PHONY: slice-eco
+.PHONY: slice-eco slice-eco-run
 slice-eco:
+	+$(call staged,slice-eco,$(SLICE_RESULTS)/5_2_route_pre_eco.odb)
+
+slice-eco-run:
+	$(call stage_start,slice-eco-repair,$(SLICE_RESULTS)/5_2_route_eco1.odb)
 	[ -f $(SLICE_RESULTS)/5_2_route_pre_eco.odb ] || cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_pre_eco.odb
 	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_routed_eco
 	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_eco_apply
 	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call stage_done,slice-eco,$(SLICE_RESULTS)/5_2_route_pre_eco.odb)
 
 # second routed ECO of the slice: the first one's swaps leave every cell on
 # the worst paths at SLVT, and sign-off still read -17.7 ps out of the extent
@@ -63,8 +98,11 @@ slice-eco:
 SLICE_ECO1_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_slice.eco1
 SLICE_REPAIR_SETTINGS = ECO_SOURCE=5_2_route_eco1.odb ECO_SPEF_DIR=$(SLICE_ECO1_RUN)/parasitics ECO_ESTIMATE_NEW=1 \
 	ECO_REPAIR="design setup hold" ECO_VT_SWAP=0 ECO_CLOCK_SLEW=50 ECO_SETUP_MARGIN=10
-.PHONY: slice-eco-repair
+.PHONY: slice-eco-repair slice-eco-repair-run
 slice-eco-repair:
+	+$(call staged,slice-eco-repair,$(SLICE_RESULTS)/5_2_route_eco1.odb)
+
+slice-eco-repair-run:
 	[ -f $(SLICE_RESULTS)/5_2_route_eco1.odb ] || cp $(SLICE_RESULTS)/5_2_route.odb $(SLICE_RESULTS)/5_2_route_eco1.odb
 	-cd $(PROJECT_DIR) && signoff run signoff/mtt_slice.toml -j $(SLICE_THREADS) --only slack \
 	  -D odb=$(SLICE_RESULTS)/5_2_route_eco1.odb --out $(SLICE_ECO1_RUN)
@@ -72,6 +110,7 @@ slice-eco-repair:
 	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/routed_eco.tcl RUN_LOG_NAME_STEM=5_2_repair_eco $(SLICE_REPAIR_SETTINGS)
 	$(ORFS_SLICE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/eco_apply.tcl RUN_LOG_NAME_STEM=5_2_repair_apply
 	$(ORFS_SLICE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call stage_done,slice-eco-repair,$(SLICE_RESULTS)/5_2_route_eco1.odb)
 
 # layout picture of the placed slice
 SLICE_RESULTS = $(FLOW_BUILD)/mtt_slice/results/asap7/mtt_slice/base
@@ -154,6 +193,7 @@ top-final: top-place
 	$(ORFS_TOP_PLACE) cts
 	$(ORFS_TOP_PLACE) grt
 	$(ORFS_TOP_ROUTE) finish
+	$(call first_route,top-route,$(TOP_LOGS)/5_2_route.log,$(TOP_LATER_STAGES),$(TOP_KEPT))
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-keepout
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-vt-eco
@@ -165,13 +205,29 @@ top-final: top-place
 # with the columns over the sensor's pins sealed around its own nets; fill,
 # final report and GDS follow only then. The routes of the ECOs seal the
 # columns themselves (flow/scripts/eco_route.tcl).
-.PHONY: top-keepout
+# The stage starts from the first route's database, kept as
+# 5_2_route_pre_keepout.odb; run again after later stages, it puts that
+# database back as 5_2_route.odb (5_2_keepout_restored) and finishes it.
+TOP_LATER_STAGES = top-keepout top-vt-eco top-close-eco top-close-vt
+TOP_KEPT = $(addprefix $(TOP_RESULTS)/,5_2_route_pre_keepout.odb 5_2_route_pre_vt.odb \
+	5_2_route_pre_close.odb 5_2_vt_eco_swaps.txt 5_2_route_pre_close_vt.odb)
+.PHONY: top-keepout top-keepout-run
 top-keepout:
-	$(ORFS_TOP_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/keepout_route.tcl RUN_LOG_NAME_STEM=5_2_keepout
-	if [ -f $(TOP_RESULTS)/5_2_keepout_rerouted ]; then \
+	+$(call staged,top-keepout,$(TOP_RESULTS)/5_2_route_pre_keepout.odb)
+
+top-keepout-run:
+	$(call stage_start,$(wordlist 2,4,$(TOP_LATER_STAGES)),$(wordlist 2,5,$(TOP_KEPT)))
+	rm -f $(TOP_RESULTS)/5_2_keepout_restored
+	[ -f $(TOP_RESULTS)/5_2_route_pre_keepout.odb ] || cp -p $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_keepout.odb
+	$(ORFS_TOP_ROUTE) run RUN_SCRIPT=$(FLOW_DIR)/scripts/keepout_route.tcl RUN_LOG_NAME_STEM=5_2_keepout \
+	  KEEPOUT_SOURCE=5_2_route_pre_keepout.odb
+	[ -f $(TOP_RESULTS)/5_2_keepout_rerouted ] || cmp -s $(TOP_RESULTS)/5_2_route_pre_keepout.odb $(TOP_RESULTS)/5_2_route.odb || \
+	  { cp -p $(TOP_RESULTS)/5_2_route_pre_keepout.odb $(TOP_RESULTS)/5_2_route.odb && touch $(TOP_RESULTS)/5_2_keepout_restored; }
+	if [ -f $(TOP_RESULTS)/5_2_keepout_rerouted ] || [ -f $(TOP_RESULTS)/5_2_keepout_restored ]; then \
 	  $(ORFS_TOP_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds && \
 	  $(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds; \
 	fi
+	$(call stage_done,top-keepout,$(TOP_RESULTS)/5_2_route_pre_keepout.odb)
 
 # Vt ECO of the routed top on sign-off's own parasitics: sign-off's slack run
 # on the routed database (which may fail there; only its parasitics are
@@ -198,9 +254,14 @@ define top_vt_stage
 	$(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(PYTHON_EXE) $(FLOW_DIR)/scripts/gds_cells.py $(TOP_RESULTS)/6_final.gds $(SLICE_RESULTS)/6_final.gds
 endef
-.PHONY: top-vt-eco
+.PHONY: top-vt-eco top-vt-eco-run
 top-vt-eco:
+	+$(call staged,top-vt-eco,$(TOP_RESULTS)/5_2_route_pre_vt.odb)
+
+top-vt-eco-run:
+	$(call stage_start,$(wordlist 3,4,$(TOP_LATER_STAGES)),$(wordlist 3,5,$(TOP_KEPT)))
 	$(call top_vt_stage,5_2_route_pre_vt.odb,$(TOP_VT_RUN),5_2_vt_eco,)
+	$(call stage_done,top-vt-eco,$(TOP_RESULTS)/5_2_route_pre_vt.odb)
 
 # Closing ECO of the routed top on sign-off's own parasitics: sign-off's
 # slack run on the Vt ECO's result (which may fail there; only its
@@ -219,8 +280,12 @@ top-vt-eco:
 # swaps is kept as 5_2_vt_eco_swaps.txt, since the route stage writes an
 # empty 5_2_vt_swaps.txt.
 TOP_CLOSE_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_close
-.PHONY: top-close-eco
+.PHONY: top-close-eco top-close-eco-run
 top-close-eco:
+	+$(call staged,top-close-eco,$(TOP_RESULTS)/5_2_route_pre_close.odb $(TOP_RESULTS)/5_2_vt_eco_swaps.txt)
+
+top-close-eco-run:
+	$(call stage_start,top-close-vt,$(TOP_RESULTS)/5_2_route_pre_close_vt.odb)
 	[ -f $(TOP_RESULTS)/5_2_route_pre_close.odb ] || cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_close.odb
 	[ -f $(TOP_RESULTS)/5_2_vt_eco_swaps.txt ] || cp $(TOP_RESULTS)/5_2_vt_swaps.txt $(TOP_RESULTS)/5_2_vt_eco_swaps.txt
 	-cd $(PROJECT_DIR) && signoff run signoff/mtt_top.toml -j $(TOP_THREADS) --only slack \
@@ -232,6 +297,7 @@ top-close-eco:
 	  CLOSE_ECO_SOURCE=5_2_eco_placed.odb CLOSE_ECO_SPEF_DIR=$(TOP_CLOSE_RUN)/parasitics
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-route TOP_ECO_ROUTE_ALL=1 TOP_THREADS=$(TOP_ROUTE_THREADS)
 	$(MAKE) -f $(FLOW_DIR)/Makefile top-eco-finish TOP_THREADS=$(TOP_ROUTE_THREADS)
+	$(call stage_done,top-close-eco,$(TOP_RESULTS)/5_2_route_pre_close.odb $(TOP_RESULTS)/5_2_vt_eco_swaps.txt)
 
 # Vt swaps after the closing ECO: sign-off's slack run on its result, then
 # flow/scripts/vt_eco.tcl as in top-vt-eco, with VT_ECO_LAUNCH_CLOCK as well
@@ -240,9 +306,13 @@ top-close-eco:
 # follow. On the twelfth pass the closing ECO left two such endpoints, both
 # launched by registers on the clock buffer that it had moved.
 TOP_CLOSE_VT_RUN = $(abspath $(FLOW_BUILD)/..)/signoff/mtt_top.pre_close_vt
-.PHONY: top-close-vt
+.PHONY: top-close-vt top-close-vt-run
 top-close-vt:
+	+$(call staged,top-close-vt,$(TOP_RESULTS)/5_2_route_pre_close_vt.odb)
+
+top-close-vt-run:
 	$(call top_vt_stage,5_2_route_pre_close_vt.odb,$(TOP_CLOSE_VT_RUN),5_2_close_vt,VT_ECO_LAUNCH_CLOCK=1 VT_ECO_HOLD_REPORT=$(TOP_CLOSE_VT_RUN)/timing/func/FF/hold.rpt)
+	$(call stage_done,top-close-vt,$(TOP_RESULTS)/5_2_route_pre_close_vt.odb)
 
 # routed ECO of the top
 # The flow's placement estimates at the top differ from sign-off's extraction

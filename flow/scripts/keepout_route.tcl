@@ -1,4 +1,5 @@
-# Sensor keep-out after the top's first detailed route (5_2_route.odb): the
+# Sensor keep-out after the top's first detailed route (KEEPOUT_SOURCE, the
+# first route's 5_2_route.odb as flow/Makefile keeps it): the
 # route takes the columns over the sensor's pins (flow/mtt_top/floorplan.tcl)
 # together with every other net, so a net that is not the sensor's can end
 # up in one. Each such net has its wires taken up and is routed again with
@@ -8,7 +9,7 @@
 # nothing is written.
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [file normalize [info script]]] keepout_seal.tcl]
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(KEEPOUT_SOURCE) 5_1_grt.sdc
 set block [ord::get_db_block]
 set flag $::env(RESULTS_DIR)/5_2_keepout_rerouted
 file delete -force $flag
