@@ -39,23 +39,59 @@ build-all:
 	$(MAKE) -f flow/Makefile slice-views
 	$(MAKE) -f flow/Makefile top-final
 
+# The judging runs in two phases of steps side by side (make -k -O): first
+# both levels' sign-off beside the simulations and the checks that read
+# only the netlists and databases, then the scripts that read the sign-off
+# runs. Every step runs before the target fails; each one's output is
+# printed whole when it ends. Sign-off runs at SIGNOFF_SLICE_THREADS and
+# SIGNOFF_TOP_THREADS beside the simulations, within the machine's 15 cores.
+SIGNOFF_SLICE_THREADS ?= 4
+SIGNOFF_TOP_THREADS ?= 8
+SIGNOFF_PHASE_1 = signoff-mtt_slice signoff-mtt_top scan-slice scan-top four-state final-checks
+FLAT_STEPS = flat-func-slow flat-func-fast flat-shift-slow flat-shift-fast
+SIGNOFF_PHASE_2 = $(FLAT_STEPS) boundary top-targets-step own-cases
+.PHONY: signoff-phase-1 signoff-phase-2 $(SIGNOFF_PHASE_1) $(SIGNOFF_PHASE_2)
 signoff: build-all
 	@mkdir -p $(OWN_DIR); status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 --out $(SIGNOFF_DIR)/$$level || status=1; \
-	done; \
-	scripts/scan_shift.sh mtt_slice $(OWN_DIR)/scan_slice $(SLICE_FINAL) || status=1; \
-	scripts/scan_shift.sh mtt_top $(OWN_DIR)/scan_top $(TOP_FINAL) $(SLICE_FINAL) || status=1; \
-	scripts/four_state.sh $(TOP_FINAL) $(SLICE_FINAL) $(OWN_DIR)/four_state || status=1; \
-	for mode in func shift; do for corner in slow fast; do \
-	  MODE=$$mode CORNER=$$corner SLICE_OUT=$(SIGNOFF_DIR)/mtt_slice TOP_OUT=$(SIGNOFF_DIR)/mtt_top \
-	    sta -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
-	  grep "^FLAT-TIMING" $(OWN_DIR)/flat_$${mode}_$$corner.log; \
-	done; done; \
-	$(MAKE) boundary || status=1; \
-	$(MAKE) -f flow/Makefile slice-final-check top-final-check slice-targets top-targets || status=1; \
-	$(MAKE) own-cases || status=1; \
+	$(MAKE) -k -j $(words $(SIGNOFF_PHASE_1)) -O signoff-phase-1 || status=1; \
+	$(MAKE) -k -j $(words $(SIGNOFF_PHASE_2)) -O signoff-phase-2 || status=1; \
 	exit $$status
+
+signoff-phase-1: $(SIGNOFF_PHASE_1)
+signoff-phase-2: $(SIGNOFF_PHASE_2)
+
+signoff-mtt_slice:
+	signoff run signoff/mtt_slice.toml -j $(SIGNOFF_SLICE_THREADS) --out $(SIGNOFF_DIR)/mtt_slice
+
+signoff-mtt_top:
+	signoff run signoff/mtt_top.toml -j $(SIGNOFF_TOP_THREADS) --out $(SIGNOFF_DIR)/mtt_top
+
+scan-slice:
+	@mkdir -p $(OWN_DIR)
+	scripts/scan_shift.sh mtt_slice $(OWN_DIR)/scan_slice $(SLICE_FINAL)
+
+scan-top:
+	@mkdir -p $(OWN_DIR)
+	scripts/scan_shift.sh mtt_top $(OWN_DIR)/scan_top $(TOP_FINAL) $(SLICE_FINAL)
+
+four-state:
+	@mkdir -p $(OWN_DIR)
+	scripts/four_state.sh $(TOP_FINAL) $(SLICE_FINAL) $(OWN_DIR)/four_state
+
+final-checks:
+	$(MAKE) -f flow/Makefile slice-final-check top-final-check slice-targets
+
+# flat timing of both levels, one mode and corner a run
+$(FLAT_STEPS): flat-%:
+	@mkdir -p $(OWN_DIR)
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	MODE=$$mode CORNER=$$corner SLICE_OUT=$(SIGNOFF_DIR)/mtt_slice TOP_OUT=$(SIGNOFF_DIR)/mtt_top \
+	  sta -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$${mode}_$$corner.log 2>&1; status=$$?; \
+	grep "^FLAT-TIMING" $(OWN_DIR)/flat_$${mode}_$$corner.log; exit $$status
+
+# the top's targets read the IR results of its sign-off run
+top-targets-step:
+	$(MAKE) -f flow/Makefile top-targets
 
 # The rules that 'make signoff' reaches, dry and with every target taken as
 # out of date (-n -B): build-all with every make that it calls (the flow's own
@@ -68,7 +104,7 @@ BUILD_RULES_LOG ?= $(SIGNOFF_OUT)/build_rules.log
 .PHONY: build-rules
 build-rules:
 	@mkdir -p $(dir $(BUILD_RULES_LOG))
-	@if { $(MAKE) -n -B build-all boundary own-cases STAGE_RERUN=1 && \
+	@if { $(MAKE) -n -B build-all $(SIGNOFF_PHASE_1) $(SIGNOFF_PHASE_2) STAGE_RERUN=1 && \
 	      $(MAKE) -n -B -f flow/Makefile slice-final-check top-final-check slice-targets top-targets; } \
 	      > $(BUILD_RULES_LOG) 2>&1 && ! grep -q "Nothing to be done for" $(BUILD_RULES_LOG); then \
 	  echo "BUILD-RULES PASS: every rule that make signoff reaches exists ($(BUILD_RULES_LOG))"; \
