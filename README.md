@@ -14,8 +14,14 @@ The specification is in `doc/interface.rst` (ports, registers, translation, orde
 
 ## Status
 
-`make signoff` from an empty `build/` is being run again (thirteenth pass, `runs/thirteenth_pass.rst`): on b5b9555 it stopped after the top's Vt ECO for want of the `top-close-eco` rule, which ac31179 puts back, with the top's stages pinned at the thread counts that built the landed layout; `make ci` now fails on any rule that `make signoff` reaches and that is missing (`make build-rules`).
-On ac31179 the rebuild's slice signs off again (SIGNOFF PASS, 28 checks, `record` passing against `runs/signoff.csv`, in a sign-off run of its own beside the top's route), and the top's placement, global route and detailed route (0 violations, 1,476,019 um) equal the eleventh pass's to the last figure; the top's ECO stages and the sign-off runs had not run when this was written, and the figures below are those of the landed layout.
+The figures below are those of the twelfth pass's final layout (its judging finished; README and `signoff/pending` as at 94e21ea), the last top whose sign-off ran.
+The thirteenth pass (`runs/thirteenth_pass.rst`) mends that layout's two misses in the flow and builds it again with `make signoff` from an empty `build/`:
+- the sensor keep-out: every ECO route now seals the columns over the sensor's pins around the sensor's own nets and fails if another net stands over the sensor or its halo, and a new stage after the first route (`top-keepout`) routes any such net again with the columns sealed (9e51969; `tests/cases/keepout_seal.sh` in `make own-cases`);
+- port skew on `fill_index[1]`: the closing ECO feeds a late register's leaf from higher up through a relay clock buffer of its own where the whole next level would take more setup than its registers can give (9e51969).
+Its first layout with both mends (4318b5d's flow) had no other net over the sensor after the route of every signal net, and the closing ECO's own reading put port skew at +40.6 ps at most, but the machine was replaced while that layout's sign-off ran, before `clocks` had finished: neither mend is yet shown at sign-off.
+Every stage after the flow's own now goes by content (f20a440, `flow/scripts/stage_stamp.sh`), so `make signoff` started again after a stop goes on from the stage that did not finish, and the judging after the build runs in two phases of steps side by side (c8c4443).
+The rebuild on c8c4443 was started from an empty `build/` on 2026-12-29; `runs/thirteenth_pass.rst` says how far it got.
+`make ci` fails on any rule that `make signoff` reaches and that is missing (`make build-rules`, 3cbc1a9).
 
 The eleventh pass (`runs/eleventh_pass.rst`) built both levels again from an empty `build/` on a replaced machine, on the RTL of 0716dd2.
 The slice is signed off: built with `make -f flow/Makefile slice-final slice-eco slice-eco-repair slice-views` at 8 threads, `signoff run signoff/mtt_slice.toml --record` reads SIGNOFF PASS, 28 checks passed (`build/signoff/mtt_slice`), with the seventh pass's figures to the last digit.
@@ -126,10 +132,10 @@ Done:
 
 Open:
 
-- `make signoff` has not yet run to its end from an empty `build/` on ac31179 or later: it takes about 10 hours, longer than a working session (`runs/thirteenth_pass.rst` says how far the rebuild got).
+- `make signoff` has not yet run to its end from an empty `build/` on ac31179 or later: it takes about 10 hours, longer than a working session; since f20a440 it goes on from the stage that did not finish when started again in the same build folder (`runs/thirteenth_pass.rst` says how far the rebuild got).
 - Top electrical: slew 0.334 ns on 4 pins at the slow corner (`u_desc_unit.read_bank[11]/SI`, `u_lookup.start_list_address[26]/D`).
-- Top clocks: port skew 57.0 ps in func at the slow corner on `u_walker.u_fill_station.fill_index[1]` (listed before the repairs at 54.1 ps), whose leaf could be fed only one level higher within the setup of its SI path from `scan_in[13]`.
-- Sensor keep-out: the closing ECO's route of every signal net put 3 wire shapes of `net31110` inside it (`top-targets` fails there).
+- Top clocks: port skew 57.0 ps in func at the slow corner on `u_walker.u_fill_station.fill_index[1]` on the twelfth pass's layout (listed before the repairs at 54.1 ps), whose leaf could be fed only one level higher within the setup of its SI path from `scan_in[13]`. The relay mend (9e51969) has not yet been judged by sign-off on a layout.
+- Sensor keep-out: on the twelfth pass's layout the closing ECO's route of every signal net put 3 wire shapes of `net31110` inside it (`top-targets` fails there). The seal (9e51969) held on the thirteenth pass's lost layout (FLW-982, and `tests/cases/keepout_seal.tcl` on its final database), where `top-targets` was not run.
 - The closing ECO's next change: the clock-buffer moves before its readings, so that its hold rounds see them (they were put last while a signal 11 of the timer, which came from `find_timing_paths -from`, was blamed on them); on this layout `top-close-vt` took up the two hold misses that the late move left.
 - Top port gates: synthesis merges the port handshakes' reset synchronizer with the core's, so the four gates hang on the core's reset net; the `[[crossing]]` entries name the merged registers, and `crossings` passes.
 - The routed ECO (`top-eco`) is outside the build: on the eighth pass it took func setup from -73.5 to -24.4 ps and slew from an unmeasured count to 9 pins, but its edit and route take about 2.5 hours after the route, and its incremental route stops with DRT-1231 on untouched pins (`runs/eighth_pass.rst`). The closing ECO (`top-close-eco`, part of the build) now takes up the last misses on the routed database.
@@ -145,8 +151,9 @@ Known weaknesses:
 - The closing ECO's fresh load keeps the parasitics of every clock net whose connections stand, a moved buffer's output net among them, so its clock-pin slew and the hold into the moved buffer's registers rest on the old wire.
 - The incremental route of an ECO's nets at the top stops with DRT-1231 on pins of nets that the ECO did not touch (12 and 80 minutes into the twelfth pass's closing ECO); `top-close-eco` therefore routes every signal net again on the guides, about as long as the first route.
 - The routed ECO's estimates of the nets it makes are placement estimates: probes on the seventh pass's ECO read no slew miss where sign-off read 73 pins after the route (repeaters at the sensor keep-out's edge, `runs/eighth_pass.rst`).
-- The flow's stage dependencies go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it.
-- `make signoff` from an empty `build/` takes longer than a working session: the stage times of the eleventh and twelfth passes add up to about 10 hours (the slice 2 h 7 min, the top to GDS about 3 h 10 min, its Vt ECO about 15 minutes, the closing ECO about 3 hours with its route of every signal net, the Vt swaps after it about 15 minutes, then both levels' sign-off and the own scripts about 1.5 hours). The routed ECO (`top-eco`) stays outside the build.
+- The flow's own stages (ORFS, from synthesis to the first route's fill and GDS) go by file dates, so a change that leaves a script's content as it was (or a comment) reruns the stages after it; the stages after them go by content (f20a440), but their key holds the whole of `flow/`, `scripts/`, `constraints/`, `views/` and the sign-off settings, so any edit there runs every ECO stage again, and a first route run again clears them all even if its result is the same.
+- `top-keepout`'s branch that routes an intruding net again has not run on a layout: no first route so far has put another net over the sensor (FLW-983 on the thirteenth pass).
+- `make signoff` from an empty `build/` takes longer than a working session: the stage times of the eleventh to thirteenth passes add up to about 10 hours (the slice 2 h 7 min to 2 h 34 min, the top to GDS about 3 h 50 min, its Vt ECO about 10 minutes, the closing ECO about 3.5 hours with its route of every signal net, the Vt swaps after it about 11 minutes, then the judging, which ran step by step for about 1.5 hours before c8c4443). It is shown to its end only by starting it again after a stop. The routed ECO (`top-eco`) stays outside the build.
 - About 8,200 of the top's cells are inverters after QN-only flops, which the kit's scan flop forces.
 - The top has more cells than the 16,000 estimate, mostly the block-owner table (2,560 flops), the payload stations (3,267 flops) and the channel stations.
 
@@ -165,7 +172,7 @@ It ends with `make model` (the protocol models on rumur, which `.ci/run` install
 
     make signoff
 
-rebuilds both levels from the checkout to GDS, runs `signoff run` on both, and then the project's own scripts: `scripts/scan_shift.sh` (a pattern through every scan chain of the final netlists), `scripts/four_state.sh` (no control output unknown after reset), `scripts/flat_timing.tcl` (both levels flat with sign-off's parasitics, slow and fast corners, both modes, with insertion delay and skew across the levels), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (utilization, outline, channels, SLVT share, payload stages, routed sensor keep-out, sensor supply drop) on the routed databases.
+rebuilds both levels from the checkout to GDS (stages after the flow's own are not run again while the content of their inputs stands), runs `signoff run` on both beside the simulations and final checks, and then the project's own scripts that read the sign-off runs: `scripts/scan_shift.sh` (a pattern through every scan chain of the final netlists), `scripts/four_state.sh` (no control output unknown after reset), `scripts/flat_timing.tcl` (both levels flat with sign-off's parasitics, slow and fast corners, both modes, with insertion delay and skew across the levels), `scripts/check_floorplan.tcl` and `scripts/check_targets.tcl` (utilization, outline, channels, SLVT share, payload stages, routed sensor keep-out, sensor supply drop) on the routed databases.
 It takes about 10 hours, so it runs outside CI.
 `make -f flow/Makefile targets-cases` shows each target check failing on its bad case in `tests/cases/`, and `make own-cases` does the same for the scan-shift, four-state and flat-timing scripts.
 
