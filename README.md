@@ -167,8 +167,8 @@ Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
     make ci
 
-runs `make build-rules` (a dry run, `make -n -B`, of every make that `make signoff` reaches, which fails on a target without a rule or without a recipe) and its bad case `tests/cases/build_rules_missing.sh`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
-It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 24.6 min in a clean clone with an empty HOME on 3cbc1a9, at the lowest priority beside the slice's 8-thread build, in 30.0 min in a clean clone with an empty HOME on dadd2f9, at the lowest priority beside the closing ECO's 12-thread route, in 22.1 min on ea566e1 beside the top's own cases, and earlier in 23.2 min on 0cc8d6a beside the slice's 8-thread build and in 29.7 min in a clean clone with an empty HOME on 99dc4e4, at the lowest priority beside a whole sign-off run of the top and `make own-cases` (23.6 min on c469b46 beside the slice's 8-thread build, 30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
+runs `make build-rules` (a dry run, `make -n -B`, of every make that `make signoff` reaches, which fails on a target without a rule or without a recipe) and its bad case `tests/cases/build_rules_missing.sh`, the case of the stages' content records `tests/cases/stage_stamp.sh`, then `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice through global placement with its constraint, macro and supply checks, `signoff run --early` on both levels, and `scripts/check_floorplan.tcl` on the placed databases.
+It ends with `make model` (the protocol models on rumur, which `.ci/run` installs), is what `.ci/run` calls, and passed in 23 min in a clean clone with an empty HOME on c8c4443, at the lowest priority beside the slice's 8-thread build (22 min on 4318b5d), in 24.6 min in a clean clone with an empty HOME on 3cbc1a9, at the lowest priority beside the slice's 8-thread build, in 30.0 min in a clean clone with an empty HOME on dadd2f9, at the lowest priority beside the closing ECO's 12-thread route, in 22.1 min on ea566e1 beside the top's own cases, and earlier in 23.2 min on 0cc8d6a beside the slice's 8-thread build and in 29.7 min in a clean clone with an empty HOME on 99dc4e4, at the lowest priority beside a whole sign-off run of the top and `make own-cases` (23.6 min on c469b46 beside the slice's 8-thread build, 30 min on 9a5de19 beside the top's 13-thread detailed route, 16 min on 6411101 with the machine to itself).
 
     make signoff
 
