@@ -89,3 +89,7 @@ c8c4443 runs the judging after ``build-all`` in two phases of steps side by side
 CI (``.ci/run`` in a clean clone with an empty HOME, at the lowest priority beside the slice's build) passed on 4318b5d in 22 minutes.
 
 ``make signoff`` was started at 14:43 in a clean clone of 4318b5d in an empty build folder under ``/var/cache``; when the slice's flow stages had ended and the first ECO stage began, it was stopped and started again in the same folder on c8c4443, whose changes touch none of the flow's own stages.
+
+- The slice's flow stages on 4318b5d (8 threads) ended at 15:47, its detailed route taking 49 minutes; on c8c4443 the flow found them up to date (only the GDS merge ran again, 7 s), recorded the route, and ran ``slice-eco`` and ``slice-eco-repair`` (15:47 to 16:57) and the views (16:58).
+- The slice was judged beside the top's placement by a sign-off run of its own (``signoff run signoff/mtt_slice.toml -j 2``, at the lowest priority, ``build/signoff/mtt_slice.rebuild``, 17:03 to 17:39): SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` among them; setup +2.2 ps at the slow corner, hold +8.6 ps at the fast corner, cell area 3,659 um2, 388,790 um of wire, 58.3 mW (estimate): the recorded figures.
+- The top's placement (12 threads, from 16:59): 50,396 cells placed, 8,084.3 um2, SLVT 4.4%, as on the eleventh pass; global route (12 threads, ended 17:54): 1,584,808 um, the same to the micron. Its detailed route (14 threads) started at 17:54.
