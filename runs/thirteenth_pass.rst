@@ -92,4 +92,8 @@ CI (``.ci/run`` in a clean clone with an empty HOME, at the lowest priority besi
 
 - The slice's flow stages on 4318b5d (8 threads) ended at 15:47, its detailed route taking 49 minutes; on c8c4443 the flow found them up to date (only the GDS merge ran again, 7 s), recorded the route, and ran ``slice-eco`` and ``slice-eco-repair`` (15:47 to 16:57) and the views (16:58).
 - The slice was judged beside the top's placement by a sign-off run of its own (``signoff run signoff/mtt_slice.toml -j 2``, at the lowest priority, ``build/signoff/mtt_slice.rebuild``, 17:03 to 17:39): SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` among them; setup +2.2 ps at the slow corner, hold +8.6 ps at the fast corner, cell area 3,659 um2, 388,790 um of wire, 58.3 mW (estimate): the recorded figures.
-- The top's placement (12 threads, from 16:59): 50,396 cells placed, 8,084.3 um2, SLVT 4.4%, as on the eleventh pass; global route (12 threads, ended 17:54): 1,584,808 um, the same to the micron. Its detailed route (14 threads) started at 17:54.
+- The top's placement (12 threads, from 16:59): 50,396 cells placed, 8,084.3 um2, SLVT 4.4%, as on the eleventh pass; global route (12 threads, ended 17:54): 1,584,808 um, the same to the micron. Its detailed route (14 threads, 17:54 to 19:55, 2 h 1 min with the machine to itself) left 23,139, 3,916, 2,801, 120, 11, 6, 6 and 0 violations and 1,476,019 um of wire, the eleventh pass's route to the last figure; fill, final report and GDS followed, and the route was recorded.
+- ``top-keepout`` (19:58): FLW-983, no other net's shape over the sensor or its halo after the first route; nothing written, the kept copy equal to ``5_2_route.odb``.
+- ``top-vt-eco`` (19:59 to 20:07, with its slack run and the finish): before it func setup -20.9 ps at the slow corner and hold -15.1 ps at the fast corner (283 endpoints under 0 ps); 12 cells to SLVT (setup +0.4 ps in its reading), 229 to RVT (hold -12.9 ps): the eleventh pass's figures to the last digit.
+- ``top-close-eco`` (from 20:07; slack run to 20:09, edit to 20:23): the edit's readings and edits equal those of the lost layout above, ``fill_index[1]``'s leaf fed two levels up through ``close_clock_relay_0``, 378 hold buffers, the last reading setup +6.6 ps, hold +4.2 ps fast in func and +8.4 ps in shift, no slew miss, port skew up to +40.6 ps; 477 cells placed again. Its route of every signal net followed the judge session; it took 3 h 12 min on the lost layout, beside CI for an hour, and 2 h 5 min on the twelfth pass.
+  The judge session (to 20:26) read hold -8.0 ps fast in func, as before; the route of every signal net (``top-eco-route``, ``TOP_ECO_ROUTE_ALL=1``, 14 threads) started at 20:26, with 57,177 nets taken up and the 20 columns sealed (80 obstructions). It was running when this record was written; started again in the same build folder, ``make signoff`` goes on from ``top-close-eco``.

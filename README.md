@@ -20,7 +20,7 @@ The thirteenth pass (`runs/thirteenth_pass.rst`) mends that layout's two misses 
 - port skew on `fill_index[1]`: the closing ECO feeds a late register's leaf from higher up through a relay clock buffer of its own where the whole next level would take more setup than its registers can give (9e51969).
 Its first layout with both mends (4318b5d's flow) had no other net over the sensor after the route of every signal net, and the closing ECO's own reading put port skew at +40.6 ps at most, but the machine was replaced while that layout's sign-off ran, before `clocks` had finished: neither mend is yet shown at sign-off.
 Every stage after the flow's own now goes by content (f20a440, `flow/scripts/stage_stamp.sh`), so `make signoff` started again after a stop goes on from the stage that did not finish, and the judging after the build runs in two phases of steps side by side (c8c4443).
-The rebuild on c8c4443 was started from an empty `build/` on 2026-12-29; `runs/thirteenth_pass.rst` says how far it got.
+The rebuild on c8c4443 was started from an empty `build/` on 2026-12-29 (`runs/thirteenth_pass.rst`). The rebuilt slice signs off in a run of its own (SIGNOFF PASS, 29 checks, `lock` and `record` among them). The top's placement, global route and detailed route (0 violations, 1,476,019 um) equal the eleventh pass's. The rebuild then went through `top-keepout` (no other net over the sensor), the Vt ECO (the eleventh pass's figures) and the closing ECO's edit (port skew +40.6 ps at most in its own reading). When this was written it was in the closing ECO's route of every signal net, and nothing after that had run.
 `make ci` fails on any rule that `make signoff` reaches and that is missing (`make build-rules`, 3cbc1a9).
 
 The eleventh pass (`runs/eleventh_pass.rst`) built both levels again from an empty `build/` on a replaced machine, on the RTL of 0716dd2.
